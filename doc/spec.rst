@@ -1,0 +1,263 @@
+TBD integrator: specification
+=============================
+
+``tbd`` is the track-before-detect Viterbi integrator of the bird-detection radar
+processor. It links the magnitude maps of successive subdwells of one beam as a trellis,
+thresholds the accumulated metrics per Doppler bin and traces each detection back six
+subdwells. It also carries the beamformer's 144-bit sample bus across the die. It is one
+flat level in IHP SG13G2, clocked at 120 MHz, with sixteen 512x64 single-port SRAM macros.
+Ports, registers, reports and resets are specified in the interface note. This note gives
+the function, the pipeline, the floorplan and clocking, and the sizes and margins behind
+them.
+
+Function
+--------
+
+For cell ``(r, d)`` of map ``n`` (range ``r`` 0 to 511, Doppler ``d`` 0 to 15) with magnitude
+``mag``:
+
+* The predecessors are the nine cells ``(r - s(d) + dr, (d + dd) mod 16)`` of map ``n-1``,
+  with ``dr`` and ``dd`` in {-1, 0, 1}. Candidate ``k = 3(dr+1) + (dd+1)`` runs from 0 to 8.
+* ``s(d)`` is the signed 4-bit shift-table entry (-8 to +7) of the cell's own Doppler bin,
+  from the table copy of the map's dwell.
+* Doppler wraps because the bins come from an FFT. Range does not wrap: a predecessor
+  outside 0 to 511 is not a candidate. In the first map of a dwell no cell has candidates.
+* ``best`` is the largest candidate metric. A tie goes to the lowest ``k``.
+* The new metric is ``mag + best - (best >> 3)`` and the backpointer is the winning ``k``.
+* With no candidate, ``best`` is 0 and the backpointer is 15 (the track starts here).
+* The cell is a detection when the new metric is greater than ``THRESH[d]`` of the map.
+
+Metrics are 16-bit unsigned and never saturate. With 12-bit magnitudes the fixed point of
+``m = 4095 + 7m/8`` is 32,760, and rounding down in ``best >> 3`` adds at most 7, so a
+metric stays below 32,768.
+
+Traceback of a detection at ``(n, r, d)`` with backpointer ``bp1``: while ``bpk`` is not 15,
+the track's cell in map ``n-k`` is ``r_k = r_{k-1} - s(d_{k-1}) + bpk/3 - 1`` and
+``d_k = (d_{k-1} + bpk%3 - 1) mod 16``, with ``(r_0, d_0) = (r, d)`` and ``s`` from the
+dwell of map ``n``. ``bp(k+1)`` is read from the backpointer of cell ``(r_k, d_k)`` of map
+``n-k``. Six backpointers are reported, so the track reaches back to map ``n-6``. A track
+never crosses a dwell start, because every cell of a dwell's first map has backpointer 15.
+
+Throughput
+----------
+
+Eight lanes (``LANES`` = 8) each take one cell a cycle. Lane ``i`` handles Doppler ``8h+i``
+of the beat of half ``h``. A map of 8,192 cells therefore takes exactly 1,024 cycles, and
+maps follow each other with no gap. The input is never stalled by detection traffic.
+``LANES`` is fixed at 8 from the first synthesis (see the run records). The window select
+does not shrink with fewer lanes, and four lanes would double the map time.
+
+Pipeline
+--------
+
+The lane pipeline carries a valid bit with every beat and never stalls. A beat moves from
+the input register into the pipeline only when the line buffer holds all the rows that
+its window needs. Stage by stage, for a beat loaded into the input register at edge ``e``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work in the cycle before it
+   * - e
+     - input
+     - map handshake, framing, beat counter
+   * - e+1
+     - candidates
+     - window select: 9 candidate metrics and valid bits per lane
+   * - e+2
+     - compare 1
+     - two compare-select levels (9 to 5 to 3)
+   * - e+3
+     - compare 2
+     - two compare-select levels (3 to 2 to 1)
+   * - e+4
+     - new metric
+     - scale and add, backpointer
+   * - e+5
+     - decision
+     - threshold compare; metric and backpointer SRAM writes
+   * - e+6
+     - candidate queue
+     - queue entry written
+
+The threshold decision of a beat's cells is therefore registered 5 edges after the beat
+is loaded, when the beat does not wait for the line buffer. The traceback latency is
+counted from that edge to the edge after which ``rpt_valid`` is first 1.
+
+Memories
+--------
+
+All sixteen macros are ``RM_IHPSG13_1P_512x64_c2_bm_bist``. Each sits behind a wrapper that
+holds the macro and its 64-bit read-data register, which loads the cycle after a read.
+Read data is thus available two cycles after the address is driven. BIST inputs are tied
+off and ``A_DLY`` is tied to 1 as the datasheet says.
+
+Metric store
+~~~~~~~~~~~~
+
+Two banks of four macros hold two maps. Map number ``n`` is written to bank ``n mod 2``
+and read, as the previous map, by map ``n+1``. The address is the range bin, and macro
+``k`` of a bank holds Doppler ``4k`` to ``4k+3`` as four 16-bit fields (Doppler ``4k+j`` in
+bits ``16j+15:16j``). A half-row of eight metrics is written to macros ``2h`` and ``2h+1``
+in one cycle.
+
+The line-buffer loader reads whole rows (four macros) of the previous bank. At the end of
+a map the loader reads the head of the map just written from the bank that the map's tail
+is still writing. Each cycle the write goes first, and the loader then reads only the half
+row whose macros are free. Since the writer alternates halves, the loader still gets at
+least one half-row a cycle, which is the lanes' rate, and the line buffer's slack absorbs
+the rest.
+
+Line buffer
+~~~~~~~~~~~
+
+Row ``r`` of a map needs rows ``r-8`` to ``r+9`` of the previous map. The line buffer holds
+20 rows of 256 bits (16 metrics) in a circular order: 18 live window rows and two of
+slack. Rows are loaded in order. Each half-row slot has its own clock gate, and every slot
+takes its data from the same 256-bit bus of read-data registers, so a load is only a gate
+enable.
+
+The loader runs as a FIFO of rows:
+
+* It loads the next row whenever a slot is free, at most one row a cycle.
+* When both beats of row ``r`` have left the input register, row ``r-8`` of the previous map
+  is released. After the last beat of a map, rows 504 to 511 of its previous map are
+  released too.
+* A beat of row ``r`` may leave the input register only when rows up to ``min(r+9, 511)``
+  have landed in the buffer. A beat of a dwell's first map has no such wait.
+* Slot positions run on across maps: the slot of a row is one past the slot of the row
+  loaded before it.
+* After a core reset or a framing fault the buffer is taken as holding rows 0 to 19 of a
+  previous map that does not exist, and the loader continues from row 20. The map that
+  follows starts a dwell and reads none of them, and the map after it finds the rows that
+  it needs in the usual order.
+
+Backpointer store
+~~~~~~~~~~~~~~~~~
+
+Eight macros, one for each value of the map number modulo 8. Bits ``4d+3:4d`` of word
+``r`` hold the backpointer of cell ``(r, d)``. A half-row is written with the bit mask. The
+macro of the current map is written by the lanes, and the others are read by the
+traceback. Beside each macro's read-data register sits a nibble select whose Doppler
+index was registered when the address was driven, so only four bits a macro leave the
+macro field.
+
+Detection path
+--------------
+
+Threshold unit and candidate queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision register holds, for one beat: map number, dwell tag, range, half, the hit
+mask of its eight lanes, and their metrics and backpointers. A beat with any hit becomes
+one entry of a 16-entry candidate queue in decision order. The queue's head hands out
+its hits in lane order, one start at most every second cycle. An entry whose map is two
+or more behind the map of the latest backpointer write is dropped whole and counted.
+
+Traceback
+~~~~~~~~~
+
+The traceback is a pipeline of single-cycle stages, with up to six tracebacks in flight:
+
+* Start: the candidate's range, Doppler, ``bp1``, map number, dwell tag and metric are
+  registered, with ``s(d)`` looked up.
+* Step ``k`` (``k`` = 1 to 5), on an even stage: from ``bpk`` the next range and Doppler are
+  computed and drive the address of the macro of map ``n-k`` directly. The Doppler index
+  is registered at that macro.
+* Odd stage: the macro reads, and its read-data register loads.
+* The next even stage takes ``bp(k+1)`` from that macro's nibble select.
+* When ``bp6`` is known, or a backpointer is 15, the report is written to its reserved
+  report-queue entry.
+
+Starts are in decision order and at least two cycles apart, so two tracebacks never
+drive one macro in the same cycle: a later start from the same map is at least one step
+behind, and a start from a later map reads older macros later. A candidate of map ``m``
+starts only before the first backpointer write of map ``m+2``, so tracebacks read macros
+``m-1`` to ``m-5`` while only macros ``m``, ``m+1`` and ``m+2`` can be written. A step takes two
+cycles, so six steps take 11 cycles, and a report follows its decision by 12 to 14 cycles
+against the limit of 15.
+
+Tables, dwells and maps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each map carries its map number (modulo 256) and its dwell tag (modulo 3) down the
+pipeline and into the candidate queue. Three copies of the shift table are kept, indexed
+by dwell tag, because a traceback of map ``m`` may still run when map ``m+2`` starts, and
+``m``, ``m+1`` and ``m+2`` may each be a whole dwell. At a dwell start the tag advances and
+its copy is loaded from the shadow table if it is pending, else from the copy of the
+previous dwell. Two threshold banks are kept, with a bank select that travels with each
+beat, so the last beats of one map and the first of the next use their own thresholds.
+
+Register file and port
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register file runs on ``clk_core``. The register port crosses from ``clk_reg`` with a
+four-phase handshake of level signals through two-flop synchronizers. The address, data
+and write flag are held in ``clk_reg`` registers without reset, and the read data in a
+``clk_core`` register without reset. Only the request and acknowledge levels are reset,
+so a reset of either side cannot change the held values while the other side uses them.
+
+Sample pipeline
+~~~~~~~~~~~~~~~
+
+Two 144-bit registers on ``clk_smp``, one at the west edge behind ``smp_in`` and one at
+the east edge in front of ``smp_out``. The bus crosses the die in one cycle through the
+central channel of the macro field.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Contents
+   * - ``clk_core``
+     - 8.333 ns
+     - 0.25 ns
+     - integrator, register file, core side of the register port
+   * - ``clk_smp``
+     - 10 ns
+     - 0.30 ns
+     - sample pipeline
+   * - ``clk_reg``
+     - 40 ns
+     - 1.20 ns
+     - register port
+
+Hold uncertainty is 50 ps, and cell and net delays are derated 5% early and late. The
+mode ``func`` times the block as above. In ``shift``, ``test_mode`` and ``test_scan_en`` are
+1 and every clock runs at 40 ns. Clock gates (``sg13g2_slgcp_1``) take ``test_scan_en`` on
+their test enable, and the reset synchronizers are bypassed by ``test_mode``. Ten scan
+chains never cross a domain: eight on ``clk_core``, one on ``clk_smp`` and one on
+``clk_reg``.
+
+Port budgets count from the mean clock arrival at the port registers: map input 3.3 ns,
+reports 4.2 ns, sample bus 4.5 ns each way, register port 18 ns.
+
+Floorplan
+---------
+
+The macros' signal pins lie on one long edge and Metal1 to Metal4 are blocked over them,
+so the macros form a field two macros wide against the west edge, and the logic takes the
+east part of the core. The field has four tiles of two rows, and in each tile the rows
+face each other across a pin channel that holds the read-data registers and write
+drivers. North to south: backpointer macros 0 to 3, backpointer macros 4 to 7, the
+central channel, metric bank 0, metric bank 1. The traceback sits at the mouths of the
+backpointer channels, and the line buffer and lanes at the mouths of the metric channels.
+The central channel carries the sample bus alone from the west register across the field.
+
+Power grid
+----------
+
+Metal1 follow-pin rails, Metal5 straps (over the macros too, crossing their Metal4 supply
+pins), TopMetal1 vertical and TopMetal2 horizontal straps. The supply pins are ten taps on
+TopMetal2: VDD, VSS, VDD, VSS, VDD on the north edge and VSS, VDD, VSS, VDD, VSS on the
+south edge, at 1/10, 3/10, 5/10, 7/10 and 9/10 of the width. The grid is sized from the
+peak workload's power with 25% margin: static drop at most 1.6% at the measured power
+(2% at 1.25 times), and current density at 1.25 times at most 70% of the technology LEF's
+DC limit. No decap cells are used.
