@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan, and who worked concrete cases through it. A second set of cases came later from
+a reading of the plan and the requirements. Each fault below was shown with a failing
+case. The table gives the fix and the bench run or flow run that covers it. Bench runs are
+named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Candidates of map n (row 511) and map n+1 (row 0) start out of map order, so four
+       single-port backpointer macros get two reads in one cycle and a report carries a
+       wrong track. A map-m candidate started just before map m+3 reads macro m-5 while it
+       is written.
+     - Candidates start in decision order from one queue. A candidate of map m is dropped
+       at the first backpointer write of map m+2.
+     - ``boundary`` run against the model; assertion in the backpointer store that no macro
+       is read twice, or read and written, in one cycle (every run).
+   * - R2
+     - high
+     - A new shift table takes effect at a dwell start while tracebacks of the previous
+       dwell still run or wait, so they use the wrong shifts.
+     - Shift-table copies indexed by a dwell tag carried with each candidate (three
+       copies, see S3).
+     - ``dwells`` run.
+   * - R3
+     - high
+     - A one-cycle input gap at the map boundary shifts the read-ahead but not the tail
+       writes, so a macro sees a read and a write in one cycle.
+     - Writes go first each cycle; the loader reads whole rows and, at the boundary, only
+       the half whose macros are free; two rows of line-buffer slack; the lane pipeline
+       carries valid bits and never stalls.
+     - ``gaps`` run (extreme shifts, random and odd gaps, map_cycles 1,024 without gaps);
+       assertion in the metric store against a read and a write on one macro.
+   * - R4
+     - high
+     - 60 um backpointer channels must carry 4 x 64 read bits plus write and address
+       wires, about 336 wires against 284 tracks.
+     - Nibble select beside each read-data register, four bits a macro out; channels
+       about 80 um.
+     - Global route of the placed design with no overflow in the backpointer channels
+       (run records).
+   * - R5
+     - medium
+     - One target's 3 x 3 cluster crosses the threshold in three lanes over five cycles,
+       and one slot per lane drops a third of it with ``rpt_ready`` high.
+     - Candidate queue in decision order (16 bursts, see S1).
+     - ``cluster`` run: every crossing reported, no drops.
+   * - R6
+     - medium
+     - A 16-entry table takes several register writes, and a map or dwell start between
+       them makes a whole map use mixed values.
+     - Shadow registers, an apply bit, a pending status bit; the switch travels with the
+       first beat.
+     - ``apply`` run.
+   * - R7
+     - medium
+     - A core reset mid-map; the source resumes mid-map and the next map reads a bank
+       holding parts of two maps, or uninitialized SRAM after power-on.
+     - Beats are discarded until ``map_first``; the first map after reset starts a dwell;
+       queues and rotation cleared; the line buffer restarts on a virtual previous map
+       that no cell reads.
+     - ``resets`` run; the four-state simulation after reset.
+   * - R8
+     - medium
+     - With ``rpt_ready`` held low the peak workload starts no traceback, so the
+       backpointer reads are missing from the power that sizes the grid.
+     - ``rpt_ready`` is high one cycle in two in the workload run, which prints the
+       traceback start rate.
+     - ``workload`` run and the power record.
+   * - R9
+     - medium
+     - The plan counted 0.85 mm2 of cells, but the scan flops alone take 0.69 mm2 and the
+       window select adds about 0.48 mm2.
+     - Estimate corrected to about 31,000 cells and 1.27 mm2; the outline follows the
+       first synthesis.
+     - First synthesis record (cell count and area, ``LANES`` set from it).
+   * - R10
+     - medium
+     - Eight macro rows with the planned channels filled the 2,041 um core height with
+       0.5 um to spare.
+     - The stack height is a lower bound on the core height; the field is re-planned
+       rather than the utilization lowered.
+     - Floorplan run record and the floorplan check in CI.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - With shifts 0 and ``rpt_ready`` high, one strong target at range 100, Doppler 4
+       lifts rows 97 to 103 over a threshold of 2.5 times its magnitude, seven cells a row.
+       One traceback starts per row, so a 16-entry queue of single detections drops the
+       target's own cell.
+     - Each queue entry is one beat's burst (range, half, hit mask, eight metrics and
+       backpointers), handed out in lane order; 16 bursts.
+     - ``cluster`` run: the target of the case, all crossings reported, no drops.
+   * - S2
+     - high
+     - ``rst_reg_n`` falls just before the core takes a register write; the reset reaches
+       the held address, data and write flag at different times, and the core writes a
+       wrong register or value.
+     - The held address, data, write flag and read data have no reset; only request and
+       acknowledge are reset.
+     - ``resets`` run (a register-port reset swept across a transfer); the crossing check
+       at sign-off.
+   * - S3
+     - high
+     - Map m ends dwell A, map m+1 is all of dwell B, map m+2 starts dwell C. A candidate
+       of map m started late still runs when m+2 starts, and two table copies then hold
+       only B and C.
+     - Three shift-table copies and a dwell tag modulo 3.
+     - ``dwells`` run: one-map dwells, a table change at each start, a report stall that
+       ends just before the second change.
+   * - S4
+     - medium
+     - The FFT stage restarts mid-map and sends ``map_first`` at beat 0 of a new map while
+       the block's beat counter is at 600; the plan does not say which one wins.
+     - Framing rules in the interface: a misplaced ``map_first`` ends the map and starts a
+       dwell; a missing one discards beats until the next ``map_first``, which starts a
+       dwell; each fault is counted.
+     - ``framing`` run.
