@@ -1,0 +1,226 @@
+TBD integrator: integration notes
+=================================
+
+``tbd`` takes one magnitude map per subdwell on its north edge, sends detection reports
+to the tracker from its east edge, is programmed through a register port on its south
+edge, and carries the beamformer's 144-bit sample bus from its west edge to its east
+edge. These notes give what the chip level must provide and what it can rely on. The
+ports, registers and reports themselves are specified in the interface note, and the
+function in the specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Ports timed on it
+     - Port budget
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - ``map_*``, ``rpt_*``
+     - 3.3 ns map input, 4.2 ns reports
+   * - ``clk_smp``
+     - 10 ns (100 MHz)
+     - ``smp_in``, ``smp_out``
+     - 4.5 ns each way
+   * - ``clk_reg``
+     - 40 ns (25 MHz)
+     - ``reg_*``
+     - 18 ns
+
+The three clocks are mutually asynchronous and need no phase relation. No port runs on a
+divided or derived clock. Budgets count from the mean clock arrival at the port
+registers, because every input goes straight into a register and every output comes
+straight from one. The only crossings are inside the block (the register port, in each
+direction), so the chip-level constraints time each interface against its own clock
+alone.
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted asynchronously and
+released inside the block through a two-flop synchronizer on its own clock, so the chip
+can drive it from any source without aligning it to a clock. The release takes effect
+only while the clock runs, and the minimum lengths assume that all three clocks are
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_core_n``
+     - 120 ns
+     - integrator, register file, core side of the register port
+   * - ``rst_smp_n``
+     - 30 ns
+     - both sample registers
+   * - ``rst_reg_n``
+     - 120 ns
+     - ``clk_reg`` side of the register port
+
+The interface note (Resets) states what each port does while its reset is low and after
+release. For sequencing we note:
+
+* At power-up, all three resets are held low while the clocks start and for at least
+  120 ns with the clocks running. They can then be released in any order.
+* The resets can be asserted at any time and in any order. A core reset does not disturb
+  the sample bus, and a register-port reset does not disturb map processing or reports.
+* A core reset returns the tables to their reset values. Every threshold is then 0xFFFF,
+  which detects nothing, and every shift entry is 0. Software must load and apply the
+  tables again after each core reset.
+* After a core reset the input stage discards beats until one carries ``map_first``, so
+  the FFT stage need not be reset with the block. Map numbers in the reports restart at 0.
+
+Register port
+-------------
+
+The port is a four-phase handshake of ``reg_req`` and ``reg_ack`` on ``clk_reg``, with one
+access in flight. The request crosses into ``clk_core`` through a two-flop synchronizer,
+the access is performed at one ``clk_core`` edge, and the acknowledge returns through a
+second synchronizer. Address, write flag and write data are held in ``clk_reg`` registers
+during the access, and the read data in a ``clk_core`` register.
+
+The table gives one read at the nominal frequencies. Edges of ``clk_reg`` are counted
+from the edge after which the master raises ``reg_req``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_reg`` edge
+     - At the port
+     - Inside the block
+   * - 0
+     - master drives ``reg_addr``, ``reg_write``, ``reg_wdata`` and raises ``reg_req``
+     -
+   * - 1
+     -
+     - input registers take the request
+   * - 2
+     -
+     - address, write flag and data held; request raised toward the core
+   * - 2 to 3
+     -
+     - request synchronized in two ``clk_core`` edges; the access is performed at the
+       third, and the read data is held
+   * - 3, 4
+     -
+     - acknowledge synchronized into ``clk_reg``
+   * - 5
+     - ``reg_ack`` rises, ``reg_rdata`` holds the read data
+     - request dropped
+   * - 6
+     - master sees ``reg_ack`` and lowers ``reg_req``
+     - core drops the acknowledge about two ``clk_core`` cycles after edge 5
+   * - 7
+     -
+     - ``reg_req`` low taken; acknowledge low synchronized
+   * - 8
+     - ``reg_ack`` falls
+     -
+   * - 9
+     - master sees ``reg_ack`` low and may start the next access
+     -
+
+An access therefore takes nine ``clk_reg`` cycles (360 ns) for a master that answers in
+the cycle after it sees ``reg_ack``. The timing holds while three ``clk_core`` cycles fit
+in one ``clk_reg`` cycle. The handshake itself works at any ratio of the two clocks, only
+more slowly. A write takes the same time, and ``reg_rdata`` then keeps the data of the
+last read. ``reg_rdata`` is 0 after a register-port reset.
+
+Around a reset the port behaves as follows:
+
+* A request that meets a core reset waits, and is performed and acknowledged after the
+  release. A write performed just before the reset can be performed a second time. An
+  acknowledge that was already on its way can still reach ``reg_ack`` in the first two
+  ``clk_reg`` cycles of a core reset. It belongs to an access performed before the reset.
+* A register-port reset clears ``reg_ack`` and ``reg_rdata``. The access in flight was
+  performed in full or not at all, and it is not acknowledged. The port's input
+  registers leave reset two ``clk_reg`` edges after the release and take a request from
+  then on. A master that keeps
+  ``reg_req`` high through the reset gets its access performed after the release, which
+  repeats a write that had been performed before it.
+
+Applying the tables
+-------------------
+
+The shift table and the thresholds are written into shadow registers and switched in by
+the apply bits, so that no map runs with a partly written table. The procedure is:
+
+#. Write ``THRESH[0]`` to ``THRESH[15]`` or ``SHIFT_LO`` and ``SHIFT_HI``. The shadow
+   registers read back at once.
+#. Write ``APPLY`` with bit 0 set for the thresholds or bit 1 set for the shift table.
+#. Read ``APPLY`` until the bit is 0. Thresholds are taken at the next map start, which
+   is within 1,024 ``clk_core`` cycles (8.5 us) while maps arrive at full rate. The shift
+   table is taken at the next dwell start.
+#. Write the shadow registers again only after the bit has cleared. The map that takes a
+   table reads the shadow as it is at its first beat.
+
+Where an access meets a map start at the same ``clk_core`` edge, a shadow write is not
+seen by that map, and an apply write leaves the table pending for the next map. If the
+table was already pending before that edge, the map still takes it, and the apply write
+keeps it pending for the next map as well. The register port is asynchronous to the
+maps, so software cannot choose the map that takes a table. Once the pending bit has
+cleared, ``STATUS`` [7:0] gives that map or a later one.
+
+The last beats of the previous map keep their own thresholds, and a traceback uses the
+shift table of its own dwell even after later dwells have started.
+
+Report port
+-----------
+
+The tracker sees a valid/ready port on ``clk_core``. ``rpt_valid`` and ``rpt_data`` come
+from the head of an eight-entry report queue, and ``rpt_data`` holds while ``rpt_valid``
+is 1 and ``rpt_ready`` is 0. The field layout is given in the interface note (Reports).
+
+* Reports leave in decision order (map, range, beat half, Doppler).
+* Without back-pressure a report follows its threshold decision by at most 15
+  ``clk_core`` cycles.
+* The traceback starts at most one detection every second cycle, so a tracker that takes
+  a report every second cycle never holds it back. Detections that arrive faster wait in
+  the 16-entry candidate queue. When the tracker takes fewer reports, the report queue and
+  then the candidate queue fill, and detections are dropped and counted in ``DROP_FULL``
+  or ``DROP_STALE`` as the interface note (Detections and drops) states. The map input
+  keeps its full rate in every case.
+* A core reset empties the queues, and reports not yet taken are lost.
+* Once traffic has stopped and the queues are empty, ``DETECTIONS`` equals ``REPORTS``
+  plus ``DROP_FULL`` plus ``DROP_STALE``.
+
+Sample bus
+----------
+
+``smp_out`` repeats ``smp_in`` exactly two ``clk_smp`` cycles later, as the FFT stages
+expect. One register sits at the west edge behind ``smp_in`` and one at the east edge in
+front of ``smp_out``. The bus has no handshake and no valid bit. While ``rst_smp_n`` is low
+``smp_out`` is 0, and after release the bus runs again with the same latency.
+
+Scan and test modes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``test_scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as in the clock table
+   * - ``shift``
+     - 1
+     - 1
+     - all three at 40 ns (25 MHz)
+
+* ``test_mode`` bypasses the reset synchronizers, so the reset pins act directly on the
+  flip-flops. The tester must hold all three resets high during shift.
+* ``test_scan_en`` selects the scan path of every flip-flop and opens every clock gate.
+* There are ten chains, each inside one clock domain: eight on ``clk_core``, one on
+  ``clk_smp`` and one on ``clk_reg``. No chain ends on the first stage of a synchronizer.
+* ``scan_in`` and ``scan_out`` are timed at 18 ns in shift. ``scan_out`` is 0 in the RTL
+  and is driven by the chains once scan is inserted.
