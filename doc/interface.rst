@@ -176,6 +176,9 @@ Ports
      - south
      - scan chain outputs (0 in the RTL, driven by the chains after scan insertion)
 
+Scan chains 0 to 7 (``scan_in[7:0]``, ``scan_out[7:0]``) hold ``clk_core`` flops, chain 8 the
+``clk_smp`` flops and chain 9 the ``clk_reg`` flops.
+
 In function mode ``test_mode`` and ``test_scan_en`` are held at 0.
 
 Map input
@@ -262,6 +265,9 @@ The register port is a four-phase handshake on ``clk_reg``:
 #. The master lowers ``reg_req``.
 #. The block lowers ``reg_ack``. The master raises ``reg_req`` again only after it has seen
    ``reg_ack`` at 0.
+
+``reg_rdata`` holds the data of the last read until the next read is acknowledged. A write
+leaves it unchanged.
 
 Only one access is in flight at a time, so accesses never meet each other. An access takes
 effect at one ``clk_core`` edge, about three ``clk_reg`` cycles after ``reg_req`` rises,
@@ -361,6 +367,9 @@ Writing 0 to a bit changes nothing, and writing 1 to a pending table leaves it p
 * Shift table: the same rule, but only for the first map of a dwell. A pending shift table
   waits through the other maps of the dwell.
 * A shadow write that meets a map start at the same edge is not seen by that map.
+* An apply write at the edge of a map start, to a table that was already pending, sets the
+  pending bit again after that map has taken the table, so the next map (or dwell) takes it
+  once more.
 * The new values travel down the pipeline with the map's first beat. The last beats of the
   previous map, and its tracebacks, keep the values of their own map and dwell. Tracebacks
   use the shift table of the detection's dwell, even after later dwells have started.
@@ -383,7 +392,9 @@ synchronizer and the handshake that the reset must clear.
      - 120 ns (three ``clk_reg`` periods)
      - ``map_ready`` and ``rpt_valid`` are 0. All core state clears: registers return to
        their reset values, the candidate and report queues and running tracebacks are
-       emptied. A register request is not acknowledged.
+       emptied. A register request is not acknowledged, except that an acknowledge already
+       on its way may still raise ``reg_ack`` in the first two ``clk_reg`` cycles of the
+       reset, for an access performed before it.
      - The input stage discards beats until ``map_first``. That map is map 0 and starts a
        dwell. A register request that was waiting is performed and acknowledged. A write
        that had been performed just before the reset may be performed again with the same
