@@ -1,0 +1,1 @@
+tbd_good.v
