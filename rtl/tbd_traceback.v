@@ -1,0 +1,265 @@
+// Traceback: follows each detection six subdwells back through the backpointer macros.
+module tbd_traceback (
+  input          clk,
+  input          rst_n,
+  input          start_valid,
+  output         start_ready,
+  input  [7:0]   start_map,
+  input  [1:0]   start_tag,
+  input  [8:0]   start_row,
+  input  [3:0]   start_doppler,
+  input  [15:0]  start_metric,
+  input  [3:0]   start_bp,
+  input  [191:0] shift_copies,
+  output [7:0]   bp_read,
+  output [71:0]  bp_read_addr,
+  output [31:0]  bp_read_doppler,
+  input  [31:0]  bp_nibble,
+  input  [3:0]   rpt_count,
+  output         rpt_push,
+  output [63:0]  rpt_entry,
+  output [3:0]   rpt_reserved
+);
+
+  // Even stage 2j-2 takes bp(j), read while the traceback was two stages earlier, and
+  // drives the read of bp(j+1) in the macro of map n-j. Odd stages wait for the macro.
+  localparam STAGES = 11;
+  localparam WALK_STAGES = 9;
+  localparam TAG_STAGES = 8;
+  localparam DRIVES = 5;
+
+  // shift-table entry of one Doppler bin in one dwell's copy
+  function [3:0] shift_of;
+    input [191:0] copies;
+    input [1:0]   tag;
+    input [3:0]   doppler;
+    reg   [63:0]  table_copy;
+    begin
+      case (tag)
+        2'd1:    table_copy = copies[127:64];
+        2'd2:    table_copy = copies[191:128];
+        default: table_copy = copies[63:0];
+      endcase
+      shift_of = table_copy[4*doppler +: 4];
+    end
+  endfunction
+
+  // range - s(d) - 1, so a step only adds bp/3
+  function [8:0] step_base;
+    input [8:0] range;
+    input [3:0] shift;
+    begin
+      step_base = range - {{5{shift[3]}}, shift} - 9'd1;
+    end
+  endfunction
+
+  // bp/3 in [3:2], bp%3 in [1:0]
+  function [3:0] offsets;
+    input [3:0] bp;
+    begin
+      case (bp)
+        4'd1:    offsets = {2'd0, 2'd1};
+        4'd2:    offsets = {2'd0, 2'd2};
+        4'd3:    offsets = {2'd1, 2'd0};
+        4'd4:    offsets = {2'd1, 2'd1};
+        4'd5:    offsets = {2'd1, 2'd2};
+        4'd6:    offsets = {2'd2, 2'd0};
+        4'd7:    offsets = {2'd2, 2'd1};
+        4'd8:    offsets = {2'd2, 2'd2};
+        default: offsets = {2'd0, 2'd0};
+      endcase
+    end
+  endfunction
+
+  // STAGE REGISTERS
+
+  reg  [STAGES-1:0]        stage_valid;
+  reg  [8*STAGES-1:0]      stage_map;
+  reg  [2*TAG_STAGES-1:0]  stage_tag;
+  reg  [16*STAGES-1:0]     stage_metric;
+  reg  [9*STAGES-1:0]      stage_row;          // detected cell
+  reg  [4*STAGES-1:0]      stage_cell_doppler; // detected cell
+  reg  [9*WALK_STAGES-1:0] stage_range;        // even stages: range - s(d) - 1
+  reg  [4*WALK_STAGES-1:0] stage_doppler;
+  reg  [20*STAGES-1:0]     stage_track;        // bp1 to bp5, 15 until known
+
+  wire [9*WALK_STAGES-1:0]     pass_range;
+  wire [4*WALK_STAGES-1:0]     pass_doppler;
+  wire [20*(STAGES-1)-1:0]     pass_track;
+
+  wire [8*DRIVES-1:0] drive_macro;
+  wire [9*DRIVES-1:0] drive_range;
+  wire [4*DRIVES-1:0] drive_doppler;
+  wire [DRIVES-1:0]   drive_fetch;
+
+  // START
+
+  reg  [2:0] in_flight;
+  wire       start;
+  wire [8:0] start_base;
+
+  assign rpt_reserved = rpt_count + {1'b0, in_flight};
+  assign start_ready = ~stage_valid[0] & (rpt_reserved < 4'd8);
+  assign start = start_valid & start_ready;
+  assign start_base = step_base(start_row, shift_of(shift_copies, start_tag, start_doppler));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= 3'd0;
+    end else begin
+      in_flight <= in_flight + {2'd0, start} - {2'd0, rpt_push};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= {STAGES{1'b0}};
+      stage_map <= {8*STAGES{1'b0}};
+      stage_tag <= {2*TAG_STAGES{1'b0}};
+      stage_metric <= {16*STAGES{1'b0}};
+      stage_row <= {9*STAGES{1'b0}};
+      stage_cell_doppler <= {4*STAGES{1'b0}};
+      stage_range <= {9*WALK_STAGES{1'b0}};
+      stage_doppler <= {4*WALK_STAGES{1'b0}};
+      stage_track <= {20*STAGES{1'b1}};
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], start};
+      stage_map <= {stage_map[8*(STAGES-1)-1:0], start_map};
+      stage_tag <= {stage_tag[2*(TAG_STAGES-1)-1:0], start_tag};
+      stage_metric <= {stage_metric[16*(STAGES-1)-1:0], start_metric};
+      stage_row <= {stage_row[9*(STAGES-1)-1:0], start_row};
+      stage_cell_doppler <= {stage_cell_doppler[4*(STAGES-1)-1:0], start_doppler};
+      stage_range <= {pass_range[9*(WALK_STAGES-1)-1:0], start_base};
+      stage_doppler <= {pass_doppler[4*(WALK_STAGES-1)-1:0], start_doppler};
+      stage_track <= {pass_track, {16{1'b1}}, start_bp};
+    end
+  end
+
+  // STEPS
+
+  genvar stage;
+  generate
+    for (stage = 0; stage < STAGES - 1; stage = stage + 1) begin : gen_stage
+      wire [19:0] track = stage_track[20*stage+19:20*stage];
+
+      if (stage % 2 == 1 && stage < WALK_STAGES) begin : gen_wait
+        wire [8:0] range = stage_range[9*stage+8:9*stage];
+        wire [3:0] doppler = stage_doppler[4*stage+3:4*stage];
+        wire [1:0] tag = stage_tag[2*stage+1:2*stage];
+
+        assign pass_range[9*stage+8:9*stage] = step_base(range, shift_of(shift_copies, tag, doppler));
+        assign pass_doppler[4*stage+3:4*stage] = doppler;
+        assign pass_track[20*stage+19:20*stage] = track;
+      end
+
+      if (stage % 2 == 0) begin : gen_step
+        localparam [31:0] STEP = stage / 2;
+        localparam [2:0]  TARGET = STEP[2:0] + 3'd1;
+
+        wire [2:0]  map_macro = stage_map[8*stage+2:8*stage];   // macro written by this map
+        wire [8:0]  base = stage_range[9*stage+8:9*stage];
+        wire [3:0]  doppler = stage_doppler[4*stage+3:4*stage];
+        wire [2:0]  target = map_macro - TARGET;
+        wire [3:0]  bp;
+        wire [3:0]  offset;
+        wire [19:0] track_next;
+
+        // bp1 comes with the start, later ones from the macro read two stages ago
+        if (stage == 0) begin : gen_first
+          assign bp = track[3:0];
+          assign track_next = track;
+        end else begin : gen_read
+          wire [2:0] source = map_macro - STEP[2:0];
+          wire [3:0] nibble = bp_nibble[4*source +: 4];
+          wire       walking = (track[4*STEP-1:4*STEP-4] != 4'd15);
+
+          assign bp = walking ? nibble : 4'd15;
+          assign track_next = (track & ~(20'hF << (4*STEP))) | ({16'd0, bp} << (4*STEP));
+        end
+
+        assign offset = offsets(bp);
+        assign pass_range[9*stage+8:9*stage] = base + {7'd0, offset[3:2]};
+        assign pass_doppler[4*stage+3:4*stage] = doppler + {2'd0, offset[1:0]} - 4'd1;
+        assign pass_track[20*stage+19:20*stage] = track_next;
+
+        assign drive_macro[8*STEP+7:8*STEP] = {7'd0, stage_valid[stage]} << target;
+        assign drive_range[9*STEP+8:9*STEP] = pass_range[9*stage+8:9*stage];
+        assign drive_doppler[4*STEP+3:4*STEP] = pass_doppler[4*stage+3:4*stage];
+        assign drive_fetch[STEP] = (bp != 4'd15);
+      end
+
+      if (stage == WALK_STAGES) begin : gen_last_wait
+        assign pass_track[20*stage+19:20*stage] = track;
+      end
+    end
+  endgenerate
+
+  // MACRO PINS
+
+  reg [7:0]  read;
+  reg [71:0] read_address;
+  reg [31:0] read_doppler;
+  integer    step;
+  integer    macro;
+
+  // at most one step drives a macro, so the pins are an AND-OR of the steps
+  always @(*) begin
+    read = 8'd0;
+    read_address = 72'd0;
+    read_doppler = 32'd0;
+    for (step = 0; step < DRIVES; step = step + 1) begin
+      for (macro = 0; macro < 8; macro = macro + 1) begin
+        read[macro] = read[macro] | (drive_macro[8*step+macro] & drive_fetch[step]);
+        read_address[9*macro +: 9] = read_address[9*macro +: 9] | (drive_range[9*step +: 9] & {9{drive_macro[8*step+macro]}});
+        read_doppler[4*macro +: 4] = read_doppler[4*macro +: 4] | (drive_doppler[4*step +: 4] & {4{drive_macro[8*step+macro]}});
+      end
+    end
+  end
+
+  assign bp_read = read;
+  assign bp_read_addr = read_address;
+  assign bp_read_doppler = read_doppler;
+
+  // two steps on one macro would mean a map-order or stale-drop fault upstream
+  reg     double_read;
+  integer first;
+  integer second;
+
+  always @(*) begin
+    double_read = 1'b0;
+    for (first = 0; first < DRIVES; first = first + 1) begin
+      for (second = first + 1; second < DRIVES; second = second + 1) begin
+        double_read = double_read | (drive_fetch[first] & drive_fetch[second] & (|(drive_macro[8*first +: 8] & drive_macro[8*second +: 8])));
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!double_read);
+    end
+  end
+
+  // REPORT
+
+  wire [19:0] last_track = stage_track[20*(STAGES-1)+19:20*(STAGES-1)];
+  wire [7:0]  last_map = stage_map[8*(STAGES-1)+7:8*(STAGES-1)];
+  wire [2:0]  last_source = last_map[2:0] - 3'd5;
+  wire [3:0]  bp6;
+  reg  [2:0]  steps;
+  integer     field;
+
+  assign bp6 = (last_track[19:16] != 4'd15) ? bp_nibble[4*last_source +: 4] : 4'd15;
+
+  // backpointers before the first 15
+  always @(*) begin
+    steps = {2'd0, bp6 != 4'd15};
+    for (field = 0; field < 5; field = field + 1) begin
+      steps = steps + {2'd0, last_track[4*field +: 4] != 4'd15};
+    end
+  end
+
+  assign rpt_push = stage_valid[STAGES-1];
+  assign rpt_entry = {stage_metric[16*(STAGES-1)+15:16*(STAGES-1)], last_map, stage_row[9*(STAGES-1)+8:9*(STAGES-1)], stage_cell_doppler[4*(STAGES-1)+3:4*(STAGES-1)], steps, bp6, last_track};
+
+endmodule
