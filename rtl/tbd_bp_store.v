@@ -1,0 +1,70 @@
+// Backpointer store: one macro per subdwell, each with its own nibble select.
+module tbd_bp_store (
+  input          clk,
+  input          rst_n,
+  input          wr_valid,
+  input  [2:0]   wr_macro,
+  input  [8:0]   wr_row,
+  input          wr_half,
+  input  [31:0]  wr_bp,
+  input  [7:0]   rd_en,
+  input  [71:0]  rd_addr,
+  input  [31:0]  rd_doppler,
+  output [31:0]  rd_nibble
+);
+
+  // HALF-ROW WRITE
+
+  wire [63:0] write_mask;
+  wire [63:0] write_data;
+
+  assign write_mask = wr_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign write_data = {wr_bp, wr_bp};
+
+  // MACROS
+
+  genvar macro;
+  generate
+    for (macro = 0; macro < 8; macro = macro + 1) begin : gen_macro
+      localparam [2:0] INDEX = macro;
+
+      wire        write;
+      wire [8:0]  address;
+      wire [63:0] read_data;
+      reg  [3:0]  doppler;
+
+      assign write = wr_valid & (wr_macro == INDEX);
+      assign address = write ? wr_row : rd_addr[9*macro+8:9*macro];
+
+      tbd_sram u_sram (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .read  (rd_en[macro]),
+        .write (write),
+        .addr  (address),
+        .wdata (write_data),
+        .wmask (write_mask),
+        .rdata (read_data)
+      );
+
+      // nibble index, held until the next read
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          doppler <= 4'd0;
+        end else if (rd_en[macro]) begin
+          doppler <= rd_doppler[4*macro+3:4*macro];
+        end
+      end
+
+      assign rd_nibble[4*macro+3:4*macro] = read_data[4*doppler +: 4];
+
+      // a read that meets the write would return nothing and corrupt the track
+      always @(posedge clk) begin
+        if (rst_n) begin
+          assert (!(rd_en[macro] & write));
+        end
+      end
+    end
+  endgenerate
+
+endmodule
