@@ -27,8 +27,9 @@ First review
        is written.
      - Candidates start in decision order from one queue. A candidate of map m is dropped
        at the first backpointer write of map m+2.
-     - ``boundary`` run against the model; assertion in the backpointer store that no macro
-       is read twice, or read and written, in one cycle (every run).
+     - ``boundary`` run against the model; assertions that no backpointer macro is read
+       twice (in the traceback) or read and written (in the backpointer store) in one cycle,
+       active in every run.
    * - R2
      - high
      - A new shift table takes effect at a dwell start while tracebacks of the previous

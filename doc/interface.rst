@@ -248,7 +248,11 @@ centre. The value 15 means that the track starts in that map. Once one backpoint
 the rest are 15, and ``steps`` counts the backpointers before the first 15.
 
 Reports leave in decision order: by map, then by range, then by beat half, then by Doppler.
-Without contention, a report follows the threshold decision by at most 15 cycles. With
+Without contention, that is when no earlier detection is still waiting to start, a report
+follows the threshold decision by at most 15 cycles. The traceback latency is counted from
+the edge that registers the decision to the edge after which ``rpt_valid`` is first 1.
+Detections of one beat start two cycles apart, so the detection in the third hit lane of a
+beat waits four cycles behind the first two. With
 ``rpt_ready`` held low, reports wait in an eight-entry queue, detections wait in a
 candidate queue, and detections that cannot wait are dropped and counted (see
 Detections and drops).
@@ -421,11 +425,11 @@ started one at a time in lane order. The queue holds 16 bursts. A traceback star
 every second cycle, and only when a report-queue entry can be reserved for it, so a started
 traceback always completes and its report is never lost.
 
-* A burst that finds the candidate queue full is dropped, and its detections add to
-  ``DROP_FULL``.
-* A detection of map ``m`` that has not started before the first backpointer write of map
-  ``m+2`` is dropped and counted in ``DROP_STALE``. Its macro would otherwise be overwritten
-  while it is read.
+* A burst that finds 16 bursts in the candidate queue at the edge that would write it is
+  dropped, even if the head leaves at that edge, and its detections add to ``DROP_FULL``.
+* A detection of map ``m`` that has not started by the edge of the first backpointer write
+  of map ``m+2`` is dropped and counted in ``DROP_STALE``. Its track reads macros ``m-1`` to
+  ``m-5``, and the macros written from map ``m+3`` on would meet them.
 
 Every detection is therefore reported, or counted once in ``DROP_FULL`` or ``DROP_STALE``,
 and ``DETECTIONS`` equals ``REPORTS`` plus both drop counters once traffic has stopped and
