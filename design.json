@@ -35,7 +35,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=isolated", "+test=sample", "+test=boundary", "+test=dwells",
+                 "+test=gaps", "+test=cluster", "+test=apply", "+test=resets", "+test=framing",
+                 "+test=registers"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tbd_model.py",
