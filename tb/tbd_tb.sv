@@ -484,13 +484,9 @@ module tbd_tb;
   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                                  output logic [31:0] value, output int outcome);
     int cycles;
-    forever begin
-      wait (!master_busy);
-      if (!master_busy) begin
-        master_busy = 1;
-        break;
-      end
-    end
+    while (master_busy)
+      @(negedge clk_reg);
+    master_busy = 1;
     value = 0;
     outcome = DONE;
     cycles = 0;
@@ -572,9 +568,10 @@ module tbd_tb;
     int slot;
     logic [31:0] value;
     int outcome;
-    wait (queue_head == 0 && queue_tail == 0);
+    @(negedge clk_reg);
     forever begin
-      wait (queue_head != queue_tail);
+      while (queue_head == queue_tail)
+        @(negedge clk_reg);
       worker_active = 1;
       slot = queue_head % QUEUE_SIZE;
       register_access(queue_kind[slot] == OPERATION_WRITE, queue_address[slot], queue_data[slot], value, outcome);
@@ -613,7 +610,8 @@ module tbd_tb;
   end
 
   task automatic wait_register_idle();
-    wait (register_idle());
+    while (!register_idle())
+      @(negedge clk_core);
   endtask
 
   task automatic read_register(input logic [7:0] address, output logic [31:0] value);
@@ -669,7 +667,13 @@ module tbd_tb;
         flight_done = 1;
       end
     join_none
-    wait (reg_req === 1'b1);
+    while (reg_req !== 1'b1)
+      @(reg_req);
+  endtask
+
+  task automatic wait_flight();
+    while (!flight_done)
+      @(negedge clk_reg);
   endtask
 
   function automatic logic [31:0] reset_value(input logic [7:0] address);
@@ -688,7 +692,7 @@ module tbd_tb;
     release_ns = $realtime;
     segment++;
     if (delay > 0) begin
-      wait (flight_done);
+      wait_flight();
       if (all) begin
         read_register(address, value);
         if (value != reset_value(address))
@@ -720,7 +724,7 @@ module tbd_tb;
     end
     pulse_resets(0, 0, 1);
     if (delay > 0) begin
-      wait (flight_done);
+      wait_flight();
       read_register(address, value);
       if (flight_outcome == ABORTED && value != previous && value != data)
         fail($sformatf("register %h reads %h after a register-port reset, neither %h nor %h", address, value,
@@ -775,7 +779,7 @@ module tbd_tb;
           rst_reg_n = 1;
         end
         release_ns = $realtime;
-        wait (flight_done);
+        wait_flight();
         if (!write && flight_outcome == DONE && flight_value != ID_VALUE)
           fail($sformatf("ID read %h across a reset", flight_value));
         if (flight_outcome == DONE)
@@ -837,7 +841,8 @@ module tbd_tb;
           push(OPERATION_WRITE, address, data, 0, 0);
         else
           push(OPERATION_STATUS, STATUS, data, 0, 0);
-        wait (reg_req === 1'b1);
+        while (reg_req !== 1'b1)
+          @(reg_req);
         core_cycles(argument);
       end
       CHOICE: begin
@@ -891,16 +896,19 @@ module tbd_tb;
         while (next < event_count && inline_event(next))
           next++;
         source_limit = next < event_count ? event_beat(next) : beat_count;
-        wait (source_index >= event_beat(index));
+        while (source_index < event_beat(index))
+          @(negedge clk_core);
       end else begin
         source_limit = event_beat(index);
-        wait (source_index == event_beat(index) && !source_begun && !offering);
+        while (source_index != event_beat(index) || source_begun || offering)
+          @(negedge clk_core);
       end
       run_event(index);
       index++;
     end
     source_limit = beat_count;
-    wait (source_index == beat_count);
+    while (source_index != beat_count)
+      @(negedge clk_core);
     drain();
   endtask
 
