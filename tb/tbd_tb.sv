@@ -261,6 +261,27 @@ module tbd_tb;
   longint received_first_edge [RECEIVED_MAX];
   int received_count;
   int background_pending;                       // background writes not yet done
+  int segment_maps;                             // maps started since the last core reset
+  longint segment_map_edge [256];
+  longint segment_map_lows [256];
+  longint ready_lows;                           // clk_core rises with rpt_ready low
+
+  // A detection of map m that started before the first backpointer write of map m+2 has its
+  // report at the head of the queue within its traceback time plus one rise with rpt_ready
+  // high for each of the seven reports ahead, so a later report means a stale start.
+  task automatic check_stale(input logic [63:0] word);
+    int map_number;
+    longint cutoff;
+    longint lows;
+    map_number = int'(word[47:40]);
+    if (map_number + 2 >= segment_maps || map_number + 2 >= 256)
+      return;
+    cutoff = segment_map_edge[map_number + 2] + 5;
+    lows = ready_lows - segment_map_lows[map_number + 2];
+    if (report_first_edge > cutoff + 15 + 8 + lows + 2)
+      fail($sformatf("report %s at rise %0d, after its map went stale at rise %0d", report_text(word),
+                     report_first_edge, cutoff));
+  endtask
 
   task automatic drive_idle_beat();
     map_valid <= 0;
@@ -307,6 +328,11 @@ module tbd_tb;
           map_start_ns[map_starts] = $realtime;
         end
         map_starts++;
+        if (segment_maps < 256) begin
+          segment_map_edge[segment_maps] = core_edge;
+          segment_map_lows[segment_maps] = ready_lows;
+        end
+        segment_maps++;
         last_start_edge = core_edge;
         idle_since_start = 0;
         beats_since_start = 0;
@@ -367,6 +393,7 @@ module tbd_tb;
       received_first_edge[received_count] = report_first_edge;
       received_count++;
       reports_since_clear++;
+      check_stale(rpt_data_seen);
     end else if (rpt_valid_seen && !core_reset_seen) begin
       if (rpt_valid !== 1'b1 || rpt_data !== rpt_data_seen)
         fail($sformatf("report changed while held: %s", report_text(rpt_data_seen)));
@@ -382,9 +409,13 @@ module tbd_tb;
     rpt_valid_seen = rpt_valid === 1'b1;
     rpt_data_seen = rpt_data;
     report_quiet = rpt_valid === 1'b1 ? 0 : report_quiet + 1;
+    if (rst_core_n !== 1'b1)
+      segment_maps = 0;
     core_reset_seen = rst_core_n !== 1'b1;
 
     // report ready pattern
+    if (rpt_ready !== 1'b1)
+      ready_lows++;
     case (ready_mode)
       READY_HIGH: rpt_ready <= 1;
       READY_ALTERNATE: begin
@@ -1142,6 +1173,8 @@ module tbd_tb;
     map_ready_low = 0;
     map_ready_low_worst = 0;
     map_starts = 0;
+    segment_maps = 0;
+    ready_lows = 0;
     last_start_edge = 0;
     idle_since_start = 0;
     beats_since_start = 0;
