@@ -1,0 +1,65 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+cases=tests/cases
+scratch=build/checks/faults
+mkdir -p "$scratch"
+failures=0
+runs=0
+
+# expect STATUS TEXT COMMAND...: the command exits with STATUS (0 or nonzero) and prints TEXT
+expect() {
+  local status=$1 text=$2
+  shift 2
+  runs=$((runs + 1))
+  local name=$scratch/run_$runs.log
+  "$@" >"$name" 2>&1
+  local code=$?
+  if { [ "$status" = 0 ] && [ "$code" != 0 ]; } || { [ "$status" != 0 ] && [ "$code" = 0 ]; }; then
+    echo "WRONG  exit $code, expected $([ "$status" = 0 ] && echo 0 || echo nonzero): $*"
+    tail -3 "$name" | sed 's/^/       /'
+    failures=$((failures + 1))
+  elif ! grep -qF -- "$text" "$name"; then
+    echo "WRONG  no '$text' from: $*"
+    tail -3 "$name" | sed 's/^/       /'
+    failures=$((failures + 1))
+  else
+    echo "right  exit $code, '$text': $*"
+  fi
+}
+
+# FOUR-STATE SIMULATION
+expect 0 "four_state_sim PASS" python3 scripts/four_state_sim.py $cases/four_state/good.f
+expect 1 "rpt_valid is x" python3 scripts/four_state_sim.py $cases/four_state/broken.f
+
+# CURRENT DENSITY
+expect 0 "check_em PASS" python3 scripts/check_em.py $cases/check_em/grid.def $cases/check_em/within
+expect 1 "Metal5 reaches 78.1% of the LEF limit" \
+  python3 scripts/check_em.py $cases/check_em/grid.def $cases/check_em/over
+
+# CLOCK REPORT
+clock_case() {
+  env CLOCK_DB=$cases/clock_report/$1.def CLOCK_SDC=$cases/clock_report/clock.sdc \
+    openroad -no_splash -exit scripts/clock_report.tcl
+}
+expect 0 "clock_report PASS" clock_case balanced
+expect 1 "u_store.u_sram.u_macro/A_CLK arrives" clock_case late_macro
+expect 1 "clock_registers_net drives 9 loads" clock_case wide_leaf
+
+# SCAN SHIFT
+expect 0 "check_scan_shift PASS" \
+  python3 scripts/check_scan_shift.py $cases/scan_shift/scan_good.v $cases/scan_shift/chains.txt scan_case
+expect 1 "chain 0 (clk_core, 5 flops)" \
+  python3 scripts/check_scan_shift.py $cases/scan_shift/scan_broken.v $cases/scan_shift/chains.txt scan_case
+
+# SUPPLY TAPS AND PINS
+python3 $cases/check_grid/make_grid_cases.py $scratch/grid || failures=$((failures + 1))
+expect 0 "check_grid PASS" python3 scripts/check_grid.py $scratch/grid/grid_as_specified.def
+expect 1 "the tap at north 3/10 is VSS" python3 scripts/check_grid.py $scratch/grid/grid_swapped_tap.def
+
+if [ "$failures" != 0 ]; then
+  echo "SCRIPT FAULTS FAIL: $failures cases went wrong"
+  exit 1
+fi
+echo "SCRIPT FAULTS PASS: every check passes its good case and fails its bad one"
