@@ -178,8 +178,10 @@ def supply_shapes(net):
             for shape in pin.getGeometry():
                 if shape.getTechLayer() is None or shape.getTechLayer().getType() != "ROUTING":
                     continue
-                target = wires if instance.getMaster().isBlock() else cells
-                target.add(shape.getTechLayer().getName(), placed(instance, shape), None)
+                if instance.getMaster().isBlock():
+                    wires.add(shape.getTechLayer().getName(), placed(instance, shape), "macro pins")
+                else:
+                    cells.add(shape.getTechLayer().getName(), placed(instance, shape), None)
     return wires, vias, cells
 
 
@@ -242,11 +244,12 @@ for path in files:
                 if first not in limits:
                     fail(f"{path}:{number}: {first} has no DCCURRENTDENSITY in the LEF")
                 middle = ((x0 + x1) // 2, (y0 + y1) // 2)
-                widths = []
-                for box, _ in wires.around(first, *middle):
+                widths, owners = [], set()
+                for box, owner in wires.around(first, *middle):
                     if inside((x0, y0), box) and inside((x1, y1), box):
                         dx, dy = box[2] - box[0], box[3] - box[1]
                         widths.append(dy if y0 == y1 and x0 != x1 else dx if x0 == x1 and y0 != y1 else min(dx, dy))
+                        owners.add(owner)
                 if not widths:
                     if any(inside((x0, y0), box) or inside((x1, y1), box)
                            for box, _ in cells.around(first, x0, y0) + cells.around(first, x1, y1)):
@@ -257,8 +260,9 @@ for path in files:
                 width_um = max(widths) / units
                 ratio = MARGIN * amperes * 1e3 / (limits[first][1] * width_um)
                 where = f"{x0 / units:.2f},{y0 / units:.2f} to {x1 / units:.2f},{y1 / units:.2f}, {width_um:g} um wide"
-                if ratio > worst.get(first, (-1,))[0]:
-                    worst[first] = (ratio, where, net.getName())
+                key = first if None in owners else f"{first} (macro pins)"
+                if ratio > worst.get(key, (-1,))[0]:
+                    worst[key] = (ratio, where, net.getName())
             else:
                 pair = tuple(sorted((first, second)))
                 # The solver joins a via to nearby nodes of both layers, which need not lie inside it.
@@ -300,12 +304,13 @@ print(f"{MARK}limits: DCCURRENTDENSITY AVERAGE of {tech_lef().name}, per um of w
       "the LEF names no temperature, so its figures are taken as the 125 C limits")
 order = {layer.getName(): layer.getNumber() for layer in tech.getDB().getTech().getLayers()}
 over = []
-for layer in sorted(worst, key=lambda name: order.get(name, 0)):
-    ratio, where, net_name = worst[layer]
-    unit = "mA/um" if limits[layer][0] == "ROUTING" else "mA/cut"
-    print(f"{MARK}{layer:10s} {100 * ratio:7.2f}% of {limits[layer][1]:g} {unit}  {net_name} at {where}")
+for key in sorted(worst, key=lambda name: (order.get(name.split()[0], 0), name)):
+    ratio, where, net_name = worst[key]
+    kind, limit = limits[key.split()[0]]
+    unit = "mA/um" if kind == "ROUTING" else "mA/cut"
+    print(f"{MARK}{key:20s} {100 * ratio:7.2f}% of {limit:g} {unit}  {net_name} at {where}")
     if ratio > SHARE:
-        over.append((ratio, layer))
+        over.append((ratio, key))
 
 summary = f"{segments - in_cells:,} grid segments ({in_cells:,} into cell pins not judged) of {', '.join(sorted(nets_read))} at {MARGIN} times the current"
 if over:

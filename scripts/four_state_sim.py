@@ -53,11 +53,10 @@ def design_files():
 
 
 # ARGUMENTS
+# The RTL holds kit cells (clock gates) and the SRAM macro, so the kit's models always come along.
 arguments = sys.argv[1:]
-with_kit = "--kit" in arguments
-arguments = [argument for argument in arguments if argument != "--kit"]
 if any(argument.startswith("-") for argument in arguments):
-    fail(f"unknown option among {' '.join(arguments)}; usage: four_state_sim.py [--kit] [FILE.v | LIST.f ...]")
+    fail(f"unknown option among {' '.join(arguments)}; usage: four_state_sim.py [FILE.v | LIST.f ...]")
 
 sources = []
 for argument in arguments:
@@ -65,8 +64,7 @@ for argument in arguments:
     sources += read_list(path) if path.suffix == ".f" and path.is_file() else [path]
 if not sources:
     sources = design_files()
-if with_kit:
-    sources += kit_models()
+sources += kit_models()
 
 missing = [str(path) for path in sources + [HARNESS] if not path.is_file()]
 if missing:
