@@ -10,6 +10,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+# pdngen's fill on via-stack landings, which may sit on any layer
+PATCH_UM = 5.0
 MARK = "GRID| "
 USAGE = "usage: check_grid.py DATABASE.odb|DATABASE.def [SPEC.rst INTERFACE.rst]"
 EDGES = ("north", "south", "east", "west")
@@ -177,6 +179,7 @@ if __name__ == "__main__":
         fail("no supply net")
     strap_widths = Counter()
     shapes = 0
+    patches = 0
     for net in supplies:
         for swire in net.getSWires():
             for box in swire.getWires():
@@ -186,7 +189,9 @@ if __name__ == "__main__":
                 layer = box.getTechLayer().getName()
                 kind = box.getWireShapeType()
                 where = f"{net.getName()} {layer} {kind} at {box.xMin() / units:.2f},{box.yMin() / units:.2f}"
-                if layer not in grid_layers:
+                if kind == "DRCFILL" and max(box.getDX(), box.getDY()) <= PATCH_UM * units:
+                    patches += 1
+                elif layer not in grid_layers:
                     problems.append(f"{where}: the grid is on {', '.join(sorted(grid_layers))} only")
                 elif layer in followpin and kind != "FOLLOWPIN":
                     problems.append(f"{where}: {layer} holds follow-pin rails only")
@@ -201,7 +206,8 @@ if __name__ == "__main__":
     if not strap_widths:
         fail(f"no {tap_layer} strap to take the strap width from")
     strap = strap_widths.most_common(1)[0][0] / units
-    print(f"{MARK}grid on {', '.join(sorted(grid_layers))}, {shapes} supply shapes, {tap_layer} straps {strap:g} um")
+    print(f"{MARK}grid on {', '.join(sorted(grid_layers))}, {shapes} supply shapes ({patches} via-stack fill patches), "
+          f"{tap_layer} straps {strap:g} um")
 
     # SUPPLY TAPS
     expected = {(edge, fraction): net for edge, fraction, net in taps}

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import json
 import os
 import random
 import re
@@ -11,7 +12,7 @@ WORK = ROOT / "build" / "checks" / "scan_shift"
 PERIOD_NS = 40.0
 EXTRA_SHIFTS = 16
 TIMEOUT_S = 3600
-USAGE = "usage: check_scan_shift.py NETLIST.v CHAINS.txt [TOP]"
+USAGE = "usage: check_scan_shift.py NETLIST.v CHAINS.txt|CHAINS.json [TOP]"
 
 
 def fail(text):
@@ -19,7 +20,35 @@ def fail(text):
     sys.exit(1)
 
 
+def read_chain_json(path):
+    """The flow's chain list: {"chains": [{"scan_in": "scan_in[k]", "scan_out": "scan_out[k]", "clock", "length"}]}."""
+    try:
+        entries = json.loads(path.read_text())["chains"]
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"{path}: no chain list ({error})")
+    chains = {}
+    for number, entry in enumerate(entries):
+        try:
+            index = int(re.fullmatch(r"scan_in\[(\d+)\]", entry["scan_in"]).group(1))
+            if entry["scan_out"] != f"scan_out[{index}]":
+                fail(f"{path}: chain {number} goes from {entry['scan_in']} to {entry['scan_out']}")
+            clock, length = entry["clock"], int(entry["length"])
+        except (AttributeError, KeyError, TypeError, ValueError):
+            fail(f"{path}: unread chain entry {number}")
+        if "flops" in entry and len(entry["flops"]) != length:
+            fail(f"{path}: chain {index} lists {len(entry['flops'])} flops for a length of {length}")
+        if index in chains or length < 1:
+            fail(f"{path}: chain {index} listed twice or empty")
+        chains[index] = (clock, length)
+    return chains
+
+
 def read_chains(path):
+    if path.suffix == ".json":
+        chains = read_chain_json(path)
+        if sorted(chains) != list(range(len(chains))) or not chains:
+            fail(f"{path}: chains are not numbered 0 to {len(chains) - 1}")
+        return chains
     chains = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         text = line.split("#")[0].strip()

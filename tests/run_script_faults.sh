@@ -52,6 +52,8 @@ expect 0 "check_scan_shift PASS" \
   python3 scripts/check_scan_shift.py $cases/scan_shift/scan_good.v $cases/scan_shift/chains.txt scan_case
 expect 1 "chain 0 (clk_core, 5 flops)" \
   python3 scripts/check_scan_shift.py $cases/scan_shift/scan_broken.v $cases/scan_shift/chains.txt scan_case
+expect 1 "chain 0 (clk_core, 5 flops)" \
+  python3 scripts/check_scan_shift.py $cases/scan_shift/scan_broken.v $cases/scan_shift/chains.json scan_case
 
 # SUPPLY TAPS AND PINS
 python3 $cases/check_grid/make_grid_cases.py $scratch/grid || failures=$((failures + 1))
