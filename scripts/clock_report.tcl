@@ -96,15 +96,17 @@ if {[string match "*.def" $database]} {
 set ::clock_tree_built 1
 read_sdc $constraints
 if {$parasitics ne ""} {
-    if {![file isfile $parasitics/$corner.spef]} {
-        fail "missing $parasitics/$corner.spef"
+    # signoff names its files by corner, such as slow_1p08V_125C.spef
+    set spef [glob -nocomplain -directory $parasitics ${corner}.spef ${corner}_*.spef]
+    if {[llength $spef] != 1} {
+        fail "no single $corner SPEF in $parasitics ([llength $spef] found)"
     }
     # signoff writes a flat layout's SPEF with another divider, since a slash is part of a name there
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $parasitics/$corner.spef] 1]
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} [lindex $spef 0]] 1]
     sta::set_path_divider $divider
-    read_spef $parasitics/$corner.spef
+    read_spef [lindex $spef 0]
     sta::set_path_divider /
-    set parasitics_source "[file tail $parasitics/$corner.spef]"
+    set parasitics_source [file tail [lindex $spef 0]]
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
