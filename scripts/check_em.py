@@ -92,7 +92,6 @@ if os.environ.get("CHECK_EM_INSIDE") != "1":
     sys.exit(0 if run.returncode == 0 and shown[-1].startswith("check_em PASS") else 1)
 
 # INSIDE OPENROAD
-import odb  # noqa: E402
 from openroad import Design, Tech  # noqa: E402
 
 database, *current_arguments = sys.argv[1:]
