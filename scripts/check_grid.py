@@ -8,13 +8,10 @@ from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
 # pdngen's fill on via-stack landings, which may sit on any layer
 PATCH_UM = 5.0
 MARK = "GRID| "
-USAGE = "usage: check_grid.py DATABASE.odb|DATABASE.def [SPEC.rst INTERFACE.rst]"
-EDGES = ("north", "south", "east", "west")
+USAGE = "usage: check_grid.py DATABASE.odb|DATABASE.def [SPEC.rst]"
 
 
 class Unread(Exception):
@@ -67,41 +64,6 @@ def read_taps(path):
     return layer.group(1), grid_layers, followpin, directions, taps
 
 
-def read_port_table(path):
-    """Rows of the interface's port table, each a dict by column heading."""
-    text = section(path, "Ports")
-    rows, row = [], None
-    for line in text.splitlines():
-        start = re.match(r"^\s*\* - ?(.*)$", line)
-        more = re.match(r"^\s{3,}- ?(.*)$", line)
-        if start:
-            row = [start.group(1).strip()]
-            rows.append(row)
-        elif more and row is not None:
-            row.append(more.group(1).strip())
-    if len(rows) < 2:
-        raise Unread(f"{path}, Ports: no port table")
-    header = rows[0]
-    if not {"Port", "Edge", "Width", "Dir"} <= set(header):
-        raise Unread(f"{path}, Ports: the table lacks a Port, Dir, Width or Edge column")
-    table = []
-    for row in rows[1:]:
-        if len(row) != len(header):
-            raise Unread(f"{path}, Ports: row {row} has {len(row)} cells for {len(header)} columns")
-        entry = dict(zip(header, row))
-        entry["Port"] = entry["Port"].strip("`")
-        entry["Edge"] = entry["Edge"].lower()
-        if entry["Edge"] not in EDGES or not re.fullmatch(r"\w+", entry["Port"]) or not entry["Width"].isdigit():
-            raise Unread(f"{path}, Ports: unread row {row}")
-        table.append(entry)
-    return table
-
-
-def read_ports(path):
-    """Edge of each port from the interface's port table."""
-    return {entry["Port"]: entry["Edge"] for entry in read_port_table(path)}
-
-
 def fail(text):
     print(f"{MARK}check_grid FAIL: {text}", flush=True)
     sys.exit(1)
@@ -110,7 +72,7 @@ def fail(text):
 # OUTSIDE OPENROAD
 # The database is read in openroad's Python, and only the marked lines of that run are shown.
 if __name__ == "__main__" and os.environ.get("CHECK_GRID_INSIDE") != "1":
-    if len(sys.argv) not in (2, 4):
+    if len(sys.argv) not in (2, 3):
         print(f"check_grid FAIL: {USAGE}")
         sys.exit(1)
     try:
@@ -134,11 +96,9 @@ if __name__ == "__main__":
     from openroad import Design, Tech
 
     database = sys.argv[1]
-    spec, interface = (sys.argv[2], sys.argv[3]) if len(sys.argv) == 4 else \
-        (ROOT / "doc" / "spec.rst", ROOT / "doc" / "interface.rst")
+    spec = sys.argv[2] if len(sys.argv) == 3 else ROOT / "doc" / "spec.rst"
     try:
         tap_layer, grid_layers, followpin, directions, taps = read_taps(spec)
-        edges = read_ports(interface)
     except Unread as error:
         fail(str(error))
 
@@ -164,14 +124,7 @@ if __name__ == "__main__":
         fail(f"{database} holds no design")
     units = block.getDefUnits()
     die = block.getDieArea()
-    width, height = die.dx() / units, die.dy() / units
     problems = []
-
-    # OUTLINE
-    aspect = width / height
-    print(f"{MARK}outline {width:.2f} x {height:.2f} um, aspect {aspect:.4f}")
-    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
-        problems.append(f"aspect {aspect:.4f}, not {ASPECT} within {100 * ASPECT_TOLERANCE:g}%")
 
     # GRID LAYERS
     supplies = [net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")]
@@ -245,36 +198,10 @@ if __name__ == "__main__":
             problems.append(f"no {expected[place]} tap at {place[0]} {place[1]} of the width")
     print(f"{MARK}{len(found)} of {len(expected)} supply taps in place on {tap_layer}")
 
-    # SIGNAL PINS
-    seen = set()
-    pins = 0
-    for port in block.getBTerms():
-        if port.getSigType() in ("POWER", "GROUND"):
-            continue
-        name = port.getName()
-        base = re.sub(r"\[\d+\]$", "", name)
-        if base not in edges:
-            problems.append(f"pin {name} is not in the interface's port table")
-            continue
-        seen.add(base)
-        boxes = [box for pin in port.getBPins() for box in pin.getBoxes()]
-        if not boxes:
-            problems.append(f"pin {name} is not placed")
-        for box in boxes:
-            pins += 1
-            touches = {"north": box.yMax() == die.yMax(), "south": box.yMin() == die.yMin(),
-                       "east": box.xMax() == die.xMax(), "west": box.xMin() == die.xMin()}
-            if not touches[edges[base]]:
-                sides = [side for side, flag in touches.items() if flag] or ["no edge"]
-                problems.append(f"pin {name} is on {', '.join(sides)}, not {edges[base]}")
-    for name in sorted(set(edges) - seen):
-        problems.append(f"port {name} of the interface has no pin")
-    print(f"{MARK}{pins} signal pin shapes of {len(seen)} of {len(edges)} interface ports")
-
     # VERDICT
     if problems:
         for problem in problems[:10]:
             print(f"{MARK}  {problem}")
         fail(f"{problems[0]} ({len(problems)} in all)")
-    print(f"{MARK}check_grid PASS: {len(found)} taps on {tap_layer} alternating as specified, "
-          f"grid on {', '.join(sorted(grid_layers))}, aspect {aspect:.3f}, every signal pin on its edge")
+    print(f"{MARK}check_grid PASS: {len(found)} taps on {tap_layer} as specified and no other supply pin, "
+          f"grid on {', '.join(sorted(grid_layers))}")

@@ -55,10 +55,9 @@ expect 1 "chain 0 (clk_core, 5 flops)" \
 expect 1 "chain 0 (clk_core, 5 flops)" \
   python3 scripts/check_scan_shift.py $cases/scan_shift/scan_broken.v $cases/scan_shift/chains.json scan_case
 
-# SUPPLY TAPS AND PINS
-python3 $cases/check_grid/make_grid_cases.py $scratch/grid || failures=$((failures + 1))
-expect 0 "check_grid PASS" python3 scripts/check_grid.py $scratch/grid/grid_as_specified.def
-expect 1 "the tap at north 3/10 is VSS" python3 scripts/check_grid.py $scratch/grid/grid_swapped_tap.def
+# SUPPLY TAPS AND GRID LAYERS
+expect 0 "check_grid PASS" python3 scripts/check_grid.py $cases/check_grid/taps_as_specified.def
+expect 1 "the tap at north 3/10 is VSS" python3 scripts/check_grid.py $cases/check_grid/taps_swapped.def
 
 if [ "$failures" != 0 ]; then
   echo "SCRIPT FAULTS FAIL: $failures cases went wrong"
