@@ -49,6 +49,8 @@ module tbd_acs_lane (
   wire [20:0] pair_23 = select(entry[2], entry[3]);
   wire [20:0] pair_45 = select(entry[4], entry[5]);
   wire [20:0] pair_67 = select(entry[6], entry[7]);
+  wire [20:0] low_next = select(pair_01, pair_23);
+  wire [20:0] high_next = select(pair_45, pair_67);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,8 +62,8 @@ module tbd_acs_lane (
     end else begin
       magnitude_candidates <= magnitude;
       magnitude_compare <= magnitude_candidates;
-      group_low <= select(pair_01, pair_23);
-      group_high <= select(pair_45, pair_67);
+      group_low <= low_next;
+      group_high <= high_next;
       group_last <= entry[8];
     end
   end
@@ -69,6 +71,7 @@ module tbd_acs_lane (
   // COMPARE 2: THREE TO TWO TO ONE
 
   wire [20:0] group_eight = select(group_low, group_high);
+  wire [20:0] best_next = select(group_eight, group_last);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,7 +79,7 @@ module tbd_acs_lane (
       best <= 21'd0;
     end else begin
       magnitude_best <= magnitude_compare;
-      best <= select(group_eight, group_last);
+      best <= best_next;
     end
   end
 

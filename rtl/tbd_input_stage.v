@@ -20,7 +20,7 @@ module tbd_input_stage (
   output         beat_valid,
   output         beat_first,
   output         beat_dwell,
-  output [7:0]   beat_map,
+  output [1:0]   beat_map,           // map number modulo 4
   output [8:0]   beat_row,
   output         beat_half,
   output [95:0]  beat_magnitude,
@@ -185,7 +185,7 @@ module tbd_input_stage (
   assign beat_valid = beat_valid_q;
   assign beat_first = beat_first_q;
   assign beat_dwell = beat_dwell_q;
-  assign beat_map = beat_map_q;
+  assign beat_map = beat_map_q[1:0];
   assign beat_row = beat_row_q;
   assign beat_half = beat_half_q;
   assign beat_magnitude = beat_magnitude_q;

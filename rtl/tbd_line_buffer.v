@@ -208,7 +208,7 @@ module tbd_line_buffer (
 
   // ROW SELECT AND CANDIDATE REGISTERS
 
-  genvar lane, row;
+  genvar lane, row, pair;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
       wire [3:0]   shift = beat_shift[4*lane+3:4*lane];
@@ -225,7 +225,24 @@ module tbd_line_buffer (
         wire [10:0]  position = {2'b00, beat_row} + {{5{offset[5]}}, offset};
         wire         in_range = (position[10:9] == 2'b00) & ~beat_dwell;
 
-        assign window_metric[48*row+47:48*row] = window_column[wrapped][16*lane+47:16*lane];
+        wire [479:0] pick_two;        // slots 2j and 2j+1
+        wire [239:0] pick_four;       // slots 4j to 4j+3
+        wire [143:0] pick_eight;      // slots 0-7, 8-15, 16-19
+        wire [47:0]  pick_sixteen;    // slots 0-15
+
+        // A binary tree on the slot number, so that synthesis keeps it as muxes
+        for (pair = 0; pair < 10; pair = pair + 1) begin : gen_two
+          assign pick_two[48*pair+47:48*pair] = wrapped[0] ? window_column[2*pair+1][16*lane+47:16*lane] : window_column[2*pair][16*lane+47:16*lane];
+        end
+        for (pair = 0; pair < 5; pair = pair + 1) begin : gen_four
+          assign pick_four[48*pair+47:48*pair] = wrapped[1] ? pick_two[96*pair+95:96*pair+48] : pick_two[96*pair+47:96*pair];
+        end
+        assign pick_eight[47:0] = wrapped[2] ? pick_four[95:48] : pick_four[47:0];
+        assign pick_eight[95:48] = wrapped[2] ? pick_four[191:144] : pick_four[143:96];
+        assign pick_eight[143:96] = pick_four[239:192];
+        assign pick_sixteen = wrapped[3] ? pick_eight[95:48] : pick_eight[47:0];
+
+        assign window_metric[48*row+47:48*row] = wrapped[4] ? pick_eight[143:96] : pick_sixteen;
         assign window_valid[3*row+2:3*row] = {3{in_range}};
       end
 
