@@ -148,6 +148,7 @@ module tbd (
   wire          window_ready;
   wire          window_ready_first;
   wire [8:0]    next_row;
+  wire          next_half;
   wire          beat_valid;
   wire          beat_first;
   wire          beat_dwell;
@@ -182,6 +183,7 @@ module tbd (
     .window_ready       (window_ready),
     .window_ready_first (window_ready_first),
     .next_row           (next_row),
+    .next_half          (next_half),
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
     .beat_dwell         (beat_dwell),
@@ -230,10 +232,11 @@ module tbd (
     .beat_map           (beat_map),
     .beat_row           (beat_row),
     .beat_half          (beat_half),
-    .beat_tag           (cur_tag),
+    .cur_tag            (cur_tag),
     .shift_copies       (shift_copies),
     .map_number         (status_map[1:0]),
     .next_row           (next_row),
+    .next_half          (next_half),
     .window_ready       (window_ready),
     .window_ready_first (window_ready_first),
     .write_valid        (lane_valid),

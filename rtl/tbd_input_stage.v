@@ -17,6 +17,7 @@ module tbd_input_stage (
   input          window_ready,
   input          window_ready_first,
   output [8:0]   next_row,
+  output         next_half,
   output         beat_valid,
   output         beat_first,
   output         beat_dwell,
@@ -43,7 +44,7 @@ module tbd_input_stage (
   reg         map_dwell;              // the map in progress starts a dwell
   reg  [7:0]  map_number;
   reg  [8:0]  next_row_q;
-  reg         next_half;
+  reg         next_half_q;
   reg         fault_q;
   reg         beat_valid_q;
   reg         beat_first_q;
@@ -76,7 +77,7 @@ module tbd_input_stage (
   wire       hold = offer_first ? hold_first : hold_continue;
   wire       consume = offer_valid & ~hold;
   wire       enter = consume & ~discard;
-  wire       last_beat = (next_row_q == 9'd511) & next_half;
+  wire       last_beat = (next_row_q == 9'd511) & next_half_q;
   wire [7:0] new_map_number = first_map ? 8'd0 : map_number + 8'd1;
 
   assign map_start = enter & offer_first;
@@ -90,7 +91,7 @@ module tbd_input_stage (
       map_dwell <= 1'b0;
       map_number <= 8'd0;
       next_row_q <= 9'd0;
-      next_half <= 1'b0;
+      next_half_q <= 1'b0;
       fault_q <= 1'b0;
     end else begin
       fault_q <= consume & (fault_early | fault_missing);
@@ -104,11 +105,11 @@ module tbd_input_stage (
         map_dwell <= new_dwell;
         map_number <= new_map_number;
         next_row_q <= 9'd0;
-        next_half <= 1'b1;
+        next_half_q <= 1'b1;
       end else if (enter) begin
         in_map <= ~last_beat;
-        next_row_q <= next_row_q + {8'd0, next_half};
-        next_half <= ~next_half;
+        next_row_q <= next_row_q + {8'd0, next_half_q};
+        next_half_q <= ~next_half_q;
       end
     end
   end
@@ -128,7 +129,7 @@ module tbd_input_stage (
     end else begin
       skid_valid <= skid_next;
       ready_q <= ~skid_next;
-      if (skid_load) begin
+      if (!skid_valid) begin
         skid_first <= map_first;
         skid_restart <= map_restart;
         skid_data <= map_data;
@@ -154,7 +155,7 @@ module tbd_input_stage (
       beat_dwell_q <= offer_first ? new_dwell : map_dwell;
       beat_map_q <= offer_first ? new_map_number : map_number;
       beat_row_q <= offer_first ? 9'd0 : next_row_q;
-      beat_half_q <= offer_first ? 1'b0 : next_half;
+      beat_half_q <= offer_first ? 1'b0 : next_half_q;
       beat_magnitude_q <= offer_data;
     end
   end
@@ -182,6 +183,7 @@ module tbd_input_stage (
   assign status_map = map_number;
   assign status_in_map = in_map;
   assign next_row = next_row_q;
+  assign next_half = next_half_q;
   assign beat_valid = beat_valid_q;
   assign beat_first = beat_first_q;
   assign beat_dwell = beat_dwell_q;

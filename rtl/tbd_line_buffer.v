@@ -9,10 +9,11 @@ module tbd_line_buffer (
   input  [1:0]    beat_map,           // map number modulo 4
   input  [8:0]    beat_row,
   input           beat_half,
-  input  [1:0]    beat_tag,
+  input  [1:0]    cur_tag,
   input  [191:0]  shift_copies,
   input  [1:0]    map_number,         // current map, modulo 4
   input  [8:0]    next_row,
+  input           next_half,
   output          window_ready,
   output          window_ready_first,
   input           write_valid,
@@ -150,13 +151,13 @@ module tbd_line_buffer (
 
   // WINDOW CENTER
 
+  wire [4:0] center_next = restart ? 5'd0 : (row_leaves & (center == SLOTS - 1)) ? 5'd0 : center + {4'd0, row_leaves};
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       center <= 5'd0;
-    end else if (restart) begin
-      center <= 5'd0;
-    end else if (row_leaves) begin
-      center <= (center == SLOTS - 1) ? 5'd0 : center + 5'd1;
+    end else begin
+      center <= center_next;
     end
   end
 
@@ -201,17 +202,20 @@ module tbd_line_buffer (
     end
   endgenerate
 
-  // SHIFTS OF THE BEAT
+  // SHIFTS OF THE NEXT BEAT
 
-  wire [63:0] shift_table = (beat_tag == 2'd2) ? shift_copies[191:128] : (beat_tag == 2'd1) ? shift_copies[127:64] : shift_copies[63:0];
-  wire [31:0] beat_shift = beat_half ? shift_table[63:32] : shift_table[31:0];
+  // Slot numbers and range checks are computed for the next beat and registered
+  // with it. The tag and its shift copy change only at a dwell start, whose map
+  // has no candidates, so the values seen a cycle early are the ones that count.
+  wire [63:0] shift_table = (cur_tag == 2'd2) ? shift_copies[191:128] : (cur_tag == 2'd1) ? shift_copies[127:64] : shift_copies[63:0];
+  wire [31:0] next_shift = next_half ? shift_table[63:32] : shift_table[31:0];
 
   // ROW SELECT AND CANDIDATE REGISTERS
 
   genvar lane, row, pair;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
-      wire [3:0]   shift = beat_shift[4*lane+3:4*lane];
+      wire [3:0]   shift = next_shift[4*lane+3:4*lane];
       wire [143:0] window_metric;
       wire [8:0]   window_valid;
       reg  [143:0] metric_q;
@@ -220,10 +224,21 @@ module tbd_line_buffer (
       for (row = 0; row < 3; row = row + 1) begin : gen_row
         localparam [5:0] ROW_STEP = row - 1;
         wire [5:0]   offset = ROW_STEP - {{2{shift[3]}}, shift};
-        wire [5:0]   sum = {1'b0, center} + offset;
-        wire [4:0]   wrapped = sum[5] ? sum[4:0] + 5'd20 : (sum[4:0] >= 5'd20) ? sum[4:0] - 5'd20 : sum[4:0];
-        wire [10:0]  position = {2'b00, beat_row} + {{5{offset[5]}}, offset};
-        wire         in_range = (position[10:9] == 2'b00) & ~beat_dwell;
+        wire [5:0]   sum = {1'b0, center_next} + offset;
+        wire [4:0]   row_slot_next = sum[5] ? sum[4:0] + 5'd20 : (sum[4:0] >= 5'd20) ? sum[4:0] - 5'd20 : sum[4:0];
+        wire [10:0]  position = {2'b00, next_row} + {{5{offset[5]}}, offset};
+        reg  [4:0]   row_slot;       // slot of the row for the beat in the input register
+        reg          in_range;
+
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            row_slot <= 5'd0;
+            in_range <= 1'b0;
+          end else begin
+            row_slot <= row_slot_next;
+            in_range <= (position[10:9] == 2'b00);
+          end
+        end
 
         wire [479:0] pick_two;        // slots 2j and 2j+1
         wire [239:0] pick_four;       // slots 4j to 4j+3
@@ -232,18 +247,18 @@ module tbd_line_buffer (
 
         // A binary tree on the slot number, so that synthesis keeps it as muxes
         for (pair = 0; pair < 10; pair = pair + 1) begin : gen_two
-          assign pick_two[48*pair+47:48*pair] = wrapped[0] ? window_column[2*pair+1][16*lane+47:16*lane] : window_column[2*pair][16*lane+47:16*lane];
+          assign pick_two[48*pair+47:48*pair] = row_slot[0] ? window_column[2*pair+1][16*lane+47:16*lane] : window_column[2*pair][16*lane+47:16*lane];
         end
         for (pair = 0; pair < 5; pair = pair + 1) begin : gen_four
-          assign pick_four[48*pair+47:48*pair] = wrapped[1] ? pick_two[96*pair+95:96*pair+48] : pick_two[96*pair+47:96*pair];
+          assign pick_four[48*pair+47:48*pair] = row_slot[1] ? pick_two[96*pair+95:96*pair+48] : pick_two[96*pair+47:96*pair];
         end
-        assign pick_eight[47:0] = wrapped[2] ? pick_four[95:48] : pick_four[47:0];
-        assign pick_eight[95:48] = wrapped[2] ? pick_four[191:144] : pick_four[143:96];
+        assign pick_eight[47:0] = row_slot[2] ? pick_four[95:48] : pick_four[47:0];
+        assign pick_eight[95:48] = row_slot[2] ? pick_four[191:144] : pick_four[143:96];
         assign pick_eight[143:96] = pick_four[239:192];
-        assign pick_sixteen = wrapped[3] ? pick_eight[95:48] : pick_eight[47:0];
+        assign pick_sixteen = row_slot[3] ? pick_eight[95:48] : pick_eight[47:0];
 
-        assign window_metric[48*row+47:48*row] = wrapped[4] ? pick_eight[143:96] : pick_sixteen;
-        assign window_valid[3*row+2:3*row] = {3{in_range}};
+        assign window_metric[48*row+47:48*row] = row_slot[4] ? pick_eight[143:96] : pick_sixteen;
+        assign window_valid[3*row+2:3*row] = {3{in_range & ~beat_dwell}};
       end
 
       always @(posedge clk or negedge rst_n) begin
