@@ -191,9 +191,10 @@ Doppler 8 to 15. Within a beat, Doppler ``8h+i`` lies in ``map_data[12i+11:12i]`
 A beat is transferred at a rising edge of ``clk_core`` where ``map_valid`` and
 ``map_ready`` are both 1. ``map_first`` and ``map_restart`` are read only with a transfer.
 The source may insert gaps freely and may drop ``map_valid`` between beats. The block
-holds ``map_ready`` at 1 at full rate in normal operation, so a map takes 1,024 cycles and
-maps may follow each other with no gap. ``map_ready`` falls only during a core reset and
-for a short hold while the line buffer catches up after a framing fault.
+keeps ``map_ready`` at 1 at full rate, so a map takes 1,024 cycles and maps may follow
+each other with no gap. ``map_ready`` is 0 during a core reset and rises at the third or
+fourth ``clk_core`` edge after ``rst_core_n`` rises, never earlier, because the reset is
+released through the synchronizer.
 
 Framing rules, which the block applies to every transferred beat:
 

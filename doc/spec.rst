@@ -129,10 +129,16 @@ The loader runs as a FIFO of rows:
   have landed in the buffer. A beat of a dwell's first map has no such wait.
 * Slot positions run on across maps: the slot of a row is one past the slot of the row
   loaded before it.
-* After a core reset or a framing fault the buffer is taken as holding rows 0 to 19 of a
-  previous map that does not exist, and the loader continues from row 20. The map that
-  follows starts a dwell and reads none of them, and the map after it finds the rows that
-  it needs in the usual order.
+* At every dwell start, whether from ``map_restart``, a core reset or a framing fault, the
+  buffer is taken as holding rows 0 to 19 of a previous map that no cell reads, and the
+  loader continues from row 20. The dwell's first map reads none of them, and the map
+  after it finds the rows that it needs in the usual order.
+
+The slack is exact. At a map start the last rows of the first window land in the cycle
+before the beat that needs them, because the release latency, the half-row reads at the
+boundary and the wrapper's read register use up the two spare rows. A loader that took one
+cycle more would stall the input once per map. The input stage can hold a beat in its skid
+entry while rows are missing, but with this schedule that never happens.
 
 Backpointer store
 ~~~~~~~~~~~~~~~~~
