@@ -4,7 +4,7 @@
 module tbd_tb;
 
   // LIMITS
-  localparam int BEATS_MAX = 16384;
+  localparam int BEATS_MAX = 32768;
   localparam int ENTRIES_MAX = 16384;
   localparam int EVENTS_MAX = 512;
   localparam int RECEIVED_MAX = 16384;
@@ -224,8 +224,17 @@ module tbd_tb;
   int reg_reset_age;
   int smp_release_age;
 
+  int core_rises;                               // clk_core rises since rst_core_n rose
+  int smp_rises;
+
   always @(negedge rst_core_n)
     core_reset_seen = 1;
+
+  always @(posedge clk_core)
+    core_rises = rst_core_n === 1'b1 ? core_rises + 1 : 0;
+
+  always @(posedge clk_smp)
+    smp_rises = rst_smp_n === 1'b1 ? smp_rises + 1 : 0;
 
   // MAP SOURCE, REPORT SINK AND PORT MONITOR ON clk_core
   longint core_edge;                            // index of the latest clk_core rise
@@ -242,7 +251,6 @@ module tbd_tb;
   longint report_first_edge;
   int ready_mode;
   bit ready_phase;
-  int report_quiet;
   int map_ready_low;
   int map_ready_low_worst;
   longint beat_accept_edge [BEATS_MAX];
@@ -406,9 +414,11 @@ module tbd_tb;
       if (map_ready !== 1'b0 || rpt_valid !== 1'b0)
         fail($sformatf("map_ready %b rpt_valid %b during a core reset", map_ready, rpt_valid));
     end
+    // the reset synchronizer holds the core in reset for two rises after the release
+    if (rst_core_n === 1'b1 && core_rises <= 2 && core_edge > 4 && (map_ready !== 1'b0 || rpt_valid !== 1'b0))
+      fail($sformatf("map_ready %b rpt_valid %b %0d rises after a core reset", map_ready, rpt_valid, core_rises));
     rpt_valid_seen = rpt_valid === 1'b1;
     rpt_data_seen = rpt_data;
-    report_quiet = rpt_valid === 1'b1 ? 0 : report_quiet + 1;
     if (rst_core_n !== 1'b1)
       segment_maps = 0;
     core_reset_seen = rst_core_n !== 1'b1;
@@ -445,6 +455,8 @@ module tbd_tb;
     end else begin
       if (smp_release_age < 1000000)
         smp_release_age++;
+      if (smp_edge > 4 && smp_rises <= 3 && smp_out !== '0)
+        fail($sformatf("smp_out %h %0d rises after a sample-bus reset", smp_out, smp_rises));
       if (smp_edge > 4 && smp_release_age > 4) begin
         if (smp_out !== smp_history[4'(smp_edge - 1)])
           fail($sformatf("smp_out %h, expected %h", smp_out, smp_history[4'(smp_edge - 1)]));
@@ -899,13 +911,17 @@ module tbd_tb;
     endcase
   endtask
 
+  // quiet counted from here, so that the last beats' detections have come out
   task automatic drain();
     int cycles;
+    int quiet;
     wait_register_idle();
     ready_mode = READY_HIGH;
     cycles = 0;
-    while (report_quiet < 64) begin
+    quiet = 0;
+    while (quiet < 64) begin
       @(negedge clk_core);
+      quiet = rpt_valid === 1'b1 ? 0 : quiet + 1;
       cycles++;
       if (cycles > 100000)
         fail("reports did not drain");
@@ -1130,6 +1146,7 @@ module tbd_tb;
     logic [31:0] drop_full_read;
     logic [31:0] drop_stale_read;
     logic [31:0] framing_read;
+    logic [31:0] status_read;
     rst_core_n = 0;
     rst_smp_n = 0;
     rst_reg_n = 0;
@@ -1153,6 +1170,8 @@ module tbd_tb;
     segment = 0;
     reports_since_clear = 0;
     core_release_age = 0;
+    core_rises = 0;
+    smp_rises = 0;
     core_reset_seen = 1;
     reg_reset_age = 0;
     smp_release_age = 0;
@@ -1169,7 +1188,6 @@ module tbd_tb;
     report_first_edge = 0;
     ready_mode = READY_HIGH;
     ready_phase = 0;
-    report_quiet = 0;
     map_ready_low = 0;
     map_ready_low_worst = 0;
     map_starts = 0;
@@ -1235,6 +1253,11 @@ module tbd_tb;
     end
 
     run_case();
+
+    // queues empty once traffic has stopped
+    read_register(STATUS, status_read);
+    if (status_read[17:9] != 0)
+      fail($sformatf("STATUS %h: queues not empty after the reports drained", status_read));
 
     // counters and reports
     read_register(DETECTIONS, detections_read);

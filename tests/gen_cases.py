@@ -475,11 +475,13 @@ def boundary(raise_by=0):
     script = Script("boundary", 14)
     generator = script.generator
     shifts = random_shifts(generator, -1, 1)
+    shifts[7] = 1
+    shifts[15] = -1
     top = list(range(505, 512))
     bottom = list(range(0, 7))
     maps = [blob_map(generator, 63, 60, 1500, 4095, rows=top + bottom) for _ in range(6)]
     metrics = chain_metrics(maps, {0}, [shifts] * 6)
-    watched = (1, 4, 6, 9, 12, 14)
+    watched = (1, 4, 6, 7, 9, 12, 14, 15)
     tables = []
     for one in metrics:
         thresholds = [0xFFFF] * DOPPLERS
@@ -530,6 +532,9 @@ def dwells():
             if index == 100 and number + 1 in starts:
                 script.shifts(tables[starts.index(number + 1)], background=True)
                 script.write(model.APPLY, 2, background=True)
+            if index == 500 and number == 5:
+                script.drain()
+                clear_counters(script, generator)
             if index == 300 and number in single_threshold:
                 script.write(model.THRESH + 15, single_threshold[number], background=True)
                 script.write(model.APPLY, 1, background=True)
@@ -539,41 +544,50 @@ def dwells():
 
 
 def gaps():
-    """Largest and smallest shifts, random and odd input gaps, one dwell of five maps."""
+    """Largest and smallest shifts, random and odd input gaps, one dwell of six maps."""
     script = Script("gaps", 16)
     generator = script.generator
     shifts = [7 if doppler % 2 else -8 for doppler in range(DOPPLERS)]
     shifts[5] = 0
-    maps = [blob_map(generator, 255, 25, 2500, 4095) for _ in range(5)]
-    metrics = chain_metrics(maps, {0}, [shifts] * 5)
-    fraction = 0.02
+    # low-level noise that starts at its own steady state, so one threshold table gives even
+    # detections in every map and the low bits of metrics decide the compare-select
+    maps = [noise_map(generator, 470, 200)] + [noise_map(generator, 63) for _ in range(5)]
+    metrics = chain_metrics(maps, {0}, [shifts] * 6)
     patterns = []
-    for number in range(5):
+    for number in range(6):
+        pattern = [0] * BEATS_PER_MAP
         if number == 2:
             pattern = [generator.randint(1, 3) if generator.random() < 0.25 else 0 for _ in range(BEATS_PER_MAP)]
-        elif number == 3:
+        if number == 3:
             pattern = [1 if index % 2 and index < 512 else 0 for index in range(BEATS_PER_MAP)]
             pattern[700] = 37
             pattern[BEATS_PER_MAP - 1] = 1
-        elif number == 4:
-            pattern = [0] * BEATS_PER_MAP
+        if number == 4:
             pattern[0] = 1
-        else:
-            pattern = [0] * BEATS_PER_MAP
         patterns.append(pattern)
+    fraction = 0.05
     while True:
-        thresholds = quantile_thresholds(metrics[3:], fraction)
+        thresholds = quantile_thresholds(metrics[1:], fraction)
         trial = Script("gaps", 16)
-        setup(trial, thresholds, shifts)
+        setup(trial, [0xFFFF] * DOPPLERS, shifts)
         trial.ready(READY_HIGH)
         for number, magnitudes in enumerate(maps):
-            trial.map(magnitudes, restart=number == 0, gaps=patterns[number], noise_restart=0.01)
+            if number == 1:
+                trial.map(magnitudes, gaps=patterns[number], noise_restart=0.01)
+                continue
+            words = model.map_beats(magnitudes)
+            trial.map(magnitudes, restart=number == 0, gaps=patterns[number], noise_restart=0.01,
+                      length=10 if number == 0 else BEATS_PER_MAP)
+            if number == 0:
+                trial.thresholds(thresholds, background=True)
+                trial.write(model.APPLY, 1, background=True)
+                trial.beats(words[10:], [0] * (BEATS_PER_MAP - 10), None, patterns[0][10:])
         trial.build()
         try:
             trial.check_queue()
             return trial
         except AssertionError:
-            fraction *= 0.8
+            fraction *= 0.9
 
 
 def cluster():
@@ -695,7 +709,7 @@ def resets():
 
 
 def framing(raise_by=0):
-    """A misplaced map_first inside a map, missing ones after a map end, each fault a new dwell."""
+    """Misplaced map_first at many places inside maps, missing ones after map ends, each fault a new dwell."""
     script = Script("framing", 20)
     generator = script.generator
     maps = pair_dwell_maps(generator, 9, blobs=40)
@@ -720,7 +734,20 @@ def framing(raise_by=0):
     script.map(maps[8])
     script.map(maps[0])
     script.read_check(model.FRAMING)
+    # cut lengths across the head and tail of continuing maps, and of maps that a fault started
+    for cut, following in ((2, 5), (20, 1), (1010, 1), (1020, 2)):
+        script.map(maps[cut % 9], length=cut)
+        script.map(maps[(cut + 1) % 9], length=following)
+        script.map(maps[(cut + 2) % 9])
+    script.beats(junk[:4], [0] * 4)
+    script.read_check(model.FRAMING)
     return script
+
+
+def clear_counters(script, generator):
+    for address in (model.DETECTIONS, model.REPORTS, model.DROP_FULL, model.DROP_STALE):
+        script.write(address, generator.getrandbits(32))
+        script.read_check(address, value=0)
 
 
 def registers(raise_by=0):
@@ -769,9 +796,7 @@ def registers(raise_by=0):
                 script.reports_check()
                 script.read_check(model.DROP_FULL, value=0)
                 script.read_check(model.DROP_STALE, value=0)
-                for address in (model.DETECTIONS, model.REPORTS, model.DROP_FULL, model.DROP_STALE):
-                    script.write(address, generator.getrandbits(32))
-                    script.read_check(address, value=0)
+                clear_counters(script, generator)
                 script.write(model.FRAMING, 1)
                 script.read_check(model.FRAMING, value=0)
                 script.thresholds([value - 250 for value in thresholds], background=True)
@@ -791,6 +816,9 @@ def registers(raise_by=0):
                 script.ready(READY_HIGH)
             if number == 4 and index == 0:
                 script.shadow_race(model.SHIFT_LO, 0x77777777, 8)
+            if number == 4 and index == 600:
+                script.drain()
+                clear_counters(script, generator)
             script.beats([word], [index == 0], [index == 0 and number in (0, 2, 4)])
     script.may_drop(0, [3, 4])
     script.drain()
