@@ -65,7 +65,7 @@ module tbd_tb;
   localparam real REG_RESET_NS = 120.0;
   localparam real SMP_PERIOD_NS = 10.0;
   localparam real REG_PERIOD_NS = 40.0;
-  localparam int CORE_SETTLE = 16;              // core cycles after reset release before map_ready must be 1
+  localparam int CORE_SETTLE = 16;              // core cycles after a reset release before timeouts count
 
   // REGISTER MASTER RESULTS
   localparam int DONE = 0;
@@ -251,8 +251,6 @@ module tbd_tb;
   longint report_first_edge;
   int ready_mode;
   bit ready_phase;
-  int map_ready_low;
-  int map_ready_low_worst;
   longint beat_accept_edge [BEATS_MAX];
   int map_starts;
   longint map_start_edge [MAPS_MAX];
@@ -353,16 +351,9 @@ module tbd_tb;
       idle_since_start++;
     end
 
-    // map_ready holds at 1 outside resets and framing faults
-    if (core_release_age > CORE_SETTLE && map_ready !== 1'b1) begin
-      if (test != "framing")
-        fail($sformatf("map_ready is %b outside a core reset", map_ready));
-      map_ready_low++;
-      if (map_ready_low > map_ready_low_worst)
-        map_ready_low_worst = map_ready_low;
-    end else begin
-      map_ready_low = 0;
-    end
+    // map_ready is 1 from the fourth rise after a core reset on, one rise of margin for a release on an edge
+    if (rst_core_n === 1'b1 && core_rises >= 5 && core_edge > 4 && map_ready !== 1'b1)
+      fail($sformatf("map_ready is %b %0d rises after a core reset", map_ready, core_rises));
     map_ready_seen = map_ready === 1'b1;
 
     // next beat
@@ -1188,8 +1179,6 @@ module tbd_tb;
     report_first_edge = 0;
     ready_mode = READY_HIGH;
     ready_phase = 0;
-    map_ready_low = 0;
-    map_ready_low_worst = 0;
     map_starts = 0;
     segment_maps = 0;
     ready_lows = 0;
@@ -1273,8 +1262,6 @@ module tbd_tb;
              framing_read);
     if (hold_cycles > 0)
       $display("the source waited %0d cycles for register writes previous map starts", hold_cycles);
-    if (test == "framing")
-      $display("longest map_ready hold: %0d cycles", map_ready_low_worst);
     if (detections_read != 32'(expected_detections))
       fail($sformatf("DETECTIONS %0d, the model has %0d", detections_read, expected_detections));
     if (reports_read != 32'(reports_since_clear))
