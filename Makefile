@@ -22,4 +22,5 @@ cases:
 check-cases:
 	rm -rf build/cases_check
 	$(PYTHON) tests/gen_cases.py build/cases_check
-	diff -r tests/cases build/cases_check
+	for file in build/cases_check/*.hex; do cmp "$$file" tests/cases/$$(basename "$$file") || exit 1; done
+	test "$$(ls tests/cases/*.hex | wc -l)" -eq "$$(ls build/cases_check/*.hex | wc -l)"

@@ -23,4 +23,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # POWER
 [power]
 workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 mode = "func"
