@@ -115,7 +115,6 @@ module tbd_threshold (
   reg  [4:0]           count;
   reg  [3:0]           write_pointer;
   reg  [DEPTH-1:0]     read_select;      // one-hot head
-  reg  [7:0]           remaining;        // head lanes not yet started
   reg  [WIDTH*DEPTH-1:0] queue;
 
   wire             empty;
@@ -145,19 +144,20 @@ module tbd_threshold (
 
   // HEAD
 
+  // The head entry is a register of its own, so the start fields never pass the
+  // 16-way read mux; its hit field holds the lanes not yet started.
   reg     [WIDTH-1:0] head;
-  reg     [7:0]       following_hit;    // hit mask of the entry behind the head
+  reg     [WIDTH-1:0] following;        // the entry behind the head
   integer             slot;
 
   always @(*) begin
-    head = {WIDTH{1'b0}};
-    following_hit = 8'd0;
+    following = {WIDTH{1'b0}};
     for (slot = 0; slot < DEPTH; slot = slot + 1) begin
-      head = head | (queue[WIDTH*slot +: WIDTH] & {WIDTH{read_select[slot]}});
-      following_hit = following_hit | (queue[WIDTH*slot+HIT +: 8] & {8{read_select[(slot+DEPTH-1)%DEPTH]}});
+      following = following | (queue[WIDTH*slot +: WIDTH] & {WIDTH{read_select[(slot+DEPTH-1)%DEPTH]}});
     end
   end
 
+  wire [7:0] remaining;
   wire [7:0] head_map;
   wire [7:0] map_age;
   wire       stale;
@@ -168,6 +168,7 @@ module tbd_threshold (
   wire       drop;
   wire       pop;
 
+  assign remaining = head[HIT+7:HIT];
   assign head_map = head[MAP+7:MAP];
   assign map_age = written_map - head_map;
   assign stale = (map_age >= 8'd2);
@@ -201,19 +202,19 @@ module tbd_threshold (
   // the entry behind the head is either stored or written at this edge
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining <= 8'd0;
+      head <= {WIDTH{1'b0}};
     end else if (pop) begin
       if (|count[4:1]) begin
-        remaining <= following_hit;
+        head <= following;
       end else if (write) begin
-        remaining <= decision_hit;
+        head <= decision_entry;
       end else begin
-        remaining <= 8'd0;
+        head[HIT+7:HIT] <= 8'd0;
       end
     end else if (start) begin
-      remaining <= remaining_after;
+      head[HIT+7:HIT] <= remaining_after;
     end else if (empty & write) begin
-      remaining <= decision_hit;
+      head <= decision_entry;
     end
   end
 
