@@ -1,0 +1,79 @@
+export DESIGN_NAME = tbd
+export DESIGN_NICKNAME = tbd
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_ROOT
+
+# DESIGN
+TBD_VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/design.json))
+export VERILOG_FILES = $(TBD_VERILOG_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tbd_func.sdc
+
+# read again after the clock tree, when SDC_FILE is no longer set
+export TBD_FUNC_SDC = $(SDC_FILE)
+
+# LIBRARIES
+SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# flops leave synthesis as scan flops
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+# units keep their names, so regions can find them
+export SYNTH_HIERARCHICAL = 1
+# area mapping; the script still buffers and sizes for the clock period
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# FLOORPLAN
+# core from the synthesized area with scan flops and macros, 1.5:1 east-west
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.666667
+# room for the pins and the supply taps; no ring
+export CORE_MARGIN = 15
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/pre_floorplan.tcl
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/supply_taps.tcl
+
+# PLACEMENT
+# off for the scan netlist on this kit
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+# the default step (1.05) diverged with the line buffer's region
+export MAX_PLACE_STEP_COEF = 1.03
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
+export TBD_SCAN_CHAINS = $(RESULTS_DIR)/scan_chains.json
+
+# CLOCK TREE
+# the kit's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# port budgets follow the tree, so repair runs after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FINISHING
+# decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,99 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_VARIANT ?= base
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tbd/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tbd/$(FLOW_VARIANT)
+PLACED_DB = $(FLOW_RESULTS)/3_place.odb
+
+ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# CI: the flow through global placement, then its constraints in both modes, the macros, the
+# supplies, and the floorplan and scan targets. The grid is checked on the floorplan, before
+# the cells are placed.
+ci-flow:
+	$(ORFS) 3_3_place_gp SKIP_REPORT_METRICS=1
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-placed check-floorplan \
+		PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb GRID_DB=$(FLOW_RESULTS)/2_floorplan.odb
+
+GRID_DB ?= $(PLACED_DB)
+CHECK_PLACED = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$(1) \
+	CHECK_MODE=$(1) CHECK_DB=$(2) $(3) >/dev/null 2>&1; \
+	grep -E "^(FAIL|FLOW CHECK)|WARNING STA|ERROR" $(FLOW_LOGS)/check_placed_$(1).log
+
+# A constraint that names a missing object leaves an STA warning, which fails the check.
+check-placed:
+	$(call CHECK_PLACED,func,$(PLACED_DB))
+	! grep -q "WARNING STA" $(FLOW_LOGS)/check_placed_func.log
+	grep -q "^FLOW CHECK PASS" $(FLOW_LOGS)/check_placed_func.log
+	$(call CHECK_PLACED,shift,$(PLACED_DB))
+	! grep -q "WARNING STA" $(FLOW_LOGS)/check_placed_shift.log
+	grep -q "^FLOW CHECK PASS" $(FLOW_LOGS)/check_placed_shift.log
+	$(call CHECK_PLACED,grid,$(GRID_DB))
+	grep -q "^FLOW CHECK PASS" $(FLOW_LOGS)/check_placed_grid.log
+
+# The check must fail on a constraint naming a missing pin, on report outputs left without
+# their delay, and on a database with a floating supply pin and overlapping macros.
+FAULTS = $(FLOW_WORK)/check_placed
+test-check-placed:
+	mkdir -p $(FAULTS)
+	sed 's/u_sync_request/u_sync_requested/' constraints/tbd_func.sdc > $(FAULTS)/missing_pin.sdc
+	sed '/set_output_delay.*report_outputs/d' constraints/tbd_func.sdc > $(FAULTS)/no_delay.sdc
+	SOURCE_DB=$(PLACED_DB) TARGET_DB=$(FAULTS)/broken.odb \
+		openroad -no_init -no_splash -exit tests/cases/check_placed/break_db.tcl
+	$(call CHECK_PLACED,func,$(PLACED_DB),CHECK_SDC=$(FAULTS)/missing_pin.sdc) || true
+	grep -q "WARNING STA.*u_sync_requested" $(FLOW_LOGS)/check_placed_func.log
+	$(call CHECK_PLACED,func,$(PLACED_DB),CHECK_SDC=$(FAULTS)/no_delay.sdc) || true
+	grep -q "^FAIL .* unconstrained endpoints in func" $(FLOW_LOGS)/check_placed_func.log
+	$(call CHECK_PLACED,func,$(FAULTS)/broken.odb) || true
+	grep -q "^FAIL .*/VDD is not on VDD" $(FLOW_LOGS)/check_placed_func.log
+	grep -q "^FAIL .* overlaps " $(FLOW_LOGS)/check_placed_func.log
+	@echo "check_placed fails on all three bad inputs"
+
+CHECK_FLOORPLAN = CHECK_DB=$(1) CHECK_SETTINGS=$(2) CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.json \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan:
+	$(call CHECK_FLOORPLAN,$(PLACED_DB),flow/config.mk)
+
+# The check must fail on a database with a moved pin and on settings with a lowered utilization.
+test-check-floorplan:
+	mkdir -p $(FLOW_WORK)/check_floorplan
+	SOURCE_DB=$(PLACED_DB) TARGET_DB=$(FLOW_WORK)/check_floorplan/moved_pin.odb \
+		openroad -no_init -no_splash -exit tests/cases/check_floorplan/move_pin.tcl
+	! $(call CHECK_FLOORPLAN,$(FLOW_WORK)/check_floorplan/moved_pin.odb,flow/config.mk) \
+		> $(FLOW_WORK)/check_floorplan/moved_pin.log
+	grep -q "^FAIL map_data\[0\] is on the south edge" $(FLOW_WORK)/check_floorplan/moved_pin.log
+	sed 's/^export CORE_UTILIZATION = 52$$/export CORE_UTILIZATION = 45/' flow/config.mk \
+		> $(FLOW_WORK)/check_floorplan/low_utilization.mk
+	! $(call CHECK_FLOORPLAN,$(PLACED_DB),$(FLOW_WORK)/check_floorplan/low_utilization.mk) \
+		> $(FLOW_WORK)/check_floorplan/low_utilization.log
+	grep -q "^FAIL CORE_UTILIZATION is 45" $(FLOW_WORK)/check_floorplan/low_utilization.log
+	@echo "check_floorplan fails on both bad inputs"
+
+report-placed:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+
+layout-image:
+	IMAGE_DB=$(PLACED_DB) IMAGE_DEF=$(FLOW_WORK)/tbd_placed.def openroad -no_init -no_splash -exit flow/layout_image.tcl
+	DEF=$(FLOW_WORK)/tbd_placed.def PNG=$(FLOW_WORK)/tbd_placed.png LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+		LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp klayout -zz -r flow/layout_image.py
+
+clean-flow:
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/reports/ihp-sg13g2/tbd/$(FLOW_VARIANT) \
+		$(FLOW_WORK)/objects/ihp-sg13g2/tbd/$(FLOW_VARIANT)

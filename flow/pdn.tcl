@@ -1,0 +1,75 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set die_left [ord::dbu_to_microns [[$block getDieArea] xMin]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_height [ord::dbu_to_microns [[$block getCoreArea] dy]]
+
+# CORE GRID
+# No pins here: the supply pins are the ten taps that the tap script adds on TopMetal2.
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+
+# TopMetal1 pairs (VDD west, VSS east, 20 um apart) centred on odd fiftieths of the die
+# width. The taps sit on odd tenths, so each tap lands on the centre of a pair.
+set strap 10.0
+set pair 20.0
+# on the manufacturing grid, with half a pitch on it too
+proc on_grid {value step} {
+  return [format %.3f [expr {round($value / $step) * $step}]]
+}
+set pitch [on_grid [expr {$die_width / 25.0}] 0.01]
+# offsets count to the first strap's centre line
+set first [on_grid [expr {$die_left + $die_width / 50.0 - $pair / 2.0}] 0.005]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap -spacing [expr {$pair - $strap}] \
+  -pitch $pitch -offset [on_grid [expr {$first - $core_left}] 0.005] -starts_with POWER \
+  -extend_to_boundary
+
+# Twice as many pairs over the line buffer and lanes, which draw the densest current.
+set window [$block findRegion window]
+if {$window ne "NULL"} {
+  set box [lindex [$window getBoundaries] 0]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set right [ord::dbu_to_microns [$box xMax]]
+  set extra_first [expr {$first + $pitch / 2.0}]
+  while {$extra_first - $strap / 2.0 < $left} {
+    set extra_first [expr {$extra_first + $pitch}]
+  }
+  set count [expr {int(floor(($right - $extra_first - $pair - $strap / 2.0) / $pitch)) + 1}]
+  set extra_first [on_grid $extra_first 0.005]
+  if {$count > 0} {
+    add_pdn_stripe -grid core -layer TopMetal1 -width $strap -spacing [expr {$pair - $strap}] \
+      -pitch $pitch -offset [on_grid [expr {$extra_first - $core_left}] 0.005] -number_of_straps $count \
+      -starts_with POWER -extend_to_boundary
+  }
+}
+
+# TopMetal2 pairs across the core, evenly spread
+set pitch 130.0
+set count [expr {int(floor(($core_height - $pair - $strap) / $pitch)) + 1}]
+set offset [on_grid [expr {($core_height - ($count - 1) * $pitch - $pair) / 2.0}] 0.005]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap -spacing [expr {$pair - $strap}] \
+  -pitch $pitch -offset $offset -starts_with POWER
+
+# Via stacks from the rails are two cuts wide, so they leave Metal2 to Metal5 open under the straps.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# MACRO GRID
+# Metal5 straps cross the macros' upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and
+# reach TopMetal1 above. 15 um apart, so the short VDD! pins along the pin edge get two.
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary \
+  -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 5.5 -pitch 15.0 -offset 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,11 @@
+# TIMING REPAIR AFTER THE TREE
+# Port delays count from the mean clock arrival at the port registers, which exists only once
+# the tree is built. The SDC is read again here, and repair runs on what it then says.
+set ::clock_tree_built 1
+read_sdc $::env(TBD_FUNC_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
