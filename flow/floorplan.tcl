@@ -156,10 +156,6 @@ set length [expr {[instance_area $instances] / $height / $density}]
 make_region $block EXCLUSIVE sample_west $instances \
   [list $core_left [expr {$central_bottom + $row_height}] [expr {$core_left + $length}] [expr {$central_top - $row_height}]]
 
-# the rest of the central channel is kept for the sample bus alone
-odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$core_left + $length}]] [ord::microns_to_dbu $central_bottom] \
-  [ord::microns_to_dbu [dict get $channels east]] [ord::microns_to_dbu $central_top]
-
 set instances [unit_instances $block {u_sample_east/*}]
 set length [expr {[instance_area $instances] / $height / $density}]
 make_region $block EXCLUSIVE sample_east $instances \

@@ -15,7 +15,9 @@ set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set core_height [ord::dbu_to_microns [[$block getCoreArea] dy]]
 
 # CORE GRID
-# No pins here: the supply pins are the ten taps that the tap script adds on TopMetal2.
+# No pins here: the supply pins are the ten taps that the tap script adds on TopMetal2. Metal5
+# runs parallel to the rails, so it is a strap layer only over the macros and carries signals
+# everywhere else, the sample bus in the central channel among them.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
@@ -61,13 +63,13 @@ set offset [on_grid [expr {($core_height - ($count - 1) * $pitch - $pair) / 2.0}
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap -spacing [expr {$pair - $strap}] \
   -pitch $pitch -offset $offset -starts_with POWER
 
-# Via stacks from the rails are two cuts wide, so they leave Metal2 to Metal5 open under the straps.
+# Via stacks from the rails are two cuts wide, so they leave Metal2 to Metal4 open under the straps.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
 # Metal5 straps cross the macros' upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and
-# reach TopMetal1 above. 15 um apart, so the short VDD! pins along the pin edge get two.
+# reach TopMetal1 above. 15 um apart, so the short VDD! pins along the pin edge get two or more.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary \
   -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 5.5 -pitch 15.0 -offset 2.0
