@@ -30,6 +30,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # SYNTHESIS
 # flops leave synthesis as scan flops
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 # units keep their names, so regions can find them
 export SYNTH_HIERARCHICAL = 1
 # area mapping; the script still buffers and sizes for the clock period

@@ -194,10 +194,23 @@ module tbd_line_buffer (
         assign row_metric[128*half+127:128*half] = half_row;
       end
 
+      // Each slot has its own copy of the beat's half, taken a cycle ahead like the
+      // row slots, because one register for all 3,200 pre-select muxes spans the
+      // whole line buffer. Synthesis keeps the copies apart.
+      reg column_half;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          column_half <= 1'b0;
+        end else begin
+          column_half <= next_half;
+        end
+      end
+
       for (column = 0; column < 10; column = column + 1) begin : gen_column
         localparam LOW = (column + 15) % 16;
         localparam HIGH = (column + 7) % 16;
-        assign window_column[slot][16*column+15:16*column] = beat_half ? row_metric[16*HIGH+15:16*HIGH] : row_metric[16*LOW+15:16*LOW];
+        assign window_column[slot][16*column+15:16*column] = column_half ? row_metric[16*HIGH+15:16*HIGH] : row_metric[16*LOW+15:16*LOW];
       end
     end
   endgenerate
