@@ -21,20 +21,18 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
-set map_inputs [get_ports {map_valid map_first map_restart map_data[*]}]
-set report_outputs [get_ports {rpt_valid rpt_data[*]}]
-set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $map_inputs [get_ports rpt_ready] [get_ports {smp_in[*]}] $register_inputs]
-set_load 0.010 [concat [get_ports map_ready] $report_outputs [get_ports {smp_out[*]}] $register_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
 
 # MAP INPUT
+set map_inputs [get_ports {map_valid map_first map_restart map_data[*]}]
 set_input_delay {*}[at_mean_arrival clk_core] -max 3.3 $map_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $map_inputs
 set_output_delay {*}[at_mean_arrival clk_core] -max 3.3 [get_ports map_ready]
 set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports map_ready]
 
 # REPORTS
+set report_outputs [get_ports {rpt_valid rpt_data[*]}]
 set_input_delay {*}[at_mean_arrival clk_core] -max 4.2 [get_ports rpt_ready]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports rpt_ready]
 set_output_delay {*}[at_mean_arrival clk_core] -max 4.2 $report_outputs
@@ -47,6 +45,8 @@ set_output_delay {*}[at_mean_arrival clk_smp] -max 4.5 [get_ports {smp_out[*]}]
 set_output_delay {*}[at_mean_arrival clk_smp] -min 0.0 [get_ports {smp_out[*]}]
 
 # REGISTER PORT
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}[at_mean_arrival clk_reg] -max 18.0 $register_inputs
 set_input_delay {*}[at_mean_arrival clk_reg] -min 0.0 $register_inputs
 set_output_delay {*}[at_mean_arrival clk_reg] -max 18.0 $register_outputs

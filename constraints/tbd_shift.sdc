@@ -22,8 +22,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports test_scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {scan_in[*]}]
-set_load 0.010 [get_ports {scan_out[*]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
 
 # SCAN PORTS
 # chains 0 to 7 on clk_core, 8 on clk_smp, 9 on clk_reg
