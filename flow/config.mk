@@ -31,10 +31,15 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # flops leave synthesis as scan flops
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
+# ABC's scripts break the window-select mux trees into NAND gates and buffers (149,000 cells,
+# 2.1 mm2); mapping the muxes first gives 79,000 cells and 1.7 mm2. The hook is the one ORFS
+# runs ahead of flop mapping, and the design has no latches.
+export LATCH_MAP_FILE = $(PROJECT_ROOT)/flow/mux_map.v
 # units keep their names, so regions can find them
 export SYNTH_HIERARCHICAL = 1
-# area mapping; the script still buffers and sizes for the clock period
-export ABC_AREA = 1
+# ABC's delay script maps the window select onto mux4 and mux2 cells: 88,000 cells and
+# 4.28 mm2 with the macros, where the area script gave 149,000 cells and 4.51 mm2
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # FLOORPLAN
