@@ -37,9 +37,9 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 export LATCH_MAP_FILE = $(PROJECT_ROOT)/flow/mux_map.v
 # units keep their names, so regions can find them
 export SYNTH_HIERARCHICAL = 1
-# ABC's delay script maps the window select onto mux4 and mux2 cells: 88,000 cells and
-# 4.28 mm2 with the macros, where the area script gave 149,000 cells and 4.51 mm2
-export ABC_AREA = 0
+# with the muxes mapped, the area script gives the smaller netlist (79,000 cells and 4.10 mm2
+# with the macros, against 88,000 and 4.28 mm2 from the delay script without the mux map)
+export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # FLOORPLAN
