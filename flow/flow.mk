@@ -92,7 +92,7 @@ layout-image:
 	DEF=$(FLOW_WORK)/tbd_placed.def PNG=$(FLOW_WORK)/tbd_placed.png LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
-		LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp klayout -zz -r flow/layout_image.py
+		klayout -zz -r flow/layout_image.py
 
 clean-flow:
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/reports/ihp-sg13g2/tbd/$(FLOW_VARIANT) \
