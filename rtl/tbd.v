@@ -156,6 +156,8 @@ module tbd (
   wire [8:0]    beat_row;
   wire          beat_half;
   wire [95:0]   beat_magnitude;
+  wire          early_thr_sel;
+  wire          early_half;
   wire          lane_valid;
   wire [7:0]    lane_map;
   wire [1:0]    lane_tag;
@@ -191,6 +193,8 @@ module tbd (
     .beat_row           (beat_row),
     .beat_half          (beat_half),
     .beat_magnitude     (beat_magnitude),
+    .early_thr_sel      (early_thr_sel),
+    .early_half         (early_half),
     .lane_valid         (lane_valid),
     .lane_map           (lane_map),
     .lane_tag           (lane_tag),
@@ -296,6 +300,8 @@ module tbd (
     .lane_half        (lane_half),
     .lane_metric      (lane_metric),
     .lane_bp          (lane_bp),
+    .early_thr_sel    (early_thr_sel),
+    .early_half       (early_half),
     .thr_bank0        (thr_bank0),
     .thr_bank1        (thr_bank1),
     .start_valid      (start_valid),

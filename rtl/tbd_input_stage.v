@@ -25,6 +25,8 @@ module tbd_input_stage (
   output [8:0]   beat_row,
   output         beat_half,
   output [95:0]  beat_magnitude,
+  output         early_thr_sel,
+  output         early_half,
   output         lane_valid,
   output [7:0]   lane_map,
   output [1:0]   lane_tag,
@@ -191,6 +193,8 @@ module tbd_input_stage (
   assign beat_row = beat_row_q;
   assign beat_half = beat_half_q;
   assign beat_magnitude = beat_magnitude_q;
+  assign early_thr_sel = fields_best[10];
+  assign early_half = fields_best[0];
   assign lane_valid = fields_result[21];
   assign lane_map = fields_result[20:13];
   assign lane_tag = fields_result[12:11];

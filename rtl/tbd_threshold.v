@@ -10,6 +10,8 @@ module tbd_threshold (
   input          lane_half,
   input  [127:0] lane_metric,
   input  [31:0]  lane_bp,
+  input          early_thr_sel,     // beat fields one stage ahead of lane_*
+  input          early_half,
   input  [255:0] thr_bank0,
   input  [255:0] thr_bank1,
   output         start_valid,
@@ -51,12 +53,23 @@ module tbd_threshold (
 
   // THRESHOLD COMPARE
 
+  // The beat's thresholds are selected a stage ahead and registered, so the select
+  // lines do not fan out to 128 muxes on the compare path.
   wire [255:0] threshold_bank;
-  wire [127:0] threshold;
+  wire [127:0] threshold_next;
+  reg  [127:0] threshold;
   wire [7:0]   hit;
 
-  assign threshold_bank = lane_thr_sel ? thr_bank1 : thr_bank0;
-  assign threshold = lane_half ? threshold_bank[255:128] : threshold_bank[127:0];
+  assign threshold_bank = early_thr_sel ? thr_bank1 : thr_bank0;
+  assign threshold_next = early_half ? threshold_bank[255:128] : threshold_bank[127:0];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= {128{1'b1}};
+    end else begin
+      threshold <= threshold_next;
+    end
+  end
 
   genvar lane;
   generate
@@ -66,6 +79,8 @@ module tbd_threshold (
   endgenerate
 
   // DECISION REGISTER
+
+  // The fields load every cycle; only the hit mask says whether they are a detection.
 
   reg  [7:0]   decision_hit;
   reg  [7:0]   decision_map;
@@ -92,7 +107,7 @@ module tbd_threshold (
       decision_half <= 1'b0;
       decision_metric <= 128'd0;
       decision_bp <= 32'd0;
-    end else if (|hit) begin
+    end else begin
       decision_map <= lane_map;
       decision_tag <= lane_tag;
       decision_row <= lane_row;
