@@ -163,20 +163,23 @@ make_region $block EXCLUSIVE sample_east $instances \
 
 # Line buffer and lanes: one region west in the logic field, from the mouths of the metric
 # channels up to the mouth of the lower backpointer channel, which stays free for the
-# traceback. The sample bus crosses it at the central channel. It holds the densest wiring
-# of the block, so it is sized for routing, not for area.
-set density 0.5
+# traceback. The sample bus crosses it at the central channel. It holds the densest wiring of
+# the block, so half of it is left to wiring; up to 60% is filled where the logic field is
+# short, with 200 um kept free along the east edge for the sample register and report pins.
 set instances [unit_instances $block {u_line_buffer/* gen_lane*.u_lane/*}]
 set bottom [expr {$core_bottom + $row_height}]
 set top [expr {[lindex [dict get $channels backpointer_1] 0] - $row_height}]
-set length [expr {[instance_area $instances] / ($top - $bottom) / $density}]
-if {$logic_left + $length > $logic_right - 200.0} {
-  utl::error FLW 914 [format "line buffer and lanes need %.0f um of the logic field's %.0f: re-plan the field" \
-    $length [expr {$logic_right - $logic_left}]]
+set area [instance_area $instances]
+set length [expr {min($area / ($top - $bottom) / 0.5, $logic_right - $logic_left - 200.0)}]
+set density [expr {$area / ($top - $bottom) / $length}]
+if {$density > 0.6} {
+  utl::error FLW 914 [format "line buffer and lanes would fill %.0f%% of their region: re-plan the field" \
+    [expr {100.0 * $density}]]
 }
 make_region $block INCLUSIVE window $instances [list $logic_left $bottom [expr {$logic_left + $length}] $top]
 
 # traceback at the mouths of the backpointer channels
+set density 0.5
 set instances [unit_instances $block {u_traceback/*}]
 set bottom [lindex [dict get $channels backpointer_1] 0]
 set top [lindex [dict get $channels backpointer_0] 1]
