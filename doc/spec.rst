@@ -171,7 +171,8 @@ The traceback is a pipeline of single-cycle stages, with up to six tracebacks in
   registered, with ``s(d)`` looked up.
 * Step ``k`` (``k`` = 1 to 5), on an even stage: from ``bpk`` the next range and Doppler are
   computed and drive the address of the macro of map ``n-k`` directly. The Doppler index
-  is registered at that macro.
+  follows a cycle later, from a register in the traceback, and is registered at that
+  macro while it reads.
 * Odd stage: the macro reads, and its read-data register loads.
 * The next even stage takes ``bp(k+1)`` from that macro's nibble select.
 * When ``bp6`` is known, or a backpointer is 15, the report is written to its reserved

@@ -32,6 +32,7 @@ module tbd_bp_store (
       wire [8:0]  address;
       wire [63:0] read_data;
       reg  [3:0]  doppler;
+      reg         read_last;
 
       assign write = wr_valid & (wr_macro == INDEX);
       assign address = write ? wr_row : rd_addr[9*macro+8:9*macro];
@@ -47,11 +48,19 @@ module tbd_bp_store (
         .rdata (read_data)
       );
 
-      // nibble index, held until the next read
+      // nibble index, a cycle after the read and held until the next one
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_last <= 1'b0;
+        end else begin
+          read_last <= rd_en[macro];
+        end
+      end
+
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           doppler <= 4'd0;
-        end else if (rd_en[macro]) begin
+        end else if (read_last) begin
           doppler <= rd_doppler[4*macro+3:4*macro];
         end
       end

@@ -216,9 +216,21 @@ module tbd_traceback (
     end
   end
 
+  // The nibble index is needed only when the data returns, so it leaves a cycle after
+  // the address and its path to the macro does not follow the address path.
+  reg [31:0] read_doppler_late;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_doppler_late <= 32'd0;
+    end else begin
+      read_doppler_late <= read_doppler;
+    end
+  end
+
   assign bp_read = read;
   assign bp_read_addr = read_address;
-  assign bp_read_doppler = read_doppler;
+  assign bp_read_doppler = read_doppler_late;
 
   // two steps on one macro would mean a map-order or stale-drop fault upstream
   reg     double_read;
