@@ -366,12 +366,13 @@ Writing 0 to a bit changes nothing, and writing 1 to a pending table leaves it p
 
 * Thresholds: the first map whose first beat is loaded into the input register at a
   ``clk_core`` edge after the edge that set the pending bit takes the shadow thresholds as
-  they are at that edge, and clears the pending bit. If the apply write and the first beat
+  they are just after that edge, and clears the pending bit. If the apply write and the first beat
   fall on the same edge, the map keeps the old thresholds and the table stays pending for
   the next map.
 * Shift table: the same rule, but only for the first map of a dwell. A pending shift table
   waits through the other maps of the dwell.
-* A shadow write that meets a map start at the same edge is not seen by that map.
+* The table is copied from the shadow registers one edge after the map start, so a shadow
+  write at the start edge itself is seen by that map. A later write is not.
 * An apply write at the edge of a map start, to a table that was already pending, sets the
   pending bit again after that map has taken the table, so the next map (or dwell) takes it
   once more.

@@ -181,7 +181,26 @@ module tbd_reg_file #(
 
   // THRESHOLD BANKS
 
+  // The banks and copies load at the edge after the map start, so their 700 enables
+  // hang on a register instead of on the map port. They take the shadow values as they
+  // are after the start edge.
   wire apply_threshold = map_start & threshold_pending;
+
+  reg copy_threshold;
+  reg copy_shift;
+  reg copy_from_shadow;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_threshold <= 1'b0;
+      copy_shift <= 1'b0;
+      copy_from_shadow <= 1'b0;
+    end else begin
+      copy_threshold <= apply_threshold;
+      copy_shift <= dwell_start;
+      copy_from_shadow <= shift_pending;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +213,7 @@ module tbd_reg_file #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_bank0 <= {16{16'hFFFF}};
-    end else if (apply_threshold && threshold_select) begin
+    end else if (copy_threshold && !threshold_select) begin
       threshold_bank0 <= threshold_shadow;
     end
   end
@@ -202,7 +221,7 @@ module tbd_reg_file #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_bank1 <= {16{16'hFFFF}};
-    end else if (apply_threshold && !threshold_select) begin
+    end else if (copy_threshold && threshold_select) begin
       threshold_bank1 <= threshold_shadow;
     end
   end
@@ -214,15 +233,16 @@ module tbd_reg_file #(
 
   reg [63:0] previous_copy;
 
+  // copy of the dwell before the one that just started
   always @* begin
     case (tag)
-      2'd1:    previous_copy = shift_copy1;
-      2'd2:    previous_copy = shift_copy2;
-      default: previous_copy = shift_copy0;
+      2'd1:    previous_copy = shift_copy0;
+      2'd2:    previous_copy = shift_copy1;
+      default: previous_copy = shift_copy2;
     endcase
   end
 
-  wire [63:0] new_copy = shift_pending ? shift_shadow : previous_copy;
+  wire [63:0] new_copy = copy_from_shadow ? shift_shadow : previous_copy;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,7 +255,7 @@ module tbd_reg_file #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_copy0 <= 64'd0;
-    end else if (dwell_start && next_tag == 2'd0) begin
+    end else if (copy_shift && tag == 2'd0) begin
       shift_copy0 <= new_copy;
     end
   end
@@ -243,7 +263,7 @@ module tbd_reg_file #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_copy1 <= 64'd0;
-    end else if (dwell_start && next_tag == 2'd1) begin
+    end else if (copy_shift && tag == 2'd1) begin
       shift_copy1 <= new_copy;
     end
   end
@@ -251,7 +271,7 @@ module tbd_reg_file #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_copy2 <= 64'd0;
-    end else if (dwell_start && next_tag == 2'd2) begin
+    end else if (copy_shift && tag == 2'd2) begin
       shift_copy2 <= new_copy;
     end
   end
