@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/tbd.toml
 PYTHON ?= python3
 
-.PHONY: test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff
+.PHONY: clean test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff
 
 # CI
 # Function checks and the flow run side by side; each step's log is in build/ci/.
@@ -59,3 +59,5 @@ check-cases:
 	$(PYTHON) tests/gen_cases.py build/cases_check
 	for file in build/cases_check/*.hex; do cmp "$$file" tests/cases/$$(basename "$$file") || exit 1; done
 	test "$$(ls tests/cases/*.hex | wc -l)" -eq "$$(ls build/cases_check/*.hex | wc -l)"
+
+clean: clean-flow

@@ -31,10 +31,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # flops leave synthesis as scan flops
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
-# ABC's scripts break the window-select mux trees into NAND gates and buffers (149,000 cells,
-# 2.1 mm2); mapping the muxes first gives 79,000 cells and 1.7 mm2. The hook is the one ORFS
-# runs ahead of flop mapping, and the design has no latches.
-export LATCH_MAP_FILE = $(PROJECT_ROOT)/flow/mux_map.v
+# Two-input muxes are mapped ahead of ABC by flow/mux_map.v, given as LATCH_MAP_FILE on the
+# flow's command line (flow/flow.mk), since the platform's setting would override it here.
 # units keep their names, so regions can find them
 export SYNTH_HIERARCHICAL = 1
 # with the muxes mapped, the area script gives the smaller netlist (79,000 cells and 4.10 mm2

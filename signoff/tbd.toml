@@ -26,3 +26,45 @@ workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 mode = "func"
+
+# PORTS OUTSIDE THE LOCKED BUDGETS
+# Clocks, resets and test controls are driven and loaded like the functional ports.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so scan controls the resets from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port/request", "u_reg_port/acknowledge"]
+reason = "four-phase handshake levels of the register port, each through tbd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port/hold_write", "u_reg_port/hold_address", "u_reg_port/hold_data", "u_reg_port/read_hold"]
+reason = "held values of the register port, loaded only while the other side waits for the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "test_scan_en"]
+reason = "test controls, held at 0 in function and at 1 in shift"
+
+# SCAN
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after global placement; synthesis ties the scan inputs of every flop low"
