@@ -73,6 +73,30 @@ module tbd_reg_file #(
 
   // EVENT COUNTERS
 
+  // The counts arrive from across the block, so they are registered here before the
+  // adders and reach the counters one cycle after their event.
+  reg [3:0] det_count_q;
+  reg [3:0] drop_full_count_q;
+  reg [3:0] drop_stale_count_q;
+  reg       report_sent_q;
+  reg       framing_fault_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_count_q <= 4'd0;
+      drop_full_count_q <= 4'd0;
+      drop_stale_count_q <= 4'd0;
+      report_sent_q <= 1'b0;
+      framing_fault_q <= 1'b0;
+    end else begin
+      det_count_q <= det_count;
+      drop_full_count_q <= drop_full_count;
+      drop_stale_count_q <= drop_stale_count;
+      report_sent_q <= report_sent;
+      framing_fault_q <= framing_fault;
+    end
+  end
+
   // a clearing write wins over a count in the same cycle
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,7 +104,7 @@ module tbd_reg_file #(
     end else if (write_detections) begin
       detections <= 32'd0;
     end else begin
-      detections <= detections + {28'd0, det_count};
+      detections <= detections + {28'd0, det_count_q};
     end
   end
 
@@ -90,7 +114,7 @@ module tbd_reg_file #(
     end else if (write_reports) begin
       reports <= 32'd0;
     end else begin
-      reports <= reports + {31'd0, report_sent};
+      reports <= reports + {31'd0, report_sent_q};
     end
   end
 
@@ -100,7 +124,7 @@ module tbd_reg_file #(
     end else if (write_drop_full) begin
       drop_full <= 32'd0;
     end else begin
-      drop_full <= drop_full + {28'd0, drop_full_count};
+      drop_full <= drop_full + {28'd0, drop_full_count_q};
     end
   end
 
@@ -110,7 +134,7 @@ module tbd_reg_file #(
     end else if (write_drop_stale) begin
       drop_stale <= 32'd0;
     end else begin
-      drop_stale <= drop_stale + {28'd0, drop_stale_count};
+      drop_stale <= drop_stale + {28'd0, drop_stale_count_q};
     end
   end
 
@@ -120,7 +144,7 @@ module tbd_reg_file #(
     end else if (write_framing) begin
       framing <= 32'd0;
     end else begin
-      framing <= framing + {31'd0, framing_fault};
+      framing <= framing + {31'd0, framing_fault_q};
     end
   end
 

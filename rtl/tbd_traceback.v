@@ -98,8 +98,21 @@ module tbd_traceback (
   wire       start;
   wire [8:0] start_base;
 
+  // The free-entry test is registered. A start in the previous cycle blocks this one
+  // anyway, and without it the reserved count can only have fallen, so the registered
+  // test is safe and at most a cycle late when a report leaves.
+  reg entry_free;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_free <= 1'b0;
+    end else begin
+      entry_free <= (rpt_reserved < 4'd8);
+    end
+  end
+
   assign rpt_reserved = rpt_count + {1'b0, in_flight};
-  assign start_ready = ~stage_valid[0] & (rpt_reserved < 4'd8);
+  assign start_ready = ~stage_valid[0] & entry_free;
   assign start = start_valid & start_ready;
   assign start_base = step_base(start_row, shift_of(shift_copies, start_tag, start_doppler));
 
