@@ -6,11 +6,12 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tbd/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tbd/$(FLOW_VARIANT)
 PLACED_DB = $(FLOW_RESULTS)/3_place.odb
 
+# The flow is not safe under a parallel make, so it runs without the caller's job server.
 # ABC's scripts break the window-select mux trees into NAND gates and buffers (149,000 cells,
 # 2.1 mm2 of cells); mapping two-input muxes to the kit's mux cell first gave 79,000 cells and
 # 1.7 mm2. LATCH_MAP_FILE is the techmap hook that ORFS runs ahead of flop mapping (the design
 # has no latches), and the platform sets it after this design's configuration is read.
-ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) LATCH_MAP_FILE=$(CURDIR)/flow/mux_map.v
 
