@@ -1,0 +1,98 @@
+# ALNWICK-TBD: track-before-detect Viterbi integrator
+
+`tbd` is the track-before-detect integrator of the airport bird-detection radar
+processor. It takes one 512 x 16 magnitude map per subdwell and beam, eight cells a
+cycle, links successive maps as a trellis in eight add-compare-select lanes, thresholds
+the accumulated metrics per Doppler bin and traces each detection six subdwells back
+before reporting it to the tracker. It also carries the beamformer's 144-bit sample bus
+across the die in two `clk_smp` cycles. The block is one flat level in IHP SG13G2 at
+120 MHz, with sixteen 512x64 SRAM macros (two ping-pong metric banks and eight
+backpointer subdwells).
+
+![Placed layout, run P6: macro field on the west, logic field on the east](runs/placement.png)
+
+The block is **not signed off**. It has reached detailed placement. The clock tree,
+routing, GDS and the sign-off of layout, timing, power and decks are still to come, and
+the placed clk_core timing misses its target.
+
+## Targets and results
+
+Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench` at
+commit 5908411. Placement figures are from run P6 (RTL of commit 5908411), read at the
+slow corner with ideal clocks; see `runs/`.
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Cells a map, times lanes | at most 8,192 | 1,024 x 8 = 8,192 | bench `workload` | met |
+| Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
+| Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
+| Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
+| clk_core 120 MHz, setup | WNS at least -0.42 ns after placement | -5.34 ns | run P6 | open |
+| clk_smp 100 MHz, setup | 0 | +4.57 ns | run P6 | met at placement |
+| clk_reg 25 MHz, setup | 0 | +20.04 ns | run P6 | met at placement |
+| Hold, fast corner | 0 | -0.06 ns before hold repair | run P6 | open |
+| Outline | 1.5:1, long axis east-west | core 1.5:1, die 3.47 x 2.32 mm | run P6 | met |
+| Starting utilization | 52% | 52% | run P6 floorplan | met |
+| Placed cells | about 30,000 | 79,184 at synthesis | run P6 | open |
+| Port budgets, constraints | as specified | sdc, constrained, exceptions pass | `signoff --early`, run P6 | met before routing |
+| Static IR drop, each rail | 2% at 1.25 x peak power | not run | | open |
+| Current density | 70% of the LEF's DC limit at 1.25 x | not run | | open |
+| Sign-off setup and hold, both modes, both corners | 0 | not run | | open |
+| DRC and LVS | no violation | not run | | open |
+
+## What is closed and what is open
+
+Closed:
+
+- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes
+  (`doc/integration.rst`) and the review table (`doc/design_review.rst`, both reviews).
+- The whole RTL at full size (`rtl/`), the Python reference model (`model/`), the
+  generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the eleven-run bench
+  (`tb/tbd_tb.sv`). Every run passes, coverage is 100% of lines and 98% of branches, and
+  the mutant bars pass (27 of 30 and 20 of 20 caught).
+- Constraints for `func` and `shift` (`constraints/`), the flow through detailed placement
+  with the project's floorplan, macro field, pins, grid, taps and scan stitching (`flow/`),
+  and its CI checks.
+- The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
+  to fail on its bad input (`tests/run_script_faults.sh`).
+
+Open (each stands in `signoff/pending`):
+
+- clk_core placed timing (-5.34 ns), placed cell count, and every layout, timing and
+  deck check, which need the clock tree, routing and GDS.
+- Three mutants survive: the input stage's hold branch, which the line buffer's exact
+  slack never exercises; a lane-7 compare-select valid flag that the bench does not
+  observe (a weakness of the bench, not yet answered with a better test); and the
+  backpointer store's nibble-index enable, whose extra loads nothing reads.
+- RTL freeze is not declared, so coverage runs in CI already but the outline is not
+  frozen.
+
+## Use
+
+The test command is
+
+    make test
+
+which runs the model's self-test, the check that the generated cases are unchanged,
+`signoff run signoff/tbd.toml --only lock,design,bench,coverage,mutants`, the four-state
+simulation, the own scripts' fault runs, the flow through global placement with its
+checks of constraints, macros, supplies, floorplan and scan, and `signoff run --early` on
+the placed database. It prints `N passed, N failed`.
+
+Other targets: `make place` (placed database from a clean checkout, `NUM_CORES=4` by
+default), `make report-placed`, `make layout-image`, `make cases`, `make clean`.
+
+## Tools
+
+The project needs, as installed on the build machine: the `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts with its `ihp-sg13g2` platform, OpenROAD,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in
+`$PDK_ROOT`, Python 3, GNU make and jq.
+
+Where `signoff` cannot judge something, the project's own scripts stand in: the scan
+shift simulation (`scripts/check_scan_shift.py`), the four-state simulation after reset
+(`scripts/four_state_sim.py`), the current-density check (`scripts/check_em.py`), the
+clock skew and insertion report including SRAM clock pins (`scripts/clock_report.tcl`),
+and the grid, tap and floorplan checks (`scripts/check_grid.py`,
+`scripts/check_floorplan.tcl`). The first four have run only on their own test cases so
+far, since no routed database exists.
