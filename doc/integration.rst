@@ -158,10 +158,11 @@ the apply bits, so that no map runs with a partly written table. The procedure i
    is within 1,024 ``clk_core`` cycles (8.5 us) while maps arrive at full rate. The shift
    table is taken at the next dwell start.
 #. Write the shadow registers again only after the bit has cleared. The map that takes a
-   table reads the shadow as it is at its first beat.
+   table reads the shadow as it is one cycle after its first beat.
 
-Where an access meets a map start at the same ``clk_core`` edge, a shadow write is not
-seen by that map, and an apply write leaves the table pending for the next map. If the
+Where an access meets a map start at the same ``clk_core`` edge, a shadow write is seen
+by that map, because the table is copied one edge later, and an apply write leaves the
+table pending for the next map. If the
 table was already pending before that edge, the map still takes it, and the apply write
 keeps it pending for the next map as well. The register port is asynchronous to the
 maps, so software cannot choose the map that takes a table. Once the pending bit has
