@@ -480,6 +480,10 @@ def boundary(raise_by=0):
     top = list(range(505, 512))
     bottom = list(range(0, 7))
     maps = [blob_map(generator, 63, 60, 1500, 4095, rows=top + bottom) for _ in range(6)]
+    # zero tie at the low edge: cell (0, 7) of map 1 sees row 0 only, backpointer 6
+    for doppler in (6, 7, 8):
+        maps[0][0][doppler] = 0
+    maps[1][0][7] = 4095
     metrics = chain_metrics(maps, {0}, [shifts] * 6)
     watched = (1, 4, 6, 7, 9, 12, 14, 15)
     tables = []
@@ -490,6 +494,7 @@ def boundary(raise_by=0):
             edge = sorted((one[row][doppler] for row in top + bottom), reverse=True)
             thresholds[doppler] = min(0xFFFE, max(middle + 1, edge[3] - 1) + raise_by)
         tables.append(thresholds)
+    tables[1][7] = min(tables[1][7], metrics[1][0][7] - 1)  # tie cell detects
     setup(script, tables[0], shifts)
     script.ready(READY_HIGH)
     for number, magnitudes in enumerate(maps):
