@@ -15,7 +15,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && MAKEFLAGS= $(MAKE) --no-print
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) LATCH_MAP_FILE=$(CURDIR)/flow/mux_map.v
 
-.PHONY: synth floorplan place ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image clean-flow
+.PHONY: synth floorplan place place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image clean-flow
 
 synth:
 	$(ORFS) synth
@@ -91,6 +91,12 @@ test-check-floorplan:
 
 report-placed:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+
+# Timing repair on the placed database (ORFS's optional step), then the same report on it
+place-repair: place
+	$(ORFS) place_repair_timing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_repaired \
+		REPORT_DB=3_6_place_repair_timing
 
 layout-image:
 	IMAGE_DB=$(PLACED_DB) IMAGE_DEF=$(FLOW_WORK)/tbd_placed.def openroad -no_init -no_splash -exit flow/layout_image.tcl

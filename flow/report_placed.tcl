@@ -1,7 +1,8 @@
 # PLACED TIMING
 # Ideal clocks and wires estimated from placement, read through the flow's make (make run).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set placed_db [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "3_place"}]
+load_design $placed_db.odb 3_place.sdc
 estimate_parasitics -placement
 
 # slacks of the endpoints that report_checks lists in its end format
@@ -18,7 +19,7 @@ proc endpoint_slacks {args} {
   return $slacks
 }
 
-set report [open $::env(REPORTS_DIR)/3_placed_timing.txt w]
+set report [open $::env(REPORTS_DIR)/${placed_db}_timing.txt w]
 foreach side {max min} corner {slow fast} {
   foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set worst [endpoint_slacks -path_group $clock -path_delay $side -corner $corner]
@@ -35,6 +36,6 @@ close $report
 
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   report_checks -path_group $clock -path_delay max -corner slow -fields {fanout} -digits 3 \
-    >> $::env(REPORTS_DIR)/3_placed_timing.txt
+    >> $::env(REPORTS_DIR)/${placed_db}_timing.txt
 }
 report_design_area
