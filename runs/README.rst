@@ -2,7 +2,7 @@ Run records
 ===========
 
 Every run below is a flow run of ``tbd`` to the stage named, at the slow corner with
-ideal clocks and wires estimated from placement, read by ``make report-placed``. None has
+ideal clocks and wires estimated from placement, read by ``make report-placed`` (P7 by ``make place-repair``). None has
 reached clock tree synthesis or routing yet, so hold is the fast corner's estimate before
 any hold repair, and overflow and DRC counts do not exist yet. The RTL commit is the RTL
 that the run synthesized; the flow settings of each run are given in the record. Cells and area are from
@@ -74,10 +74,19 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - not run
      - not run
      - 79,184 / 4.11
+   * - P7
+     - 5908411
+     - placement timing repair on P6
+     - -0.84
+     - -24.7
+     - +0.05
+     - not run
+     - not run
+     - 79,184 / 4.11 (776 cells resized, 202 buffers added)
 
 Records:
 
 - ``first-synthesis.rst``: cell count, area and outline at the first synthesis, and the
   lane count set from them.
-- ``placement-timing.rst``: runs P1 to P6, the worst path of each and the RTL and flow
+- ``placement-timing.rst``: runs P1 to P7, the worst path of each and the RTL and flow
   change that followed.

@@ -2,10 +2,11 @@ Placement timing
 ================
 
 Runs P1 to P6 took the full RTL through detailed placement on the project's floorplan,
-and each was read at the slow corner with ideal clocks (``make report-placed``,
-``3_placed_timing.txt``). The target of this stage is a clk_core WNS of -0.42 ns (5% of
-the period). It is missed: the best run, P6, stands at -5.34 ns. clk_smp (+4.57 ns) and
-clk_reg (+20.04 ns) pass with margin.
+and each was read at the slow corner with ideal clocks (``make report-placed``). Run P7 is
+ORFS's timing repair on P6's database (``make place-repair``). The target of this stage is
+a clk_core WNS of -0.42 ns (5% of the period). It is missed by 0.42 ns: P7 stands at
+-0.84 ns, with 78 failing endpoints. clk_smp (+4.57 ns) and clk_reg (+20.04 ns) pass with
+margin.
 
 Worst paths and fixes
 ---------------------
@@ -50,6 +51,12 @@ cross-block path into one cycle. The fix went into the RTL before the next run.
      - -5.34
      - ``u_threshold/read_select`` through four levels of ``sg13g2_buf_1``/``buf_2``
        fanout buffers (1.1 to 1.8 ns each) to the head register's load mux
+     - timing repair on the placed database (P7)
+   * - P7
+     - -0.84
+     - ``u_bp_store/gen_macro[6].doppler`` through the nibble select and the traceback
+       step into ``read_doppler_late``, with a chain of 18 ``rebuffer`` cells that the
+       repair strung on the path; next, the traceback step to ``A_ADDR`` at -0.83 ns
      - open
 
 From P6's report (slow corner, ideal clocks)::
@@ -83,20 +90,37 @@ The failing clk_core endpoints of P6 fall in these groups:
      - report-queue storage
      - -3.57
 
+From P7's report::
+
+    max slow clk_core worst    -0.84 ns  total    -24.680 ns  failing endpoints 78
+    max slow clk_reg  worst    20.03 ns  total      0.000 ns  failing endpoints 0
+    max slow clk_smp  worst     4.57 ns  total      0.000 ns  failing endpoints 0
+    min fast clk_core worst     0.05 ns  total      0.000 ns  failing endpoints 0
+
+P7's 78 failing endpoints: 32 on ``u_traceback/read_doppler_late``, 23 on backpointer
+macro address pins, 8 line-buffer candidate registers, 11 in the report queue, 2 on the
+queue head, one on ``u_reg_file/threshold_select`` and one macro enable. All but the
+macro enable lie between -0.84 and -0.1 ns.
+
 Cause of what is left
 ---------------------
 
-Most of the remaining delay is not logic. Nets of 100 to 500 loads spread over the
-logic field are buffered by the placement repair as chains of ``sg13g2_buf_1`` and
-``buf_2`` at the kit's fanout limit of 8, each stage 1.1 to 1.8 ns. The head-register
-path in P6 spends 9.9 of its 13.1 ns in such buffers. The layout picture
+In P6 most of the delay was not logic. Nets of 100 to 500 loads spread over the logic
+field were buffered by the placement repair as chains of ``sg13g2_buf_1`` and ``buf_2`` at
+the kit's fanout limit of 8, each stage 1.1 to 1.8 ns; the head-register path spent 9.9 of
+its 13.1 ns in such buffers. Timing repair (P7) resized 776 cells and added 202 buffers,
+which took the worst path from -5.34 to -0.84 ns. What is left is mostly the traceback
+step, the plan's known risk: nibble select, step decode and range add, and about 2 mm of
+wire each way between the backpointer macros and the traceback. The worst path also
+carries a chain of 18 ``rebuffer`` cells (about 2 ns) that the repair left on it. The layout picture
 (``placement.png``) also shows the logic packed into the middle of the east field, with a
 strip of about 700 um along the east edge left nearly empty, so the queues and the
 traceback sit far from each other and from the report pins.
 
-Next steps, in order: the post-placement timing repair (ORFS ``place_repair_timing``)
-and the tree and repair after CTS, which size these buffers; then the floorplan, to spread
-the east field and bring the traceback to the mouths of the backpointer channels. The
+Next steps, in order: remove the ``rebuffer`` chains after the repair, a known habit of
+``repair_timing`` on this kit; take the repaired database into the clock tree and the repair after
+it; then the floorplan, to spread the east field and bring the traceback to the mouths of
+the backpointer channels. The
 traceback's address path (-3.44 ns) is the plan's known risk and may still need the RTL to
 send precomputed addresses to the macros. Global routing and the congestion map were not
 run, and the 27% of overflowed tiles that global placement's estimate reported in P2 are

@@ -18,8 +18,9 @@ the placed clk_core timing misses its target.
 ## Targets and results
 
 Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench` at
-commit 5908411. Placement figures are from run P6 (RTL of commit 5908411), read at the
-slow corner with ideal clocks; see `runs/`.
+commit 20f05d1. Placement figures are from runs P6 (detailed placement) and P7 (timing
+repair on P6's database), RTL of commit 5908411, read at the slow corner with ideal
+clocks; see `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -27,10 +28,10 @@ slow corner with ideal clocks; see `runs/`.
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| clk_core 120 MHz, setup | WNS at least -0.42 ns after placement | -5.34 ns | run P6 | open |
-| clk_smp 100 MHz, setup | 0 | +4.57 ns | run P6 | met at placement |
-| clk_reg 25 MHz, setup | 0 | +20.04 ns | run P6 | met at placement |
-| Hold, fast corner | 0 | -0.06 ns before hold repair | run P6 | open |
+| clk_core 120 MHz, setup | WNS at least -0.42 ns after placement | -0.84 ns (78 endpoints) | run P7 | open |
+| clk_smp 100 MHz, setup | 0 | +4.57 ns | run P7 | met at placement |
+| clk_reg 25 MHz, setup | 0 | +20.03 ns | run P7 | met at placement |
+| Hold, fast corner | 0 | +0.05 ns | run P7 | met at placement |
 | Outline | 1.5:1, long axis east-west | core 1.5:1, die 3.47 x 2.32 mm | run P6 | met |
 | Starting utilization | 52% | 52% | run P6 floorplan | met |
 | Placed cells | about 30,000 | 79,184 at synthesis | run P6 | open |
@@ -49,7 +50,7 @@ Closed:
 - The whole RTL at full size (`rtl/`), the Python reference model (`model/`), the
   generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the eleven-run bench
   (`tb/tbd_tb.sv`). Every run passes, coverage is 100% of lines and 98% of branches, and
-  the mutant bars pass (27 of 30 and 20 of 20 caught).
+  the mutant bars pass (28 of 30 and 20 of 20 caught).
 - Constraints for `func` and `shift` (`constraints/`), the flow through detailed placement
   with the project's floorplan, macro field, pins, grid, taps and scan stitching (`flow/`),
   and its CI checks.
@@ -58,12 +59,12 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- clk_core placed timing (-5.34 ns), placed cell count, and every layout, timing and
-  deck check, which need the clock tree, routing and GDS.
-- Three mutants survive: the input stage's hold branch, which the line buffer's exact
-  slack never exercises; a lane-7 compare-select valid flag that the bench does not
-  observe (a weakness of the bench, not yet answered with a better test); and the
-  backpointer store's nibble-index enable, whose extra loads nothing reads.
+- clk_core placed timing (-0.84 ns against -0.42 ns, mostly the traceback step), placed
+  cell count, and every layout, timing and deck check, which need the clock tree, routing
+  and GDS.
+- Two mutants survive: the input stage's hold branch, which the line buffer's exact slack
+  never exercises, and the backpointer store's nibble-index enable, whose extra loads
+  nothing reads. The edge tie in lane 7 is tested for Doppler 7 but not for Doppler 15.
 - RTL freeze is not declared, so coverage runs in CI already but the outline is not
   frozen.
 
@@ -80,7 +81,7 @@ checks of constraints, macros, supplies, floorplan and scan, and `signoff run --
 the placed database. It prints `N passed, N failed`.
 
 Other targets: `make place` (placed database from a clean checkout, `NUM_CORES=4` by
-default), `make report-placed`, `make layout-image`, `make cases`, `make clean`.
+default), `make place-repair` (its timing repair), `make report-placed`, `make layout-image`, `make cases`, `make clean`.
 
 ## Tools
 
