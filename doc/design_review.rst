@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and
-the plan, and who worked concrete cases through it. A second set of cases came later from
-a reading of the plan and the requirements. Each fault below was shown with a failing
-case. The table gives the fix and the bench run or flow run that covers it. Bench runs are
-named by their ``+test`` plusarg.
+The plan was reviewed before design work, against the requirements alone, by working
+concrete cases through it. A second set of cases came later from a reading of the plan
+and the requirements. Each fault below was shown with a failing case. The table gives the
+fix and the bench run or flow run that covers it. Bench runs are named by their
+``+test`` plusarg.
 
 First review
 ------------
