@@ -268,3 +268,29 @@ south edge, at 1/10, 3/10, 5/10, 7/10 and 9/10 of the width. The grid is sized f
 peak workload's power with 25% margin: static drop at most 1.6% at the measured power
 (2% at 1.25 times), and current density at 1.25 times at most 70% of the technology LEF's
 DC limit. No decap cells are used.
+
+Sizes and margins
+-----------------
+
+These figures are derived here or taken from the run records, which name the run.
+
+* Metric width: the fixed point of ``m = 4095 + 7m/8`` is 32,760, and rounding adds at
+  most 7, so 16 bits hold every metric with no saturation.
+* Line buffer: a row needs 18 rows of the previous map (shift -8 to +7, plus or minus
+  one), so 20 rows leave two of slack. The slack is used up exactly at a map start (see
+  Line buffer).
+* Traceback latency: a start two edges after the decision, five reads at two cycles each
+  and the report register give 13 cycles from the decision to ``rpt_valid``, against 15.
+* SRAM read: the read-data register has 8.333 ns less 6.48 ns of access (slow corner),
+  0.32 ns of 5% derate, 0.25 ns of uncertainty and about 0.3 ns of scan-flop setup, so
+  about 1.0 ns, which the register must spend on the wire from the macro's pins. It is
+  placed in the macro's pin channel.
+* Core: 4.11 mm2 of cells and macros at the first synthesis with the flow (run P6), at
+  52% utilization and 1.5:1, give a core of 7.88 mm2, about 3.44 x 2.29 mm.
+* Macro field: the stack of eight rows is 1,531 um, which leaves about 760 um of the core
+  height for the channels. In run P6 the backpointer pin channels are 130 um, the central
+  channel 111 um and the metric pin channels 190 to 194 um, all above the plan's 80, 70
+  and 120 um.
+* Power grid: the first estimate at the typical corner is about 100 mW (85 mA). The limit
+  of 1.6% of 1.2 V is 19 mV of static drop at that power, or 2% at 1.25 times it. The grid
+  is sized from the workload's measured power once a routed database exists.
