@@ -35,7 +35,7 @@ clocks; see `runs/`.
 | Outline | 1.5:1, long axis east-west | core 1.5:1, die 3.47 x 2.32 mm | run P6 | met |
 | Starting utilization | 52% | 52% | run P6 floorplan | met |
 | Placed cells | about 30,000 | 79,184 at synthesis | run P6 | open |
-| Port budgets, constraints | as specified | sdc, constrained, exceptions pass | `signoff --early`, run P6 | met before routing |
+| Port budgets, constraints | as specified | sdc, constrained, exceptions pass | `signoff --early` on the CI placement | met before routing |
 | Static IR drop, each rail | 2% at 1.25 x peak power | not run | | open |
 | Current density | 70% of the LEF's DC limit at 1.25 x | not run | | open |
 | Sign-off setup and hold, both modes, both corners | 0 | not run | | open |
