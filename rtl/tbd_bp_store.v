@@ -31,8 +31,10 @@ module tbd_bp_store (
       wire        write;
       wire [8:0]  address;
       wire [63:0] read_data;
-      reg  [3:0]  doppler;
+      reg  [15:0] doppler;            // one-hot nibble index
       reg         read_last;
+      reg  [3:0]  nibble;
+      integer     bin;
 
       assign write = wr_valid & (wr_macro == INDEX);
       assign address = write ? wr_row : rd_addr[9*macro+8:9*macro];
@@ -57,15 +59,24 @@ module tbd_bp_store (
         end
       end
 
+      // The index is kept one-hot, so the nibble select is an AND-OR and not a mux tree
+      // on the traceback's step path.
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          doppler <= 4'd0;
+          doppler <= 16'd1;
         end else if (read_last) begin
-          doppler <= rd_doppler[4*macro+3:4*macro];
+          doppler <= 16'd1 << rd_doppler[4*macro+3:4*macro];
         end
       end
 
-      assign rd_nibble[4*macro+3:4*macro] = read_data[4*doppler +: 4];
+      always @(*) begin
+        nibble = 4'd0;
+        for (bin = 0; bin < 16; bin = bin + 1) begin
+          nibble = nibble | (read_data[4*bin +: 4] & {4{doppler[bin]}});
+        end
+      end
+
+      assign rd_nibble[4*macro+3:4*macro] = nibble;
 
       // a read that meets the write would return nothing and corrupt the track
       always @(posedge clk) begin
