@@ -83,10 +83,19 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - not run
      - not run
      - 79,184 / 4.11 (776 cells resized, 202 buffers added)
+   * - P8
+     - 44c8f72
+     - detailed placement, then timing repair
+     - -3.33, then -0.91
+     - -1,469, then -25.8
+     - +0.03
+     - not run
+     - not run
+     - about 79,200 / 4.11
 
 Records:
 
 - ``first-synthesis.rst``: cell count, area and outline at the first synthesis, and the
   lane count set from them.
-- ``placement-timing.rst``: runs P1 to P7, the worst path of each and the RTL and flow
+- ``placement-timing.rst``: runs P1 to P8, the worst path of each and the RTL and flow
   change that followed.

@@ -102,6 +102,15 @@ macro address pins, 8 line-buffer candidate registers, 11 in the report queue, 2
 queue head, one on ``u_reg_file/threshold_select`` and one macro enable. All but the
 macro enable lie between -0.84 and -0.1 ns.
 
+Run P8 tried the one change on the RTL side of the worst path that fits without a new
+schedule: the backpointer store keeps its nibble index one-hot (44c8f72), so the nibble
+select is an AND-OR instead of a four-level mux tree. The store's output now arrives at
+1.94 ns instead of 2.28 ns. The run as a whole did not improve: after placement it read
+-3.33 ns, and after timing repair -0.91 ns with 69 failing endpoints, because the repair
+again left a chain of about 25 ``rebuffer`` cells (2.5 ns) on the same path. Removing all
+201 ``rebuffer`` cells of P7 and repairing again gave -0.90 ns, so the chains are not the
+whole story: the step path is about 0.5 ns too long for this placement.
+
 Cause of what is left
 ---------------------
 

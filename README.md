@@ -18,9 +18,9 @@ the placed clk_core timing misses its target.
 ## Targets and results
 
 Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench` at
-commit 20f05d1. Placement figures are from runs P6 (detailed placement) and P7 (timing
+commit 44c8f72. Placement figures are from runs P6 (detailed placement) and P7 (timing
 repair on P6's database), RTL of commit 5908411, read at the slow corner with ideal
-clocks; see `runs/`.
+clocks; see `runs/`. Run P8 on the current RTL (44c8f72) reads -0.91 ns after its repair.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -62,9 +62,11 @@ Open (each stands in `signoff/pending`):
 - clk_core placed timing (-0.84 ns against -0.42 ns, mostly the traceback step), placed
   cell count, and every layout, timing and deck check, which need the clock tree, routing
   and GDS.
-- Two mutants survive: the input stage's hold branch, which the line buffer's exact slack
-  never exercises, and the backpointer store's nibble-index enable, whose extra loads
-  nothing reads. The edge tie in lane 7 is tested for Doppler 7 but not for Doppler 15.
+- Two mutants of the current draw survive: the input stage's hold branch, which the line
+  buffer's exact slack never exercises, and one read-data bit of backpointer macro 7 in
+  the nibble select, which no track of the bench reads (a bench weakness, not yet
+  answered with a better test). The edge tie in lane 7 is tested for Doppler 7 but not
+  for Doppler 15.
 - RTL freeze is not declared, so coverage runs in CI already but the outline is not
   frozen.
 
