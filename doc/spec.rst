@@ -147,8 +147,17 @@ Eight macros, one for each value of the map number modulo 8. Bits ``4d+3:4d`` of
 ``r`` hold the backpointer of cell ``(r, d)``. A half-row is written with the bit mask. The
 macro of the current map is written by the lanes, and the others are read by the
 traceback. Beside each macro's read-data register sits a nibble select whose Doppler
-index was registered when the address was driven, so only four bits a macro leave the
-macro field.
+index is registered while the macro reads, so only four bits a macro leave the macro
+field.
+
+A traceback step reads macro ``t`` with the backpointer from macro ``t+1`` (modulo 8). The
+address of that read therefore depends on the nibble only through ``bp/3``, which is 0, 1
+or 2. The traceback sends each macro three candidate addresses (``base``, ``base+1``,
+``base+2``) and a read request, and the store picks the address and decides the read
+(``bp`` not 15) beside the macros from the nibble of macro ``t+1``. The step's loop from
+one macro's read-data register to the next macro's address thus stays inside the macro
+field. The first step's backpointer comes with the start, so its read is direct and its
+three candidates are equal.
 
 Detection path
 --------------
@@ -170,9 +179,9 @@ The traceback is a pipeline of single-cycle stages, with up to six tracebacks in
 * Start: the candidate's range, Doppler, ``bp1``, map number, dwell tag and metric are
   registered, with ``s(d)`` looked up.
 * Step ``k`` (``k`` = 1 to 5), on an even stage: from ``bpk`` the next range and Doppler are
-  computed and drive the address of the macro of map ``n-k`` directly. The Doppler index
-  follows a cycle later, from a register in the traceback, and is registered at that
-  macro while it reads.
+  computed, and the macro of map ``n-k`` is read at the candidate address that ``bpk``
+  picks (see Backpointer store). The Doppler index follows a cycle later, from a
+  register in the traceback, and is registered at that macro while it reads.
 * Odd stage: the macro reads, and its read-data register loads.
 * The next even stage takes ``bp(k+1)`` from that macro's nibble select.
 * When ``bp6`` is known, or a backpointer is 15, the report is written to its reserved
@@ -253,8 +262,11 @@ The macros' signal pins lie on one long edge and Metal1 to Metal4 are blocked ov
 so the macros form a field two macros wide against the west edge, and the logic takes the
 east part of the core. The field has four tiles of two rows, and in each tile the rows
 face each other across a pin channel that holds the read-data registers and write
-drivers. North to south: backpointer macros 0 to 3, backpointer macros 4 to 7, the
-central channel, metric bank 0, metric bank 1. The traceback sits at the mouths of the
+drivers. North to south: two tiles of backpointer macros, the central channel, metric
+bank 0, metric bank 1. The backpointer macros go round their two tiles as a ring, 0 to 3
+down the west column and 4 to 7 up the east column, so that macros ``t+1`` and ``t`` of a
+traceback step face each other across a pin channel, lie back to back or sit side by side
+in one row. The traceback sits at the mouths of the
 backpointer channels, and the line buffer and lanes at the mouths of the metric channels.
 The central channel carries the sample bus alone from the west register across the field.
 

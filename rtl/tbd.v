@@ -281,8 +281,9 @@ module tbd (
   wire [3:0]    start_doppler;
   wire [15:0]   start_metric;
   wire [3:0]    start_bp;
-  wire [7:0]    bp_read;
-  wire [71:0]   bp_read_addr;
+  wire [7:0]    bp_read_direct;
+  wire [7:0]    bp_read_walk;
+  wire [215:0]  bp_read_cand;
   wire [31:0]   bp_read_doppler;
   wire [31:0]   bp_nibble;
   wire [3:0]    rpt_count;
@@ -330,8 +331,9 @@ module tbd (
     .start_metric    (start_metric),
     .start_bp        (start_bp),
     .shift_copies    (shift_copies),
-    .bp_read         (bp_read),
-    .bp_read_addr    (bp_read_addr),
+    .bp_read_direct  (bp_read_direct),
+    .bp_read_walk    (bp_read_walk),
+    .bp_read_cand    (bp_read_cand),
     .bp_read_doppler (bp_read_doppler),
     .bp_nibble       (bp_nibble),
     .rpt_count       (rpt_count),
@@ -348,8 +350,9 @@ module tbd (
     .wr_row     (lane_row),
     .wr_half    (lane_half),
     .wr_bp      (lane_bp),
-    .rd_en      (bp_read),
-    .rd_addr    (bp_read_addr),
+    .rd_direct  (bp_read_direct),
+    .rd_walk    (bp_read_walk),
+    .rd_cand    (bp_read_cand),
     .rd_doppler (bp_read_doppler),
     .rd_nibble  (bp_nibble)
   );

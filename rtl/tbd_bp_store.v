@@ -7,8 +7,9 @@ module tbd_bp_store (
   input  [8:0]   wr_row,
   input          wr_half,
   input  [31:0]  wr_bp,
-  input  [7:0]   rd_en,
-  input  [71:0]  rd_addr,
+  input  [7:0]   rd_direct,
+  input  [7:0]   rd_walk,
+  input  [215:0] rd_cand,
   input  [31:0]  rd_doppler,
   output [31:0]  rd_nibble
 );
@@ -29,20 +30,39 @@ module tbd_bp_store (
       localparam [2:0] INDEX = macro;
 
       wire        write;
+      wire        read;
       wire [8:0]  address;
+      wire [3:0]  source_nibble;   // bp of the step that reads this macro, from macro+1
+      wire [26:0] candidates;
+      reg  [8:0]  read_address;
       wire [63:0] read_data;
       reg  [15:0] doppler;            // one-hot nibble index
       reg         read_last;
       reg  [3:0]  nibble;
       integer     bin;
 
+      // READ
+      // A walking step reads when its bp is not 15, at the candidate that bp/3 picks
+      // (bp 1-2: 0, 3-5: 1, 6-8: 2). A direct read (step 1) has three equal candidates.
+      assign source_nibble = rd_nibble[4*((macro+1)%8) +: 4];
+      assign candidates = rd_cand[27*macro +: 27];
+      assign read = rd_direct[macro] | (rd_walk[macro] & (source_nibble != 4'd15));
+
+      always @(*) begin
+        case (source_nibble)
+          4'd3, 4'd4, 4'd5: read_address = candidates[17:9];
+          4'd6, 4'd7, 4'd8: read_address = candidates[26:18];
+          default:          read_address = candidates[8:0];
+        endcase
+      end
+
       assign write = wr_valid & (wr_macro == INDEX);
-      assign address = write ? wr_row : rd_addr[9*macro+8:9*macro];
+      assign address = write ? wr_row : read_address;
 
       tbd_sram u_sram (
         .clk   (clk),
         .rst_n (rst_n),
-        .read  (rd_en[macro]),
+        .read  (read),
         .write (write),
         .addr  (address),
         .wdata (write_data),
@@ -55,7 +75,7 @@ module tbd_bp_store (
         if (!rst_n) begin
           read_last <= 1'b0;
         end else begin
-          read_last <= rd_en[macro];
+          read_last <= read;
         end
       end
 
@@ -81,7 +101,7 @@ module tbd_bp_store (
       // a read that meets the write would return nothing and corrupt the track
       always @(posedge clk) begin
         if (rst_n) begin
-          assert (!(rd_en[macro] & write));
+          assert (!(read & write));
         end
       end
     end

@@ -11,8 +11,9 @@ module tbd_traceback (
   input  [15:0]  start_metric,
   input  [3:0]   start_bp,
   input  [191:0] shift_copies,
-  output [7:0]   bp_read,
-  output [71:0]  bp_read_addr,
+  output [7:0]   bp_read_direct,
+  output [7:0]   bp_read_walk,
+  output [215:0] bp_read_cand,
   output [31:0]  bp_read_doppler,
   input  [31:0]  bp_nibble,
   input  [3:0]   rpt_count,
@@ -88,7 +89,9 @@ module tbd_traceback (
   wire [20*(STAGES-1)-1:0]     pass_track;
 
   wire [8*DRIVES-1:0] drive_macro;
-  wire [9*DRIVES-1:0] drive_range;
+  wire [27*DRIVES-1:0] drive_cand;
+  wire [DRIVES-1:0]   drive_direct;
+  wire [DRIVES-1:0]   drive_walk;
   wire [4*DRIVES-1:0] drive_doppler;
   wire [DRIVES-1:0]   drive_fetch;
 
@@ -179,8 +182,14 @@ module tbd_traceback (
 
         // bp1 comes with the start, later ones from the macro read two stages ago
         if (stage == 0) begin : gen_first
+          wire [8:0] address = base + {7'd0, offset[3:2]};
+
           assign bp = track[3:0];
           assign track_next = track;
+          // the address is known here, so all three candidates carry it
+          assign drive_cand[27*STEP+26:27*STEP] = {address, address, address};
+          assign drive_direct[STEP] = (bp != 4'd15);
+          assign drive_walk[STEP] = 1'b0;
         end else begin : gen_read
           wire [2:0] source = map_macro - STEP[2:0];
           wire [3:0] nibble = bp_nibble[4*source +: 4];
@@ -188,6 +197,11 @@ module tbd_traceback (
 
           assign bp = walking ? nibble : 4'd15;
           assign track_next = (track & ~(20'hF << (4*STEP))) | ({16'd0, bp} << (4*STEP));
+          // The address depends on bp/3 of the nibble, which the backpointer store picks
+          // beside the macros from these three candidates (bp/3 = 0, 1, 2).
+          assign drive_cand[27*STEP+26:27*STEP] = {base + 9'd2, base + 9'd1, base};
+          assign drive_direct[STEP] = 1'b0;
+          assign drive_walk[STEP] = walking;
         end
 
         assign offset = offsets(bp);
@@ -196,7 +210,6 @@ module tbd_traceback (
         assign pass_track[20*stage+19:20*stage] = track_next;
 
         assign drive_macro[8*STEP+7:8*STEP] = {7'd0, stage_valid[stage]} << target;
-        assign drive_range[9*STEP+8:9*STEP] = pass_range[9*stage+8:9*stage];
         assign drive_doppler[4*STEP+3:4*STEP] = pass_doppler[4*stage+3:4*stage];
         assign drive_fetch[STEP] = (bp != 4'd15);
       end
@@ -208,22 +221,30 @@ module tbd_traceback (
   endgenerate
 
   // MACRO PINS
+  // Step k >= 2 reads macro t with bp(k) from macro t+1's nibble. So that this path stays
+  // beside the macros and does not cross the field twice, the traceback sends each macro
+  // a read request and three candidate addresses, and the backpointer store picks the
+  // address and the read from the nibble of macro t+1. Step 1's bp is known here, so its
+  // read is direct and its three candidates are equal.
 
-  reg [7:0]  read;
-  reg [71:0] read_address;
-  reg [31:0] read_doppler;
-  integer    step;
-  integer    macro;
+  reg [7:0]   read_direct;
+  reg [7:0]   read_walk;
+  reg [215:0] read_candidates;
+  reg [31:0]  read_doppler;
+  integer     step;
+  integer     macro;
 
   // at most one step drives a macro, so the pins are an AND-OR of the steps
   always @(*) begin
-    read = 8'd0;
-    read_address = 72'd0;
+    read_direct = 8'd0;
+    read_walk = 8'd0;
+    read_candidates = 216'd0;
     read_doppler = 32'd0;
     for (step = 0; step < DRIVES; step = step + 1) begin
       for (macro = 0; macro < 8; macro = macro + 1) begin
-        read[macro] = read[macro] | (drive_macro[8*step+macro] & drive_fetch[step]);
-        read_address[9*macro +: 9] = read_address[9*macro +: 9] | (drive_range[9*step +: 9] & {9{drive_macro[8*step+macro]}});
+        read_direct[macro] = read_direct[macro] | (drive_macro[8*step+macro] & drive_direct[step]);
+        read_walk[macro] = read_walk[macro] | (drive_macro[8*step+macro] & drive_walk[step]);
+        read_candidates[27*macro +: 27] = read_candidates[27*macro +: 27] | (drive_cand[27*step +: 27] & {27{drive_macro[8*step+macro]}});
         read_doppler[4*macro +: 4] = read_doppler[4*macro +: 4] | (drive_doppler[4*step +: 4] & {4{drive_macro[8*step+macro]}});
       end
     end
@@ -241,8 +262,9 @@ module tbd_traceback (
     end
   end
 
-  assign bp_read = read;
-  assign bp_read_addr = read_address;
+  assign bp_read_direct = read_direct;
+  assign bp_read_walk = read_walk;
+  assign bp_read_cand = read_candidates;
   assign bp_read_doppler = read_doppler_late;
 
   // two steps on one macro would mean a map-order or stale-drop fault upstream
