@@ -1,7 +1,8 @@
 SIGNOFF_CONFIG := signoff/tbd.toml
 PYTHON ?= python3
 
-.PHONY: clean test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff
+.PHONY: clean test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff \
+	signoff-checks signoff-run scan-shift clock-trees current-density grid-taps floorplan-final
 
 # CI
 # Function checks and the flow run side by side; each step's log is in build/ci/.
@@ -40,6 +41,51 @@ script-faults:
 
 # FLOW
 -include flow/flow.mk
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, the hand-off views, every check of signoff, then the
+# project's own checks of what signoff does not measure. Every step runs, whatever the ones
+# before it gave; the summary names each, and the target fails if any did.
+SIGNOFF_OUT = build/signoff/tbd
+SIGNOFF_LOG = build/signoff-steps
+SIGNOFF_STEPS = signoff-run scan-shift clock-trees current-density grid-taps floorplan-final four-state
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+
+signoff:
+	$(MAKE) -f flow/flow.mk final views NUM_CORES=8
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	rm -rf $(SIGNOFF_LOG)
+	mkdir -p $(SIGNOFF_LOG)
+	@for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
+			echo pass > $(SIGNOFF_LOG)/$$step.status; echo "PASS  $$step"; \
+		else \
+			echo fail > $(SIGNOFF_LOG)/$$step.status; echo "FAIL  $$step (see $(SIGNOFF_LOG)/$$step.log)"; \
+		fi; \
+		grep -E "^SIGNOFF |(PASS|FAIL)[: ]" $(SIGNOFF_LOG)/$$step.log | tail -3 | sed 's/^/      /'; \
+	done
+	@passed=$$(cat $(SIGNOFF_LOG)/*.status | grep -c '^pass'); failed=$$(cat $(SIGNOFF_LOG)/*.status | grep -c '^fail'); \
+	echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+
+scan-shift:
+	$(PYTHON) scripts/check_scan_shift.py $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.json
+
+clock-trees:
+	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics openroad -no_splash -exit scripts/clock_report.tcl
+
+current-density:
+	$(PYTHON) scripts/check_em.py $(FINAL_DB) $(SIGNOFF_OUT)/ir
+
+grid-taps:
+	$(PYTHON) scripts/check_grid.py $(FINAL_DB)
+
+floorplan-final:
+	$(call CHECK_FLOORPLAN,$(FINAL_DB),flow/config.mk)
 
 # FUNCTION
 bench:

@@ -77,6 +77,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 
 # FINISHING
 # decap cells break rule M1.b

@@ -15,7 +15,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && MAKEFLAGS= $(MAKE) --no-print
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) LATCH_MAP_FILE=$(CURDIR)/flow/mux_map.v
 
-.PHONY: synth floorplan place place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image clean-flow
+.PHONY: synth floorplan place cts route final place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image clean-flow
 
 synth:
 	$(ORFS) synth
@@ -25,6 +25,18 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+# clock trees, then the repair after the tree (flow/post_cts.tcl)
+cts:
+	$(ORFS) cts
+
+# global route with its repairs and antenna repair, detailed route, fill cells
+route:
+	$(ORFS) route
+
+# the final database, netlist, SDC, reports and the GDS with the macros' layouts merged
+final:
+	$(ORFS) finish
 
 # CI: the flow through global placement, then its constraints in both modes, the macros, the
 # supplies, and the floorplan and scan targets. The grid is checked on the floorplan, before
