@@ -59,6 +59,17 @@ expect 1 "chain 0 (clk_core, 5 flops)" \
 expect 0 "check_grid PASS" python3 scripts/check_grid.py $cases/check_grid/taps_as_specified.def
 expect 1 "the tap at north 3/10 is VSS" python3 scripts/check_grid.py $cases/check_grid/taps_swapped.def
 
+# HAND-OFF VIEWS
+views_case() {
+  python3 scripts/check_views.py $cases/check_views/ports.v $cases/check_views/$1 $cases/check_views/$2
+}
+expect 0 "check_views PASS" views_case good.lef good.lib
+expect 1 "turned.lef: data_out[1] is input, the RTL has output" views_case turned.lef good.lib
+expect 1 "covered.lef: the obstruction on TopMetal2 covers pin VDD" views_case covered.lef good.lib
+expect 1 "area.lib: area 186.500 um2 against the LEF's outline 20 x 10" views_case good.lef area.lib
+expect 1 "narrow.lib lacks pin data_in[3] (input)" views_case good.lef narrow.lib
+expect 1 "can't read the views" views_case good.lef absent.lib
+
 if [ "$failures" != 0 ]; then
   echo "SCRIPT FAULTS FAIL: $failures cases went wrong"
   exit 1

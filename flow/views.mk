@@ -1,0 +1,74 @@
+# HAND-OFF VIEWS
+# Built from the final database into build/views. VIEWS_DB and VIEWS_PARASITICS=placement give
+# early views of a placed database, with parasitics estimated from placement.
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_SPEF = $(VIEWS_DIR)/tbd.spef
+VIEWS_PARASITICS ?= $(VIEWS_SPEF)
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEWS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+VIEWS_CORNERS = slow typ fast
+
+# one corner's standard cells and SRAM in each timing model
+VIEWS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+VIEWS_LIBERTY_slow = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS_SRAM)_slow_1p08V_125C.lib
+VIEWS_LIBERTY_typ = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
+VIEWS_LIBERTY_fast = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
+
+# an OpenROAD session logged in build/views/logs, with the log's end shown when it fails
+VIEWS_RUN = mkdir -p $(VIEWS_DIR)/logs && $(2) $(VIEWS_OPENROAD) flow/views/$(1).tcl > $(VIEWS_DIR)/logs/$(3).log 2>&1 \
+	|| { tail -20 $(VIEWS_DIR)/logs/$(3).log; exit 1; }
+
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc check-views clean-views
+
+views: views-gds views-lef views-lib views-netlist views-spef views-sdc check-views
+
+views-gds: $(VIEWS_DIR)/tbd.gds
+views-lef: $(VIEWS_DIR)/tbd.lef
+views-lib: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/tbd_%.lib)
+views-netlist: $(VIEWS_DIR)/tbd.v
+views-spef: $(VIEWS_SPEF)
+views-sdc: $(VIEWS_DIR)/tbd_func.sdc $(VIEWS_DIR)/tbd_shift.sdc
+
+# the flow's GDS, with the SRAM layouts merged
+$(VIEWS_DIR)/tbd.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The flow writes the final netlist without the physical-only cells (fill), as integration
+# expects for timing and equivalence.
+$(VIEWS_DIR)/tbd.v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/tbd_%.sdc: constraints/tbd_%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/tbd.lef: $(VIEWS_DB) flow/views/abstract.tcl
+	$(call VIEWS_RUN,abstract,VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$@,abstract)
+
+# The platform's extraction rules hold one corner, so one SPEF serves all three timing models.
+$(VIEWS_SPEF): $(VIEWS_DB) flow/views/extract.tcl
+	$(call VIEWS_RUN,extract,VIEWS_DB=$(VIEWS_DB) VIEWS_RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules VIEWS_SPEF=$@,extract)
+
+# write_timing_model counts an input's driving cell into every arc, so the models are written
+# under the functional constraints without it.
+$(VIEWS_DIR)/model_func.sdc: constraints/tbd_func.sdc
+	mkdir -p $(VIEWS_DIR)
+	{ echo "# flow/views.mk: $< without set_driving_cell, for the timing models"; \
+	  sed '/^set_driving_cell/d' $<; } > $@
+	! grep -q "^set_driving_cell" $@
+
+$(VIEWS_DIR)/tbd_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/model_func.sdc $(filter %.spef,$(VIEWS_PARASITICS)) flow/views/timing_model.tcl
+	test -n "$(VIEWS_LIBERTY_$*)"
+	$(call VIEWS_RUN,timing_model,VIEWS_DB=$(VIEWS_DB) VIEWS_LIBERTY="$(VIEWS_LIBERTY_$*)" \
+		VIEWS_SDC=$(VIEWS_DIR)/model_func.sdc VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+		VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_CORNER=$* VIEWS_LIB=$@,timing_model_$*)
+
+# pins and directions against the RTL's top module, and the area against the outline
+check-views: $(VIEWS_DIR)/tbd.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/tbd_%.lib)
+	python3 scripts/check_views.py rtl/tbd.v $^
+
+clean-views:
+	rm -rf $(VIEWS_DIR)
