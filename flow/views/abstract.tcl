@@ -105,7 +105,7 @@ close $file
 
 # read back, so that a malformed abstract stops here
 read_lef $::env(VIEWS_LEF)
-set master [[ord::get_db] findMaster tbd]
+set master [[ord::get_db] findMaster [$block getName]]
 if {$master eq "NULL" || [llength [$master getMTerms]] != [llength [$block getBTerms]]} {
   utl::error FLW 933 "the abstract read back does not hold the block's [llength [$block getBTerms]] pins"
 }

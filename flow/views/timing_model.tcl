@@ -19,9 +19,10 @@ set_propagated_clock [all_clocks]
 
 # MODEL
 # The draft takes its own library name, so that the finished model can be read back below.
-set library_name tbd_$::env(VIEWS_CORNER)
+set block [ord::get_db_block]
+set library_name [$block getName]_$::env(VIEWS_CORNER)
 set draft $::env(VIEWS_LIB).draft
-write_timing_model -library_name ${library_name}_draft -cell_name tbd $draft
+write_timing_model -library_name ${library_name}_draft -cell_name [$block getName] $draft
 set file [open $draft]
 set text [read $file]
 close $file
@@ -32,7 +33,7 @@ if {[regsub {^library \([^)]*\)} $text "library ($library_name)" text] != 1} {
 
 # AREA
 # The model gives the sum of the cell areas, but integration needs the block's outline.
-set die [[ord::get_db_block] getDieArea]
+set die [$block getDieArea]
 set area [format %.6f [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]]
 if {[regsub {\n    area : [^\n]*\n} $text "\n    area : $area;\n" text] != 1} {
   utl::error FLW 941 "no cell area in the timing model"
@@ -45,7 +46,7 @@ if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
 }
 set voltage_maps {}
 set pg_pins {}
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
   set type [$bterm getSigType]
   if {$type ni {POWER GROUND}} continue
   set name [$bterm getName]
