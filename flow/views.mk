@@ -10,10 +10,14 @@ VIEWS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 VIEWS_CORNERS = slow typ fast
 
 # one corner's standard cells and SRAM in each timing model
-VIEWS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
-VIEWS_LIBERTY_slow = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS_SRAM)_slow_1p08V_125C.lib
-VIEWS_LIBERTY_typ = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
-VIEWS_LIBERTY_fast = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
+VIEWS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+VIEWS_SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+VIEWS_LIBERTY_slow = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS_SRAM)/lib/$(VIEWS_SRAM_NAME)_slow_1p08V_125C.lib
+VIEWS_LIBERTY_typ = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS_SRAM)/lib/$(VIEWS_SRAM_NAME)_typ_1p20V_25C.lib
+VIEWS_LIBERTY_fast = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS_SRAM)/lib/$(VIEWS_SRAM_NAME)_fast_1p32V_m55C.lib
+
+# antenna areas of the cells at the block's pins
+VIEWS_CELL_LEFS = $(VIEWS_PLATFORM)/lef/sg13g2_stdcell.lef $(VIEWS_SRAM)/lef/$(VIEWS_SRAM_NAME).lef
 
 # an OpenROAD session logged in build/views/logs, with the log's end shown when it fails
 VIEWS_RUN = mkdir -p $(VIEWS_DIR)/logs && $(2) $(VIEWS_OPENROAD) flow/views/$(1).tcl > $(VIEWS_DIR)/logs/$(3).log 2>&1 \
@@ -46,7 +50,7 @@ $(VIEWS_DIR)/tbd_%.sdc: constraints/tbd_%.sdc
 	cp $< $@
 
 $(VIEWS_DIR)/tbd.lef: $(VIEWS_DB) flow/views/abstract.tcl
-	$(call VIEWS_RUN,abstract,VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$@,abstract)
+	$(call VIEWS_RUN,abstract,VIEWS_DB=$(VIEWS_DB) VIEWS_CELL_LEFS="$(VIEWS_CELL_LEFS)" VIEWS_LEF=$@,abstract)
 
 # The platform's extraction rules hold one corner, so one SPEF serves all three timing models.
 $(VIEWS_SPEF): $(VIEWS_DB) flow/views/extract.tcl

@@ -16,6 +16,61 @@ if {![regexp {^(.*\n  OBS\n)(.*?)(  END\nEND [^\n]+\n.*)$} $text -> head obstruc
   utl::error FLW 932 "no obstruction section in the abstract"
 }
 
+# ANTENNA AREAS
+# The abstract gives its pins no antenna areas, so the top's antenna check would pass a long
+# net into the block. Each signal pin takes the gate and diffusion areas of the cell pins on
+# its net, from the cells' own LEF. A cell pin lists its gate once for each layer, so its
+# largest entry counts.
+set cell_areas [dict create]
+foreach lef $::env(VIEWS_CELL_LEFS) {
+  set file [open $lef]
+  set master ""
+  set pin ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^MACRO\s+(\S+)} $line -> master]} continue
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+      set key $master/$pin
+      if {![dict exists $cell_areas $key $kind] || [dict get $cell_areas $key $kind] < $value} {
+        dict set cell_areas $key $kind $value
+      }
+    }
+  }
+  close $file
+}
+
+set pin_areas [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+  set areas {GATE 0.0 DIFF 0.0}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    foreach kind {GATE DIFF} {
+      if {[dict exists $cell_areas $key $kind]} {
+        dict set areas $kind [expr {[dict get $areas $kind] + [dict get $cell_areas $key $kind]}]
+      }
+    }
+  }
+  dict set pin_areas [$bterm getName] $areas
+}
+
+set pin_lines {}
+set pin ""
+foreach line [split $head \n] {
+  lappend pin_lines $line
+  regexp {^  PIN (\S+)$} $line -> pin
+  if {[string match "    USE *" $line] && [dict exists $pin_areas $pin]} {
+    set areas [dict get $pin_areas $pin]
+    if {[dict get $areas DIFF] > 0} {
+      lappend pin_lines [format "    ANTENNADIFFAREA %.4f ;" [dict get $areas DIFF]]
+    }
+    if {[dict get $areas GATE] > 0} {
+      lappend pin_lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f ;" [dict get $areas GATE]]
+    }
+  }
+}
+set head [join $pin_lines \n]
+
 # PIN CUT-OUTS
 # The abstract covers each layer that the block uses with one obstruction, and that covers the
 # edge pins and the supply taps too, where the top has to connect. Each layer's obstruction is
