@@ -2,7 +2,7 @@ Run records
 ===========
 
 Every run below is a flow run of ``tbd`` to the stage named, at the slow corner with
-ideal clocks and wires estimated from placement, read by ``make report-placed`` (P7 by ``make place-repair``). None has
+ideal clocks and wires estimated from placement, read by ``make report-placed`` (P7 to P9 by ``make place-repair``). None has
 reached clock tree synthesis or routing yet, so hold is the fast corner's estimate before
 any hold repair, and overflow and DRC counts do not exist yet. The RTL commit is the RTL
 that the run synthesized; the flow settings of each run are given in the record. Cells and area are from
@@ -92,6 +92,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - not run
      - not run
      - about 79,200 / 4.11
+   * - P9
+     - 166f79c
+     - detailed placement, then timing repair
+     - -4.32, then -0.04
+     - -1,725, then -0.16
+     - +0.04
+     - not run
+     - not run
+     - 81,227 / 4.13
 
 Records:
 
@@ -99,3 +108,5 @@ Records:
   lane count set from them.
 - ``placement-timing.rst``: runs P1 to P8, the worst path of each and the RTL and flow
   change that followed.
+- ``traceback-step.rst``: run P9, the traceback step kept inside the macro field, which
+  brings placed clk_core timing within its target.

@@ -9,18 +9,18 @@ across the die in two `clk_smp` cycles. The block is one flat level in IHP SG13G
 120 MHz, with sixteen 512x64 SRAM macros (two ping-pong metric banks and eight
 backpointer subdwells).
 
-![Placed layout, run P6: macro field on the west, logic field on the east](runs/placement.png)
+![Placed layout, run P9: macro field on the west, logic field on the east](runs/placement.png)
 
-The block is **not signed off**. It has reached detailed placement. The clock tree,
-routing, GDS and the sign-off of layout, timing, power and decks are still to come, and
-the placed clk_core timing misses its target.
+The block is **not signed off**. It has reached detailed placement with clk_core within
+its placed timing target. The clock tree, routing, GDS and the sign-off of layout,
+timing, power and decks are still to come.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench` at
-commit 44c8f72. Placement figures are from runs P6 (detailed placement) and P7 (timing
-repair on P6's database), RTL of commit 5908411, read at the slow corner with ideal
-clocks; see `runs/`. Run P8 on the current RTL (44c8f72) reads -0.91 ns after its repair.
+commit 166f79c. Placement figures are from run P9 (detailed placement and the timing
+repair on its database), RTL of commit 166f79c, read at the slow corner with ideal
+clocks; see `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -28,13 +28,13 @@ clocks; see `runs/`. Run P8 on the current RTL (44c8f72) reads -0.91 ns after it
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| clk_core 120 MHz, setup | WNS at least -0.42 ns after placement | -0.84 ns (78 endpoints) | run P7 | open |
-| clk_smp 100 MHz, setup | 0 | +4.57 ns | run P7 | met at placement |
-| clk_reg 25 MHz, setup | 0 | +20.03 ns | run P7 | met at placement |
-| Hold, fast corner | 0 | +0.05 ns | run P7 | met at placement |
-| Outline | 1.5:1, long axis east-west | core 1.5:1, die 3.47 x 2.32 mm | run P6 | met |
-| Starting utilization | 52% | 52% | run P6 floorplan | met |
-| Placed cells | about 30,000 | 79,184 at synthesis | run P6 | open |
+| clk_core 120 MHz, setup | WNS at least -0.42 ns after placement | -0.04 ns (15 endpoints) | run P9 | met at placement |
+| clk_smp 100 MHz, setup | 0 | +3.67 ns | run P9 | met at placement |
+| clk_reg 25 MHz, setup | 0 | +19.74 ns | run P9 | met at placement |
+| Hold, fast corner | 0 | +0.04 ns | run P9 | met at placement |
+| Outline | 1.5:1, long axis east-west | core 1.5:1, die 3.48 x 2.33 mm | run P9 | met |
+| Starting utilization | 52% | 52% | run P9 floorplan | met |
+| Placed cells | about 30,000 | 81,227 at synthesis | run P9 | open |
 | Port budgets, constraints | as specified | sdc, constrained, exceptions pass | `signoff --early` on the CI placement | met before routing |
 | Static IR drop, each rail | 2% at 1.25 x peak power | not run | | open |
 | Current density | 70% of the LEF's DC limit at 1.25 x | not run | | open |
@@ -59,9 +59,8 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- clk_core placed timing (-0.84 ns against -0.42 ns, mostly the traceback step), placed
-  cell count, and every layout, timing and deck check, which need the clock tree, routing
-  and GDS.
+- Placed cell count, and every layout, timing and deck check, which need the clock tree,
+  routing and GDS.
 - Two mutants of the current draw survive: the input stage's hold branch, which the line
   buffer's exact slack never exercises, and one read-data bit of backpointer macro 7 in
   the nibble select, which no track of the bench reads (a bench weakness, not yet
