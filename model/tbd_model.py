@@ -6,6 +6,7 @@ LANES = 8
 BEATS_PER_MAP = RANGES * DOPPLERS // LANES
 TRACK_STEPS = 6
 NO_PREDECESSOR = 15
+BACKPOINTER_MACROS = 8
 MAGNITUDE_MAX = 4095
 
 # REGISTER ADDRESSES
@@ -107,6 +108,18 @@ def trace(range_bin, doppler, first_backpointer, shifts, older_backpointers):
             backpointer = older_backpointers[step - 1][range_bin][doppler]
         track.append(backpointer)
     return track
+
+
+def traceback_reads(map_number, doppler, track):
+    """Macro reads of a reported track as (macro, doppler, nibble), from bp2 on, since bp1 comes with the start."""
+    reads = []
+    for step in range(1, TRACK_STEPS):
+        backpointer = track[step - 1]
+        if backpointer == NO_PREDECESSOR:
+            break
+        doppler = (doppler + backpointer % 3 - 1) % DOPPLERS
+        reads.append(((map_number - step) % BACKPOINTER_MACROS, doppler, track[step]))
+    return reads
 
 
 def steps_of(track):

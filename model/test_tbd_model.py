@@ -65,6 +65,11 @@ class HandWorkedTrack(unittest.TestCase):
         self.assertEqual(detection.word, expected)
         self.assertEqual(model.decode_report(expected)["track"], [4, 4, 15, 15, 15, 15])
 
+    def test_traceback_reads(self):
+        detection = self.made[2][0]
+        reads = model.traceback_reads(detection.map_number, detection.doppler, detection.track)
+        self.assertEqual(reads, [(1, 4, 4), (0, 4, NO_PREDECESSOR)])
+
     def test_apply_cleared(self):
         self.assertEqual(self.integrator.read(model.APPLY), 0)
         self.assertEqual(self.integrator.read(model.DETECTIONS), 1)
@@ -107,6 +112,12 @@ class CellRules(unittest.TestCase):
         self.assertEqual(model.integrate_cell(0, previous, [0] * DOPPLERS, 300, 8), (560, 3))
         previous[299][9] = 640
         self.assertEqual(model.integrate_cell(0, previous, [0] * DOPPLERS, 300, 8), (560, 2))
+
+    def test_traceback_reads_wrap(self):
+        track = [8, 0, 5, 15, 15, 15]
+        self.assertEqual(model.traceback_reads(9, 15, track), [(0, 0, 0), (7, 15, 5), (6, 0, 15)])
+        self.assertEqual(model.traceback_reads(3, 2, [15] * 6), [])
+        self.assertEqual(len(model.traceback_reads(200, 0, [4] * 6)), 5)
 
     def test_metric_bound(self):
         for metric in range(1 << 15):

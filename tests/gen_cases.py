@@ -1,3 +1,4 @@
+import itertools
 import os
 import random
 import sys
@@ -470,8 +471,102 @@ def sample():
     return script
 
 
+# BACKPOINTER COVERAGE
+TRACK_MAGNITUDE = 3000
+TRACK_NOISE = 63
+# nibbles by Doppler step to the predecessor (-1, 0, +1); each triple has every bit at 0 and at 1
+NIBBLE_TRIPLES = [(0, 7, 8), (3, 4, 8), (3, 7, 8), (6, 1, 8), (6, 7, 8)]
+
+
+def track_metrics(count):
+    metrics = [TRACK_MAGNITUDE]
+    while len(metrics) < count:
+        metrics.append(TRACK_MAGNITUDE + metrics[-1] - (metrics[-1] >> 3))
+    return metrics
+
+
+def next_track_cells(generator, previous, shifts):
+    """The tracks' cells in the following map, each Doppler bin taking one track from each of the
+    bins below, at and above it; None when every try puts two track cells in one window."""
+    occupied = {(row, doppler) for row, doppler, _ in previous}
+    for _ in range(50):
+        triples = [generator.choice(NIBBLE_TRIPLES) for _ in range(DOPPLERS)]
+
+        def moved(row, target, step):
+            nibble = triples[target][step]
+            following = row + shifts[target] - (nibble // 3 - 1)
+            centre = following - shifts[target]
+            window = {(centre + offset // 3 - 1, (target + offset % 3 - 1) % DOPPLERS) for offset in range(9)}
+            clash = len(window & occupied) > 1 or not 16 <= following < 496
+            return (following, target, nibble), clash
+
+        following = [None] * len(previous)
+        clashes = 0
+        for doppler in range(DOPPLERS):
+            members = [index for index, cell in enumerate(previous) if cell[1] == doppler]
+            best = None
+            for order in itertools.permutations(range(3)):
+                moves = [moved(previous[member][0], (doppler - step + 1) % DOPPLERS, step)
+                         for member, step in zip(members, order)]
+                clashing = sum(clash for _, clash in moves)
+                if best is None or clashing < best[0]:
+                    best = (clashing, moves)
+            clashes += best[0]
+            for member, (cell, _) in zip(members, best[1]):
+                following[member] = cell
+        if clashes == 0 and len({cell[:2] for cell in following}) == len(following):
+            return following
+    return None
+
+
+def crossing_tracks(generator, count):
+    """Three tracks in every Doppler bin of every map of a dwell, each bin's backpointers one of NIBBLE_TRIPLES.
+
+    Returns the dwell's shift table and its maps. Every track cell has the same magnitude, so a cell
+    whose window holds one track cell picks it, and the only rule is that no window holds two."""
+    for _ in range(100):
+        shifts = list(range(-8, 8))
+        generator.shuffle(shifts)
+        cells = [[(row, doppler, model.NO_PREDECESSOR) for doppler in range(DOPPLERS)
+                  for row in generator.sample(range(150, 362), 3)]]
+        while len(cells) < count:
+            following = next_track_cells(generator, cells[-1], shifts)
+            if following is None:
+                break
+            cells.append(following)
+        if len(cells) < count:
+            continue
+        maps = []
+        for one in cells:
+            magnitudes = noise_map(generator, TRACK_NOISE)
+            for row, doppler, _ in one:
+                magnitudes[row][doppler] = TRACK_MAGNITUDE
+            maps.append(magnitudes)
+        check_crossing_tracks(maps, cells, shifts)
+        return shifts, maps
+    raise AssertionError("crossing tracks: no layout found")
+
+
+def check_crossing_tracks(maps, cells, shifts):
+    """Fails unless every track cell has its designed backpointer and stands above every other cell."""
+    previous = None
+    for number, magnitudes in enumerate(maps):
+        metrics, backpointers = model.integrate_map(magnitudes, previous, shifts)
+        track = track_metrics(number + 1)[-1]
+        for row, doppler, nibble in cells[number]:
+            if (metrics[row][doppler], backpointers[row][doppler]) != (track, nibble):
+                raise AssertionError(f"crossing tracks: map {number} cell ({row}, {doppler}) lost its track")
+        marked = {cell[:2] for cell in cells[number]}
+        others = max(metrics[row][doppler] for row in range(RANGES) for doppler in range(DOPPLERS)
+                     if (row, doppler) not in marked)
+        if others > track - TRACK_MAGNITUDE + TRACK_NOISE:
+            raise AssertionError(f"crossing tracks: map {number} has a cell of metric {others} near the tracks")
+        previous = metrics
+
+
 def boundary(raise_by=0):
-    """Bursts in several lanes at the last and first rows of six maps of one dwell."""
+    """Bursts in several lanes at the last and first rows of six maps of one dwell, then a dwell of
+    crossing tracks whose tracebacks read every backpointer macro at every Doppler bin."""
     script = Script("boundary", 14)
     generator = script.generator
     shifts = random_shifts(generator, -1, 1)
@@ -495,15 +590,29 @@ def boundary(raise_by=0):
             thresholds[doppler] = min(0xFFFE, max(middle + 1, edge[3] - 1) + raise_by)
         tables.append(thresholds)
     tables[1][7] = min(tables[1][7], metrics[1][0][7] - 1)  # tie cell detects
+    # second dwell, maps 6 to 15: tracks detected in maps 11 to 15, whose tracebacks read maps 6 to 14
+    track_shifts, track_maps = crossing_tracks(generator, 10)
+    for number, track in enumerate(track_metrics(10)):
+        tables.append([track - TRACK_MAGNITUDE // 2 if number >= 5 else 0xFFFF] * DOPPLERS)
     setup(script, tables[0], shifts)
     script.ready(READY_HIGH)
-    for number, magnitudes in enumerate(maps):
+    for number, magnitudes in enumerate(maps + track_maps):
         for index, word in enumerate(model.map_beats(magnitudes)):
             if index == 100 and number + 1 < len(maps):
                 for doppler in watched:
                     script.write(model.THRESH + doppler, tables[number + 1][doppler], background=True)
                 script.write(model.APPLY, 1, background=True)
-            script.beats([word], [index == 0], [index == 0 and number == 0])
+            if index == 100 and len(maps) <= number + 1 < len(tables):
+                changed = [doppler for doppler in range(DOPPLERS)
+                           if tables[number + 1][doppler] != tables[number][doppler]]
+                for doppler in changed:
+                    script.write(model.THRESH + doppler, tables[number + 1][doppler], background=True)
+                if changed:
+                    script.write(model.APPLY, 1, background=True)
+            if index == 300 and number + 1 == len(maps):
+                script.shifts(track_shifts, background=True)
+                script.write(model.APPLY, 2, background=True)
+            script.beats([word], [index == 0], [index == 0 and number in (0, len(maps))])
     return script
 
 
@@ -855,19 +964,44 @@ CASES = [workload, isolated, sample, fitted(boundary), dwells, gaps, cluster, fi
          fitted(registers)]
 
 
+def check_backpointer_reads(scripts):
+    """Fails unless the reports that every run must give read each backpointer macro at each Doppler bin
+    with each bit of the nibble at 0 and at 1 (reports of races and of maps with drops do not count)."""
+    levels = set()
+    for script in scripts:
+        for _, group, _, flags, detection in script.entries:
+            if group or flags:
+                continue
+            for macro, doppler, nibble in model.traceback_reads(detection.map_number, detection.doppler,
+                                                                detection.track):
+                levels |= {(macro, doppler, bit, nibble >> bit & 1) for bit in range(4)}
+    wanted = [(macro, doppler, bit, level) for macro in range(model.BACKPOINTER_MACROS)
+              for doppler in range(DOPPLERS) for bit in range(4) for level in range(2)]
+    missing = [key for key in wanted if key not in levels]
+    if missing:
+        shown = ", ".join(f"macro {macro} Doppler {doppler} bit {bit} at {level}"
+                          for macro, doppler, bit, level in missing[:6])
+        raise AssertionError(f"backpointer reads: {len(missing)} of {len(wanted)} nibble bit levels never read, "
+                             f"{shown}")
+    return f"backpointer reads: all {len(wanted)} nibble bit levels (macro, Doppler bin, bit, level) read"
+
+
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
     os.makedirs(folder, exist_ok=True)
     selected = sys.argv[2:]
+    scripts = []
     for case in CASES:
         script = case()
-        if selected and script.name not in selected:
-            continue
         if not hasattr(script, "entries"):
             script.build()
+        scripts.append(script)
+        if selected and script.name not in selected:
+            continue
         script.check_queue()
         script.write_files(folder)
         print(script.summary())
+    print(check_backpointer_reads(scripts))
 
 
 if __name__ == "__main__":
