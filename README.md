@@ -50,7 +50,7 @@ Closed:
 - The whole RTL at full size (`rtl/`), the Python reference model (`model/`), the
   generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the eleven-run bench
   (`tb/tbd_tb.sv`). Every run passes, coverage is 100% of lines and 98% of branches, and
-  the mutant bars pass (28 of 30 and 20 of 20 caught).
+  the mutant bars pass (29 of 30 and 20 of 20 caught, commit 2e21ff4).
 - Constraints for `func` and `shift` (`constraints/`), the flow through detailed placement
   with the project's floorplan, macro field, pins, grid, taps and scan stitching (`flow/`),
   and its CI checks.
@@ -61,11 +61,12 @@ Open (each stands in `signoff/pending`):
 
 - Placed cell count, and every layout, timing and deck check, which need the clock tree,
   routing and GDS.
-- Two mutants of the current draw survive: the input stage's hold branch, which the line
-  buffer's exact slack never exercises, and one read-data bit of backpointer macro 7 in
-  the nibble select, which no track of the bench reads (a bench weakness, not yet
-  answered with a better test). The edge tie in lane 7 is tested for Doppler 7 but not
-  for Doppler 15.
+- One mutant of the current draw survives: the input stage's hold branch stuck at 0. No
+  sequence of the specification brings map beats while the line buffer is not ready
+  (every map that does not follow a complete map starts a dwell), so the branch is not
+  reached. The boundary run now reads every backpointer macro at every Doppler bin with
+  each nibble bit at 0 and 1. The edge tie in lane 7 is tested for Doppler 7 but not for
+  Doppler 15.
 - RTL freeze is not declared, so coverage runs in CI already but the outline is not
   frozen.
 
