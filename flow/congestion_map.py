@@ -56,6 +56,7 @@ def write_png(path, image):
     with open(path, "wb") as file:
         file.write(b"\x89PNG\r\n\x1a\n")
         file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        file.write(chunk(b"tEXt", b"Software\0flow/congestion_map.py"))
         file.write(chunk(b"IDAT", zlib.compress(raw.tobytes(), 9)))
         file.write(chunk(b"IEND", b""))
 
