@@ -12,6 +12,7 @@
     "rtl/tbd_metric_store.v",
     "rtl/tbd_line_buffer.v",
     "rtl/tbd_acs_lane.v",
+    "rtl/tbd_bp_read.v",
     "rtl/tbd_bp_store.v",
     "rtl/tbd_threshold.v",
     "rtl/tbd_traceback.v",

@@ -1,4 +1,4 @@
-// Backpointer store: one macro per subdwell, each with its own nibble select.
+// Backpointer store: one macro per subdwell, each with its own read side.
 module tbd_bp_store (
   input          clk,
   input          rst_n,
@@ -32,32 +32,9 @@ module tbd_bp_store (
       wire        write;
       wire        read;
       wire [8:0]  address;
-      wire [3:0]  source_nibble;   // bp of the step that reads this macro, from macro+1
-      wire [26:0] candidates;
-      reg  [8:0]  read_address;
       wire [63:0] read_data;
-      reg  [15:0] doppler;            // one-hot nibble index
-      reg         read_last;
-      reg  [3:0]  nibble;
-      integer     bin;
-
-      // READ
-      // A walking step reads when its bp is not 15, at the candidate that bp/3 picks
-      // (bp 1-2: 0, 3-5: 1, 6-8: 2). A direct read (step 1) has three equal candidates.
-      assign source_nibble = rd_nibble[4*((macro+1)%8) +: 4];
-      assign candidates = rd_cand[27*macro +: 27];
-      assign read = rd_direct[macro] | (rd_walk[macro] & (source_nibble != 4'd15));
-
-      always @(*) begin
-        case (source_nibble)
-          4'd3, 4'd4, 4'd5: read_address = candidates[17:9];
-          4'd6, 4'd7, 4'd8: read_address = candidates[26:18];
-          default:          read_address = candidates[8:0];
-        endcase
-      end
 
       assign write = wr_valid & (wr_macro == INDEX);
-      assign address = write ? wr_row : read_address;
 
       tbd_sram u_sram (
         .clk   (clk),
@@ -70,33 +47,23 @@ module tbd_bp_store (
         .rdata (read_data)
       );
 
-      // nibble index, a cycle after the read and held until the next one
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          read_last <= 1'b0;
-        end else begin
-          read_last <= read;
-        end
-      end
-
-      // The index is kept one-hot, so the nibble select is an AND-OR and not a mux tree
-      // on the traceback's step path.
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          doppler <= 16'd1;
-        end else if (read_last) begin
-          doppler <= 16'd1 << rd_doppler[4*macro+3:4*macro];
-        end
-      end
-
-      always @(*) begin
-        nibble = 4'd0;
-        for (bin = 0; bin < 16; bin = bin + 1) begin
-          nibble = nibble | (read_data[4*bin +: 4] & {4{doppler[bin]}});
-        end
-      end
-
-      assign rd_nibble[4*macro+3:4*macro] = nibble;
+      // Placed beside its macro's read-data register, so the step path from one macro to
+      // the next stays inside the macro field.
+      tbd_bp_read u_read (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .write         (write),
+        .write_row     (wr_row),
+        .direct        (rd_direct[macro]),
+        .walk          (rd_walk[macro]),
+        .candidates    (rd_cand[27*macro +: 27]),
+        .source_nibble (rd_nibble[4*((macro+1)%8) +: 4]),
+        .doppler       (rd_doppler[4*macro+3:4*macro]),
+        .read_data     (read_data),
+        .read          (read),
+        .address       (address),
+        .nibble        (rd_nibble[4*macro+3:4*macro])
+      );
 
       // a read that meets the write would return nothing and corrupt the track
       always @(posedge clk) begin
