@@ -58,7 +58,11 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/supply_taps.tcl
 # PLACEMENT
 # off for the scan netlist on this kit
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY = 0.60
+# The congestion to avoid is structural (channels, macro rows), and with the channels as
+# regions the routability loop reverted and inflated without end (run F3, 16 rounds).
+export GPL_ROUTABILITY_DRIVEN = 0
+# the cells that the channel blockages keep out of the macro field come to the logic field
+export PLACE_DENSITY = 0.55
 # the default step (1.05) diverged with the line buffer's region
 export MAX_PLACE_STEP_COEF = 1.03
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl

@@ -33,18 +33,19 @@ proc box_microns {box} {
 }
 
 # The rows of the field, north to south, as {west east orientation}.
-# The traceback's step reads macro t with the nibble of macro t+1 (modulo 8), so the
-# backpointer macros go round the two tiles as a ring: down the west column 0 to 3 and up
-# the east column 4 to 7. Each step's pair then faces across a pin channel (1-0, 3-2, 5-4,
-# 7-6), lies back to back across the seam (2-1, 6-5) or side by side in a row (4-3, 0-7).
+# The traceback's step reads macro t with the nibble of macro t+1 (modulo 8), and no wire
+# crosses a macro row, so the ring of backpointer macros goes from tile to tile only at the
+# field's east end: 0 to 3 round the north tile (east, west, west, east across rows 1, 1,
+# 0, 0) and 4 to 7 round the south tile. Each step's pair then faces across a pin channel,
+# sits side by side in one row, or (4-3, 0-7) meets round the east end of the seam.
 proc field_rows {macros} {
   set backpointer [dict get $macros backpointer]
   set metric [dict get $macros metric]
   return [list \
-    [list [dict get $backpointer 0] [dict get $backpointer 7] R0] \
-    [list [dict get $backpointer 1] [dict get $backpointer 6] MX] \
-    [list [dict get $backpointer 2] [dict get $backpointer 5] R0] \
-    [list [dict get $backpointer 3] [dict get $backpointer 4] MX] \
+    [list [dict get $backpointer 2] [dict get $backpointer 3] R0] \
+    [list [dict get $backpointer 1] [dict get $backpointer 0] MX] \
+    [list [dict get $backpointer 5] [dict get $backpointer 4] R0] \
+    [list [dict get $backpointer 6] [dict get $backpointer 7] MX] \
     [list [dict get $metric 0 0] [dict get $metric 0 1] R0] \
     [list [dict get $metric 0 2] [dict get $metric 0 3] MX] \
     [list [dict get $metric 1 0] [dict get $metric 1 1] R0] \

@@ -131,30 +131,37 @@ proc make_region {block type name instances box} {
     [expr {100.0 * [instance_area $instances] / (($right - $left) * ($top - $bottom))}]]
 }
 
-# SRAM read-data registers: a strip along each macro's pin edge
-set density 0.5
-foreach row [field_rows $macros] {
-  foreach macro [lrange $row 0 1] {
-    set wrapper [file dirname [$macro getName]]
-    set instances [unit_instances $block [list "[string map {\\ \\\\ [ \\[ ] \\]} $wrapper]/*"]]
-    lassign [box_microns [$macro getBBox]] left bottom right top
-    set depth [expr {max(2, ceil([instance_area $instances] / ($right - $left) / $density / $row_height)) * $row_height}]
-    if {[lindex $row 2] eq "R0"} {
-      set box [list $left [expr {$bottom - $row_height - $depth}] $right [expr {$bottom - $row_height}]]
-    } else {
-      set box [list $left [expr {$top + $row_height}] $right [expr {$top + $row_height + $depth}]]
+# SRAM READ SIDE AND CHANNELS
+# No signal crosses a macro row: Metal1 to Metal3 are blocked over the macros, their supply
+# pins fill Metal4 and the grid's straps Metal5. A cell in a channel that does not belong
+# there draws wires from other channels through the macros (run F1's global route overflowed
+# there), so each pin channel is an exclusive region up to the field's east edge for the read
+# side of the four macros that face it: wrapper (read-data register) and, for a backpointer
+# macro, its read logic (u_read), which picks the address from the next macro's nibble.
+# Soft blockages would do the same, but global placement counts every blockage against each
+# region's free area.
+set field_east [dict get $channels east]
+set rows [field_rows $macros]
+foreach name {backpointer_0 backpointer_1 metric_0 metric_1} first {0 2 4 6} {
+  set instances {}
+  foreach row [lrange $rows $first [expr {$first + 1}]] {
+    foreach macro [lrange $row 0 1] {
+      set unit [regsub {\.u_sram$} [file dirname [$macro getName]] ""]
+      lappend instances {*}[unit_instances $block [list "[string map {\\ \\\\ [ \\[ ] \\]} $unit].*"]]
     }
-    make_region $block EXCLUSIVE "read_[regsub -all {[^A-Za-z0-9]+} $wrapper _]" $instances $box
   }
+  lassign [dict get $channels $name] bottom top
+  make_region $block EXCLUSIVE read_$name $instances \
+    [list $core_left [expr {$bottom + $row_height}] $field_east [expr {$top - $row_height}]]
 }
 
-# sample registers: west at the mouth of the central channel, east against the east edge
+# Sample registers: west in the central channel, which carries the sample bus alone and so
+# is the west register's region up to the field's east edge; east against the east edge.
 set density 0.6
 set height [expr {$central_top - $central_bottom - 2 * $row_height}]
 set instances [unit_instances $block {u_sample_west/*}]
-set length [expr {[instance_area $instances] / $height / $density}]
 make_region $block EXCLUSIVE sample_west $instances \
-  [list $core_left [expr {$central_bottom + $row_height}] [expr {$core_left + $length}] [expr {$central_top - $row_height}]]
+  [list $core_left [expr {$central_bottom + $row_height}] $field_east [expr {$central_top - $row_height}]]
 
 set instances [unit_instances $block {u_sample_east/*}]
 set length [expr {[instance_area $instances] / $height / $density}]
@@ -164,13 +171,13 @@ make_region $block EXCLUSIVE sample_east $instances \
 # Line buffer and lanes: one region west in the logic field, from the mouths of the metric
 # channels up to the mouth of the lower backpointer channel, which stays free for the
 # traceback. The sample bus crosses it at the central channel. It holds the densest wiring of
-# the block, so half of it is left to wiring; up to 60% is filled where the logic field is
+# the block, so 55% of it is left to wiring; up to 60% is filled where the logic field is
 # short, with 200 um kept free along the east edge for the sample register and report pins.
 set instances [unit_instances $block {u_line_buffer/* gen_lane*.u_lane/*}]
 set bottom [expr {$core_bottom + $row_height}]
 set top [expr {[lindex [dict get $channels backpointer_1] 0] - $row_height}]
 set area [instance_area $instances]
-set length [expr {min($area / ($top - $bottom) / 0.5, $logic_right - $logic_left - 200.0)}]
+set length [expr {min($area / ($top - $bottom) / 0.45, $logic_right - $logic_left - 200.0)}]
 set density [expr {$area / ($top - $bottom) / $length}]
 if {$density > 0.6} {
   utl::error FLW 914 [format "line buffer and lanes would fill %.0f%% of their region: re-plan the field" \
@@ -179,7 +186,7 @@ if {$density > 0.6} {
 make_region $block INCLUSIVE window $instances [list $logic_left $bottom [expr {$logic_left + $length}] $top]
 
 # traceback at the mouths of the backpointer channels
-set density 0.5
+set density 0.45
 set instances [unit_instances $block {u_traceback/*}]
 set bottom [lindex [dict get $channels backpointer_1] 0]
 set top [lindex [dict get $channels backpointer_0] 1]
