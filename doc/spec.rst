@@ -263,10 +263,14 @@ so the macros form a field two macros wide against the west edge, and the logic 
 east part of the core. The field has four tiles of two rows, and in each tile the rows
 face each other across a pin channel that holds the read-data registers and write
 drivers. North to south: two tiles of backpointer macros, the central channel, metric
-bank 0, metric bank 1. The backpointer macros go round their two tiles as a ring, 0 to 3
-down the west column and 4 to 7 up the east column, so that macros ``t+1`` and ``t`` of a
-traceback step face each other across a pin channel, lie back to back or sit side by side
-in one row. The traceback sits at the mouths of the
+bank 0, metric bank 1. No signal crosses a macro row (Metal1 to Metal3 are blocked over
+the macros, their supply pins take Metal4 and the grid's straps Metal5), so wires between
+tiles go round the field's east end. The backpointer macros form a ring that changes tile
+only there: 0 to 3 go round the north tile and 4 to 7 round the south tile, and macros
+``t+1`` and ``t`` of a traceback step face each other across a pin channel, sit side by
+side in one row, or (4 to 3 and 0 to 7) meet round the east end. Each pin channel holds
+only the read side of its four macros (read-data registers and, for the backpointer
+macros, the read logic), and the central channel only the west sample register. The traceback sits at the mouths of the
 backpointer channels, and the line buffer and lanes at the mouths of the metric channels.
 The central channel carries the sample bus alone from the west register across the field.
 
