@@ -122,6 +122,19 @@ def traceback_reads(map_number, doppler, track):
     return reads
 
 
+def traceback_cells(map_number, range_bin, doppler, track, shifts):
+    """Cells whose backpointers a reported track reads from the macros, as (map, range, doppler)."""
+    cells = []
+    for step in range(1, TRACK_STEPS):
+        backpointer = track[step - 1]
+        if backpointer == NO_PREDECESSOR:
+            break
+        range_bin = range_bin - shifts[doppler] + backpointer // 3 - 1
+        doppler = (doppler + backpointer % 3 - 1) % DOPPLERS
+        cells.append((map_number - step, range_bin, doppler))
+    return cells
+
+
 def steps_of(track):
     steps = 0
     for backpointer in track:

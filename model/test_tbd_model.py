@@ -32,9 +32,9 @@ class HandWorkedTrack(unittest.TestCase):
 
     def setUp(self):
         self.integrator = model.Integrator()
-        shifts = [0] * DOPPLERS
-        shifts[4] = 2
-        set_shifts(self.integrator, shifts)
+        self.shifts = [0] * DOPPLERS
+        self.shifts[4] = 2
+        set_shifts(self.integrator, self.shifts)
         thresholds = [0xFFFF] * DOPPLERS
         thresholds[4] = 2000
         set_thresholds(self.integrator, thresholds)
@@ -69,6 +69,12 @@ class HandWorkedTrack(unittest.TestCase):
         detection = self.made[2][0]
         reads = model.traceback_reads(detection.map_number, detection.doppler, detection.track)
         self.assertEqual(reads, [(1, 4, 4), (0, 4, NO_PREDECESSOR)])
+
+    def test_traceback_cells(self):
+        detection = self.made[2][0]
+        cells = model.traceback_cells(detection.map_number, detection.range_bin, detection.doppler,
+                                      detection.track, self.shifts)
+        self.assertEqual(cells, [(1, 102, 4), (0, 100, 4)])
 
     def test_apply_cleared(self):
         self.assertEqual(self.integrator.read(model.APPLY), 0)
@@ -117,6 +123,8 @@ class CellRules(unittest.TestCase):
         track = [8, 0, 5, 15, 15, 15]
         self.assertEqual(model.traceback_reads(9, 15, track), [(0, 0, 0), (7, 15, 5), (6, 0, 15)])
         self.assertEqual(model.traceback_reads(3, 2, [15] * 6), [])
+        shifts = [0] * 15 + [7]
+        self.assertEqual(model.traceback_cells(9, 300, 15, track, shifts), [(8, 294, 0), (7, 293, 15), (6, 286, 0)])
         self.assertEqual(len(model.traceback_reads(200, 0, [4] * 6)), 5)
 
     def test_metric_bound(self):

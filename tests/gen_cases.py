@@ -207,13 +207,16 @@ class Script:
         after_beat = []
         segments = []
         position = 0
+        self.start_gaps = {}
         for operation in self.operations:
             kind = operation[0]
             if kind == "beat":
-                _, word, first, restart, _ = operation
+                _, word, first, restart, gap = operation
                 for detection in integrator.beat(word, first, restart):
                     detection.stream_index = position
                     detections.append((segment, detection))
+                if first:
+                    self.start_gaps[(segment, integrator.map_number)] = gap
                 position += 1
                 for address, value in after_beat:
                     integrator.write(address, value)
@@ -657,8 +660,12 @@ def dwells():
     return script
 
 
+IDLE_END_GAPS = (40, 1, 2, 3, 6, 11, 20, 64)    # cycles after each middle map, macros 7, 2, 5, 0, 3, 6, 1, 4
+
+
 def gaps():
-    """Largest and smallest shifts, random and odd input gaps, one dwell of six maps."""
+    """Largest and smallest shifts, random and odd input gaps in a dwell of six maps, then a dwell of
+    three maps for each backpointer macro, whose middle map ends with an input gap."""
     script = Script("gaps", 16)
     generator = script.generator
     shifts = [7 if doppler % 2 else -8 for doppler in range(DOPPLERS)]
@@ -666,7 +673,6 @@ def gaps():
     # low-level noise that starts at its own steady state, so one threshold table gives even
     # detections in every map and the low bits of metrics decide the compare-select
     maps = [noise_map(generator, 470, 200)] + [noise_map(generator, 63) for _ in range(5)]
-    metrics = chain_metrics(maps, {0}, [shifts] * 6)
     patterns = []
     for number in range(6):
         pattern = [0] * BEATS_PER_MAP
@@ -679,9 +685,33 @@ def gaps():
         if number == 4:
             pattern[0] = 1
         patterns.append(pattern)
+
+    # IDLE WRITE PORT AFTER A MAP END
+    # From the end of a middle map to the first write of the last map, the backpointer write port
+    # has no valid write while the middle map's macro is the latest written, and the rows at hand
+    # are the last one written (511) and the first of the next map (0). Cells of the last map whose
+    # window holds only row 0 or only row 511 are made strong, so their tracks read both rows of the
+    # middle map in both halves. The dwell ends there, so the strong cells feed no later map.
+    dwell_starts = {0}
+    for end_gap in IDLE_END_GAPS:
+        dwell_starts.add(len(maps))
+        maps.append(noise_map(generator, 470, 200))
+        maps.append(noise_map(generator, 63))
+        last = noise_map(generator, 63)
+        for doppler in range(DOPPLERS):
+            row = shifts[doppler] - 1 if shifts[doppler] > 0 else RANGES + shifts[doppler]
+            if row < RANGES:
+                last[row][doppler] = model.MAGNITUDE_MAX
+        maps.append(last)
+        middle = [generator.randint(1, 3) if generator.random() < 0.25 else 0 for _ in range(BEATS_PER_MAP)]
+        tail = [0] * BEATS_PER_MAP
+        tail[0] = end_gap
+        patterns += [[0] * BEATS_PER_MAP, middle, tail]
+    metrics = chain_metrics(maps, dwell_starts, [shifts] * len(maps))
+    continuing = [one for number, one in enumerate(metrics) if number not in dwell_starts]
     fraction = 0.05
     while True:
-        thresholds = quantile_thresholds(metrics[1:], fraction)
+        thresholds = quantile_thresholds(continuing, fraction)
         trial = Script("gaps", 16)
         setup(trial, [0xFFFF] * DOPPLERS, shifts)
         trial.ready(READY_HIGH)
@@ -690,7 +720,7 @@ def gaps():
                 trial.map(magnitudes, gaps=patterns[number], noise_restart=0.01)
                 continue
             words = model.map_beats(magnitudes)
-            trial.map(magnitudes, restart=number == 0, gaps=patterns[number], noise_restart=0.01,
+            trial.map(magnitudes, restart=number in dwell_starts, gaps=patterns[number], noise_restart=0.01,
                       length=10 if number == 0 else BEATS_PER_MAP)
             if number == 0:
                 trial.thresholds(thresholds, background=True)
@@ -986,6 +1016,36 @@ def check_backpointer_reads(scripts):
     return f"backpointer reads: all {len(wanted)} nibble bit levels (macro, Doppler bin, bit, level) read"
 
 
+def check_idle_writes(scripts):
+    """Fails unless every backpointer macro holds a map that ends with an input gap while its dwell
+    goes on, and the reports read that map's rows 0 and 511 in both halves."""
+    wanted = {(macro, row, half) for macro in range(model.BACKPOINTER_MACROS) for row in (0, RANGES - 1)
+              for half in range(2)}
+    levels = set()
+    for script in scripts:
+        gapped = set()
+        for (segment, number), gap in script.start_gaps.items():
+            dwells = script.segments[segment].dwell_of_map
+            if gap and number - 1 in dwells and dwells[number - 1] == dwells[number]:
+                gapped.add((segment, number - 1))
+        for segment, group, _, flags, detection in script.entries:
+            if group or flags:
+                continue
+            integrator = script.segments[segment]
+            shifts = integrator.shifts_of_dwell[integrator.dwell_of_map[detection.map_number]]
+            for number, row, doppler in model.traceback_cells(detection.map_number, detection.range_bin,
+                                                              detection.doppler, detection.track, shifts):
+                if (segment, number) in gapped and row in (0, RANGES - 1):
+                    levels.add((number % model.BACKPOINTER_MACROS, row, doppler // model.LANES))
+    missing = sorted(wanted - levels)
+    if missing:
+        shown = ", ".join(f"macro {macro} row {row} half {half}" for macro, row, half in missing[:6])
+        raise AssertionError(f"idle writes: {len(missing)} of {len(wanted)} end rows of maps that end with an "
+                             f"input gap are never read, {shown}")
+    return (f"idle writes: rows 0 and 511 of a map ending with an input gap read in each half of all "
+            f"{model.BACKPOINTER_MACROS} macros")
+
+
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
     os.makedirs(folder, exist_ok=True)
@@ -1002,6 +1062,7 @@ def main():
         script.write_files(folder)
         print(script.summary())
     print(check_backpointer_reads(scripts))
+    print(check_idle_writes(scripts))
 
 
 if __name__ == "__main__":
