@@ -120,3 +120,6 @@ layout-image:
 clean-flow:
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/reports/ihp-sg13g2/tbd/$(FLOW_VARIANT) \
 		$(FLOW_WORK)/objects/ihp-sg13g2/tbd/$(FLOW_VARIANT)
+
+# hand-off views
+-include flow/views.mk
