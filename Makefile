@@ -70,7 +70,7 @@ signoff-checks:
 	echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --out $(SIGNOFF_OUT)
 
 scan-shift:
 	$(PYTHON) scripts/check_scan_shift.py $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.json

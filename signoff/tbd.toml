@@ -2,10 +2,13 @@ include = "signoff/tbd.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"                   # the flow variant, as make's FLOW_VARIANT
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/tbd/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/tbd/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/tbd/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/tbd/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/tbd/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tbd/$variant/6_final.gds"
 
 # MODES
 [[mode]]
