@@ -46,7 +46,7 @@ foreach tree $trees {
       set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
       set buffer [odb::dbInst_create $block $master "fanout_${label}_${level}_$index"]
-      set branch [odb::dbNet_create $block "fanout_${label}_${level}_$index"]
+      set branch [odb::dbNet_create $block "fanout_${label}_${level}_${index}_out"]
       foreach iterm $members {
         $iterm disconnect
         $iterm connect $branch
