@@ -1,6 +1,7 @@
 # The scan chains start and end at the scan ports' buffers, so those come first, and the scan
 # enable is complete only once the chains are stitched.
 source [file dirname [info script]]/port_buffers.tcl
+source [file dirname [info script]]/read_registers.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/fanout_trees.tcl
 

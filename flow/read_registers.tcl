@@ -1,0 +1,41 @@
+# READ-DATA REGISTERS AT THEIR PINS
+# A read-data register has about 1 ns for the wire from its macro's output pin, and global
+# placement, pulled by the loads, left some of them hundreds of microns along the channel
+# (run F3, -0.84 ns at global route). Each goes below its pin, even bits one row off the pin
+# edge and odd bits the row after, and detailed placement legalizes them.
+set block [ord::get_db_block]
+set row_height 3.78
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*u_sram)/rdata_q\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit]} {
+    dict set registers $wrapper $bit $inst
+  }
+}
+
+set snapped 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set wrapper [file dirname [$macro getName]]
+  if {![dict exists $registers $wrapper]} {
+    utl::error FLW 991 "[$macro getName] has no read-data registers"
+  }
+  set box [$macro getBBox]
+  foreach {bit inst} [dict get $registers $wrapper] {
+    set pin [$macro findITerm "A_DOUT\[$bit\]"]
+    if {$pin eq "NULL"} {
+      utl::error FLW 992 "[$macro getName] has no pin A_DOUT\[$bit\]"
+    }
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    set rows [expr {2 + $bit % 2}]
+    if {[$macro getOrient] eq "R0"} {
+      set y [expr {[$box yMin] - [ord::microns_to_dbu [expr {$rows * $row_height}]]}]
+    } else {
+      set y [expr {[$box yMax] + [ord::microns_to_dbu [expr {($rows - 1) * $row_height}]]}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr snapped
+  }
+}
+utl::info FLW 993 "$snapped read-data registers placed at their macros' pins"
