@@ -85,6 +85,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 # Run F3 left 8 overflows after 30 rounds, each a wire or two at a macro corner; more rounds,
 # and the detailed router takes what is left (the run record gives the final count).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose -allow_congestion
+# Repair on global-route parasitics took run F3 past an hour (2,695 hold endpoints at the
+# SRAM inputs, whose clock nets the macro tree routes round the field); timing is repaired
+# after the tree and is left to the sign-off reports and an ECO after routing.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
