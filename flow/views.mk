@@ -45,9 +45,10 @@ $(VIEWS_DIR)/tbd.v: $(FLOW_RESULTS)/6_final.v
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/tbd_%.sdc: constraints/tbd_%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# plain SDC, the port budgets resolved on the final tree, in each mode
+$(VIEWS_DIR)/tbd_%.sdc: constraints/tbd_%.sdc $(VIEWS_DB) flow/views/sdc.tcl
+	$(call VIEWS_RUN,sdc,VIEWS_DB=$(VIEWS_DB) VIEWS_LIBERTY="$(VIEWS_LIBERTY_slow)" VIEWS_SOURCE_SDC=$< \
+		VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_OUT_SDC=$@,sdc_$*)
 
 $(VIEWS_DIR)/tbd.lef: $(VIEWS_DB) flow/views/abstract.tcl
 	$(call VIEWS_RUN,abstract,VIEWS_DB=$(VIEWS_DB) VIEWS_CELL_LEFS="$(VIEWS_CELL_LEFS)" VIEWS_LEF=$@,abstract)
