@@ -23,6 +23,12 @@ sdc = ["constraints/tbd_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# DECKS
+# The kit's extra rules run on one core and take over an hour on this die; the release bars
+# leave them out above 10,000 cells, and so does every run here.
+[decks]
+extra_rules = false
+
 # POWER
 [power]
 workload = "test=workload"
