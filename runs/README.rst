@@ -1,10 +1,12 @@
 Run records
 ===========
 
-Every run below is a flow run of ``tbd`` to the stage named, at the slow corner with
-ideal clocks and wires estimated from placement, read by ``make report-placed`` (P7 to P9 by ``make place-repair``). None has
-reached clock tree synthesis or routing yet, so hold is the fast corner's estimate before
-any hold repair, and overflow and DRC counts do not exist yet. The RTL commit is the RTL
+Runs P1 to P9 are flow runs of ``tbd`` to placement, read at the slow corner with ideal
+clocks and wires estimated from placement by ``make report-placed`` (P7 to P9 by
+``make place-repair``); their hold is the fast corner's estimate before any hold repair.
+Runs F1, F3 and F4 are full runs (``make final``); their timing is given after the repair
+that follows the clock tree (propagated clocks, placement estimates) and, where reached,
+on global-route parasitics. Overflow is the global router's final count. The RTL commit is the RTL
 that the run synthesized; the flow settings of each run are given in the record. Cells and area are from
 synthesis (``synth_stat.txt``, standard cells and macros together).
 
@@ -101,6 +103,33 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - not run
      - not run
      - 81,227 / 4.13
+   * - F1
+     - 166f79c
+     - global route, stopped (not converging)
+     - -0.24 after the tree
+     - not read
+     - +0.10 after the tree
+     - 16,220 to 20,000 tiles (rounds 5 to 25)
+     - not run
+     - 81,227 / 4.13
+   * - F3
+     - df9829e
+     - global route and its repair, stopped in hold repair
+     - -0.06 after the tree, -0.84 on global route
+     - -28.6 on global route
+     - +0.10 after the tree, -2.18 on global route
+     - 8 (30 rounds), then 0 (33 rounds)
+     - not run
+     - 80,863 / 4.12
+   * - F4
+     - df9829e
+     - see ``routing.rst``
+     - -0.34 after the tree, -6.08 on global route
+     - -2,926 on global route
+     - +0.10 after the tree, -2.53 on global route
+     - 0 (26 rounds)
+     - see ``routing.rst``
+     - 80,863 / 4.12
 
 Records:
 
@@ -110,3 +139,6 @@ Records:
   change that followed.
 - ``traceback-step.rst``: run P9, the traceback step kept inside the macro field, which
   brings placed clk_core timing within its target.
+- ``routing.rst``: runs F1, F3 and F4, global routing over the macro field, the channel
+  regions, and what global-route parasitics showed about wires and clocks that go round
+  the macro rows.

@@ -1,0 +1,133 @@
+First full runs: global routing
+===============================
+
+Runs F1 and F3 are the first full runs to GDS (``make final``) of the RTL with the traceback
+step inside the macro field (run P9). Both build the clock trees and repair timing after
+them (``flow/post_cts.tcl``), then route. A global route of run P8's placed database, made
+alone beside F1 with the same layer settings, located the congestion.
+
+Cause
+-----
+
+F1 (RTL 166f79c, floorplan of P9) did not finish its global route: after its extra rounds
+the router still reported 16,220 overflowing tiles (round 5) and 20,000 (round 25), and the
+run was stopped. The global route of P8's database showed where (``p8-congestion.png``,
+made by ``flow/congestion_map.tcl`` and ``flow/congestion_map.py``)::
+
+    Layer    Demand    Resource   Overflow
+    Metal2   259,977    528,071     14,946
+    Metal3   500,813    882,537      8,301
+    Metal4   429,019  1,286,938     14,429
+    Metal5   566,531  1,508,040      3,601
+
+37,000 of the 41,000 overflows lay over the macro rows, as vertical Metal2 and Metal4
+wires across the back-to-back pairs of rows. No signal can cross a macro row here: Metal1
+to Metal3 are blocked over the macros, their supply pins take Metal4 and the router keeps
+Metal5 for the grid's straps. The wires came from cells that placement had put in the pin
+channels although they belong elsewhere (threshold unit, metric read data selects, reset
+buffers), so that one channel was wired to the next through the macros. The rest sat at
+the channel mouths, where Metal3 was full, and the middle of the logic field had
+essentially none.
+
+Fixes (a79de79, df9829e):
+
+- Each pin channel is an exclusive region up to the field's east edge for the read side
+  of its four macros, and the central channel for the west sample register. Soft
+  blockages were tried first, but global placement counts every blockage against each
+  region's free area and diverged.
+- The backpointer macros' read logic is its own module (``tbd_bp_read``), so that it
+  joins its macro's read-data register in the channel, and the ring of backpointer
+  macros changes tile only at the field's east end.
+- Global-route adjustment of Metal3 from 0.5 to 0.3 (Metal2 0.65, Metal4 and Metal5
+  0.15 as before).
+- Routability-driven placement off: with the channels as regions, its loop reverted and
+  inflated 16 times without ending.
+
+Result
+------
+
+F3 (RTL df9829e) after 30 rounds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          528483        252955           47.86%             0 /  2 /  3
+    Metal3         1214086        625450           51.52%             2 /  0 /  4
+    Metal4         1286637        414253           32.20%             0 /  0 /  0
+    Metal5         1513543        468519           30.96%             1 /  0 /  1
+    Total          4542749       1761177           38.77%             3 /  2 /  8
+
+The eight overflows are a wire or two at a macro corner by the channel mouths (x 1,562 to
+1,584 um, y 770 to 785 um) and one at the west edge. ``f3-congestion.png`` shows the macro
+rows clear. The global route then stopped on GRT-0116, so it now has 100 rounds and may
+leave what is left to the detailed router.
+
+With 100 rounds F3's global route ended with no overflow (round 33), in 9 minutes::
+
+    Metal2          528483        259061           49.02%             0 /  0 /  0
+    Metal3         1214086        611577           50.37%             0 /  0 /  0
+    Metal4         1286637        411616           31.99%             0 /  0 /  0
+    Metal5         1513543        460220           30.41%             0 /  0 /  0
+    Total          4542749       1742474           38.36%             0 /  0 /  0
+
+F3 after the tree and global route
+----------------------------------
+
+F3's repair after the tree left clk_core at -0.057 ns (three endpoints) and hold at
++0.100 ns, on wires estimated from placement. On global-route parasitics the picture
+changed::
+
+    setup  WNS -0.841 ns  TNS -28.6 ns   551 endpoints   u_bp_store/gen_macro[7].u_sram/rdata_q[62] D
+    hold   WNS -2.176 ns  TNS -833 ns  2,695 endpoints   u_metric_store/gen_bank[1].gen_macro[1] A_ADDR[1]
+
+Two causes, both from the same blind spot: placement estimates draw wires straight across
+the macro rows, and the routes go round the field's east end.
+
+- The read-data registers of backpointer macro 7 drifted along their channel, which was one
+  region from end to end, away from the macro's output pins. The read path has about 1 ns
+  for that wire.
+- The tree builder clocks the macros from a tree of their own, clustered by distance. Its
+  ``buf_16`` at (402, 1213) um, in the central channel, drives backpointer macros 5 and 6
+  and metric macros 0/0 and 0/2, whose pins face three different channels; the one at
+  (1192, 790) drives metric macros 0/1, 0/3 and 1/1 across the metric seam. Those clock
+  nets are routed round the field, a millimetre or more longer than estimated, which we
+  take to be the cause of the hold miss at the macros' inputs. The clock arrivals on
+  global-route parasitics were not reported separately.
+
+The clock report of F3's tree (``scripts/clock_report.tcl`` on ``4_cts.odb``, placement
+estimates) also failed: the clocks of backpointer macros 0, 1, 3, 4 and 5 arrived up to
+0.12 ns after their earliest read-data register, and clk_core's registers spread over
+1.29 ns (3.60 to 4.89 ns) at the slow corner. The scan shift check passed on F3's netlist
+after the tree: all ten chains shift a 1,888-bit pattern through in their listed lengths.
+
+F3 was stopped in its hold repair (10 rounds, 33 buffers, -1.80 ns) after 70 minutes in
+the global-route stage. Fixes for the next run, F4:
+
+- Every SRAM read-data register is placed below its own output pin after global placement
+  (``flow/read_registers.tcl``), and detailed placement legalizes them.
+- A macro clock pin that arrives after its read-data registers moves up the tree within
+  the fanout limit (``flow/sram_clocks.tcl``). On F3's tree all sixteen then come out
+  0.04 to 0.42 ns early.
+- No repair on global-route parasitics (``SKIP_INCREMENTAL_REPAIR``): it cannot mend the
+  macro clock nets, and F3 showed it would take hours.
+
+Not fixed yet: the macro tree's clustering across channels. Each channel's macros should
+hang on a clock buffer in that channel, fed along the channel from the field's east end.
+
+F4
+--
+
+F4 (RTL df9829e, flow as of 5646ae0, which has no repair on global-route parasitics) placed
+the read-data registers at their pins and moved nine SRAM clock pins up the tree; after
+the tree all sixteen arrived 0.05 to 0.34 ns before their earliest read-data register
+(placement estimates), and the repair after the tree left -0.34 ns on 25 endpoints and
+hold at +0.10 ns. Global route ended with no overflow after 26 rounds, and antenna repair
+at global route left none (``f4-congestion.png``).
+
+On global-route parasitics, with no repair there, F4 reads -6.08 ns (TNS -2,926 ns) and
+hold -2.53 ns. The worst setup path is the metric bank select (``read_bank_land``) into the
+256 load multiplexers: ``buf_1`` fanout buffers with 3.2 to 3.6 ns slews on wires longer
+than placement estimated. The skew report shows the other cause: the clock reaches metric
+bank 1's read-data registers at 7.53 ns, against 3.42 ns at line-buffer registers. Their
+leaf buffer sits beside them, so the delay is in the trunk: the tree builder clusters and
+balances with straight-line wires, and the routes between its levels go round the macro
+rows. The worst hold path is an SRAM input (metric macro 1/3) behind the same kind of late
+macro clock.

@@ -67,8 +67,20 @@ Open (each stands in `signoff/pending`):
   reached. The boundary run now reads every backpointer macro at every Doppler bin with
   each nibble bit at 0 and 1. The edge tie in lane 7 is tested for Doppler 7 but not for
   Doppler 15.
-- RTL freeze is not declared, so coverage runs in CI already but the outline is not
-  frozen.
+- The flow's known defects after routing (see `runs/routing.rst`): the clock tree is built
+  and balanced with straight-line wires across the macro rows, so its trunk to the macro
+  channels is routed round the field and arrives up to 4 ns late on global-route
+  parasitics, and the macro tree clusters macros of different channels. Large fanout
+  nets buffered at placement need their repair on routed parasitics.
+
+## RTL freeze
+
+The RTL is frozen at commit df9829e (`rtl/`, `design.json`). From here on an RTL change
+needs a reason from a report, a review or a failing test, and coverage runs in CI with the
+rest of the function checks. At the freeze, synthesis (run F3) gives 80,863 cells and
+4.122 mm2 with the sixteen macros (2.402 mm2 of them). 52% starting utilization and a
+1.5:1 outline, long axis east-west, give a core of 7.923 mm2 and a die of 3,478.08 x
+2,328.72 um (8.099 mm2).
 
 ## Use
 
@@ -82,8 +94,19 @@ simulation, the own scripts' fault runs, the flow through global placement with 
 checks of constraints, macros, supplies, floorplan and scan, and `signoff run --early` on
 the placed database. It prints `N passed, N failed`.
 
+`make signoff` rebuilds everything from a clean checkout to GDS (`make final`), builds
+the hand-off views (`make views`), then runs `signoff run signoff/tbd.toml` with every
+group and the project's own checks (`make signoff-checks`: scan shift on the final
+netlist, clock trees with macro pins, current density, supply taps and grid layers,
+floorplan targets, four-state simulation). It prints each step's verdict and
+`N passed, N failed`.
+
 Other targets: `make place` (placed database from a clean checkout, `NUM_CORES=4` by
-default), `make place-repair` (its timing repair), `make report-placed`, `make layout-image`, `make cases`, `make clean`.
+default), `make place-repair` (its timing repair), `make cts`, `make route`, `make final`,
+`make views` (GDS, LEF, Liberty at slow, typical and fast corners each in a session of its
+own, netlist, SPEF and plain SDC in `build/views/`), `make report-placed`,
+`make layout-image`, `make cases`, `make clean`. `FLOW_VARIANT` names the build folder
+(default `base`).
 
 ## Tools
 
