@@ -69,8 +69,9 @@ signoff-checks:
 	@passed=$$(cat $(SIGNOFF_LOG)/*.status | grep -c '^pass'); failed=$$(cat $(SIGNOFF_LOG)/*.status | grep -c '^fail'); \
 	echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 scan-shift:
 	$(PYTHON) scripts/check_scan_shift.py $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.json
