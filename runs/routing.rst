@@ -131,3 +131,20 @@ leaf buffer sits beside them, so the delay is in the trunk: the tree builder clu
 balances with straight-line wires, and the routes between its levels go round the macro
 rows. The worst hold path is an SRAM input (metric macro 1/3) behind the same kind of late
 macro clock.
+
+Detailed routing converged to no violation in 17 rounds (40 minutes on 14 threads), and
+antenna repair after it cleared 145 violations in two rounds. Cells at the end: 108,495
+placed (no fill, 15,387 flops, 58,151 logic, 27,042 buffers of which 12,940 from timing
+repair and 5,569 in the clock trees, 1,290 antenna diodes), 2.21 mm2 of standard cells
+with the macros' 2.40 mm2. The flow's final report, on its own extraction, reads::
+
+    finish report_wns     wns max -9.01
+    finish report_tns     tns max -4089.90
+    max slew violation count 1350
+    max fanout violation count 231
+    max cap violation count 399
+    clk_core setup skew 3.54 ns (6.32 ns at metric bank 1's read-data registers,
+                                 2.99 ns at line-buffer registers)
+
+``f4-final.png`` is the routed layout, fill cells left out. The sign-off run on F4 is in
+``signoff.rst``.

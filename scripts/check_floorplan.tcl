@@ -265,10 +265,13 @@ if {[setting MIN_ROUTING_LAYER] ne "Metal2" || [setting MAX_ROUTING_LAYER] ne "M
 set high_wires 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach layer_name [lsort -unique [lmap shape [[$net getWire] getShapes] {
-    expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}
-  }]] {
-    if {$layer_name in {TopMetal1 TopMetal2}} { incr high_wires }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    if {[[$decoder getLayer] getName] in {TopMetal1 TopMetal2}} {
+      incr high_wires
+      break
+    }
   }
 }
 if {$high_wires} {

@@ -9,18 +9,20 @@ across the die in two `clk_smp` cycles. The block is one flat level in IHP SG13G
 120 MHz, with sixteen 512x64 SRAM macros (two ping-pong metric banks and eight
 backpointer subdwells).
 
-![Placed layout, run P9: macro field on the west, logic field on the east](runs/placement.png)
+![Routed layout, run F4: macro field on the west, logic field on the east (fill cells left out)](runs/f4-final.png)
 
-The block is **not signed off**. It has reached detailed placement with clk_core within
-its placed timing target. The clock tree, routing, GDS and the sign-off of layout,
-timing, power and decks are still to come.
+The block is **not signed off**. Run F4 took it to a routed, antenna-clean GDS with no
+router violation, and the first full `signoff run` passes every check but five: timing
+slack, clock slew, electrical limits, static IR drop and DRC (well rules between the two
+macro columns). Each stands in `signoff/pending` with its figure, and `runs/signoff.rst`
+gives the causes.
 
 ## Targets and results
 
-Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench` at
-commit 166f79c. Placement figures are from run P9 (detailed placement and the timing
-repair on its database), RTL of commit 166f79c, read at the slow corner with ideal
-clocks; see `runs/`.
+Bench figures are from `signoff run signoff/tbd.toml` at commit df9829e (RTL freeze).
+Placement figures are from run P9 (RTL 166f79c, slow corner, ideal clocks, after the
+placement's timing repair). Routed figures are from run F4 (RTL df9829e, flow 5646ae0)
+and its sign-off run; see `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -28,18 +30,21 @@ clocks; see `runs/`.
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| clk_core 120 MHz, setup | WNS at least -0.42 ns after placement | -0.04 ns (15 endpoints) | run P9 | met at placement |
-| clk_smp 100 MHz, setup | 0 | +3.67 ns | run P9 | met at placement |
-| clk_reg 25 MHz, setup | 0 | +19.74 ns | run P9 | met at placement |
-| Hold, fast corner | 0 | +0.04 ns | run P9 | met at placement |
-| Outline | 1.5:1, long axis east-west | core 1.5:1, die 3.48 x 2.33 mm | run P9 | met |
-| Starting utilization | 52% | 52% | run P9 floorplan | met |
-| Placed cells | about 30,000 | 81,227 at synthesis | run P9 | open |
-| Port budgets, constraints | as specified | sdc, constrained, exceptions pass | `signoff --early` on the CI placement | met before routing |
-| Static IR drop, each rail | 2% at 1.25 x peak power | not run | | open |
-| Current density | 70% of the LEF's DC limit at 1.25 x | not run | | open |
-| Sign-off setup and hold, both modes, both corners | 0 | not run | | open |
-| DRC and LVS | no violation | not run | | open |
+| clk_core 120 MHz, setup after placement | WNS at least -0.42 ns | -0.04 ns (15 endpoints) | run P9 | met |
+| Setup, routed, slow corner | 0 | -10.67 ns (4,525 endpoints) | run F4 sign-off | open |
+| Hold, routed, all corners | 0 | -2.36 ns (SRAM inputs) | run F4 sign-off | open |
+| Clock trees | fanout 8, SRAM clock no later than its read register | fanout met; 26 SRAM clocks late by up to 0.51 ns; skew 3.59 ns | run F4, own clock report | open |
+| Global route | no overflow | 0 | run F4 | met |
+| Routing, antennas | no violation | 0 router violations, 0 antenna | run F4 sign-off | met |
+| DRC | no violation | 1,120 markers (NBL.c, NBL.d, NW.b1 between macro columns) | run F4 sign-off | open |
+| LVS | match | match | run F4 sign-off | met |
+| Scan | ten chains, shift simulation | ten chains, 1,888-bit pattern through every chain | run F4, own scan check | met |
+| Peak power | measured on the workload | 281.8 mW | run F4 sign-off | measured |
+| Static IR drop, each rail | 1.6% at the peak power | 2.33% VDD, 2.39% VSS | run F4 sign-off | open |
+| Current density | 70% of the LEF's DC limit at 1.25 x | 72.2% (Metal5 macro straps) | run F4, own check | open |
+| Outline | 1.5:1, long axis east-west | die 3,478.08 x 2,328.72 um | run F4 | met |
+| Starting utilization | 52% | 52% | run F4 floorplan | met |
+| Placed cells | about 30,000 | 108,495 placed (80,863 at synthesis) | run F4 | open |
 
 ## What is closed and what is open
 
@@ -51,27 +56,33 @@ Closed:
   generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the eleven-run bench
   (`tb/tbd_tb.sv`). Every run passes, coverage is 100% of lines and 98% of branches, and
   the mutant bars pass (29 of 30 and 20 of 20 caught, commit 2e21ff4).
-- Constraints for `func` and `shift` (`constraints/`), the flow through detailed placement
-  with the project's floorplan, macro field, pins, grid, taps and scan stitching (`flow/`),
-  and its CI checks.
+- Constraints for `func` and `shift` (`constraints/`), the flow to GDS with the project's
+  floorplan, macro field and channel regions, pins, grid, taps, scan stitching, SRAM
+  clock and read-register placement (`flow/`), and its CI checks through placement.
+- Hand-off views built by `make views` (GDS, LEF, Liberty at three corners, netlist,
+  SPEF, plain SDC for both modes), checked against the RTL's ports.
+- A first full sign-off run on a routed database (run F4): 24 checks pass, five miss.
 - The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
   to fail on its bad input (`tests/run_script_faults.sh`).
 
 Open (each stands in `signoff/pending`):
 
-- Placed cell count, and every layout, timing and deck check, which need the clock tree,
-  routing and GDS.
+- Run F4's five sign-off misses (slack, clocks, electrical, IR drop, DRC), the project's
+  clock and current-density checks, and the placed cell count, each with its figure.
+- `make signoff` has not yet run whole from a clean checkout: F4's sign-off ran on F4's
+  own build, whose flow settings changed between its stages (see `runs/routing.rst`).
 - One mutant of the current draw survives: the input stage's hold branch stuck at 0. No
   sequence of the specification brings map beats while the line buffer is not ready
   (every map that does not follow a complete map starts a dwell), so the branch is not
   reached. The boundary run now reads every backpointer macro at every Doppler bin with
   each nibble bit at 0 and 1. The edge tie in lane 7 is tested for Doppler 7 but not for
   Doppler 15.
-- The flow's known defects after routing (see `runs/routing.rst`): the clock tree is built
-  and balanced with straight-line wires across the macro rows, so its trunk to the macro
-  channels is routed round the field and arrives up to 4 ns late on global-route
-  parasitics, and the macro tree clusters macros of different channels. Large fanout
-  nets buffered at placement need their repair on routed parasitics.
+- The flow's known defects after routing (see `runs/routing.rst` and `runs/signoff.rst`):
+  the clock tree is built and balanced with straight-line wires across the macro rows, so
+  its trunk to the macro channels is routed round the field and arrives up to 3.6 ns late,
+  and the macro tree clusters macros of different channels. Large fanout nets buffered at
+  placement need their repair on routed parasitics. The two macro columns need 3.2 um or
+  more between them for the well rules, and the Metal5 macro straps about 3 um of width.
 
 ## RTL freeze
 
@@ -120,5 +131,5 @@ shift simulation (`scripts/check_scan_shift.py`), the four-state simulation afte
 (`scripts/four_state_sim.py`), the current-density check (`scripts/check_em.py`), the
 clock skew and insertion report including SRAM clock pins (`scripts/clock_report.tcl`),
 and the grid, tap and floorplan checks (`scripts/check_grid.py`,
-`scripts/check_floorplan.tcl`). The first four have run only on their own test cases so
-far, since no routed database exists.
+`scripts/check_floorplan.tcl`), and the hand-off view check (`scripts/check_views.py`).
+All ran on run F4's routed database; their results are in `runs/signoff.rst`.
