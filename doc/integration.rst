@@ -225,3 +225,17 @@ Scan and test modes
   ``clk_smp`` and one on ``clk_reg``. No chain ends on the first stage of a synchronizer.
 * ``scan_in`` and ``scan_out`` are timed at 18 ns in shift. ``scan_out`` is 0 in the RTL
   and is driven by the chains once scan is inserted.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views/``: the GDS with the SRAM layouts
+merged, a LEF abstract (pins on their layers, the ten TopMetal2 taps as the only supply
+pins, obstructions over Metal1 to TopMetal2 elsewhere, antenna areas of the cells at each
+signal pin), Liberty models at the slow, typical and fast corners (functional mode, clocks
+propagated through the block's tree, no input driver counted), the final netlist without
+fill cells, one SPEF (the kit's extraction rules hold one corner), and plain SDC for
+``func`` and ``shift``. The port delays in the SDC are given against a register clock pin
+inside the block (``-reference_pin``), as the block was timed flat, so they serve flat
+chip-level timing with the netlist and SPEF. An abstract-level top uses the Liberty
+models instead.

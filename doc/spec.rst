@@ -300,13 +300,14 @@ These figures are derived here or taken from the run records, which name the run
 * SRAM read: the read-data register has 8.333 ns less 6.48 ns of access (slow corner),
   0.32 ns of 5% derate, 0.25 ns of uncertainty and about 0.3 ns of scan-flop setup, so
   about 1.0 ns, which the register must spend on the wire from the macro's pins. It is
-  placed in the macro's pin channel.
-* Core: 4.11 mm2 of cells and macros at the first synthesis with the flow (run P6), at
-  52% utilization and 1.5:1, give a core of 7.88 mm2, about 3.44 x 2.29 mm.
+  placed below its own output pin.
+* Core: 4.122 mm2 of cells and macros at the RTL freeze (run F3), at 52% utilization and
+  1.5:1, give a core of 7.923 mm2 and a die of 3,478.08 x 2,328.72 um.
 * Macro field: the stack of eight rows is 1,531 um, which leaves about 760 um of the core
   height for the channels. In run P6 the backpointer pin channels are 130 um, the central
   channel 111 um and the metric pin channels 190 to 194 um, all above the plan's 80, 70
   and 120 um.
-* Power grid: the first estimate at the typical corner is about 100 mW (85 mA). The limit
-  of 1.6% of 1.2 V is 19 mV of static drop at that power, or 2% at 1.25 times it. The grid
-  is sized from the workload's measured power once a routed database exists.
+* Power grid: the workload on the routed netlist of run F4 draws 281.8 mW (about 235 mA
+  at 1.2 V), against a first estimate of about 100 mW. The limit of 1.6% of 1.2 V is
+  19 mV of static drop at that power, or 2% at 1.25 times it. Run F4's grid drops 2.33%
+  and 2.39%, so it is not yet sized for the peak.
