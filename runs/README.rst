@@ -103,6 +103,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - not run
      - not run
      - 81,227 / 4.13
+   * - P10
+     - df9829e
+     - F4's detailed placement, then timing repair
+     - -4.20, then -0.07
+     - -904, then -0.26
+     - +0.03
+     - not run
+     - not run
+     - 80,863 / 4.12
    * - F1
      - 166f79c
      - global route, stopped (not converging)

@@ -146,5 +146,8 @@ with the macros' 2.40 mm2. The flow's final report, on its own extraction, reads
     clk_core setup skew 3.54 ns (6.32 ns at metric bank 1's read-data registers,
                                  2.99 ns at line-buffer registers)
 
-``f4-final.png`` is the routed layout, fill cells left out. The sign-off run on F4 is in
+``f4-final.png`` is the routed layout, fill cells left out. Run P10 is F4's placed
+database through the placement's own timing repair (``make place-repair``), read as P9
+was: clk_core -0.07 ns on 13 endpoints (TNS -0.26 ns), hold +0.03 ns, so the placed
+timing target still holds with the channel regions and the read registers at their pins. The sign-off run on F4 is in
 ``signoff.rst``.

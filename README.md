@@ -20,7 +20,7 @@ gives the causes.
 ## Targets and results
 
 Bench figures are from `signoff run signoff/tbd.toml` at commit df9829e (RTL freeze).
-Placement figures are from run P9 (RTL 166f79c, slow corner, ideal clocks, after the
+Placement figures are from run P10 (F4's placement, slow corner, ideal clocks, after the
 placement's timing repair). Routed figures are from run F4 (RTL df9829e, flow 5646ae0)
 and its sign-off run; see `runs/`.
 
@@ -30,7 +30,7 @@ and its sign-off run; see `runs/`.
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| clk_core 120 MHz, setup after placement | WNS at least -0.42 ns | -0.04 ns (15 endpoints) | run P9 | met |
+| clk_core 120 MHz, setup after placement | WNS at least -0.42 ns | -0.07 ns (13 endpoints) | run P10 (F4's placement) | met |
 | Setup, routed, slow corner | 0 | -10.67 ns (4,525 endpoints) | run F4 sign-off | open |
 | Hold, routed, all corners | 0 | -2.36 ns (SRAM inputs) | run F4 sign-off | open |
 | Clock trees | fanout 8, SRAM clock no later than its read register | fanout met; 26 SRAM clocks late by up to 0.51 ns; skew 3.59 ns | run F4, own clock report | open |
