@@ -11,7 +11,10 @@ Its verdict was ``SIGNOFF FAIL``, but every failed check failed only on its stal
 ``signoff/pending`` ("nothing fails under the pending row: remove the row"), so those
 checks pass on F4. The rows were then rewritten to the five checks that miss, and
 ``make signoff-run FLOW_VARIANT=f4 SIGNOFF_OUT=build/signoff/tbd2`` repeated the run with
-the record compared (its verdict is at the end).
+the record compared, in 20 minutes::
+
+    SIGNOFF OPEN tbd (not signed off): 25 passed; open: ir, drc, slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults
 
 Checks
 ------
@@ -24,7 +27,8 @@ Checks
    * - pass
      - lock, design, bench, coverage, mutants (29 of 30, 20 of 20), size, gatesim, equiv,
        rtl, structure, crossings, placement, macros, grid, routing (no router violation),
-       antenna, power, lvs, corners, parasitics, sdc, constrained, exceptions, goals
+       antenna, power, lvs, corners, parasitics, sdc, constrained, exceptions, goals,
+       record (second run, all 23 figures within 2% of ``runs/signoff.csv``)
    * - miss (pending)
      - slack, clocks, electrical, ir, drc
    * - not applicable

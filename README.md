@@ -12,9 +12,9 @@ backpointer subdwells).
 ![Routed layout, run F4: macro field on the west, logic field on the east (fill cells left out)](runs/f4-final.png)
 
 The block is **not signed off**. Run F4 took it to a routed, antenna-clean GDS with no
-router violation, and the first full `signoff run` passes every check but five: timing
-slack, clock slew, electrical limits, static IR drop and DRC (well rules between the two
-macro columns). Each stands in `signoff/pending` with its figure, and `runs/signoff.rst`
+router violation, and `signoff run` on it ends `SIGNOFF OPEN` with 25 checks passed and
+five open: timing slack, clock slew, electrical limits, static IR drop and DRC (well rules
+between the two macro columns). Each stands in `signoff/pending` with its figure, and `runs/signoff.rst`
 gives the causes.
 
 ## Targets and results
@@ -61,7 +61,7 @@ Closed:
   clock and read-register placement (`flow/`), and its CI checks through placement.
 - Hand-off views built by `make views` (GDS, LEF, Liberty at three corners, netlist,
   SPEF, plain SDC for both modes), checked against the RTL's ports.
-- A first full sign-off run on a routed database (run F4): 24 checks pass, five miss.
+- A full sign-off run on a routed database (run F4): `SIGNOFF OPEN`, 25 checks pass, five are open.
 - The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
   to fail on its bad input (`tests/run_script_faults.sh`).
 
