@@ -73,6 +73,8 @@ export TBD_SCAN_CHAINS = $(RESULTS_DIR)/scan_chains.json
 # the kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# a placed trunk to a tap in each pin channel, and one tree below each tap
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 # port budgets follow the tree, so repair runs after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
@@ -85,10 +87,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 # Run F3 left 8 overflows after 30 rounds, each a wire or two at a macro corner; more rounds,
 # and the detailed router takes what is left (the run record gives the final count).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose -allow_congestion
-# Repair on global-route parasitics took run F3 past an hour (2,695 hold endpoints at the
-# SRAM inputs, whose clock nets the macro tree routes round the field); timing is repaired
-# after the tree and is left to the sign-off reports and an ECO after routing.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global-route parasitics: run F4 left it out (in run F3 it spent an hour on 2,695
+# hold endpoints at SRAM inputs whose clock the macro tree routed round the field), and its
+# fanout buffers, sized on placement estimates, saw 3 to 10 ns of slew once routed. With a
+# tree in each channel it runs again.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl

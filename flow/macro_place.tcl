@@ -59,7 +59,11 @@ foreach gap $gaps low $minimum {
 
 # PLACE
 # The rows are stacked down from the top of the core, west macros on the core's west edge.
-set east_x [expr {$core_left + ceil($macro_width / $site_width) * $site_width}]
+# The columns stand 5 um apart: the macros' n-wells and buried n-layers reach their edges,
+# and abutted columns (0.3 um apart in run F4) broke NW.b1, NBL.c and NBL.d, which want
+# 3.2 um or more between them.
+set column_gap 5.0
+set east_x [expr {$core_left + ceil(($macro_width + $column_gap) / $site_width) * $site_width}]
 set row_index $core_rows
 foreach row $rows gap $gaps {
   lassign $row west east orientation

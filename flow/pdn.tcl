@@ -22,10 +22,14 @@ define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# TopMetal1 pairs (VDD west, VSS east, 20 um apart) centred on odd fiftieths of the die
+# TopMetal1 pairs (VDD west, VSS east, 30 um apart) centred on odd fiftieths of the die
 # width. The taps sit on odd tenths, so each tap lands on the centre of a pair.
-set strap 10.0
-set pair 20.0
+# Straps are 20 um wide on both top layers: fed at the ten edge taps alone, run F4 dropped
+# 2.33% (limit 1.6%) with 10 um straps, worst midway up the die, and the two top layers' mesh
+# (0.021 and 0.0145 ohm a square) carried most of that drop. Over the window's doubled pairs
+# TopMetal1 fills at most 60% of a 200 um window (density limit 70%).
+set strap 20.0
+set pair 30.0
 # on the manufacturing grid, with half a pitch on it too
 proc on_grid {value step} {
   return [format %.3f [expr {round($value / $step) * $step}]]
@@ -70,8 +74,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # MACRO GRID
 # Metal5 straps cross the macros' upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and
 # reach TopMetal1 above. 15 um apart, so the short VDD! pins along the pin edge get two or more.
+# 3 um wide: at 2 um, the strap into a bottom-row macro's supply pin reached 72.2% of the DC
+# limit at 1.25 times the peak current in run F4 (70% allowed).
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary \
   -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 5.5 -pitch 15.0 -offset 2.0
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -spacing 4.5 -pitch 15.0 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(TBD_FUNC_SDC)
 estimate_parasitics -placement
+source [file dirname [info script]]/clock_groups.tcl
 source [file dirname [info script]]/sram_clocks.tcl
 
 repair_timing_helper

@@ -12,8 +12,8 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set tech [ord::get_db_tech]
 set top_metal [$tech findLayer TopMetal2]
 
-# as in the grid: TopMetal1 pairs of straps, VDD west and VSS east, centres 20 um apart
-set pair 20.0
+# as in the grid (flow/pdn.tcl): TopMetal1 pairs of straps, VDD west and VSS east, centres 30 um apart
+set pair 30.0
 set depth 10.0
 
 # centre of the TopMetal1 strap of a net nearest to a position, and its width
