@@ -4,7 +4,7 @@ Run records
 Runs P1 to P9 are flow runs of ``tbd`` to placement, read at the slow corner with ideal
 clocks and wires estimated from placement by ``make report-placed`` (P7 to P9 by
 ``make place-repair``); their hold is the fast corner's estimate before any hold repair.
-Runs F1, F3 and F4 are full runs (``make final``); their timing is given after the repair
+Runs F1, F3, F4 and F5 are full runs (``make final``); their timing is given after the repair
 that follows the clock tree (propagated clocks, placement estimates) and, where reached,
 on global-route parasitics. Overflow is the global router's final count. The RTL commit is the RTL
 that the run synthesized; the flow settings of each run are given in the record. Cells and area are from
@@ -139,6 +139,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0 (26 rounds)
      - see ``routing.rst``
      - 80,863 / 4.12
+   * - F5
+     - df9829e
+     - detailed route started, not ended in the session
+     - -0.37 after the tree, -3.07 on global route
+     - -780 on global route
+     - +0.10 after the tree, -0.10 on global route
+     - 0 (25 rounds)
+     - not run
+     - 80,863 / 4.12
 
 Records:
 
@@ -148,6 +157,6 @@ Records:
   change that followed.
 - ``traceback-step.rst``: run P9, the traceback step kept inside the macro field, which
   brings placed clk_core timing within its target.
-- ``routing.rst``: runs F1, F3 and F4, global routing over the macro field, the channel
-  regions, and what global-route parasitics showed about wires and clocks that go round
-  the macro rows.
+- ``routing.rst``: runs F1, F3, F4 and F5, global routing over the macro field, the channel
+  regions, what global-route parasitics showed about wires and clocks that go round
+  the macro rows, and F5's clock trunk with a tree in each channel.

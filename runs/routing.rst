@@ -151,3 +151,119 @@ database through the placement's own timing repair (``make place-repair``), read
 was: clk_core -0.07 ns on 13 endpoints (TNS -0.26 ns), hold +0.03 ns, so the placed
 timing target still holds with the channel regions and the read registers at their pins. The sign-off run on F4 is in
 ``signoff.rst``.
+
+F5
+--
+
+F5 (RTL df9829e, flow as of fe6db13) takes the fixes that F4's sign-off asked for:
+
+- A clock trunk per clock and a tap per pin channel (``flow/clock_trunk.tcl``, before the
+  tree). Each clock's sinks are grouped by where they stand: one group for each pin
+  channel (a macro's clock pin counts to the channel it faces), one for the rest. Each
+  group gets its own ``buf_16`` tap, in the channel at its east end or beside the port;
+  the channel taps hang on placed ``buf_16`` trunk buffers at most 250 um apart, from the
+  port to the field's east edge midway between the channels and then north and south along
+  it. ``clock_tree_synthesis -clk_nets`` then builds one tree below each tap and below each
+  of the 40 line-buffer clock gates, and no tree crosses a macro row. clk_core got 19 trunk
+  buffers and five taps, clk_smp 9 and two taps (sample registers west in the central
+  channel, east against the east edge); clk_reg has no sink in a channel and keeps its
+  port net as its root.
+- The two macro columns stand 5 um apart (``flow/macro_place.tcl``), for NW.b1, NBL.c and
+  NBL.d.
+- TopMetal1 and TopMetal2 straps 20 um wide (pairs 30 um apart), and Metal5 macro straps
+  3 um (``flow/pdn.tcl``), for the drop and the current density that F4 missed.
+
+After the tree, on placement estimates at the slow corner (``flow/clock_groups.tcl``, in
+``flow/post_cts.tcl`` ahead of the repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Registers
+     - Register clock min / mean / max (ns)
+     - Macro clock (ns)
+   * - clk_core, backpointer channel 0
+     - 337
+     - 3.708 / 3.739 / 3.762
+     - 3.006 to 3.009
+   * - clk_core, backpointer channel 1
+     - 337
+     - 3.308 / 3.335 / 3.360
+     - 2.604 to 2.608
+   * - clk_core, metric channel 0
+     - 263
+     - 3.287 / 3.311 / 3.374
+     - 2.599 to 2.604
+   * - clk_core, metric channel 1
+     - 263
+     - 3.695 / 3.722 / 3.779
+     - 3.010 to 3.015
+   * - clk_core, logic field
+     - 14,847
+     - 2.498 / 2.855 / 3.121
+     - none
+   * - clk_smp, central channel
+     - 160
+     - 2.772 / 2.790 / 2.809
+     - none
+
+Every SRAM clock now arrives 0.68 to 0.71 ns before its earliest read-data register
+(``flow/sram_clocks.tcl`` moved none), where F4's routed tree had them up to 0.51 ns late.
+In each channel the tree builder put the four macros on a tree of their own, three buffers
+deep, and the registers on one eight or nine deep. The spread of clk_core over all its
+registers is 1.28 ns (2.50 to 3.78 ns): the channels at the north and south ends of the
+trunk come 0.4 ns after the middle two, and all four after the logic field's mean by
+0.45 to 0.9 ns. That spread is placement-estimated, not routed; it is what the repair after
+the tree then worked against: 4,132 setup endpoints at -3.81 ns came to 310 at -0.37 ns
+(83 buffers, 568 cells resized), and 1,954 hold endpoints took 2,344 hold buffers. The worst
+setup path left is a traceback gate (``nand2_2``) driving 0.27 pF to the report queue at
+1.3 ns of slew, which repair on global-route parasitics would have buffered. Each gated
+line-buffer tree took about 69 buffers for its 128 registers, eight deep: the gated
+registers spread over the window region, and the tree builder buffers every 100 um.
+
+``f5-cts.png`` is the placement after the tree: the 5 um gap between the macro columns,
+the channels' read side, and the top straps at their new width.
+
+The repair on global-route parasitics came back for F5 and was stopped: after 16 minutes of
+global routing (no overflow, 25 rounds), ``repair_design`` treated its first 60,000 nets in
+about 10 minutes and then slowed to about 1,000 nets in 5 minutes. F5 then ran again from
+the tree with that repair left out, as F4 did (``SKIP_INCREMENTAL_REPAIR = 1``).
+
+Global route ended with no overflow after 25 rounds (12 minutes on 7 threads), and antenna
+repair at global route left none (1,067 violations; 538 jumpers and 1,098 diodes in four
+rounds).
+The flow's report on global-route parasitics (``5_global_route.rpt``), against F4's at the
+same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, global-route parasitics
+     - F4
+     - F5
+   * - WNS (ns)
+     - -6.08
+     - -3.07
+   * - TNS (ns)
+     - -2,926
+     - -780
+   * - Worst hold (ns)
+     - -2.53
+     - -0.10
+   * - Slew / capacitance / fanout violations
+     - not read
+     - 925 / 235 / 171
+
+The clock is no longer the cause. Clock slews along the trunk and the channel trees are 40
+to 90 ps; metric bank 1's tap is reached at 2.21 ns and its read-data registers at 3.21 ns,
+against 7.53 ns in F4. What is left are the fanout trees of ``flow/fanout_trees.tcl`` for
+the scan enable and the resets, which are built on straight-line estimates like F4's clock
+was and reach the channels round the field: the worst path is ``test_scan_en`` to a metric
+bank 1 read-data register (``buf_4`` fanout buffers driving 0.75 to 1.16 pF at up to
+3.97 ns of slew, -3.07 ns against its 8.33 ns ``set_max_delay``), and the same tree of
+``rst_core_n`` gives recovery -1.77 ns there. The worst register path is a line-buffer
+metric into lane 5 (-2.86 ns). The fanout trees into the channels need the clock's
+treatment: one branch per channel, fed from the field's east edge. ``f5-congestion.png``
+is F5's global-route map. F5's detailed routing
+was started but could not end within the session, so F5 has no sign-off run.
