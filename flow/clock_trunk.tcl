@@ -33,25 +33,6 @@ proc iterm_xy {iterm} {
   return [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]]
 }
 
-# the pin channel nearest to a point in the macro field (a macro's clock pin lies just inside
-# the macro, on the edge that faces its channel), or "logic" east of the field
-proc channel_of {channels field_east x y} {
-  if {$x > $field_east} {
-    return logic
-  }
-  set best logic
-  set best_distance ""
-  foreach name {backpointer_0 backpointer_1 central metric_0 metric_1} {
-    lassign [dict get $channels $name] bottom top
-    set distance [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0.0)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 # Nets behind clock gates get a tree only when they are named too; the gates stay in the
 # group where they stand, and a gate whose registers stand in another group is reported.
 proc gated_nets {net channels field_east} {

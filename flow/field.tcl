@@ -68,3 +68,22 @@ proc field_channels {macros} {
   }
   return $channels
 }
+
+# the pin channel nearest to a point in the macro field (a macro's clock pin lies just inside
+# the macro, on the edge that faces its channel), or "logic" east of the field
+proc channel_of {channels field_east x y} {
+  if {$x > $field_east} {
+    return logic
+  }
+  set best logic
+  set best_distance ""
+  foreach name {backpointer_0 backpointer_1 central metric_0 metric_1} {
+    lassign [dict get $channels $name] bottom top
+    set distance [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0.0)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}

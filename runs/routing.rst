@@ -267,3 +267,16 @@ metric into lane 5 (-2.86 ns). The fanout trees into the channels need the clock
 treatment: one branch per channel, fed from the field's east edge. ``f5-congestion.png``
 is F5's global-route map. F5's detailed routing
 was started but could not end within the session, so F5 has no sign-off run.
+
+F6, to global placement
+-----------------------
+
+F6 (flow as of the commit that records it) is F5's floorplan and placement with the fanout
+trees of ``flow/fanout_trees.tcl`` split like the clock: the loads in each pin channel get
+a tree of their own, whose top joins the rest at a buffer beside the channel's mouth, just
+east of the field. Judged on the globally placed database (``3_3_place_gp.odb``) by
+counting the fanout nets that have pins in two or more channels (a pin over a macro counts
+to the channel it faces): F5 has 30 of 4,398 such nets (the reset tree's clusters across
+the metric and backpointer seams among them), F6 none of 4,415. The reset tree of
+clk_core is four levels deep (13,766 loads in the logic field, 260 to 328 in each channel)
+and the scan enable's five. F6 was not taken further in the session.

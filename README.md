@@ -34,6 +34,8 @@ and its sign-off run; see `runs/`.
 | Setup, routed, slow corner | 0 | -10.67 ns (4,525 endpoints) | run F4 sign-off | open |
 | Hold, routed, all corners | 0 | -2.36 ns (SRAM inputs) | run F4 sign-off | open |
 | Clock trees | fanout 8, SRAM clock no later than its read register | fanout met; 26 SRAM clocks late by up to 0.51 ns; skew 3.59 ns | run F4, own clock report | open |
+| Clock trees, current flow | as above | every SRAM clock 0.68 to 0.71 ns before its read registers; spread 1.28 ns (placement estimates); slews 40 to 90 ps on global route | run F5, after the tree and on global route | not yet routed |
+| Setup and hold on global route, current flow | 0 | -3.07 ns (TNS -780 ns), hold -0.10 ns | run F5 | open |
 | Global route | no overflow | 0 | run F4 | met |
 | Routing, antennas | no violation | 0 router violations, 0 antenna | run F4 sign-off | met |
 | DRC | no violation | 1,120 markers (NBL.c, NBL.d, NW.b1 between macro columns) | run F4 sign-off | open |
@@ -77,12 +79,17 @@ Open (each stands in `signoff/pending`):
   reached. The boundary run now reads every backpointer macro at every Doppler bin with
   each nibble bit at 0 and 1. The edge tie in lane 7 is tested for Doppler 7 but not for
   Doppler 15.
-- The flow's known defects after routing (see `runs/routing.rst` and `runs/signoff.rst`):
-  the clock tree is built and balanced with straight-line wires across the macro rows, so
-  its trunk to the macro channels is routed round the field and arrives up to 3.6 ns late,
-  and the macro tree clusters macros of different channels. Large fanout nets buffered at
-  placement need their repair on routed parasitics. The two macro columns need 3.2 um or
-  more between them for the well rules, and the Metal5 macro straps about 3 um of width.
+- The flow's known defects after routing (see `runs/routing.rst` and `runs/signoff.rst`).
+  Run F5's flow (commit fe6db13) builds a placed clock trunk to a tap in each pin channel
+  and one tree below each tap, so that no clock tree crosses a macro row, sets the macro
+  columns 5 um apart for the well rules, and widens the top straps (20 um) and the Metal5
+  macro straps (3 um) for the drop and the current density; F5 reached global route with
+  no overflow, but none of this is yet routed or signed off. Still open: the scan-enable
+  and reset fanout trees (`flow/fanout_trees.tcl`) are built on straight-line estimates and
+  reach the channels round the field (F5's worst paths, -3.07 ns and recovery -1.77 ns on
+  global route); they need one branch per channel like the clock. Repair on global-route
+  parasitics is left out (`SKIP_INCREMENTAL_REPAIR`): in F5 `repair_design` there slowed to
+  about 1,000 nets in 5 minutes. No ECO stage on the routed database exists yet.
 
 ## RTL freeze
 
