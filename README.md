@@ -84,10 +84,11 @@ Open (each stands in `signoff/pending`):
   and one tree below each tap, so that no clock tree crosses a macro row, sets the macro
   columns 5 um apart for the well rules, and widens the top straps (20 um) and the Metal5
   macro straps (3 um) for the drop and the current density; F5 reached global route with
-  no overflow, but none of this is yet routed or signed off. Still open: the scan-enable
-  and reset fanout trees (`flow/fanout_trees.tcl`) are built on straight-line estimates and
-  reach the channels round the field (F5's worst paths, -3.07 ns and recovery -1.77 ns on
-  global route); they need one branch per channel like the clock. Repair on global-route
+  no overflow, but none of this is yet routed or signed off. F5's worst paths on global
+  route (-3.07 ns, recovery -1.77 ns) were the scan-enable and reset fanout trees
+  (`flow/fanout_trees.tcl`), built on straight-line estimates and routed round the field;
+  since commit a641eed they get one subtree per channel like the clock (run F6: no fanout
+  net spans two channels at global placement), not yet taken further. Repair on global-route
   parasitics is left out (`SKIP_INCREMENTAL_REPAIR`): in F5 `repair_design` there slowed to
   about 1,000 nets in 5 minutes. No ECO stage on the routed database exists yet.
 
