@@ -277,6 +277,11 @@ a tree of their own, whose top joins the rest at a buffer beside the channel's m
 east of the field. Judged on the globally placed database (``3_3_place_gp.odb``) by
 counting the fanout nets that have pins in two or more channels (a pin over a macro counts
 to the channel it faces): F5 has 30 of 4,398 such nets (the reset tree's clusters across
-the metric and backpointer seams among them), F6 none of 4,415. The reset tree of
+the metric and backpointer seams among them), F6 none of 4,415. After detailed placement
+F5 still has 30 and F6 one: the scan enable's top-level net, which joins the two metric
+channels' mouth buffers to logic-field buffers; detailed placement moved the two mouth
+buffers 3.5 um west, just inside the channels' east ends (x = 1,586 um, field edge at
+1,589.44 um), so they count to the channels, while the net itself runs in the logic field
+along the field's edge. The reset tree of
 clk_core is four levels deep (13,766 loads in the logic field, 260 to 328 in each channel)
 and the scan enable's five. F6 was not taken further in the session.
