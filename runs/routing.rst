@@ -284,4 +284,10 @@ buffers 3.5 um west, just inside the channels' east ends (x = 1,586 um, field ed
 1,589.44 um), so they count to the channels, while the net itself runs in the logic field
 along the field's edge. The reset tree of
 clk_core is four levels deep (13,766 loads in the logic field, 260 to 328 in each channel)
-and the scan enable's five. F6 was not taken further in the session.
+and the scan enable's five.
+
+F6's tree (the same trunk and taps) came out within 10 ps of F5's at every tap, and its
+SRAM clocks again 0.68 to 0.71 ns ahead of their read registers. The repair after the tree
+left -0.33 ns on 195 endpoints (F5: -0.37 ns on 310), the worst now in the traceback
+(``read_doppler_late``) rather than at the report queue, and took 2,208 hold buffers (F5:
+2,344). F6 was not taken past the tree in the session.
