@@ -4,7 +4,7 @@ Run records
 Runs P1 to P9 are flow runs of ``tbd`` to placement, read at the slow corner with ideal
 clocks and wires estimated from placement by ``make report-placed`` (P7 to P9 by
 ``make place-repair``); their hold is the fast corner's estimate before any hold repair.
-Runs F1, F3, F4 and F5 are full runs (``make final``); their timing is given after the repair
+Runs F1 and F3 to F6 are full runs (``make final``); their timing is given after the repair
 that follows the clock tree (propagated clocks, placement estimates) and, where reached,
 on global-route parasitics. Overflow is the global router's final count. The RTL commit is the RTL
 that the run synthesized; the flow settings of each run are given in the record. Cells and area are from
@@ -148,6 +148,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0 (25 rounds)
      - not run
      - 80,863 / 4.12
+   * - F6
+     - df9829e
+     - the tree and its repair
+     - -0.33 after the tree
+     - -21.3 after the tree
+     - +0.10 after the tree
+     - not run
+     - not run
+     - 80,863 / 4.12
 
 Records:
 
@@ -159,4 +168,5 @@ Records:
   brings placed clk_core timing within its target.
 - ``routing.rst``: runs F1, F3, F4 and F5, global routing over the macro field, the channel
   regions, what global-route parasitics showed about wires and clocks that go round
-  the macro rows, and F5's clock trunk with a tree in each channel.
+  the macro rows, F5's clock trunk with a tree in each channel, and F6's fanout trees split
+  the same way.
