@@ -148,6 +148,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0 (25 rounds)
      - not run
      - 80,863 / 4.12
+   * - S1
+     - df9829e
+     - ``make signoff`` from a clean checkout at df1b56c (``signoff.rst``)
+     - -10.67 at sign-off (flow's report -9.01)
+     - -4,090 (flow's report)
+     - -2.36 at sign-off
+     - 0 (26 rounds)
+     - 0 router violations; sign-off DRC as F4
+     - 80,863 / 4.12
    * - F6
      - df9829e
      - the tree and its repair
@@ -166,6 +175,8 @@ Records:
   change that followed.
 - ``traceback-step.rst``: run P9, the traceback step kept inside the macro field, which
   brings placed clk_core timing within its target.
+- ``signoff.rst``: run S1, ``make signoff`` from a clean checkout, and the first sign-off
+  of run F4, with every check's result, the power beside the grid and the project's checks.
 - ``routing.rst``: runs F1, F3, F4 and F5, global routing over the macro field, the channel
   regions, what global-route parasitics showed about wires and clocks that go round
   the macro rows, F5's clock trunk with a tree in each channel, and F6's fanout trees split

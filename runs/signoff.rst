@@ -1,3 +1,38 @@
+Sign-off from a clean checkout: run S1
+======================================
+
+``make signoff`` ran whole in a fresh clone of the repository at commit df1b56c (RTL
+df9829e, the flow of run F4 as committed), with ``build/`` empty, 8 threads and an empty
+``HOME``: synthesis to GDS (``make final``), the hand-off views (``make views``), then
+``make signoff-checks``. It took 6 h 35 min: synthesis to global route 78 minutes, detailed
+routing with its two antenna rounds 3 h 52 min (to no router violation; 145 and then 13
+antenna violations repaired), the final report 15 minutes, the views 13 minutes and
+``signoff run signoff/tbd.toml`` (every group, ``-j 8``) 57 minutes. The flow's final report
+repeats run F4's to the last figure (WNS -9.01 ns, TNS -4,089.90 ns, 1,350 slew, 231 fanout
+and 399 capacitance violations, clk_core setup skew 3.54 ns), and sign-off's 23 recorded
+figures are within 2% of ``runs/signoff.csv`` (the record check passes).
+
+Verdict::
+
+    SIGNOFF FAIL tbd (not signed off): 24 passed; failed: lvs; open: ir, drc, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+    signoff-run FAIL, scan-shift PASS, clock-trees FAIL, current-density FAIL, grid-taps PASS,
+    floorplan-final PASS, four-state PASS: 4 passed, 3 failed
+
+The failed check is LVS, and it failed on the tool: magic exited with -11 (a segmentation
+fault) while extracting the layout, so no comparison ran. Run F4's layout, which this run
+repeats, passed LVS. It now stands in ``signoff/pending`` as a ``tool:`` row; no project
+check stands in for it yet. Every other miss is the same as F4's, with the same figures
+(below): slack (setup -10.67 ns slow, hold -2.36 ns), clocks (slew 2,893 ps), electrical
+(1,534 slew, 522 capacitance, 71 fanout), ir (2.33% and 2.39%), drc (NBL.c 32, NBL.d 32 and
+NW.b1 1,056 markers between the macro columns), and the project's clock-tree (26 SRAM clocks up
+to 0.51 ns late) and current-density (Metal5 72.2%) checks.
+
+The flow has changed since df1b56c (runs F5 and F6 in ``routing.rst``: a clock trunk with a
+tree in each channel, fanout trees split by channel, the macro columns 5 um apart, wider
+straps); those changes are not yet routed or signed off.
+
 First sign-off of a routed database: run F4
 ===========================================
 

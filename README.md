@@ -11,18 +11,23 @@ backpointer subdwells).
 
 ![Routed layout, run F4: macro field on the west, logic field on the east (fill cells left out)](runs/f4-final.png)
 
-The block is **not signed off**. Run F4 took it to a routed, antenna-clean GDS with no
-router violation, and `signoff run` on it ends `SIGNOFF OPEN` with 25 checks passed and
-five open: timing slack, clock slew, electrical limits, static IR drop and DRC (well rules
-between the two macro columns). Each stands in `signoff/pending` with its figure, and `runs/signoff.rst`
-gives the causes.
+The block is **not signed off**. `make signoff` from a clean checkout (run S1, commit
+df1b56c) rebuilds it to a routed, antenna-clean GDS with no router violation and ends
+`SIGNOFF FAIL`: 24 checks pass, LVS failed on a crash of magic's extraction (`tool:` row
+in `signoff/pending`), and five are open with the same figures as run F4: timing slack,
+clock slew, electrical limits, static IR drop and DRC (well rules between the two macro
+columns). Each stands in `signoff/pending` with its figure, and `runs/signoff.rst` gives
+the causes. The flow has since been changed for those causes (runs F5 and F6), not yet
+routed.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/tbd.toml` at commit df9829e (RTL freeze).
 Placement figures are from run P10 (F4's placement, slow corner, ideal clocks, after the
 placement's timing repair). Routed figures are from run F4 (RTL df9829e, flow 5646ae0)
-and its sign-off run; see `runs/`.
+and its sign-off run, which run S1 (`make signoff` from a clean checkout at df1b56c)
+repeated to the same figures; current-flow rows are from runs F5 and F6 (flow fe6db13 and
+a641eed); see `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -39,7 +44,7 @@ and its sign-off run; see `runs/`.
 | Global route | no overflow | 0 | run F4 | met |
 | Routing, antennas | no violation | 0 router violations, 0 antenna | run F4 sign-off | met |
 | DRC | no violation | 1,120 markers (NBL.c, NBL.d, NW.b1 between macro columns) | run F4 sign-off | open |
-| LVS | match | match | run F4 sign-off | met |
+| LVS | match | match in run F4; run S1: not run, magic crashed in extraction | runs F4 and S1 sign-off | open (tool) |
 | Scan | ten chains, shift simulation | ten chains, 1,888-bit pattern through every chain | run F4, own scan check | met |
 | Peak power | measured on the workload | 281.8 mW | run F4 sign-off | measured |
 | Static IR drop, each rail | 1.6% at the peak power | 2.33% VDD, 2.39% VSS | run F4 sign-off | open |
@@ -71,8 +76,11 @@ Open (each stands in `signoff/pending`):
 
 - Run F4's five sign-off misses (slack, clocks, electrical, IR drop, DRC), the project's
   clock and current-density checks, and the placed cell count, each with its figure.
-- `make signoff` has not yet run whole from a clean checkout: F4's sign-off ran on F4's
-  own build, whose flow settings changed between its stages (see `runs/routing.rst`).
+- `make signoff` ran whole from a clean checkout at commit df1b56c (run S1,
+  `runs/signoff.rst`, 6 h 35 min on 8 threads) and ended `SIGNOFF FAIL`: 24 checks pass,
+  LVS failed because magic crashed (exit -11) while extracting, and the five open checks
+  repeat F4's figures exactly. The LVS crash stands in `signoff/pending` as a `tool:` row;
+  no project check stands in for it yet. Run F4's identical layout passed LVS.
 - One mutant of the current draw survives: the input stage's hold branch stuck at 0. No
   sequence of the specification brings map beats while the line buffer is not ready
   (every map that does not follow a complete map starts a dwell), so the branch is not
