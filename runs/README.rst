@@ -141,7 +141,7 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 80,863 / 4.12
    * - F5
      - df9829e
-     - detailed route started, not ended in the session
+     - detailed route started, stopped unfinished
      - -0.37 after the tree, -3.07 on global route
      - -780 on global route
      - +0.10 after the tree, -0.10 on global route

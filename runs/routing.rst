@@ -266,7 +266,7 @@ bank 1 read-data register (``buf_4`` fanout buffers driving 0.75 to 1.16 pF at u
 metric into lane 5 (-2.86 ns). The fanout trees into the channels need the clock's
 treatment: one branch per channel, fed from the field's east edge. ``f5-congestion.png``
 is F5's global-route map. F5's detailed routing
-was started but could not end within the session, so F5 has no sign-off run.
+was started and stopped unfinished, so F5 has no sign-off run.
 
 F6, to global placement
 -----------------------
@@ -290,4 +290,4 @@ F6's tree (the same trunk and taps) came out within 10 ps of F5's at every tap, 
 SRAM clocks again 0.68 to 0.71 ns ahead of their read registers. The repair after the tree
 left -0.33 ns on 195 endpoints (F5: -0.37 ns on 310), the worst now in the traceback
 (``read_doppler_late``) rather than at the report queue, and took 2,208 hold buffers (F5:
-2,344). F6 was not taken past the tree in the session.
+2,344). F6 was not taken past the tree.
