@@ -63,12 +63,17 @@ set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # SCAN
-# The scan enable and the scan ports stay at rest in function. They are bounded like
-# asynchronous pins to one core period, with no hold check. test_scan_en is left free rather
-# than held at 0, so that the flow also repairs hold on the shift paths.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports {test_scan_en scan_in[*]}]
+# The scan enable and the scan ports stay at rest in function and change only under the
+# tester, which runs every clock at the shift rate (25 MHz, the shift mode's 40 ns period)
+# whenever they move: the enable settles between the last shift and the capture pulse, and
+# the scan data between shift edges. They are therefore bounded like asynchronous pins to
+# one shift period, with no hold check; a core period would make the enable's tree, which
+# reaches every flop of the block, meet a limit that no use of the block asks of it.
+# test_scan_en is left free rather than held at 0, so that the flow also repairs hold on the
+# shift paths. The shift paths themselves are timed in the shift mode.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {test_scan_en scan_in[*]}]
 set_false_path -hold -from [get_ports {test_scan_en scan_in[*]}]
-set_max_delay -ignore_clock_latency 8.333 -to [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency 40.0 -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # REGISTER PORT CROSSINGS

@@ -41,11 +41,12 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # FLOORPLAN
-# core from the synthesized area with scan flops and macros, 1.5:1 east-west
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.666667
-# room for the pins and the supply taps; no ring
-export CORE_MARGIN = 15
+# The outline is fixed (the specification's die area): 3,478.08 x 2,328.72 um, 1.5:1
+# east-west. It was derived once from the synthesized area with scan flops and macros at 52%
+# utilization, and is given here so that a change of the RTL no longer moves it. The core
+# keeps 15 um all round for the pins and the supply taps (no ring), on the site grid.
+export DIE_AREA = 0 0 3478.08 2328.72
+export CORE_AREA = 15.36 15.12 3462.72 2313.36
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/pre_floorplan.tcl
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl

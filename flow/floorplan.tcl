@@ -164,20 +164,21 @@ make_region $block EXCLUSIVE sample_west $instances \
   [list $core_left [expr {$central_bottom + $row_height}] $field_east [expr {$central_top - $row_height}]]
 
 set instances [unit_instances $block {u_sample_east/*}]
-set length [expr {[instance_area $instances] / $height / $density}]
+set sample_east_length [expr {[instance_area $instances] / $height / $density}]
 make_region $block EXCLUSIVE sample_east $instances \
-  [list [expr {$core_right - $length}] [expr {$central_bottom + $row_height}] $core_right [expr {$central_top - $row_height}]]
+  [list [expr {$core_right - $sample_east_length}] [expr {$central_bottom + $row_height}] $core_right [expr {$central_top - $row_height}]]
 
 # Line buffer and lanes: one region west in the logic field, from the mouths of the metric
 # channels up to the mouth of the lower backpointer channel, which stays free for the
 # traceback. The sample bus crosses it at the central channel. It holds the densest wiring of
-# the block, so 55% of it is left to wiring; up to 60% is filled where the logic field is
-# short, with 200 um kept free along the east edge for the sample register and report pins.
+# the block: at 45% cell density (run F5, 1,460 um long) its global route used about 100% of
+# the tracks over the whole region, while 400 um east of it held almost no cells. So it takes
+# the whole logic field east to the east sample register, less 20 um.
 set instances [unit_instances $block {u_line_buffer/* gen_lane*.u_lane/*}]
 set bottom [expr {$core_bottom + $row_height}]
 set top [expr {[lindex [dict get $channels backpointer_1] 0] - $row_height}]
 set area [instance_area $instances]
-set length [expr {min($area / ($top - $bottom) / 0.45, $logic_right - $logic_left - 200.0)}]
+set length [expr {$logic_right - $sample_east_length - 20.0 - $logic_left}]
 set density [expr {$area / ($top - $bottom) / $length}]
 if {$density > 0.6} {
   utl::error FLW 914 [format "line buffer and lanes would fill %.0f%% of their region: re-plan the field" \

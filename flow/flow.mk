@@ -86,7 +86,7 @@ CHECK_FLOORPLAN = CHECK_DB=$(1) CHECK_SETTINGS=$(2) CHECK_CHAINS=$(FLOW_RESULTS)
 check-floorplan:
 	$(call CHECK_FLOORPLAN,$(PLACED_DB),flow/config.mk)
 
-# The check must fail on a database with a moved pin and on settings with a lowered utilization.
+# The check must fail on a database with a moved pin and on settings with another outline.
 test-check-floorplan:
 	mkdir -p $(FLOW_WORK)/check_floorplan
 	SOURCE_DB=$(PLACED_DB) TARGET_DB=$(FLOW_WORK)/check_floorplan/moved_pin.odb \
@@ -94,11 +94,11 @@ test-check-floorplan:
 	! $(call CHECK_FLOORPLAN,$(FLOW_WORK)/check_floorplan/moved_pin.odb,flow/config.mk) \
 		> $(FLOW_WORK)/check_floorplan/moved_pin.log
 	grep -q "^FAIL map_data\[0\] is on the south edge" $(FLOW_WORK)/check_floorplan/moved_pin.log
-	sed 's/^export CORE_UTILIZATION = 52$$/export CORE_UTILIZATION = 45/' flow/config.mk \
-		> $(FLOW_WORK)/check_floorplan/low_utilization.mk
-	! $(call CHECK_FLOORPLAN,$(PLACED_DB),$(FLOW_WORK)/check_floorplan/low_utilization.mk) \
-		> $(FLOW_WORK)/check_floorplan/low_utilization.log
-	grep -q "^FAIL CORE_UTILIZATION is 45" $(FLOW_WORK)/check_floorplan/low_utilization.log
+	sed 's/^export DIE_AREA = 0 0 3478.08 2328.72$$/export DIE_AREA = 0 0 3478.08 2400.00/' flow/config.mk \
+		> $(FLOW_WORK)/check_floorplan/other_outline.mk
+	! $(call CHECK_FLOORPLAN,$(PLACED_DB),$(FLOW_WORK)/check_floorplan/other_outline.mk) \
+		> $(FLOW_WORK)/check_floorplan/other_outline.log
+	grep -q "^FAIL DIE_AREA is 0 0 3478.08 2400.00" $(FLOW_WORK)/check_floorplan/other_outline.log
 	@echo "check_floorplan fails on both bad inputs"
 
 report-placed:

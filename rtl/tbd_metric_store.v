@@ -14,7 +14,6 @@ module tbd_metric_store (
 );
 
   reg read_bank_fetch;                // bank of the read-data registers next cycle
-  reg read_bank_land;                 // bank on the load bus
 
   wire [511:0] bank_data;             // bank 1 above bank 0
 
@@ -60,13 +59,31 @@ module tbd_metric_store (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bank_fetch <= 1'b0;
-      read_bank_land <= 1'b0;
     end else begin
       read_bank_fetch <= read_bank;
-      read_bank_land <= read_bank_fetch;
     end
   end
 
-  assign load_data = read_bank_land ? bank_data[511:256] : bank_data[255:0];
+  // The bank on the load bus has a register of its own for each macro position, because one
+  // register for all 256 load multiplexers reaches across both metric channels' mouths.
+  // Each copy selects one macro position's 64 bits from bank 0 or bank 1, and is placed
+  // with those multiplexers. Synthesis keeps the copies apart.
+  genvar position;
+  generate
+    for (position = 0; position < 4; position = position + 1) begin : gen_load
+      reg read_bank_land;             // bank on this position's part of the load bus
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_bank_land <= 1'b0;
+        end else begin
+          read_bank_land <= read_bank_fetch;
+        end
+      end
+
+      assign load_data[64*position+63:64*position] = read_bank_land ? bank_data[256+64*position+63:256+64*position]
+                                                                    : bank_data[64*position+63:64*position];
+    end
+  endgenerate
 
 endmodule

@@ -45,26 +45,27 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set die_width [expr {$die_right - $die_left}]
 
-# UTILIZATION AND OUTLINE
-# The design area at floorplan (scan flops and macros) is kept in the database by the
-# floorplan hook; the core must hold it at the set utilization.
-if {[setting CORE_UTILIZATION] ne "52"} {
-  fail "CORE_UTILIZATION is [setting CORE_UTILIZATION], not 52"
+# OUTLINE
+# The die is the specification's fixed outline; the design area at floorplan (scan flops and
+# macros, kept in the database by the floorplan hook) is reported against the core.
+set outline {0 0 3478.08 2328.72}
+if {[setting DIE_AREA] ne $outline} {
+  fail "DIE_AREA is [setting DIE_AREA], not $outline"
+}
+if {abs($die_left) > 1e-6 || abs($die_bottom) > 1e-6 || abs($die_right - 3478.08) > 1e-3 || abs($die_top - 2328.72) > 1e-3} {
+  fail [format "die is (%.2f %.2f) (%.2f %.2f), not the outline %s" $die_left $die_bottom $die_right $die_top $outline]
+} else {
+  pass [format "die %.2f x %.2f um (%.4f mm2)" $die_right $die_top [expr {$die_right * $die_top / 1e6}]]
 }
 set property [odb::dbDoubleProperty_find $block tbd_floorplan_area_um2]
 if {$property eq "NULL"} {
   fail "the database has no floorplan design area"
 } else {
-  set utilization [expr {100.0 * [$property getValue] / ($core_width * $core_height)}]
-  if {abs($utilization - [setting CORE_UTILIZATION]) > 0.5} {
-    fail [format "utilization at floorplan %.2f%%, settings say %s%%" $utilization [setting CORE_UTILIZATION]]
-  } else {
-    pass [format "utilization at floorplan %.2f%%" $utilization]
-  }
+  pass [format "utilization at floorplan %.2f%%" [expr {100.0 * [$property getValue] / ($core_width * $core_height)}]]
 }
 set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - 1.5) > 0.005 || abs(1.0 / [setting CORE_ASPECT_RATIO] - 1.5) > 0.005} {
-  fail [format "core is %.1f x %.1f um (%.3f:1), settings %s" $core_width $core_height $aspect [setting CORE_ASPECT_RATIO]]
+if {abs($aspect - 1.5) > 0.005} {
+  fail [format "core is %.1f x %.1f um (%.3f:1)" $core_width $core_height $aspect]
 } else {
   pass [format "core %.1f x %.1f um, 1.5:1 east-west" $core_width $core_height]
 }

@@ -91,3 +91,8 @@ max = 15
 figure = "bench_sample_latency"    # sample bus, west edge to east edge, in clk_smp cycles
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at the RTL freeze: 3,478.08 x 2,328.72 um, 52% starting utilization, 1.5:1
+min = 8090000
+max = 8110000
