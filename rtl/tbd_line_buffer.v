@@ -196,9 +196,11 @@ module tbd_line_buffer (
 
       // Each slot has its own copy of the beat's half, taken a cycle ahead like the
       // row slots, because one register for all 3,200 pre-select muxes spans the
-      // whole line buffer. Synthesis keeps the copies apart.
+      // whole line buffer. The keep attribute stops synthesis from merging the equal
+      // registers into one, as it did without it.
       reg column_half;
 
+      (* keep *)
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           column_half <= 1'b0;

@@ -67,12 +67,14 @@ module tbd_metric_store (
   // The bank on the load bus has a register of its own for each macro position, because one
   // register for all 256 load multiplexers reaches across both metric channels' mouths.
   // Each copy selects one macro position's 64 bits from bank 0 or bank 1, and is placed
-  // with those multiplexers. Synthesis keeps the copies apart.
+  // with those multiplexers. The keep attribute stops synthesis from merging the equal
+  // registers back into one.
   genvar position;
   generate
     for (position = 0; position < 4; position = position + 1) begin : gen_load
       reg read_bank_land;             // bank on this position's part of the load bus
 
+      (* keep *)
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           read_bank_land <= 1'b0;
