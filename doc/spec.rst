@@ -255,6 +255,12 @@ chains never cross a domain: eight on ``clk_core``, one on ``clk_smp`` and one o
 Port budgets count from the mean clock arrival at the port registers: map input 3.3 ns,
 reports 4.2 ns, sample bus 4.5 ns each way, register port 18 ns.
 
+In ``func``, ``test_scan_en``, ``scan_in`` and ``scan_out`` are bounded at one shift period
+(40 ns), with no hold check. They move only under the tester, which then runs every clock
+at 40 ns: the enable settles between the last shift edge and the capture edge. A core
+period would hold the enable's tree, which reaches every flop, to a limit that no use of
+the block sets.
+
 Floorplan
 ---------
 
@@ -302,7 +308,9 @@ These figures are derived here or taken from the run records, which name the run
   about 1.0 ns, which the register must spend on the wire from the macro's pins. It is
   placed below its own output pin.
 * Core: 4.122 mm2 of cells and macros at the RTL freeze (run F3), at 52% utilization and
-  1.5:1, give a core of 7.923 mm2 and a die of 3,478.08 x 2,328.72 um.
+  1.5:1, give a core of 7.923 mm2 and a die of 3,478.08 x 2,328.72 um (8.10 mm2). The
+  outline is fixed there: the flow sets it as the die, so a change of the RTL no longer
+  moves it.
 * Macro field: the stack of eight rows is 1,531 um, which leaves about 760 um of the core
   height for the channels. In run P6 the backpointer pin channels are 130 um, the central
   channel 111 um and the metric pin channels 190 to 194 um, all above the plan's 80, 70
