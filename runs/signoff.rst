@@ -29,6 +29,17 @@ check stands in for it yet. Every other miss is the same as F4's, with the same 
 NW.b1 1,056 markers between the macro columns), and the project's clock-tree (26 SRAM clocks up
 to 0.51 ns late) and current-density (Metal5 72.2%) checks.
 
+LVS ran again on S1's layout with signoff 1.6d (``signoff run signoff/tbd.toml --only lvs
+-j 2`` in a checkout whose ``build/`` holds S1's results, with an output folder of its own).
+It passed in 28 minutes, with the SRAM macros as the kit's black boxes::
+
+    PASS  lvs          10 of 10 items passed, 1685 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: nothing fails under the pending row tbd:lvs in signoff 1.6d: remove the row if its fault is mended
+
+The ``tool:`` row for LVS has been removed from ``signoff/pending``, and no project check
+stands in for LVS.
+
 The flow has changed since df1b56c (runs F5 and F6 in ``routing.rst``: a clock trunk with a
 tree in each channel, fanout trees split by channel, the macro columns 5 um apart, wider
 straps); those changes are not yet routed or signed off.
