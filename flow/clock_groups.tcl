@@ -49,3 +49,49 @@ proc report_clock_groups {} {
   }
 }
 report_clock_groups
+
+# CLOCK PINS BELOW NO TAP
+# A sink that the tree builder moves off a tap (by cloning the tap buffer) gets no tree, so
+# every register and macro clock pin of a clock with taps must trace back to one of them.
+proc clock_root_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[string match clktap_*_out [$net getName]]} { return tap }
+    foreach term [$net getBTerms] { return [$term getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc report_untapped_sinks {} {
+  set block [ord::get_db_block]
+  set tapped_clocks {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clktap_(clk_[a-z]+)_} [$inst getName] -> clock]} { dict set tapped_clocks $clock 1 }
+  }
+  set untapped [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_sdf|sg13g2_df|sg13g2_dll|RM_IHPSG13)} $master]} continue
+    set clock_pin [$inst findITerm [expr {[string match RM_* $master] ? "A_CLK" : "CLK"}]]
+    if {$clock_pin eq "NULL"} { set clock_pin [$inst findITerm GATE] }
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set root [clock_root_of [$clock_pin getNet]]
+    if {$root ne "tap" && [dict exists $tapped_clocks $root]} { dict incr untapped $root }
+  }
+  dict for {clock count} $untapped {
+    utl::warn FLW 949 "$clock: $count clock pins below no tap"
+  }
+  if {![dict size $untapped]} {
+    utl::info FLW 949 "every clock pin of a clock with taps is below a tap"
+  }
+}
+report_untapped_sinks

@@ -108,9 +108,14 @@ foreach clock [all_clocks] {
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [iterm_xy $iterm] x y
-    dict lappend groups [channel_of $channels $field_east $x $y] $iterm
+    if {[string match u_sample_east/* [[$iterm getInst] getName]]} {
+      dict lappend groups sample_east $iterm
+    } else {
+      dict lappend groups [channel_of $channels $field_east $x $y] $iterm
+    }
   }
   set channel_groups [lsearch -all -inline -not [dict keys $groups] logic]
+  set channel_groups [lsearch -all -inline -not $channel_groups sample_east]
   if {![llength $channel_groups]} {
     utl::info FLW 942 "$clock_name: [llength [$root getITerms]] pins outside the pin channels, one tree from the port"
     lappend clock_nets [$root getName] {*}[gated_nets $root $channels $field_east]
@@ -148,6 +153,24 @@ foreach clock [all_clocks] {
       set tap [trunk_buffer $block $buffer "clktap_${clock_name}_$name" [expr {$field_east - 20.0}] $centre $net]
       dict set taps $name $tap
     }
+  }
+
+  # The east sample register stands 1.2 mm from the port against the east edge. On the
+  # port's tap (run F5) the tree builder split it off onto a cloned buffer that got no tree,
+  # so it has a tap of its own at its centre, fed by a trunk leg from the port.
+  if {[dict exists $groups sample_east]} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set iterms [dict get $groups sample_east]
+    foreach iterm $iterms {
+      lassign [iterm_xy $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $iterms]}]
+    set centre_y [expr {$sum_y / [llength $iterms]}]
+    set leg [trunk_leg $block $buffer $prefix count $root $port_x $port_y $centre_x [expr {$centre_y - 20.0}] $trunk_step]
+    dict set taps sample_east [trunk_buffer $block $buffer "clktap_${clock_name}_sample_east" $centre_x $centre_y $leg]
   }
 
   # the rest of the clock's sinks hang on a tap beside the port

@@ -168,23 +168,40 @@ set sample_east_length [expr {[instance_area $instances] / $height / $density}]
 make_region $block EXCLUSIVE sample_east $instances \
   [list [expr {$core_right - $sample_east_length}] [expr {$central_bottom + $row_height}] $core_right [expr {$central_top - $row_height}]]
 
+# Load bus at the metric channels' mouths: the 256 multiplexers that pick bank 0 or bank 1,
+# their select registers and the macros' address and write selects. Left free, global
+# placement spread them over both channels and the logic field (run S1: a multiplexer in
+# one channel taking its other input from the other channel, -5.8 ns), so they get a strip
+# just east of the field, from metric bank 1's channel up to metric bank 0's, which the
+# window region leaves free.
+set mouth_width 50.0
+lassign [dict get $channels metric_1] mouth_bottom -
+lassign [dict get $channels metric_0] - mouth_top
+set instances {}
+foreach inst [unit_instances $block {u_metric_store/*}] {
+  if {![string match {u_metric_store/gen_bank*} [$inst getName]]} { lappend instances $inst }
+}
+make_region $block INCLUSIVE load_bus $instances \
+  [list $logic_left [expr {$mouth_bottom + $row_height}] [expr {$logic_left + $mouth_width}] [expr {$mouth_top - $row_height}]]
+
 # Line buffer and lanes: one region west in the logic field, from the mouths of the metric
 # channels up to the mouth of the lower backpointer channel, which stays free for the
 # traceback. The sample bus crosses it at the central channel. It holds the densest wiring of
 # the block: at 45% cell density (run F5, 1,460 um long) its global route used about 100% of
 # the tracks over the whole region, while 400 um east of it held almost no cells. So it takes
-# the whole logic field east to the east sample register, less 20 um.
+# the whole logic field east of the load bus strip to the east sample register, less 20 um.
 set instances [unit_instances $block {u_line_buffer/* gen_lane*.u_lane/*}]
 set bottom [expr {$core_bottom + $row_height}]
 set top [expr {[lindex [dict get $channels backpointer_1] 0] - $row_height}]
 set area [instance_area $instances]
-set length [expr {$logic_right - $sample_east_length - 20.0 - $logic_left}]
+set window_left [expr {$logic_left + $mouth_width}]
+set length [expr {$logic_right - $sample_east_length - 20.0 - $window_left}]
 set density [expr {$area / ($top - $bottom) / $length}]
 if {$density > 0.6} {
   utl::error FLW 914 [format "line buffer and lanes would fill %.0f%% of their region: re-plan the field" \
     [expr {100.0 * $density}]]
 }
-make_region $block INCLUSIVE window $instances [list $logic_left $bottom [expr {$logic_left + $length}] $top]
+make_region $block INCLUSIVE window $instances [list $window_left $bottom [expr {$window_left + $length}] $top]
 
 # traceback at the mouths of the backpointer channels
 set density 0.45

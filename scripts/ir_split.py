@@ -200,6 +200,11 @@ def inside(x, y, box):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
+def outside(x, y, box):
+    """Distance from a point to a box, 0 inside it."""
+    return math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
+
+
 # SHAPES AND CUTS OF A SUPPLY NET
 def net_geometry(net, scale):
     """Metal boxes by layer and cuts by layer pair, in tenths of a nanometre."""
@@ -231,16 +236,10 @@ def net_geometry(net, scale):
             if not holes or len({layer for layer, _ in metals}) != 2:
                 continue
             pair = tuple(sorted({layer for layer, _ in metals}, key=layer_order.get))
-            # the solver treats a via smaller than its node pitch as one node with all its cuts
-            extent = max(max(r[2] for _, r in metals) - min(r[0] for _, r in metals),
-                         max(r[3] for _, r in metals) - min(r[1] for _, r in metals))
-            if extent < node_pitch(pair):
-                groups = [(x * scale, y * scale, len(holes))]
-            else:
-                groups = [((r[0] + r[2]) // 2, (r[1] + r[3]) // 2, 1) for _, r in holes]
-            for cx, cy, count in groups:
-                cuts.add(pair, (cx, cy, cx, cy), (cx, cy, count, holes[0][0]))
-                cut_count += count
+            area = (min(r[0] for _, r in metals), min(r[1] for _, r in metals),
+                    max(r[2] for _, r in metals), max(r[3] for _, r in metals))
+            cuts.add(pair, area, (area, len(holes), holes[0][0]))
+            cut_count += len(holes)
     for port in net.getBTerms():
         for pin in port.getBPins():
             for box in pin.getBoxes():
@@ -256,10 +255,6 @@ def net_geometry(net, scale):
                 rect = box_of(placed(instance, shape))
                 wires.add(layer.getName(), rect, rect)
     return wires, cuts, cut_count
-
-
-def node_pitch(pair):
-    return min(min(10.0, 10 * pitches[layer]) for layer in pair) * 1e4
 
 
 def source_boxes(net, scale):
@@ -278,6 +273,7 @@ def source_boxes(net, scale):
 def segment_ohms(segments, wires, cuts, ohms, name):
     """Each segment's ohms: sheet resistance times squares, or cut resistance over its cuts."""
     resistance = [None] * len(segments)
+    pieced = 0
     reach = round(REACH_UM * 1e4)
     via_segments = defaultdict(list)
     for index, (first, second, _) in enumerate(segments):
@@ -292,53 +288,60 @@ def segment_ohms(segments, wires, cuts, ohms, name):
             fail(f"the kit's LEF gives no sheet resistance for {layer}")
         along_x = abs(x1 - x0) > abs(y1 - y0)
         length = max(abs(x1 - x0), abs(y1 - y0))
+        middle = ((x0 + x1) // 2, (y0 + y1) // 2)
+        nearby = wires.near(layer, *middle)
         widths = [(box[3] - box[1]) if along_x else (box[2] - box[0])
-                  for box in wires.near(layer, (x0 + x1) // 2, (y0 + y1) // 2)
-                  if inside(x0, y0, box) and inside(x1, y1, box)]
+                  for box in nearby if inside(x0, y0, box) and inside(x1, y1, box)]
+        if not widths:
+            # a segment between two pieces of one polygon: the width of the piece under its middle
+            widths = [(box[3] - box[1]) if along_x else (box[2] - box[0]) for box in nearby if inside(*middle, box)]
+            pieced += 1
         if not widths:
             fail(f"{name}: a {layer} segment from ({x0 / 1e4:.3f}, {y0 / 1e4:.3f}) to "
                  f"({x1 / 1e4:.3f}, {y1 / 1e4:.3f}) lies on no shape of the net")
         resistance[index] = ohms[layer] * length / max(widths) if length else 0.0
 
-    # Each cut joins the segment of its layer pair whose two ends lie nearest to it.
+    # The solver splits a large via into cuts and merges their nodes into nearby nodes of both
+    # layers, so the cuts that one via segment holds are not known. Every segment of one via is
+    # given the via's own drop instead: the via's current over all its cuts, which holds while
+    # the via's nodes on each layer are near one potential.
     unjoined = 0
     for pair, indices in via_segments.items():
-        ends = Tiles(round(TILE_UM * 1e4))
+        groups = defaultdict(list)
         for index in indices:
             first, second, _ = segments[index]
-            box = (min(first[1], second[1]), min(first[2], second[2]), max(first[1], second[1]), max(first[2], second[2]))
-            ends.add(pair, box, index)
-        counted = defaultdict(int)
-        cut_layer = None
-        seen = set()
-        for index in indices:
-            first, second, _ = segments[index]
-            for x, y in ((first[1], first[2]), (second[1], second[2])):
-                for cx, cy, count, layer in cuts.near(pair, x, y, reach):
-                    if (cx, cy) in seen:
-                        continue
-                    seen.add((cx, cy))
-                    cut_layer = layer
-                    best = None
-                    for other in ends.near(pair, cx, cy, reach):
-                        a, b, _ = segments[other]
-                        distance = math.hypot(a[1] - cx, a[2] - cy) + math.hypot(b[1] - cx, b[2] - cy)
-                        if best is None or distance < best[0]:
-                            best = (distance, other)
-                    if best is not None:
-                        counted[best[1]] += count
-        if cut_layer is None:
-            fail(f"{name}: no cuts of the database join {pair[0]} and {pair[1]}")
-        if cut_layer not in ohms:
-            fail(f"the kit's LEF gives no cut resistance for {cut_layer}")
-        for index in indices:
-            if counted[index]:
-                resistance[index] = ohms[cut_layer] / counted[index]
-            else:
-                # a segment that no cut chose is taken as one cut
-                resistance[index] = ohms[cut_layer]
+            best = None
+            for area, count, layer in cuts.near(pair, first[1], first[2], reach) + \
+                    cuts.near(pair, second[1], second[2], reach):
+                distance = outside(first[1], first[2], area) + outside(second[1], second[2], area)
+                if distance > 2 * reach:
+                    continue
+                centre = abs((area[0] + area[2]) / 2 - (first[1] + second[1]) / 2) + \
+                    abs((area[1] + area[3]) / 2 - (first[2] + second[2]) / 2)
+                if best is None or (distance, centre) < best[0]:
+                    best = ((distance, centre), (area, count, layer))
+            if best is None:
                 unjoined += 1
-    return resistance, unjoined
+                groups[None].append(index)
+            else:
+                groups[best[1]].append(index)
+        for via, members in groups.items():
+            if via is None:
+                continue
+            _, count, layer = via
+            if layer not in ohms:
+                fail(f"the kit's LEF gives no cut resistance for {layer}")
+            amperes = sum(segments[index][2] for index in members)
+            volts = amperes * ohms[layer] / count
+            for index in members:
+                resistance[index] = volts / segments[index][2] if segments[index][2] > 0 else ohms[layer] / count
+        for index in groups.get(None, []):
+            # a segment that no via of the database explains is taken as one cut
+            layer = cut_between.get(pair)
+            if layer not in ohms:
+                fail(f"the kit's LEF gives no cut resistance between {pair[0]} and {pair[1]}")
+            resistance[index] = ohms[layer]
+    return resistance, unjoined, pieced
 
 
 # DROP FROM THE TAPS
@@ -412,8 +415,9 @@ if block is None:
     fail(f"{database} holds no design")
 scale = round(1e4 / block.getDefUnits())
 layer_order = {layer.getName(): layer.getNumber() for layer in tech.getDB().getTech().getLayers()}
-pitches = {layer.getName(): layer.getPitch() / block.getDefUnits()
-           for layer in tech.getDB().getTech().getLayers() if layer.getType() == "ROUTING"}
+by_number = {layer.getNumber(): layer.getName() for layer in tech.getDB().getTech().getLayers()}
+cut_between = {(by_number[number], by_number[number + 2]): by_number[number + 1]
+               for number in by_number if number + 2 in by_number}
 
 # the central channel lies between the metric and the backpointer macro tiles
 macros = [(instance.getName(), instance.getBBox()) for instance in block.getInsts() if instance.getMaster().isBlock()]
@@ -430,7 +434,7 @@ say(f"split: drops of {database} from {folder}; each segment's current (the solv
     f"times its resistance, rebuilt from the database's shapes and cuts and the sheet and cut resistances of "
     f"{kit_lef().name}; a node's drop is the least such sum from a tap, which follows the current")
 say(f"central channel: x {central[0] / 1e4:.1f} to {central[2] / 1e4:.1f}, y {central[1] / 1e4:.1f} to "
-    f"{central[3] / 1e4:.1f} um; lanes: instances of the lanes and line buffer")
+    f"{central[3] / 1e4:.1f} um; lanes: cells of the lanes and line buffer east of the macro field")
 say("")
 columns = "".join(f"{part:>10s}" for part in PARTS)
 say(f"{'net':4s} {'point':8s} {'instance':34s} {'x, y um':>16s} {'tap':>8s}{columns}{'sum':>9s}{'solver':>9s}  mV")
@@ -449,7 +453,7 @@ for current_path in current_files:
     segments = read_currents(current_path)
     pins = read_voltages(folder / f"{name}.voltage.csv")
     wires, cuts, cut_count = net_geometry(net, scale)
-    resistance, unjoined = segment_ohms(segments, wires, cuts, ohms, current_path.name)
+    resistance, unjoined, pieced = segment_ohms(segments, wires, cuts, ohms, current_path.name)
     if unjoined > 0.01 * sum(1 for first, second, _ in segments if first[0] != second[0]):
         fail(f"{name}: {unjoined} via segments match no cut of the database")
     sources = source_boxes(net, scale)
@@ -472,7 +476,7 @@ for current_path in current_files:
 
     groups = {"worst": pins,
               "channel": [pin for pin in pins if inside(pin[2], pin[3], central)],
-              "lanes": [pin for pin in pins if LANES.search(pin[0])]}
+              "lanes": [pin for pin in pins if LANES.search(pin[0]) and pin[2] > central[2]]}
     for label, members in groups.items():
         if not members:
             fail(f"{name}: no pins in the {label} group")
@@ -481,6 +485,13 @@ for current_path in current_files:
         if node is None or node not in through:
             fail(f"{name}: no node of the currents at {pin[0]} ({pin[2] / 1e4:.2f}, {pin[3] / 1e4:.2f})")
         parts, tap = split(node, segments, resistance, through)
+        if os.environ.get("IR_SPLIT_DEBUG"):
+            walk = node
+            while through[walk] is not None:
+                previous, index = through[walk]
+                a, b, amperes = segments[index]
+                say(f"  {a[0]} {a[1]/1e4:.3f},{a[2]/1e4:.3f} {b[0]} {b[1]/1e4:.3f},{b[2]/1e4:.3f} I={amperes:.3e} R={resistance[index]:.4f} V={1e3*amperes*resistance[index]:.3f} mV drop={1e3*drop[walk]:.3f}")
+                walk = previous
         total = sum(parts.values())
         solver = pin_drop(pin)
         error = abs(total - solver) / solver if solver > 0 else 0.0
@@ -500,7 +511,8 @@ for current_path in current_files:
             errors.append(abs(drop[node] - pin_drop(pin)))
     errors.sort()
     if errors:
-        say(f"{name}: {len(segments):,} segments, {cut_count:,} cuts, {unjoined} via segments joined to no cut; "
+        say(f"{name}: {len(segments):,} segments ({pieced:,} across pieces of a shape), {cut_count:,} cuts, "
+            f"{unjoined} via segments joined to no cut; "
             f"rebuilt against solver drop over {len(errors):,} sampled pins: median {1e3 * errors[len(errors) // 2]:.3f} mV, "
             f"worst {1e3 * errors[-1]:.3f} mV")
 
