@@ -2,11 +2,11 @@ SIGNOFF_CONFIG := signoff/tbd.toml
 PYTHON ?= python3
 
 .PHONY: clean test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff \
-	signoff-checks signoff-run scan-shift clock-trees current-density grid-taps floorplan-final
+	signoff-checks signoff-run ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final
 
 # CI
 # Function checks and the flow run side by side; each step's log is in build/ci/.
-CI_STEPS_FUNCTION = model-test check-cases function-signoff four-state script-faults
+CI_STEPS_FUNCTION = model-test check-cases function-signoff four-state script-faults test-ir-split
 CI_STEPS_FLOW = ci-flow early test-check-floorplan test-check-placed
 CI_LOG = build/ci
 CI_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -48,7 +48,7 @@ script-faults:
 # before it gave; the summary names each, and the target fails if any did.
 SIGNOFF_OUT = build/signoff/tbd
 SIGNOFF_LOG = build/signoff-steps
-SIGNOFF_STEPS = signoff-run scan-shift clock-trees current-density grid-taps floorplan-final four-state
+SIGNOFF_STEPS = signoff-run ir-typical scan-shift clock-trees current-density ir-split grid-taps floorplan-final four-state
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
 signoff:
@@ -73,6 +73,15 @@ signoff-checks:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# Sign-off's drop check runs at the slow corner, where the specification sets its targets. The
+# typical corner draws about 10% more current, so the drop is also judged there, by the same
+# check from a copy of the configuration without the corner, and current density reads it.
+SIGNOFF_TYPICAL = build/signoff/typical
+ir-typical:
+	mkdir -p build/signoff
+	sed '/^corner = /d' $(SIGNOFF_CONFIG) > build/signoff/tbd_typical.toml
+	signoff run build/signoff/tbd_typical.toml --only ir -D variant=$(FLOW_VARIANT) -j 2 --out $(SIGNOFF_TYPICAL)
+
 scan-shift:
 	$(PYTHON) scripts/check_scan_shift.py $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.json
 
@@ -80,7 +89,26 @@ clock-trees:
 	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics openroad -no_splash -exit scripts/clock_report.tcl
 
 current-density:
-	$(PYTHON) scripts/check_em.py $(FINAL_DB) $(SIGNOFF_OUT)/ir
+	$(PYTHON) scripts/check_em.py $(FINAL_DB) $(SIGNOFF_TYPICAL)/ir
+
+# the worst drop split by layer, at the slow corner
+ir-split:
+	$(PYTHON) scripts/ir_split.py $(FINAL_DB) $(SIGNOFF_OUT)/ir
+
+# A malformed and a missing file must each fail the split before the database is read.
+IR_SPLIT_BAD = build/checks/ir_split_bad
+test-ir-split:
+	rm -rf $(IR_SPLIT_BAD)
+	mkdir -p $(IR_SPLIT_BAD)
+	printf 'Supply voltage   : 1.20e+00 V\n' > $(IR_SPLIT_BAD)/VDD.log
+	printf 'Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current\nMetal1,1.0,2.0,Metal1,five,2.0,1.0e-6\n' > $(IR_SPLIT_BAD)/VDD.current.csv
+	printf 'Instance,Terminal,Layer,X location,Y location,Voltage\nu1,VDD,Metal1,1.0,2.0,1.19\n' > $(IR_SPLIT_BAD)/VDD.voltage.csv
+	! $(PYTHON) scripts/ir_split.py $(FINAL_DB) $(IR_SPLIT_BAD) > $(IR_SPLIT_BAD)/malformed.log 2>&1
+	grep 'ir_split FAIL: .*VDD.current.csv:2: unread line' $(IR_SPLIT_BAD)/malformed.log
+	printf 'Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current\nMetal1,1.0,2.0,Metal1,3.0,2.0,1.0e-6\n' > $(IR_SPLIT_BAD)/VDD.current.csv
+	rm $(IR_SPLIT_BAD)/VDD.voltage.csv
+	! $(PYTHON) scripts/ir_split.py $(FINAL_DB) $(IR_SPLIT_BAD) > $(IR_SPLIT_BAD)/missing.log 2>&1
+	grep 'ir_split FAIL: cannot read .*VDD.voltage.csv' $(IR_SPLIT_BAD)/missing.log
 
 grid-taps:
 	$(PYTHON) scripts/check_grid.py $(FINAL_DB)

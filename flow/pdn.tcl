@@ -22,43 +22,27 @@ define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# TopMetal1 pairs (VDD west, VSS east, 30 um apart) centred on odd fiftieths of the die
+# TopMetal1 pairs (VDD west, VSS east, 30 um apart) centred on every fiftieth of the die
 # width. The taps sit on odd tenths, so each tap lands on the centre of a pair.
-# Straps are 20 um wide on both top layers: fed at the ten edge taps alone, run F4 dropped
-# 2.33% (limit 1.6%) with 10 um straps, worst midway up the die, and the two top layers' mesh
-# (0.021 and 0.0145 ohm a square) carried most of that drop. Over the window's doubled pairs
-# TopMetal1 fills at most 60% of a 200 um window (density limit 70%).
+# Straps are 20 um wide on both top layers. Run S1's grid (10 um straps, pairs on odd
+# fiftieths) dropped 26.2 mV at the slow corner (2.43%, limit 1.6%), and scripts/ir_split.py
+# put 9.6 mV of that in the two-cut stacks from TopMetal1 to the rails, each feeding a whole
+# pitch of rail, and 9.3 mV in the taps' feed into their straps. Wider straps alone were
+# estimated at 1.70% on VSS, so the pitch is halved too, which halves each stack's current
+# and its span of rail (estimate 1.0%). TopMetal1 then fills 57.5% of the core (density
+# limit 70%).
 set strap 20.0
 set pair 30.0
 # on the manufacturing grid, with half a pitch on it too
 proc on_grid {value step} {
   return [format %.3f [expr {round($value / $step) * $step}]]
 }
-set pitch [on_grid [expr {$die_width / 25.0}] 0.01]
+set pitch [on_grid [expr {$die_width / 50.0}] 0.01]
 # offsets count to the first strap's centre line
 set first [on_grid [expr {$die_left + $die_width / 50.0 - $pair / 2.0}] 0.005]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap -spacing [expr {$pair - $strap}] \
   -pitch $pitch -offset [on_grid [expr {$first - $core_left}] 0.005] -starts_with POWER \
   -extend_to_boundary
-
-# Twice as many pairs over the line buffer and lanes, which draw the densest current.
-set window [$block findRegion window]
-if {$window ne "NULL"} {
-  set box [lindex [$window getBoundaries] 0]
-  set left [ord::dbu_to_microns [$box xMin]]
-  set right [ord::dbu_to_microns [$box xMax]]
-  set extra_first [expr {$first + $pitch / 2.0}]
-  while {$extra_first - $strap / 2.0 < $left} {
-    set extra_first [expr {$extra_first + $pitch}]
-  }
-  set count [expr {int(floor(($right - $extra_first - $pair - $strap / 2.0) / $pitch)) + 1}]
-  set extra_first [on_grid $extra_first 0.005]
-  if {$count > 0} {
-    add_pdn_stripe -grid core -layer TopMetal1 -width $strap -spacing [expr {$pair - $strap}] \
-      -pitch $pitch -offset [on_grid [expr {$extra_first - $core_left}] 0.005] -number_of_straps $count \
-      -starts_with POWER -extend_to_boundary
-  }
-}
 
 # TopMetal2 pairs across the core, evenly spread
 set pitch 130.0

@@ -404,6 +404,13 @@ if not folder.is_dir():
 current_files = sorted(folder.glob("*.current.csv"))
 if not current_files:
     fail(f"{folder} holds no *.current.csv")
+
+# every file is read once before the database, so a bad one fails at once
+for current_path in current_files:
+    name = current_path.name[:-len(".current.csv")]
+    supply_volts(folder, name)
+    read_currents(current_path)
+    read_voltages(folder / f"{name}.voltage.csv")
 if not Path(database).is_file():
     fail(f"missing {database}")
 
@@ -437,7 +444,7 @@ say(f"central channel: x {central[0] / 1e4:.1f} to {central[2] / 1e4:.1f}, y {ce
     f"{central[3] / 1e4:.1f} um; lanes: cells of the lanes and line buffer east of the macro field")
 say("")
 columns = "".join(f"{part:>10s}" for part in PARTS)
-say(f"{'net':4s} {'point':8s} {'instance':34s} {'x, y um':>16s} {'tap':>8s}{columns}{'sum':>9s}{'solver':>9s}  mV")
+say(f"{'net':4s} {'point':8s} {'instance':44s} {'x, y um':>16s} {'tap':>8s}{columns}{'sum':>9s}{'solver':>9s}  mV")
 
 rows = []
 worst_error = 0.0
@@ -485,13 +492,6 @@ for current_path in current_files:
         if node is None or node not in through:
             fail(f"{name}: no node of the currents at {pin[0]} ({pin[2] / 1e4:.2f}, {pin[3] / 1e4:.2f})")
         parts, tap = split(node, segments, resistance, through)
-        if os.environ.get("IR_SPLIT_DEBUG"):
-            walk = node
-            while through[walk] is not None:
-                previous, index = through[walk]
-                a, b, amperes = segments[index]
-                say(f"  {a[0]} {a[1]/1e4:.3f},{a[2]/1e4:.3f} {b[0]} {b[1]/1e4:.3f},{b[2]/1e4:.3f} I={amperes:.3e} R={resistance[index]:.4f} V={1e3*amperes*resistance[index]:.3f} mV drop={1e3*drop[walk]:.3f}")
-                walk = previous
         total = sum(parts.values())
         solver = pin_drop(pin)
         error = abs(total - solver) / solver if solver > 0 else 0.0
@@ -499,7 +499,7 @@ for current_path in current_files:
         cells = "".join(f"{1e3 * parts[part]:10.2f}" for part in PARTS)
         where = f"{pin[2] / 1e4:.1f}, {pin[3] / 1e4:.1f}"
         tap_at = f"{tap[1] / 1e4:.0f},{tap[2] / 1e4:.0f}"
-        say(f"{name:4s} {label:8s} {pin[0][-34:]:34s} {where:>16s} {tap_at:>8s}{cells}{1e3 * total:9.2f}"
+        say(f"{name:4s} {label:8s} {pin[0][-44:]:44s} {where:>16s} {tap_at:>8s}{cells}{1e3 * total:9.2f}"
             f"{1e3 * solver:9.2f}  {100 * solver / reference:.2f}%")
         rows.append((name, label, error))
 

@@ -35,6 +35,8 @@ workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 mode = "func"
+# the specification's drop and current targets hold at the slow corner (1.08 V, 125 C)
+corner = "slow_1p08V_125C"
 
 # PORTS OUTSIDE THE LOCKED BUDGETS
 # Clocks, resets and test controls are driven and loaded like the functional ports.
