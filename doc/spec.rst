@@ -286,7 +286,33 @@ Power grid
 Metal1 follow-pin rails, Metal5 straps (over the macros too, crossing their Metal4 supply
 pins), TopMetal1 vertical and TopMetal2 horizontal straps. The supply pins are ten taps on
 TopMetal2: VDD, VSS, VDD, VSS, VDD on the north edge and VSS, VDD, VSS, VDD, VSS on the
-south edge, at 1/10, 3/10, 5/10, 7/10 and 9/10 of the width. The grid is sized from the
+south edge, at 1/10, 3/10, 5/10, 7/10 and 9/10 of the width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Where
+   * - TopMetal2
+     - 20 um, pairs 30 um apart
+     - 130 um
+     - whole core
+   * - TopMetal1
+     - 20 um, pairs 30 um apart
+     - 69.56 um (a fiftieth of the die width)
+     - whole core
+   * - Metal5
+     - 3 um
+     - 15 um
+     - over the macros
+   * - Metal1
+     - 0.44 um
+     - every row
+     - follow-pin rails
+
+The grid is sized from the
 peak workload's power with 25% margin: static drop at most 1.6% at the measured power
 (2% at 1.25 times), and current density at 1.25 times at most 70% of the technology LEF's
 DC limit. No decap cells are used.
@@ -315,7 +341,18 @@ These figures are derived here or taken from the run records, which name the run
   height for the channels. In run P6 the backpointer pin channels are 130 um, the central
   channel 111 um and the metric pin channels 190 to 194 um, all above the plan's 80, 70
   and 120 um.
-* Power grid: the workload on the routed netlist of run F4 draws 281.8 mW (about 235 mA
-  at 1.2 V), against a first estimate of about 100 mW. The limit of 1.6% of 1.2 V is
-  19 mV of static drop at that power, or 2% at 1.25 times it. Run F4's grid drops 2.33%
-  and 2.39%, so it is not yet sized for the peak.
+* Power grid: the targets hold at the slow corner, so sign-off's drop check runs there,
+  and at the typical corner beside it. At 1.08 V the workload on run S1's routed netlist
+  draws 231 mW (about 214 mA), and 1.6% is 17.3 mV. On S1's grid, with 10 um top straps,
+  the worst cell in the central channel drops 26.2 mV (2.43%; 2.33% at the typical
+  corner). ``scripts/ir_split.py`` puts 9.3 mV of that in a tap's feed into its strap,
+  5.9 mV in the rest of the top mesh, 9.6 mV in the two-cut stack from TopMetal1 to the
+  rail and 0.9 mV in the rail.
+* With 20 um top straps alone we estimate 16.9 mV on VDD and 18.3 mV on VSS, because each
+  42 ohm stack still feeds a whole TopMetal1 pitch of rail. The TopMetal1 pairs therefore
+  stand at every fiftieth of the die width (69.56 um) over the whole core. This halves each
+  stack's current and its span of rail, for an estimated 11.1 mV (1.0%), with margin for
+  the metal's resistance at 125 C, which sign-off's solver does not model. At 1.25 times
+  the typical corner's current the estimate puts the Metal4 macro pins highest, at 62% of
+  the LEF's DC limit, and Metal5 at 48%. These are estimates from S1's split, not solver
+  runs.
