@@ -88,12 +88,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 # Run F3 left 8 overflows after 30 rounds, each a wire or two at a macro corner; more rounds,
 # and the detailed router takes what is left (the run record gives the final count).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose -allow_congestion
-# No repair on global-route parasitics. In run F3 it spent an hour on hold at SRAM inputs whose
-# clock the macro tree routed round the field; in run F5, with a tree in each channel,
-# repair_design alone slowed to about 1,000 nets in 5 minutes after the first 60,000, and
-# was stopped. Fanout buffers sized on placement estimates then see their slew only at
-# sign-off, and are left to an ECO after routing.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global-route parasitics, hold included: placement estimates see straight lines,
+# while the routes go round the macro rows. In run F5 repair_design slowed to about 1,000
+# nets in 5 minutes after the first 60,000 and was stopped; with the fanout trees split per
+# channel (run F7, variant f7r) it treated all 107,000 nets in 10 minutes and repair_timing
+# took 5 more.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
