@@ -1,0 +1,20 @@
+# SECOND REPAIR ROUND
+# Antenna repair comes after the flow's repair on global-route parasitics, and its diodes and
+# jumpers add load and length to nets that the repair had cleared: run F7 (variant f7r) left
+# 65 slew, 15 capacitance and 103 fanout misses and -0.92 ns there. One more round of repair
+# on the final global routes mends them before the detailed router starts.
+global_route -start_incremental
+repair_design_helper
+estimate_parasitics -global_routing
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+estimate_parasitics -global_routing
+
+# the state that the detailed router takes, at the slow corner
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 1
+utl::info FLW 961 [format "after the second repair: %d slew, %d capacitance, %d fanout violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
