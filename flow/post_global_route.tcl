@@ -12,9 +12,5 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 estimate_parasitics -global_routing
 
-# the state that the detailed router takes, at the slow corner
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 1
-utl::info FLW 961 [format "after the second repair: %d slew, %d capacitance, %d fanout violations" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+# the state that the detailed router takes, in 5_global_route_second_repair.rpt
+report_metrics 5 "global route second repair"

@@ -291,3 +291,115 @@ SRAM clocks again 0.68 to 0.71 ns ahead of their read registers. The repair afte
 left -0.33 ns on 195 endpoints (F5: -0.37 ns on 310), the worst now in the traceback
 (``read_doppler_late``) rather than at the report queue, and took 2,208 hold buffers (F5:
 2,344). F6 was not taken past the tree.
+
+F7
+--
+
+F7 (RTL and flow 0f80545) takes the die from the specification's fixed outline (3,478.08 x
+2,328.72 um, ``DIE_AREA``) instead of the utilization, copies the metric bank select per
+macro position, and gives the window region the whole logic field east to the east sample
+register (1,701 x 1,454 um at 39%, against 1,460 um at 45% in F5). The scan enable and the
+scan ports are bounded at the shift period in ``func``.
+
+The first start of F7 showed that synthesis merges equal registers: the four bank-select
+copies came out as one flop, and so did the 20 per-slot ``column_half`` copies of the line
+buffer, whose RTL comment said that synthesis keeps them apart. With ``(* keep *)`` on
+their ``always`` blocks the netlist has all 24 (``1_2_yosys.v``), and that is the F7 that
+ran on.
+
+After the tree (placement estimates, slow corner; ``flow/clock_groups.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Registers
+     - Register clock min / mean / max (ns)
+     - Macro clock (ns)
+   * - clk_core, backpointer channel 1
+     - 336
+     - 3.321 / 3.354 / 3.377
+     - 2.622 to 2.627
+   * - clk_core, backpointer channel 0
+     - 335
+     - 3.732 / 3.760 / 3.818
+     - 3.026 to 3.030
+   * - clk_core, metric channel 0
+     - 263
+     - 3.304 / 3.329 / 3.400
+     - 2.615 to 2.619
+   * - clk_core, metric channel 1
+     - 262
+     - 3.721 / 3.745 / 3.784
+     - 3.031 to 3.035
+   * - clk_core, logic field
+     - 14,747
+     - 2.543 / 2.920 / 3.172
+     - none
+   * - clk_smp, central channel
+     - 160
+     - 2.751 / 2.770 / 2.778
+     - none
+   * - clk_smp, logic field
+     - 3
+     - 0.666
+     - none
+
+Every SRAM clock arrives 0.69 to 0.71 ns before its earliest read-data register. The repair
+after the tree ended at -0.165 ns on 12 endpoints (F6: -0.33 ns on 195) and hold +0.100 ns
+with 2,049 hold buffers. Two faults showed in F7's placed database:
+
+- The 256 bank multiplexers of the load bus lay anywhere from x = 88 to 2,600 um, in both
+  metric channels and across the window region, and the four select copies at the east
+  edge. A multiplexer in one channel takes its other input from the other channel round
+  the field's east end (run S1's -5.8 ns paths, 2,481 endpoints, were of this kind).
+- The clk_smp tap beside the port carried 146 pins, the east sample register's 144 among
+  them, but only 3 timed registers: the tree builder split the east register off onto a
+  cloned tap buffer (``clonenet_1_clktap_clk_smp_logic_out``), which is not among the
+  ``-clk_nets`` roots and so got no tree. The new check in ``flow/clock_groups.tcl``
+  reports it on F7's tree as ``clk_smp: 144 clock pins below no tap``.
+
+Global route (0 overflow) was run twice from F7's tree, side by side on 6 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, global-route parasitics
+     - F7, no repair there
+     - F7, variant f7r, repair on global-route parasitics
+   * - WNS (ns)
+     - -3.32
+     - -0.92
+   * - TNS (ns)
+     - -829
+     - -20.5
+   * - Setup / hold endpoints failing
+     - not read / not read
+     - 81 / 0
+   * - Slew / capacitance / fanout violations
+     - not read
+     - 65 / 15 / 103
+   * - Stage time
+     - about 32 minutes (stopped after its report)
+     - 53 minutes
+
+Without repair the worst path is a line-buffer clock-gate enable, whose ``nor4_1`` drives
+0.35 pF at 8.9 ns of slew. In f7r, ``repair_design`` treated all 107,318 nets in
+10 minutes (545 nets repaired, 573 buffers), and its slowest stretch was 69,000 to 80,000
+nets in 4.5 minutes; F5's slowdown (1,000 nets in 5 minutes after the first 60,000) did
+not recur. F5's database is gone, so which nets F5 was working on then cannot be read any
+more; the difference between the two is F6's fanout trees, which no longer cross channels.
+``repair_timing`` then reached +0.001 ns and 0 hold misses in 5 minutes (13 buffers, 158
+cells resized, 277 hold buffers). The figures in the table are read after antenna repair,
+which came after the repair: its 1,105 diodes and 446 jumpers lengthened and loaded nets
+again, and the worst path ends on an ``a21oi_1`` driving 0.23 pF at 2.97 ns of slew into a
+line-buffer row slot. The flow now repeats the repair after antenna repair
+(``flow/post_global_route.tcl``). F7 was not taken to detailed routing: its load bus and
+east sample clock were already fixed for F8.
+
+``f7r-congestion.png`` is f7r's global-route map (``flow/congestion_map.tcl`` and
+``flow/congestion_map.py``). The window's cells still end about 400 um short of the east
+edge, as in F5: the larger region did not spread them, because global placement fills a
+region to the flow's target density (``PLACE_DENSITY`` 0.55) wherever its nets pull, and
+leaves the rest of the region empty. Its tracks are again near 100% used. Spreading the
+window needs a lower density for its cells, not a larger box; that is not yet done.
