@@ -403,3 +403,47 @@ edge, as in F5: the larger region did not spread them, because global placement 
 region to the flow's target density (``PLACE_DENSITY`` 0.55) wherever its nets pull, and
 leaves the rest of the region empty. Its tracks are again near 100% used. Spreading the
 window needs a lower density for its cells, not a larger box; that is not yet done.
+
+F8
+--
+
+F8 (RTL 0f80545, flow 08b5ae8) is F7 with the fixes that F7 showed, and the grid of the
+specification:
+
+- The load bus has a region of its own (``load_bus``, 50 x 765 um) just east of the field
+  between the two metric channels' mouths, and the window region starts east of it. After
+  the tree the 256 multiplexers stand at x = 1,550 to 1,650 um and the select copies at
+  x = 1,610 to 1,627 um (F7: 88 to 2,600 um and the east edge).
+- The east sample register has a clock tap of its own at its centre, on a trunk leg from
+  the port. The tree check reports every clock pin below a tap.
+- TopMetal1 pairs at every fiftieth of the die width (``doc/spec.rst``, Power grid).
+- Repair on global-route parasitics, and a second round after antenna repair.
+
+After the tree the taps read as F7's within 10 ps (clk_smp's east tap: 160 registers at
+2.01 to 2.05 ns), every SRAM clock 0.69 to 0.71 ns before its earliest read register, and
+the repair after the tree ended at +0.003 ns, with hold +0.100 ns after 2,286 hold
+buffers. Global route (43 minutes on 10 threads, 0 overflow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, global-route parasitics
+     - after repair and antenna repair (``5_global_route.rpt``)
+     - after the second repair (``5_global_route_second_repair.rpt``)
+   * - WNS (ns)
+     - -0.61
+     - -0.16
+   * - TNS (ns)
+     - -6.20
+     - -0.22
+   * - Setup / hold endpoints failing
+     - 46 / 0
+     - 5 / 0
+   * - Slew / capacitance / fanout violations
+     - 33 / 30 / 108
+     - 6 / 1 / 1
+
+The first repair took 3 minutes for ``repair_design`` and 5 for ``repair_timing``, and the
+second round 10 minutes in all. The worst path left is a line-buffer row slot into lane 4's
+metric register. With no overflow and the global-route WNS within 0.3 ns, F8 went on to
+detailed routing on 14 threads.
