@@ -52,7 +52,7 @@ SIGNOFF_STEPS = signoff-run ir-typical scan-shift clock-trees current-density ir
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
 signoff:
-	$(MAKE) -f flow/flow.mk final views NUM_CORES=8
+	$(MAKE) -f flow/flow.mk final views NUM_CORES=14
 	$(MAKE) signoff-checks
 
 signoff-checks:
@@ -71,7 +71,7 @@ signoff-checks:
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 14 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Sign-off's drop check runs at the slow corner, where the specification sets its targets. The
 # typical corner draws about 10% more current, so the drop is also judged there, by the same

@@ -11,23 +11,23 @@ backpointer subdwells).
 
 ![Routed layout, run F4: macro field on the west, logic field on the east (fill cells left out)](runs/f4-final.png)
 
-The block is **not signed off**. `make signoff` from a clean checkout (run S1, commit
-df1b56c) rebuilds it to a routed, antenna-clean GDS with no router violation and ends
-`SIGNOFF FAIL`: 24 checks pass, LVS failed on a crash of magic's extraction (`tool:` row
-in `signoff/pending`), and five are open with the same figures as run F4: timing slack,
-clock slew, electrical limits, static IR drop and DRC (well rules between the two macro
-columns). Each stands in `signoff/pending` with its figure, and `runs/signoff.rst` gives
-the causes. The flow has since been changed for those causes (runs F5 and F6), not yet
-routed.
+The block is **not signed off**. The last complete `make signoff` from a clean checkout
+(run S1, commit df1b56c) ended `SIGNOFF FAIL` with five checks open on run F4's figures:
+timing slack, clock slew, electrical limits, static IR drop and DRC (well rules between the
+two macro columns). LVS, which magic's crash stopped in S1, passes on S1's layout with
+signoff 1.6d. The flow has since been changed for each of those causes, and run F8 (commit
+08b5ae8) takes the current flow to global route with -0.16 ns on 5 endpoints, no hold miss
+and no overflow; its detailed route and sign-off are recorded in `runs/routing.rst` and
+`runs/signoff.rst` as far as they got. Every miss stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
-Bench figures are from `signoff run signoff/tbd.toml` at commit df9829e (RTL freeze).
-Placement figures are from run P10 (F4's placement, slow corner, ideal clocks, after the
-placement's timing repair). Routed figures are from run F4 (RTL df9829e, flow 5646ae0)
-and its sign-off run, which run S1 (`make signoff` from a clean checkout at df1b56c)
-repeated to the same figures; current-flow rows are from runs F5 and F6 (flow fe6db13 and
-a641eed); see `runs/`.
+Bench figures are from `signoff run signoff/tbd.toml` at commit 0f80545 (the RTL that F7
+and F8 synthesized). Routed and sign-off figures are from run F4 (RTL df9829e, flow
+5646ae0) and its sign-off run, which run S1 (`make signoff` from a clean checkout at
+df1b56c) repeated to the same figures. Current-flow rows are from run F8 (RTL 0f80545,
+flow 08b5ae8) on global-route parasitics; see `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -35,22 +35,20 @@ a641eed); see `runs/`.
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| clk_core 120 MHz, setup after placement | WNS at least -0.42 ns | -0.07 ns (13 endpoints) | run P10 (F4's placement) | met |
 | Setup, routed, slow corner | 0 | -10.67 ns (4,525 endpoints) | run F4 sign-off | open |
 | Hold, routed, all corners | 0 | -2.36 ns (SRAM inputs) | run F4 sign-off | open |
+| Setup and hold on global route, current flow | 0 | -0.16 ns (5 endpoints, TNS -0.22 ns), hold 0 misses | run F8 | open (not yet routed and extracted) |
 | Clock trees | fanout 8, SRAM clock no later than its read register | fanout met; 26 SRAM clocks late by up to 0.51 ns; skew 3.59 ns | run F4, own clock report | open |
-| Clock trees, current flow | as above | every SRAM clock 0.68 to 0.71 ns before its read registers; spread 1.28 ns (placement estimates); slews 40 to 90 ps on global route | run F5, after the tree and on global route | not yet routed |
-| Setup and hold on global route, current flow | 0 | -3.07 ns (TNS -780 ns), hold -0.10 ns | run F5 | open |
-| Global route | no overflow | 0 | run F4 | met |
+| Clock trees, current flow | as above | every SRAM clock 0.69 to 0.71 ns before its read registers; every clock pin below a tap (placement estimates) | run F8, after the tree | not yet routed |
+| Global route | no overflow | 0 | runs F4 and F8 | met |
 | Routing, antennas | no violation | 0 router violations, 0 antenna | run F4 sign-off | met |
-| DRC | no violation | 1,120 markers (NBL.c, NBL.d, NW.b1 between macro columns) | run F4 sign-off | open |
-| LVS | match | match in run F4; run S1: not run, magic crashed in extraction | runs F4 and S1 sign-off | open (tool) |
+| DRC | no violation | 1,120 markers (NBL.c, NBL.d, NW.b1 between macro columns 0.3 um apart) | run F4 sign-off | open; the columns stand 5 um apart since run F5, not yet checked |
+| LVS | match | match | run F4; run S1 with signoff 1.6d | met |
 | Scan | ten chains, shift simulation | ten chains, 1,888-bit pattern through every chain | run F4, own scan check | met |
-| Peak power | measured on the workload | 281.8 mW | run F4 sign-off | measured |
-| Static IR drop, each rail | 1.6% at the peak power | 2.33% VDD, 2.39% VSS | run F4 sign-off | open |
-| Current density | 70% of the LEF's DC limit at 1.25 x | 72.2% (Metal5 macro straps) | run F4, own check | open |
-| Outline | 1.5:1, long axis east-west | die 3,478.08 x 2,328.72 um | run F4 | met |
-| Starting utilization | 52% | 52% | run F4 floorplan | met |
+| Peak power | measured on the workload | 281.8 mW typical, 231 mW slow | runs F4 and S1 sign-off | measured |
+| Static IR drop, each rail, slow corner | 1.6% at the peak power | 2.43% VDD, 2.49% VSS (10 um top straps) | run S1, signoff's ir at the slow corner | open; current grid estimated at 1.0% |
+| Current density | 70% of the LEF's DC limit at 1.25 x | 72.2% (Metal5 macro straps, 2 um) | run F4, own check | open; 3 um straps estimated at 48% |
+| Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run F8 floorplan | met |
 | Placed cells | about 30,000 | 108,495 placed (80,863 at synthesis) | run F4 | open |
 
 ## What is closed and what is open
@@ -61,53 +59,54 @@ Closed:
   (`doc/integration.rst`) and the review table (`doc/design_review.rst`, both reviews).
 - The whole RTL at full size (`rtl/`), the Python reference model (`model/`), the
   generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the eleven-run bench
-  (`tb/tbd_tb.sv`). Every run passes, coverage is 100% of lines and 98% of branches, and
-  the mutant bars pass (29 of 30 and 20 of 20 caught, commit 2e21ff4).
+  (`tb/tbd_tb.sv`). Every run passes at commit 0f80545, with coverage and the mutant bars
+  passing (`signoff run --only lock,design,bench,coverage,mutants`).
 - Constraints for `func` and `shift` (`constraints/`), the flow to GDS with the project's
-  floorplan, macro field and channel regions, pins, grid, taps, scan stitching, SRAM
-  clock and read-register placement (`flow/`), and its CI checks through placement.
+  floorplan, macro field and regions, pins, grid, taps, scan stitching, clock trunks with
+  a tree below each tap, SRAM clock and read-register placement, fanout trees split per
+  channel, and repair on global-route parasitics (`flow/`), with its CI checks through
+  placement.
 - Hand-off views built by `make views` (GDS, LEF, Liberty at three corners, netlist,
-  SPEF, plain SDC for both modes), checked against the RTL's ports.
-- A full sign-off run on a routed database (run F4): `SIGNOFF OPEN`, 25 checks pass, five are open.
+  SPEF, plain SDC for both modes), checked against the RTL's ports (run F4).
+- LVS: signoff's own check passes on run S1's layout with signoff 1.6d, so the `tool:`
+  row is gone and no project check stands in for LVS.
 - The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
-  to fail on its bad input (`tests/run_script_faults.sh`).
+  to fail on its bad input (`tests/run_script_faults.sh`, `make test-ir-split`).
 
-Open (each stands in `signoff/pending`):
+Open (each miss stands in `signoff/pending` with its figure):
 
-- Run F4's five sign-off misses (slack, clocks, electrical, IR drop, DRC), the project's
-  clock and current-density checks, and the placed cell count, each with its figure.
-- `make signoff` ran whole from a clean checkout at commit df1b56c (run S1,
-  `runs/signoff.rst`, 6 h 35 min on 8 threads) and ended `SIGNOFF FAIL`: 24 checks pass,
-  LVS failed because magic crashed (exit -11) while extracting, and the five open checks
-  repeat F4's figures exactly. The LVS crash stands in `signoff/pending` as a `tool:` row;
-  no project check stands in for it yet. Run F4's identical layout passed LVS.
+- Run F8 is the current flow to global route (-0.16 ns on 5 endpoints, hold 0, slew 6,
+  capacitance 1, fanout 1, 0 overflow). Its detailed route, sign-off and the figures it
+  gives for slack, clocks, electrical limits, IR drop with the new grid, and DRC across the
+  5 um gap are recorded in `runs/` only as far as they were reached.
+- No ECO stage on the routed database exists yet (`make eco` is not written).
+- The window region's cells still end about 400 um short of the east edge (runs F7 and
+  F8): placement fills the region to the flow's target density where its nets pull, so
+  its tracks stay near 100% used. A lower density for the window's cells is not yet tried.
+- Timing causes found in run S1's routed database and not yet fixed: the register port's
+  held address and read data cross 1.4 mm to the register file and back in one core
+  period (shift-mode setup -0.19 ns); the core reset releases through one synchronizer and
+  a single-cycle tree to 14,942 pins (recovery -0.37 ns), where a release pipelined to the
+  same depth in every region is the planned rule; the input stage's backpointer write
+  mask drives 520 macro pins in both backpointer channels (-2.55 ns); each gated
+  line-buffer clock spans the whole window (about 69 buffers and 8 levels for 128
+  registers), since a slot's bits sit with the lanes that read them.
+- The placed cell count (108,495 against about 30,000).
 - One mutant of the current draw survives: the input stage's hold branch stuck at 0. No
   sequence of the specification brings map beats while the line buffer is not ready
   (every map that does not follow a complete map starts a dwell), so the branch is not
-  reached. The boundary run now reads every backpointer macro at every Doppler bin with
-  each nibble bit at 0 and 1. The edge tie in lane 7 is tested for Doppler 7 but not for
-  Doppler 15.
-- The flow's known defects after routing (see `runs/routing.rst` and `runs/signoff.rst`).
-  Run F5's flow (commit fe6db13) builds a placed clock trunk to a tap in each pin channel
-  and one tree below each tap, so that no clock tree crosses a macro row, sets the macro
-  columns 5 um apart for the well rules, and widens the top straps (20 um) and the Metal5
-  macro straps (3 um) for the drop and the current density; F5 reached global route with
-  no overflow, but none of this is yet routed or signed off. F5's worst paths on global
-  route (-3.07 ns, recovery -1.77 ns) were the scan-enable and reset fanout trees
-  (`flow/fanout_trees.tcl`), built on straight-line estimates and routed round the field;
-  since commit a641eed they get one subtree per channel like the clock (run F6: no fanout
-  net spans two channels at global placement), not yet taken further. Repair on global-route
-  parasitics is left out (`SKIP_INCREMENTAL_REPAIR`): in F5 `repair_design` there slowed to
-  about 1,000 nets in 5 minutes. No ECO stage on the routed database exists yet.
+  reached. The edge tie in lane 7 is tested for Doppler 7 but not for Doppler 15.
 
 ## RTL freeze
 
-The RTL is frozen at commit df9829e (`rtl/`, `design.json`). From here on an RTL change
-needs a reason from a report, a review or a failing test, and coverage runs in CI with the
-rest of the function checks. At the freeze, synthesis (run F3) gives 80,863 cells and
-4.122 mm2 with the sixteen macros (2.402 mm2 of them). 52% starting utilization and a
-1.5:1 outline, long axis east-west, give a core of 7.923 mm2 and a die of 3,478.08 x
-2,328.72 um (8.099 mm2).
+The RTL was frozen at commit df9829e (`rtl/`, `design.json`), and since then changes only
+for a reason from a report. Commit 9e8215b gives the metric bank select a register for
+each macro position (run F4's sign-off path, the select into 256 load multiplexers), and
+0f80545 keeps those copies and the line buffer's per-slot `column_half` copies apart in
+synthesis, which had merged each set into one register. The outline no longer follows
+the RTL: the flow sets the specification's die of 3,478.08 x 2,328.72 um (8.10 mm2),
+which 52% utilization and 1.5:1 gave at the freeze (run F3: 80,863 cells and 4.122 mm2 with
+the sixteen macros).
 
 ## Use
 
@@ -121,12 +120,15 @@ simulation, the own scripts' fault runs, the flow through global placement with 
 checks of constraints, macros, supplies, floorplan and scan, and `signoff run --early` on
 the placed database. It prints `N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (`make final`), builds
-the hand-off views (`make views`), then runs `signoff run signoff/tbd.toml` with every
-group and the project's own checks (`make signoff-checks`: scan shift on the final
-netlist, clock trees with macro pins, current density, supply taps and grid layers,
-floorplan targets, four-state simulation). It prints each step's verdict and
-`N passed, N failed`.
+`make signoff` rebuilds everything from a clean checkout to GDS (`make final`, 14
+threads), builds the hand-off views (`make views`), then runs `signoff run
+signoff/tbd.toml` with every group, its drop check at the slow corner, and the project's
+own steps (`make signoff-checks`): the drop check again at the typical corner, scan shift
+on the final netlist, clock trees with macro pins, current density at the typical corner,
+the drop split by layer (`scripts/ir_split.py`), supply taps and grid layers, floorplan
+targets and the four-state simulation. It prints each step's verdict and
+`N passed, N failed`. The last complete run (S1, on the flow of df1b56c and 8 threads) took
+6 h 35 min.
 
 Other targets: `make place` (placed database from a clean checkout, `NUM_CORES=4` by
 default), `make place-repair` (its timing repair), `make cts`, `make route`, `make final`,
@@ -146,6 +148,7 @@ Where `signoff` cannot judge something, the project's own scripts stand in: the 
 shift simulation (`scripts/check_scan_shift.py`), the four-state simulation after reset
 (`scripts/four_state_sim.py`), the current-density check (`scripts/check_em.py`), the
 clock skew and insertion report including SRAM clock pins (`scripts/clock_report.tcl`),
-and the grid, tap and floorplan checks (`scripts/check_grid.py`,
-`scripts/check_floorplan.tcl`), and the hand-off view check (`scripts/check_views.py`).
-All ran on run F4's routed database; their results are in `runs/signoff.rst`.
+the drop split by layer (`scripts/ir_split.py`), the grid, tap and floorplan checks
+(`scripts/check_grid.py`, `scripts/check_floorplan.tcl`), and the hand-off view check
+(`scripts/check_views.py`). All but the drop split ran on run F4's routed database, and
+the drop split on run S1's; their results are in `runs/signoff.rst` and `doc/spec.rst`.
