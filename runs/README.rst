@@ -4,7 +4,7 @@ Run records
 Runs P1 to P9 are flow runs of ``tbd`` to placement, read at the slow corner with ideal
 clocks and wires estimated from placement by ``make report-placed`` (P7 to P9 by
 ``make place-repair``); their hold is the fast corner's estimate before any hold repair.
-Runs F1 and F3 to F6 are full runs (``make final``); their timing is given after the repair
+Runs F1 and F3 to F8 are flow runs towards ``make final``; their timing is given after the repair
 that follows the clock tree (propagated clocks, placement estimates) and, where reached,
 on global-route parasitics. Overflow is the global router's final count. The RTL commit is the RTL
 that the run synthesized; the flow settings of each run are given in the record. Cells and area are from
@@ -167,6 +167,34 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - not run
      - 80,863 / 4.12
 
+   * - F7
+     - 0f80545
+     - global route, without repair there (``routing.rst``)
+     - -0.165 after the tree, -3.32 on global route
+     - -3.0 after the tree, -829 on global route
+     - +0.10 after the tree
+     - 0
+     - not run
+     - 80,908 / 4.12
+   * - f7r
+     - 0f80545
+     - F7's tree, global route with repair on its parasitics
+     - -0.92 on global route
+     - -20.5 on global route
+     - 0 misses on global route
+     - 0
+     - not run
+     - 80,908 / 4.12
+   * - F8
+     - 0f80545
+     - global route with two repair rounds; detailed route unfinished (1 violation after 32 rounds)
+     - +0.003 after the tree, -0.16 on global route
+     - 0.0 after the tree, -0.22 on global route
+     - +0.10 after the tree, 0 misses on global route
+     - 0
+     - not run
+     - 80,908 / 4.12
+
 Records:
 
 - ``first-synthesis.rst``: cell count, area and outline at the first synthesis, and the
@@ -177,7 +205,8 @@ Records:
   brings placed clk_core timing within its target.
 - ``signoff.rst``: run S1, ``make signoff`` from a clean checkout, and the first sign-off
   of run F4, with every check's result, the power beside the grid and the project's checks.
-- ``routing.rst``: runs F1, F3, F4 and F5, global routing over the macro field, the channel
+- ``routing.rst``: runs F1 and F3 to F8, global routing over the macro field, the channel
   regions, what global-route parasitics showed about wires and clocks that go round
-  the macro rows, F5's clock trunk with a tree in each channel, and F6's fanout trees split
-  the same way.
+  the macro rows, F5's clock trunk with a tree in each channel, F6's fanout trees split
+  the same way, F7's fixed outline and repair on global-route parasitics, and F8's load
+  bus at the channel mouths and second repair round.

@@ -447,3 +447,15 @@ The first repair took 3 minutes for ``repair_design`` and 5 for ``repair_timing`
 second round 10 minutes in all. The worst path left is a line-buffer row slot into lane 4's
 metric register. With no overflow and the global-route WNS within 0.3 ns, F8 went on to
 detailed routing on 14 threads.
+
+Detailed routing of F8 started at 20:52 on 14 threads: pin access took 8 minutes and the
+first pass 14 minutes (47,067 violations), and the rounds after it brought the count down
+as follows::
+
+    47067 9474 8420 711 242 149 110 69 65 65 44 44 11 4 4 4 3 3 3 1 1 1 1 1 1 1 1 1 1
+
+After 32 rounds (1 h 55 min in all) one violation was left, and the router was still in
+its rounds when these records were written. F8 therefore has no routed database yet, no
+extraction and no sign-off run. Its figures stand at global route above.
+``f8-congestion.png`` is F8's global-route map: the load-bus strip east of the field, and
+the window's cells still short of the east edge, as in F7.
