@@ -40,9 +40,11 @@ It passed in 28 minutes, with the SRAM macros as the kit's black boxes::
 The ``tool:`` row for LVS has been removed from ``signoff/pending``, and no project check
 stands in for LVS.
 
-The flow has changed since df1b56c (runs F5 and F6 in ``routing.rst``: a clock trunk with a
-tree in each channel, fanout trees split by channel, the macro columns 5 um apart, wider
-straps); those changes are not yet routed or signed off.
+The flow has changed since df1b56c (runs F5 to F8 in ``routing.rst``: a clock trunk with
+a tree in each channel, fanout trees split by channel, the macro columns 5 um apart, the
+grid of the specification, the load bus at the metric channels' mouths, and repair on
+global-route parasitics); those changes are not yet routed to a final database or signed
+off.
 
 First sign-off of a routed database: run F4
 ===========================================
