@@ -187,7 +187,7 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 80,908 / 4.12
    * - F8
      - 0f80545
-     - global route with two repair rounds; detailed route unfinished (1 violation after 32 rounds)
+     - global route with two repair rounds; detailed route to no violation (44 rounds, 2 h 13 min), antenna rerun unfinished
      - +0.003 after the tree, -0.16 on global route
      - 0.0 after the tree, -0.22 on global route
      - +0.10 after the tree, 0 misses on global route

@@ -452,10 +452,12 @@ Detailed routing of F8 started at 20:52 on 14 threads: pin access took 8 minutes
 first pass 14 minutes (47,067 violations), and the rounds after it brought the count down
 as follows::
 
-    47067 9474 8420 711 242 149 110 69 65 65 44 44 11 4 4 4 3 3 3 1 1 1 1 1 1 1 1 1 1
+    47067 9474 8420 711 242 149 110 69 65 65 44 44 11 4 4 4 3 3 3 1 ... 1 0
 
-After 32 rounds (1 h 55 min in all) one violation was left, and the router was still in
-its rounds when these records were written. F8 therefore has no routed database yet, no
-extraction and no sign-off run. Its figures stand at global route above.
+One violation stayed from round 20 to round 43, and round 44 cleared it: detailed routing
+ended with no violation after 2 h 13 min (12.45 m of wire, 897,229 vias). The antenna
+check after it found 181 violations, the repair inserted 296 diodes, and the router's
+rerun was still going when these records were written. F8 therefore has no final database
+yet, no extraction and no sign-off run. Its figures stand at global route above.
 ``f8-congestion.png`` is F8's global-route map: the load-bus strip east of the field, and
 the window's cells still short of the east edge, as in F7.
