@@ -17,8 +17,8 @@ timing slack, clock slew, electrical limits, static IR drop and DRC (well rules 
 two macro columns). LVS, which magic's crash stopped in S1, passes on S1's layout with
 signoff 1.6d. The flow has since been changed for each of those causes, and run F8 (commit
 08b5ae8) takes the current flow to global route with -0.16 ns on 5 endpoints, no hold miss
-and no overflow; its detailed route and sign-off are recorded in `runs/routing.rst` and
-`runs/signoff.rst` as far as they got. Every miss stands in `signoff/pending` with its
+and no overflow, and its detailed route reached no violation; its antenna reroute,
+extraction and sign-off were not reached (`runs/routing.rst`). Every miss stands in `signoff/pending` with its
 figure.
 
 ## Targets and results
