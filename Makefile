@@ -43,7 +43,7 @@ script-faults:
 -include flow/flow.mk
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the hand-off views, every check of signoff, then the
+# From a clean checkout: the flow to the routed database, the ECO stage and GDS, the hand-off views, every check of signoff, then the
 # project's own checks of what signoff does not measure. Every step runs, whatever the ones
 # before it gave; the summary names each, and the target fails if any did.
 SIGNOFF_OUT = build/signoff/tbd
@@ -51,9 +51,14 @@ SIGNOFF_LOG = build/signoff-steps
 SIGNOFF_STEPS = signoff-run ir-typical scan-shift clock-trees current-density ir-split grid-taps floorplan-final four-state
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
+# The routed database gets the ECO stage (make eco, flow/eco.tcl), and the variant that it
+# writes is the one that is finished, viewed and signed off.
+SIGNOFF_VARIANT = eco
 signoff:
-	$(MAKE) -f flow/flow.mk final views NUM_CORES=14
-	$(MAKE) signoff-checks
+	$(MAKE) -f flow/flow.mk route NUM_CORES=14
+	$(MAKE) -f flow/flow.mk eco NUM_CORES=14 ECO_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) -f flow/flow.mk views NUM_CORES=14 FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)
 
 signoff-checks:
 	rm -rf $(SIGNOFF_LOG)

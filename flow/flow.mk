@@ -15,7 +15,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && MAKEFLAGS= $(MAKE) --no-print
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) LATCH_MAP_FILE=$(CURDIR)/flow/mux_map.v
 
-.PHONY: synth floorplan place cts route final place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image clean-flow
+.PHONY: synth floorplan place cts route final eco eco-variant eco-step place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image clean-flow
 
 synth:
 	$(ORFS) synth
@@ -37,6 +37,37 @@ route:
 # the final database, netlist, SDC, reports and the GDS with the macros' layouts merged
 final:
 	$(ORFS) finish
+
+# ECO ON THE ROUTED DATABASE (flow/eco.tcl)
+# The routed database of ECO_FROM is extracted, repaired for slew, capacitance, fanout, setup
+# and hold on those parasitics, and routed again where it changed; the result is the variant
+# ECO_VARIANT, which the finish stage then takes to its final database, extraction, reports
+# and GDS. Sign-off reads that variant. The synthesis netlist and the scan chains, which
+# sign-off and the scan check read from the variant's folder, are copied from ECO_FROM.
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_SOURCE = $(FLOW_WORK)/results/ihp-sg13g2/tbd/$(ECO_FROM)
+ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE_ODB=$(ECO_SOURCE)/5_route.odb \
+	ECO_SOURCE_SDC=$(ECO_SOURCE)/5_route.sdc
+
+eco:
+	test -f $(ECO_SOURCE)/5_route.odb
+	test "$(ECO_FROM)" != "$(ECO_VARIANT)"
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-variant FLOW_VARIANT=$(ECO_VARIANT)
+
+eco-variant:
+	mkdir -p $(FLOW_RESULTS)
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/scan_chains.json $(FLOW_RESULTS)/
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-step ECO_STEP=extract
+	grep -q "^ECO EXTRACT DONE" $(FLOW_LOGS)/5_4_eco_extract.log
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-step ECO_STEP=repair
+	grep -q "^ECO DONE" $(FLOW_LOGS)/5_4_eco_repair.log
+	grep "^ECO " $(FLOW_LOGS)/5_4_eco_extract.log $(FLOW_LOGS)/5_4_eco_repair.log
+	$(ORFS) do-finish do-gds
+
+# one session of flow/eco.tcl
+eco-step:
+	$(ORFS) run $(ECO_ARGS) ECO_STEP=$(ECO_STEP) RUN_LOG_NAME_STEM=5_4_eco_$(ECO_STEP)
 
 # CI: the flow through global placement, then its constraints in both modes, the macros, the
 # supplies, and the floorplan and scan targets. The grid is checked on the floorplan, before

@@ -70,6 +70,16 @@ expect 1 "area.lib: area 186.500 um2 against the LEF's outline 20 x 10" views_ca
 expect 1 "narrow.lib lacks pin data_in[3] (input)" views_case good.lef narrow.lib
 expect 1 "can't read the views" views_case good.lef absent.lib
 
+# ECO STAGE: it stops on a missing routed database and on an unknown step, before reading any
+eco_case() {
+  make --no-print-directory -f flow/flow.mk eco-step FLOW_VARIANT=eco_fault ECO_SOURCE=$PWD/$scratch/$1 ECO_STEP=$2
+}
+mkdir -p $scratch/eco_empty
+: > $scratch/eco_empty/5_route.odb
+: > $scratch/eco_empty/5_route.sdc
+expect 1 "FLW-0981" eco_case eco_missing repair
+expect 1 "FLW-0984" eco_case eco_empty tidy
+
 if [ "$failures" != 0 ]; then
   echo "SCRIPT FAULTS FAIL: $failures cases went wrong"
   exit 1

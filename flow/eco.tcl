@@ -1,0 +1,270 @@
+# ECO STAGE ON THE ROUTED DATABASE
+# Run by 'make eco' (flow/flow.mk) through the flow's own 'run' target, so that the platform's
+# and the design's variables are set. It reads the routed database of the variant ECO_FROM,
+# times it on parasitics extracted from its wires, repairs slew, capacitance and fanout
+# (repair_design) and then setup and hold (repair_timing), legalises only the cells that the
+# repair added or resized, removes the wires of every net whose pins changed, and routes those
+# nets again: global route in incremental mode, then the detailed router, then antenna repair
+# while the antenna check finds violations. The result, with fill cells, is written as
+# 5_route.odb and 5_route.sdc of this variant, from which the flow's finish stage makes the
+# final database, its extraction, its reports and the GDS.
+#
+# The log gives the timing and electrical figures before the repair and after the new routes
+# (each on a fresh extraction), and 5_4_eco_changes.rpt lists every instance that the ECO
+# added, resized or removed and every net that it routed again.
+#
+# It runs as two sessions (ECO_STEP). 'extract' extracts the source database and writes the
+# SPEF that the repair is timed on: OpenRCX rewrites the wires that it reads, and the detailed
+# router then stops on them (DRT-1010, non-orthogonal wire), so the routed database is not
+# extracted in the session that routes it. 'repair' reads that SPEF with the unextracted
+# database, repairs and routes, writes the result and only then extracts it again.
+#
+# Inputs (environment): ECO_STEP, ECO_SOURCE_ODB, ECO_SOURCE_SDC; optional ECO_SETUP_MARGIN (ns,
+# default 0.05), since the flow's extraction rules are nominal and sign-off times the slow
+# corner on maximum RC, about 11% above nominal.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+utl::set_metrics_stage "eco__{}"
+
+foreach var {ECO_STEP ECO_SOURCE_ODB ECO_SOURCE_SDC RCX_RULES FILL_CELLS} {
+  if {![info exists ::env($var)] || $::env($var) eq ""} {
+    utl::error FLW 980 "ECO: $var is not set"
+  }
+}
+foreach file [list $::env(ECO_SOURCE_ODB) $::env(ECO_SOURCE_SDC)] {
+  if {![file readable $file]} {
+    utl::error FLW 981 "ECO: cannot read $file"
+  }
+}
+if {$::env(ECO_STEP) ne "extract" && $::env(ECO_STEP) ne "repair"} {
+  utl::error FLW 984 "ECO: ECO_STEP is $::env(ECO_STEP), not extract or repair"
+}
+set setup_margin 0.05
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+
+# the design as load_design reads it, from another variant's results
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_SOURCE_ODB)
+log_cmd read_sdc $::env(ECO_SOURCE_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+  utl::error FLW 982 "ECO: $::env(ECO_SOURCE_ODB) holds no global routes"
+}
+
+# Extract the routed wires and annotate every corner (a scene of the timer). The platform's rules hold one corner.
+proc eco_extract {tag} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  eco_read_spef $spef
+}
+
+proc eco_read_spef {spef} {
+  foreach scene [sta::scenes] {
+    log_cmd read_spef -corner $scene $spef
+  }
+}
+
+# the figures that the ECO is judged by, each corner apart
+proc eco_figures {tag} {
+  foreach scene [sta::scenes] {
+    set name $scene
+    set scene [sta::find_scene $name]
+    set setup [sta::format_time [sta::worst_slack_scene $scene max] 3]
+    set hold [sta::format_time [sta::worst_slack_scene $scene min] 3]
+    set tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3]
+    utl::report "ECO $tag $name: setup WNS $setup ns, TNS $tns ns, hold WNS $hold ns"
+  }
+  utl::report "ECO $tag: setup violations [sta::endpoint_violation_count max],\
+    hold violations [sta::endpoint_violation_count min]"
+  # the checkers are set up by report_check_types, which the counts need
+  set electrical $::env(REPORTS_DIR)/5_4_eco_${tag}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap input net fanout} \
+    -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_${tag}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap input net fanout} \
+    -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_${tag}_hold.rpt
+  utl::report "ECO $tag: slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count],\
+    fanout violations [sta::max_fanout_violation_count]"
+}
+
+# what a net's routing depends on: each pin's instance, cell, pin, location and orientation
+proc net_signature {net} {
+  set sig {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend sig [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend sig [list PORT [$bterm getName]]
+  }
+  return [lsort $sig]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set type [$net getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+if {$::env(ECO_STEP) eq "extract"} {
+  eco_extract before
+  eco_figures before
+  utl::report "ECO EXTRACT DONE"
+  exit
+}
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# the database before any change
+set masters_before [dict create]
+set status_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set status_before [$inst getName] [$inst getPlacementStatus]
+}
+set signatures_before [dict create]
+foreach net [signal_nets $block] {
+  dict set signatures_before [$net getName] [net_signature $net]
+}
+
+log_cmd remove_fillers
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+log_cmd global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup_margin $setup_margin
+
+# Only the cells that the repair added or resized may move: the rest stand locked while the
+# placer legalises, and get their own status back afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} continue
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the change, instance by instance
+set changes [open $::env(REPORTS_DIR)/5_4_eco_changes.rpt w]
+puts $changes "# ECO on $::env(ECO_SOURCE_ODB) (flow/eco.tcl)"
+set added 0
+set resized 0
+set removed 0
+set now [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  dict set now $name 1
+  if {![dict exists $masters_before $name]} {
+    puts $changes "added $name $master"
+    incr added
+  } elseif {[dict get $masters_before $name] ne $master} {
+    puts $changes "resized $name [dict get $masters_before $name] $master"
+    incr resized
+  }
+}
+set db [ord::get_db]
+dict for {name master} $masters_before {
+  if {[dict exists $now $name]} continue
+  if {[[$db findMaster $master] getType] ne "CORE_SPACER"} {
+    puts $changes "removed $name $master"
+    incr removed
+  }
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again; new nets have none.
+set rerouted 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[dict exists $signatures_before $name]
+      && [dict get $signatures_before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts $changes "rerouted $name"
+  incr rerouted
+}
+close $changes
+utl::report "ECO change: $added instances added, $resized resized, $removed removed,\
+  $rerouted nets routed again (5_4_eco_changes.rpt)"
+
+log_cmd global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# the detailed router with the flow's arguments
+set drt_args ""
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append drt_args " -verbose 1"
+set drt_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] $drt_args]
+log_cmd detailed_route {*}$drt_args
+
+# Rerouted long nets can break the antenna rules again.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  log_cmd detailed_route {*}$drt_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 983 "ECO: the design has unrouted nets"
+}
+set drc_count 0
+if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+  set drc_file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+  close $drc_file
+}
+utl::report "ECO route: $drc_count routing violations, $antenna_rounds antenna repair rounds"
+
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# the figures after the ECO, on the routes as written
+eco_extract after
+eco_figures after
+utl::report "ECO DONE"
