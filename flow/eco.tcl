@@ -1,28 +1,3 @@
-# ECO STAGE ON THE ROUTED DATABASE
-# Run by 'make eco' (flow/flow.mk) through the flow's own 'run' target, so that the platform's
-# and the design's variables are set. It reads the routed database of the variant ECO_FROM,
-# times it on parasitics extracted from its wires, repairs slew, capacitance and fanout
-# (repair_design) and then setup and hold (repair_timing), legalises only the cells that the
-# repair added or resized, removes the wires of every net whose pins changed, and routes those
-# nets again: global route in incremental mode, then the detailed router, then antenna repair
-# while the antenna check finds violations. The result, with fill cells, is written as
-# 5_route.odb and 5_route.sdc of this variant, from which the flow's finish stage makes the
-# final database, its extraction, its reports and the GDS.
-#
-# The log gives the timing and electrical figures before the repair and after the new routes
-# (each on a fresh extraction), and 5_4_eco_changes.rpt lists every instance that the ECO
-# added, resized or removed and every net that it routed again.
-#
-# It runs as two sessions (ECO_STEP). 'extract' extracts the source database and writes the
-# SPEF that the repair is timed on: OpenRCX rewrites the wires that it reads, and the detailed
-# router then stops on them (DRT-1010, non-orthogonal wire), so the routed database is not
-# extracted in the session that routes it. 'repair' reads that SPEF with the unextracted
-# database, repairs and routes, writes the result and only then extracts it again.
-#
-# Inputs (environment): ECO_STEP, ECO_SOURCE_ODB, ECO_SOURCE_SDC; optional ECO_SETUP_MARGIN (ns,
-# default 0.05), since the flow's extraction rules are nominal and sign-off times the slow
-# corner on maximum RC, about 11% above nominal.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 utl::set_metrics_stage "eco__{}"
 
@@ -36,15 +11,19 @@ foreach file [list $::env(ECO_SOURCE_ODB) $::env(ECO_SOURCE_SDC)] {
     utl::error FLW 981 "ECO: cannot read $file"
   }
 }
+# OpenRCX rewrites the wires that it reads, and the detailed router then stops on them
+# (DRT-1010, non-orthogonal wire). So the step 'extract' writes the SPEF in a session of its
+# own, and the step 'repair' reads it with the database as routed.
 if {$::env(ECO_STEP) ne "extract" && $::env(ECO_STEP) ne "repair"} {
   utl::error FLW 984 "ECO: ECO_STEP is $::env(ECO_STEP), not extract or repair"
 }
+# The flow's extraction rules are nominal, and sign-off times the slow corner on maximum RC.
 set setup_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
 
-# the design as load_design reads it, from another variant's results
+# DESIGN FROM THE ROUTED VARIANT
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_SOURCE_ODB)
@@ -63,7 +42,7 @@ if {![grt::have_routes]} {
   utl::error FLW 982 "ECO: $::env(ECO_SOURCE_ODB) holds no global routes"
 }
 
-# Extract the routed wires and annotate every corner (a scene of the timer). The platform's rules hold one corner.
+# The platform's extraction rules hold one corner, which annotates every scene.
 proc eco_extract {tag} {
   set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
   define_process_corner -ext_model_index 0 X
@@ -78,7 +57,7 @@ proc eco_read_spef {spef} {
   }
 }
 
-# the figures that the ECO is judged by, each corner apart
+# figures, each corner apart
 proc eco_figures {tag} {
   foreach scene [sta::scenes] {
     set name $scene
@@ -90,7 +69,7 @@ proc eco_figures {tag} {
   }
   utl::report "ECO $tag: setup violations [sta::endpoint_violation_count max],\
     hold violations [sta::endpoint_violation_count min]"
-  # the checkers are set up by report_check_types, which the counts need
+  # the counts need the checkers that report_check_types sets up
   set electrical $::env(REPORTS_DIR)/5_4_eco_${tag}_electrical.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
   report_checks -path_delay max -group_path_count 5 -fields {slew cap input net fanout} \
@@ -102,7 +81,7 @@ proc eco_figures {tag} {
     fanout violations [sta::max_fanout_violation_count]"
 }
 
-# what a net's routing depends on: each pin's instance, cell, pin, location and orientation
+# pins, cells, locations and orientations
 proc net_signature {net} {
   set sig {}
   foreach iterm [$net getITerms] {
@@ -135,7 +114,7 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
-# the database before any change
+# STATE BEFORE THE REPAIR
 set masters_before [dict create]
 set status_before [dict create]
 foreach inst [$block getInsts] {
@@ -159,8 +138,8 @@ log_cmd global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup_margin $setup_margin
 
-# Only the cells that the repair added or resized may move: the rest stand locked while the
-# placer legalises, and get their own status back afterwards.
+# LEGALISATION
+# Only added and resized cells may move, so the rest are locked until the placer is done.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -177,7 +156,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the change, instance by instance
+# CHANGE REPORT
 set changes [open $::env(REPORTS_DIR)/5_4_eco_changes.rpt w]
 puts $changes "# ECO on $::env(ECO_SOURCE_ODB) (flow/eco.tcl)"
 set added 0
@@ -205,7 +184,7 @@ dict for {name master} $masters_before {
   }
 }
 
-# Nets whose pins changed or moved lose their wires and are routed again; new nets have none.
+# Nets whose pins changed or moved lose their wires and are routed again.
 set rerouted 0
 foreach net [signal_nets $block] {
   set name [$net getName]
@@ -225,7 +204,7 @@ utl::report "ECO change: $added instances added, $resized resized, $removed remo
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# the detailed router with the flow's arguments
+# ROUTING
 set drt_args ""
 append_env_var drt_args dbProcessNode -db_process_node 1
 append_env_var drt_args OR_SEED -or_seed 1
@@ -264,7 +243,7 @@ global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
-# the figures after the ECO, on the routes as written
+# FIGURES AFTER THE ECO
 eco_extract after
 eco_figures after
 utl::report "ECO DONE"
