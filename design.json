@@ -5,6 +5,7 @@
     "rtl/tbd_clock_gate.v",
     "rtl/tbd_sync.v",
     "rtl/tbd_reset_sync.v",
+    "rtl/tbd_reset_stage.v",
     "rtl/tbd_sample_reg.v",
     "rtl/tbd_reg_port.v",
     "rtl/tbd_reg_file.v",

@@ -17,7 +17,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # TEST CONTROLS
-# test_mode is 0 in function; it only switches the reset synchronizers to bypass.
+# test_mode is 0 in function; it only switches the reset synchronizers and the core's
+# release stages to bypass.
 set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -53,8 +54,9 @@ set_output_delay {*}[at_mean_arrival clk_reg] -max 18.0 $register_outputs
 set_output_delay {*}[at_mean_arrival clk_reg] -min 0.0 $register_outputs
 
 # RESETS
-# Each reset is asserted asynchronously and released through its domain's reset synchronizer.
-# The bound keeps the assertion within one period of the domain, with no hold check.
+# Each reset is asserted asynchronously and released through its domain's reset synchronizer,
+# and rst_core_n also clears the core's release stages directly. The bound keeps the
+# assertion within one period of the domain, with no hold check.
 set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_smp_n]

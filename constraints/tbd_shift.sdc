@@ -16,8 +16,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # TEST CONTROLS
-# Shift: test_mode bypasses the reset synchronizers, test_scan_en selects every flop's scan
-# input and opens every clock gate.
+# Shift: test_mode bypasses the reset synchronizers and the core's release stages,
+# test_scan_en selects every flop's scan input and opens every clock gate.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports test_scan_en]
 

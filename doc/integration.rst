@@ -43,9 +43,10 @@ Resets
 
 Each domain has its own active-low reset. A reset is asserted asynchronously and
 released inside the block through a two-flop synchronizer on its own clock, so the chip
-can drive it from any source without aligning it to a clock. The release takes effect
-only while the clock runs, and the minimum lengths assume that all three clocks are
-running.
+can drive it from any source without aligning it to a clock. The core reset then passes
+one more stage in each region of the core, so the core leaves reset one ``clk_core``
+cycle after its synchronizer. The release takes effect only while the clock runs, and the
+minimum lengths assume that all three clocks are running.
 
 .. list-table::
    :header-rows: 1
@@ -218,8 +219,9 @@ Scan and test modes
      - 1
      - all three at 40 ns (25 MHz)
 
-* ``test_mode`` bypasses the reset synchronizers, so the reset pins act directly on the
-  flip-flops. The tester must hold all three resets high during shift.
+* ``test_mode`` bypasses the reset synchronizers and the core's release stages, so the
+  reset pins act directly on the flip-flops. The tester must hold all three resets high
+  during shift.
 * ``test_scan_en`` selects the scan path of every flip-flop and opens every clock gate.
 * There are ten chains, each inside one clock domain: eight on ``clk_core``, one on
   ``clk_smp`` and one on ``clk_reg``. No chain ends on the first stage of a synchronizer.

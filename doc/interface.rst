@@ -156,7 +156,7 @@ Ports
      - 1
      - static
      - south
-     - 0 in function; 1 bypasses the reset synchronizers
+     - 0 in function; 1 bypasses the reset synchronizers and release stages
    * - ``test_scan_en``
      - in
      - 1
@@ -192,9 +192,8 @@ A beat is transferred at a rising edge of ``clk_core`` where ``map_valid`` and
 ``map_ready`` are both 1. ``map_first`` and ``map_restart`` are read only with a transfer.
 The source may insert gaps freely and may drop ``map_valid`` between beats. The block
 keeps ``map_ready`` at 1 at full rate, so a map takes 1,024 cycles and maps may follow
-each other with no gap. ``map_ready`` is 0 during a core reset and rises at the third or
-fourth ``clk_core`` edge after ``rst_core_n`` rises, never earlier, because the reset is
-released through the synchronizer.
+each other with no gap. ``map_ready`` is 0 during a core reset and rises at the first
+``clk_core`` edge after the core leaves reset (see Resets), never earlier.
 
 Framing rules, which the block applies to every transferred beat:
 
@@ -384,8 +383,12 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and released through a
-two-flop reset synchronizer on the domain's clock. The minimum length covers that
-synchronizer and the handshake that the reset must clear.
+two-flop reset synchronizer on the domain's clock. In the core domain every region then
+has one release stage of its own (see the specification, Resets), so all core logic
+leaves reset at the same edge, the third ``clk_core`` rise after ``rst_core_n`` rises (the
+fourth when the pin rises too close to the first). The minimum length covers the
+synchronizer and the handshake that the reset must clear. The release stages do not
+lengthen it, because the pin clears them directly.
 
 .. list-table::
    :header-rows: 1

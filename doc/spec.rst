@@ -248,9 +248,9 @@ Clocks and modes
 Hold uncertainty is 50 ps, and cell and net delays are derated 5% early and late. The
 mode ``func`` times the block as above. In ``shift``, ``test_mode`` and ``test_scan_en`` are
 1 and every clock runs at 40 ns. Clock gates (``sg13g2_slgcp_1``) take ``test_scan_en`` on
-their test enable, and the reset synchronizers are bypassed by ``test_mode``. Ten scan
-chains never cross a domain: eight on ``clk_core``, one on ``clk_smp`` and one on
-``clk_reg``.
+their test enable, and ``test_mode`` bypasses the reset synchronizers and the core's
+release stages (see Resets). Ten scan chains never cross a domain: eight on ``clk_core``,
+one on ``clk_smp`` and one on ``clk_reg``.
 
 Port budgets count from the mean clock arrival at the port registers: map input 3.3 ns,
 reports 4.2 ns, sample bus 4.5 ns each way, register port 18 ns.
@@ -260,6 +260,75 @@ In ``func``, ``test_scan_en``, ``scan_in`` and ``scan_out`` are bounded at one s
 at 40 ns: the enable settles between the last shift edge and the capture edge. A core
 period would hold the enable's tree, which reaches every flop, to a limit that no use of
 the block sets.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop
+synchronizer (``tbd_reset_sync``) on the domain's clock. The sample and register-port
+domains are small, and their synchronizer drives every flop of the domain.
+
+The core domain holds about 15,000 flops. In run S1 one synchronizer flop released them
+all through a tree to 14,942 reset pins, which missed recovery by 0.37 ns and removal by
+0.27 ns. The core's release is therefore pipelined to the same depth in every region:
+
+* The synchronizer's output feeds one release stage (``tbd_reset_stage``) for each region.
+* Every stage flop is cleared by ``rst_core_n`` itself and takes the synchronizer's output
+  as data. Assertion stays asynchronous everywhere, and every region leaves reset on the
+  same ``clk_core`` edge (see the interface note, Resets).
+* A region's flops take their reset from their own stage and from no other.
+* ``test_mode`` bypasses each stage to the pin, as it bypasses the synchronizer, so scan
+  controls the reset from ``rst_core_n``.
+* The stages are equal registers, and a keep attribute stops synthesis from merging them.
+
+A region is a unit instance in ``tbd``. A unit of more than about 2,500 flops is split
+into sub-regions, so that no stage drives more than about 2,500 reset pins. The reset
+pins below are counted in a flat Yosys synthesis of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Stage
+     - Reset pins
+   * - register port, core side
+     - ``u_stage_reg_port``
+     - 5
+   * - register file
+     - ``u_stage_reg_file``
+     - 1,206
+   * - input stage
+     - ``u_stage_input``
+     - 230
+   * - metric store
+     - ``u_stage_metric_store``
+     - 521
+   * - line buffer loader and candidate registers
+     - ``u_stage_line_buffer``
+     - 1,365
+   * - line buffer row slots ``5k`` to ``5k+4`` (``k`` = 0 to 3)
+     - ``gen_slot_stage[k]``
+     - 1,285 each
+   * - lane ``i`` (0 to 7)
+     - ``gen_lane_stage[i]``
+     - 133 each
+   * - threshold compare, decision register and queue head
+     - ``u_stage_threshold``
+     - 537
+   * - candidate queue entries ``8h`` to ``8h+7`` (``h`` = 0, 1)
+     - ``gen_queue_stage[h]``
+     - 1,504 each
+   * - traceback
+     - ``u_stage_traceback``
+     - 707
+   * - backpointer store
+     - ``u_stage_bp_store``
+     - 656
+   * - report queue
+     - ``u_stage_report_queue``
+     - 523
+
+The ``rst_core_n`` pin itself clears only the synchronizer's two flops and the 23 stages.
 
 Floorplan
 ---------

@@ -1,7 +1,8 @@
 # FANOUT TREES
-# The scan enable and the reset nets each reach thousands of pins, and repair_design spends
-# over ten minutes on a net of that size. They get buffer trees here instead: eight loads to a
-# buffer, clustered by placement, each buffer at the centre of its loads.
+# The scan enable reaches every flop, and each reset net of the core's regions up to about
+# 1,500 of them. repair_design spends over ten minutes on a net of thousands of pins. These
+# nets get buffer trees here instead: eight loads to a buffer, clustered by placement, each
+# buffer at the centre of its loads.
 # No wire crosses a macro row, so the loads in each pin channel of the macro field get a
 # tree of their own, whose top joins the rest at a buffer beside the channel's mouth, just
 # east of the field. With one tree over all loads (run F5), clusters spanned channels, their

@@ -32,7 +32,7 @@ module tbd (
 
   // RESETS
 
-  wire core_rst_n;
+  wire core_release_n;
   wire sample_rst_n;
   wire register_rst_n;
 
@@ -40,7 +40,7 @@ module tbd (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_release_n)
   );
 
   tbd_reset_sync u_reset_sync_smp (
@@ -56,6 +56,136 @@ module tbd (
     .test_mode (test_mode),
     .rst_out_n (register_rst_n)
   );
+
+  // CORE RESET STAGES
+
+  // The core reset releases through one more flop for each region, so that no flop drives
+  // more than about 2,500 reset pins and every region leaves reset on the same edge. The
+  // line buffer's row slots, in groups of five, and the two halves of the candidate queue
+  // are regions of their own.
+  wire             reg_port_rst_n;
+  wire             reg_file_rst_n;
+  wire             input_rst_n;
+  wire             metric_store_rst_n;
+  wire             line_buffer_rst_n;
+  wire [3:0]       slot_rst_n;
+  wire [LANES-1:0] lane_rst_n;
+  wire             threshold_rst_n;
+  wire [1:0]       queue_rst_n;
+  wire             traceback_rst_n;
+  wire             bp_store_rst_n;
+  wire             report_queue_rst_n;
+
+  tbd_reset_stage u_stage_reg_port (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_out_n (reg_port_rst_n)
+  );
+
+  tbd_reset_stage u_stage_reg_file (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_out_n (reg_file_rst_n)
+  );
+
+  tbd_reset_stage u_stage_input (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_out_n (input_rst_n)
+  );
+
+  tbd_reset_stage u_stage_metric_store (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_out_n (metric_store_rst_n)
+  );
+
+  tbd_reset_stage u_stage_line_buffer (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_out_n (line_buffer_rst_n)
+  );
+
+  tbd_reset_stage u_stage_threshold (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_out_n (threshold_rst_n)
+  );
+
+  tbd_reset_stage u_stage_traceback (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_out_n (traceback_rst_n)
+  );
+
+  tbd_reset_stage u_stage_bp_store (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_out_n (bp_store_rst_n)
+  );
+
+  tbd_reset_stage u_stage_report_queue (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .release_n (core_release_n),
+    .test_mode (test_mode),
+    .rst_out_n (report_queue_rst_n)
+  );
+
+  genvar slot_group;
+  generate
+    for (slot_group = 0; slot_group < 4; slot_group = slot_group + 1) begin : gen_slot_stage
+      tbd_reset_stage u_stage (
+        .clk       (clk_core),
+        .rst_in_n  (rst_core_n),
+        .release_n (core_release_n),
+        .test_mode (test_mode),
+        .rst_out_n (slot_rst_n[slot_group])
+      );
+    end
+  endgenerate
+
+  genvar lane_stage;
+  generate
+    for (lane_stage = 0; lane_stage < LANES; lane_stage = lane_stage + 1) begin : gen_lane_stage
+      tbd_reset_stage u_stage (
+        .clk       (clk_core),
+        .rst_in_n  (rst_core_n),
+        .release_n (core_release_n),
+        .test_mode (test_mode),
+        .rst_out_n (lane_rst_n[lane_stage])
+      );
+    end
+  endgenerate
+
+  genvar queue_half;
+  generate
+    for (queue_half = 0; queue_half < 2; queue_half = queue_half + 1) begin : gen_queue_stage
+      tbd_reset_stage u_stage (
+        .clk       (clk_core),
+        .rst_in_n  (rst_core_n),
+        .release_n (core_release_n),
+        .test_mode (test_mode),
+        .rst_out_n (queue_rst_n[queue_half])
+      );
+    end
+  endgenerate
 
   // SAMPLE BUS
 
@@ -103,7 +233,7 @@ module tbd (
     .clk_reg    (clk_reg),
     .rst_reg_n  (register_rst_n),
     .clk_core   (clk_core),
-    .rst_core_n (core_rst_n),
+    .rst_core_n (reg_port_rst_n),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
@@ -119,7 +249,7 @@ module tbd (
 
   tbd_reg_file u_reg_file (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (reg_file_rst_n),
     .acc_valid        (acc_valid),
     .acc_write        (acc_write),
     .acc_addr         (acc_addr),
@@ -169,7 +299,7 @@ module tbd (
 
   tbd_input_stage u_input (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (input_rst_n),
     .map_valid          (map_valid),
     .map_ready          (map_ready),
     .map_first          (map_first),
@@ -214,7 +344,7 @@ module tbd (
 
   tbd_metric_store u_metric_store (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (metric_store_rst_n),
     .write_valid  (lane_valid),
     .write_bank   (lane_map[0]),
     .write_row    (lane_row),
@@ -228,7 +358,8 @@ module tbd (
 
   tbd_line_buffer u_line_buffer (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (line_buffer_rst_n),
+    .slot_rst_n         (slot_rst_n),
     .test_scan_en       (test_scan_en),
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
@@ -261,7 +392,7 @@ module tbd (
     for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
       tbd_acs_lane u_lane (
         .clk              (clk_core),
-        .rst_n            (core_rst_n),
+        .rst_n            (lane_rst_n[lane]),
         .candidate_metric (candidate_metric[144*lane+143:144*lane]),
         .candidate_valid  (candidate_valid[9*lane+8:9*lane]),
         .magnitude        (beat_magnitude[12*lane+11:12*lane]),
@@ -292,7 +423,8 @@ module tbd (
 
   tbd_threshold u_threshold (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (threshold_rst_n),
+    .queue_rst_n      (queue_rst_n),
     .lane_valid       (lane_valid),
     .lane_map         (lane_map),
     .lane_tag         (lane_tag),
@@ -321,7 +453,7 @@ module tbd (
 
   tbd_traceback u_traceback (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (traceback_rst_n),
     .start_valid     (start_valid),
     .start_ready     (start_ready),
     .start_map       (start_map),
@@ -344,7 +476,7 @@ module tbd (
 
   tbd_bp_store u_bp_store (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (bp_store_rst_n),
     .wr_valid   (lane_valid),
     .wr_macro   (lane_map[2:0]),
     .wr_row     (lane_row),
@@ -359,7 +491,7 @@ module tbd (
 
   tbd_report_queue u_report_queue (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (report_queue_rst_n),
     .push        (rpt_push),
     .push_data   (rpt_entry),
     .rpt_valid   (rpt_valid),

@@ -2,6 +2,7 @@
 module tbd_line_buffer (
   input           clk,
   input           rst_n,
+  input  [3:0]    slot_rst_n,         // row slots, five to a reset
   input           test_scan_en,
   input           beat_valid,
   input           beat_first,
@@ -171,6 +172,7 @@ module tbd_line_buffer (
     for (slot = 0; slot < SLOTS; slot = slot + 1) begin : gen_slot
       localparam [4:0] SLOT_NUMBER = slot;
       wire [255:0] row_metric;
+      wire         slot_reset_n = slot_rst_n[slot/5];
 
       for (half = 0; half < 2; half = half + 1) begin : gen_half
         wire        gated_clk;
@@ -183,8 +185,8 @@ module tbd_line_buffer (
           .gated_clk   (gated_clk)
         );
 
-        always @(posedge gated_clk or negedge rst_n) begin
-          if (!rst_n) begin
+        always @(posedge gated_clk or negedge slot_reset_n) begin
+          if (!slot_reset_n) begin
             half_row <= 128'd0;
           end else begin
             half_row <= load_data[128*half+127:128*half];
@@ -201,8 +203,8 @@ module tbd_line_buffer (
       reg column_half;
 
       (* keep *)
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always @(posedge clk or negedge slot_reset_n) begin
+        if (!slot_reset_n) begin
           column_half <= 1'b0;
         end else begin
           column_half <= next_half;

@@ -2,6 +2,7 @@
 module tbd_threshold (
   input          clk,
   input          rst_n,
+  input  [1:0]   queue_rst_n,       // candidate queue entries 0 to 7 and 8 to 15
   input          lane_valid,
   input  [7:0]   lane_map,
   input  [1:0]   lane_tag,
@@ -130,7 +131,7 @@ module tbd_threshold (
   reg  [4:0]           count;
   reg  [3:0]           write_pointer;
   reg  [DEPTH-1:0]     read_select;      // one-hot head
-  reg  [WIDTH*DEPTH-1:0] queue;
+  wire [WIDTH*DEPTH-1:0] queue;
 
   wire             empty;
   wire             full;
@@ -146,14 +147,18 @@ module tbd_threshold (
   generate
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : gen_entry
       localparam [3:0] INDEX = entry;
+      wire             entry_reset_n = queue_rst_n[entry/8];
+      reg [WIDTH-1:0]  entry_word;
 
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          queue[WIDTH*entry+WIDTH-1:WIDTH*entry] <= {WIDTH{1'b0}};
+      always @(posedge clk or negedge entry_reset_n) begin
+        if (!entry_reset_n) begin
+          entry_word <= {WIDTH{1'b0}};
         end else if (write & (write_pointer == INDEX)) begin
-          queue[WIDTH*entry+WIDTH-1:WIDTH*entry] <= decision_entry;
+          entry_word <= decision_entry;
         end
       end
+
+      assign queue[WIDTH*entry+WIDTH-1:WIDTH*entry] = entry_word;
     end
   endgenerate
 

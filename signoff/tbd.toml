@@ -50,13 +50,13 @@ load_ff = 10
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain"
+reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain; rst_core_n also clears the core's release stages, one for each region, which take the synchronizer's output and so form its third stage"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so scan controls the resets from the pins"
+reason = "test_mode bypasses the reset synchronizers and the core's release stages, so scan controls the resets from the pins"
 
 [[crossing]]
 scheme = "synchroniser"
