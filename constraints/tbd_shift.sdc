@@ -68,7 +68,7 @@ set_false_path -hold -from [get_clocks clk_reg] -to $request_sync
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_sync
 
-# held access into the register file
+# held access into the port's core-side registers
 set_max_delay -ignore_clock_latency 8.333 -from $held_access -to [get_clocks clk_core]
 set_false_path -hold -from $held_access -to [get_clocks clk_core]
 

@@ -84,7 +84,8 @@ The port is a four-phase handshake of ``reg_req`` and ``reg_ack`` on ``clk_reg``
 access in flight. The request crosses into ``clk_core`` through a two-flop synchronizer,
 the access is performed at one ``clk_core`` edge, and the acknowledge returns through a
 second synchronizer. Address, write flag and write data are held in ``clk_reg`` registers
-during the access, and the read data in a ``clk_core`` register.
+during the access and copied into ``clk_core`` registers beside the port, from which the
+access is made. The read data is held in a ``clk_core`` register.
 
 The table gives one read at the nominal frequencies. Edges of ``clk_reg`` are counted
 from the edge after which the master raises ``reg_req``.
@@ -106,8 +107,9 @@ from the edge after which the master raises ``reg_req``.
      - address, write flag and data held; request raised toward the core
    * - 2 to 3
      -
-     - request synchronized in two ``clk_core`` edges; the access is performed at the
-       third, and the read data is held
+     - request synchronized in two ``clk_core`` edges; address, write flag and data taken
+       into the core at the third; the access is performed at the fourth, and the read data
+       is held
    * - 3, 4
      -
      - acknowledge synchronized into ``clk_reg``
@@ -128,7 +130,7 @@ from the edge after which the master raises ``reg_req``.
      -
 
 An access therefore takes nine ``clk_reg`` cycles (360 ns) for a master that answers in
-the cycle after it sees ``reg_ack``. The timing holds while three ``clk_core`` cycles fit
+the cycle after it sees ``reg_ack``. The timing holds while four ``clk_core`` cycles fit
 in one ``clk_reg`` cycle. The handshake itself works at any ratio of the two clocks, only
 more slowly. A write takes the same time, and ``reg_rdata`` then keeps the data of the
 last read. ``reg_rdata`` is 0 after a register-port reset.

@@ -278,6 +278,11 @@ effect at one ``clk_core`` edge, about three ``clk_reg`` cycles after ``reg_req`
 and ``reg_ack`` follows about three ``clk_reg`` cycles later. The order between that edge
 and map traffic is free. The rules below say what happens when they meet.
 
+Inside the core the request passes a two-flop synchronizer. One ``clk_core`` edge after
+the synchronized request rises, the address, write flag and data are taken into the core
+side of the port, and the access takes effect one edge later. The acknowledge starts back
+toward ``clk_reg`` at the edge of the access, with the read data already held.
+
 Registers
 ---------
 

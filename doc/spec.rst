@@ -211,9 +211,21 @@ Register file and port
 
 The register file runs on ``clk_core``. The register port crosses from ``clk_reg`` with a
 four-phase handshake of level signals through two-flop synchronizers. The address, data
-and write flag are held in ``clk_reg`` registers without reset, and the read data in a
-``clk_core`` register without reset. Only the request and acknowledge levels are reset,
-so a reset of either side cannot change the held values while the other side uses them.
+and write flag are held in ``clk_reg`` registers. When the synchronized request rises,
+the core side copies them into access registers beside the port and makes the access
+from those in the next cycle. The read data is taken into a ``clk_core`` register at the
+end of the access, and the acknowledge rises at the same edge. The interface note
+(Register port) gives the cycles.
+
+The crossing from ``clk_reg`` thus ends beside the port, and the register file, about
+1.4 mm away, is written and read over plain ``clk_core`` register-to-register paths. In
+run S1 the ``clk_reg`` holding registers drove the register file directly and the read
+data came back in the same core cycle, which missed by 0.19 ns.
+
+The holding, access and read-data registers have no reset. Only the handshake's control
+flops are reset (request, acknowledge, and on the core side the request edge and the
+access flag), so a reset of either side cannot change the held values while the other
+side uses them.
 
 Sample pipeline
 ~~~~~~~~~~~~~~~

@@ -27,6 +27,11 @@ module tbd_reg_port (
   reg [31:0] hold_data;
   reg        acknowledge_out;
   reg [31:0] read_data_out;
+  reg        request_seen;
+  reg        access;
+  reg        access_write;
+  reg [7:0]  access_address;
+  reg [31:0] access_data;
   reg        acknowledge;
   reg [31:0] read_hold;
 
@@ -112,25 +117,42 @@ module tbd_reg_port (
     .q     (request_synced)
   );
 
-  // acknowledge doubles as the edge detector of the request
+  // The access comes one cycle after the request is seen, from registers beside the port, and
+  // the acknowledge rises with the read data. The register file, 1.4 mm away, is then reached
+  // and read back over plain clk_core paths instead of from the clk_reg holding registers.
+  wire request_new = request_synced & ~request_seen;
+
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      request_seen <= 1'b0;
+      access <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_synced;
+      request_seen <= request_synced;
+      access <= request_new;
+      acknowledge <= request_synced & (access | acknowledge);
+    end
+  end
+
+  // access fields, no reset like the holding registers
+  always @(posedge clk_core) begin
+    if (request_new) begin
+      access_write <= hold_write;
+      access_address <= hold_address;
+      access_data <= hold_data;
     end
   end
 
   // read data for clk_reg, no reset like the holding registers
   always @(posedge clk_core) begin
-    if (acc_valid) begin
+    if (access) begin
       read_hold <= acc_rdata;
     end
   end
 
-  assign acc_valid = request_synced & ~acknowledge;
-  assign acc_write = hold_write;
-  assign acc_addr = hold_address;
-  assign acc_wdata = hold_data;
+  assign acc_valid = access;
+  assign acc_write = access_write;
+  assign acc_addr = access_address;
+  assign acc_wdata = access_data;
 
 endmodule

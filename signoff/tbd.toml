@@ -65,8 +65,14 @@ reason = "four-phase handshake levels of the register port, each through tbd_syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port/hold_write", "u_reg_port/hold_address", "u_reg_port/hold_data", "u_reg_port/read_hold"]
-reason = "held values of the register port, loaded only while the other side waits for the synchronized request or acknowledge"
+from = ["u_reg_port/hold_write", "u_reg_port/hold_address", "u_reg_port/hold_data"]
+to = ["u_reg_port/access_write", "u_reg_port/access_address", "u_reg_port/access_data"]
+reason = "held access of the register port, taken into the core-side access registers beside the port on the edge after the synchronized request rises, while the clk_reg side waits for the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port/read_hold"]
+reason = "held read data of the register port, loaded into the clk_reg output register only after the synchronized acknowledge rises, while the core side holds it"
 
 [[crossing]]
 scheme = "static"

@@ -83,15 +83,15 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The window region's cells still end about 400 um short of the east edge (runs F7 and
   F8): placement fills the region to the flow's target density where its nets pull, so
   its tracks stay near 100% used. A lower density for the window's cells is not yet tried.
-- Timing causes found in run S1's routed database and not yet fixed: the register port's
-  held address and read data cross 1.4 mm to the register file and back in one core
-  period (shift-mode setup -0.19 ns); the input stage's backpointer write mask drives 520
-  macro pins in both backpointer channels (-2.55 ns); each gated line-buffer clock spans
-  the whole window (about 69 buffers and 8 levels for 128 registers), since a slot's bits
-  sit with the lanes that read them.
-- One more of S1's timing causes is fixed in the RTL but not yet through the flow: the
-  core reset released through one synchronizer and a single-cycle tree to 14,942 pins
-  (recovery -0.37 ns, removal -0.27 ns). See RTL freeze below.
+- Timing causes found in run S1's routed database and not yet fixed: the input stage's
+  backpointer write mask drives 520 macro pins in both backpointer channels (-2.55 ns);
+  each gated line-buffer clock spans the whole window (about 69 buffers and 8 levels for
+  128 registers), since a slot's bits sit with the lanes that read them.
+- Two more of S1's timing causes are fixed in the RTL but not yet through the flow: the
+  register port's held address and read data crossed 1.4 mm to the register file and back
+  in one core period (shift-mode setup -0.19 ns), and the core reset released through one
+  synchronizer and a single-cycle tree to 14,942 pins (recovery -0.37 ns, removal
+  -0.27 ns). See RTL freeze below.
 - The placed cell count (108,495 against about 30,000).
 - One mutant of the current draw survives: the input stage's hold branch stuck at 0. No
   sequence of the specification brings map beats while the line buffer is not ready
@@ -109,11 +109,14 @@ the RTL: the flow sets the specification's die of 3,478.08 x 2,328.72 um (8.10 m
 which 52% utilization and 1.5:1 gave at the freeze (run F3: 80,863 cells and 4.122 mm2 with
 the sixteen macros).
 
-A later change answers run S1's sign-off. The core reset now releases through one stage
+Two later changes answer run S1's sign-off. The core reset now releases through one stage
 flop for each region (`rtl/tbd_reset_stage.v`), cleared by the pin and loaded from the
 synchronizer, so every region leaves reset on the same edge, one `clk_core` cycle later
-than before, and no stage drives more than 1,504 reset pins. The specification gives the
-regions (Resets).
+than before, and no stage drives more than 1,504 reset pins. The register port copies the
+held access into core registers beside the port and makes the access a cycle later, so the
+register file is reached over `clk_core` paths alone, and a write takes effect one
+`clk_core` cycle later than before. The specification gives both (Resets, and Register file
+and port).
 
 ## Use
 
