@@ -119,6 +119,19 @@ class CellRules(unittest.TestCase):
         previous[299][9] = 640
         self.assertEqual(model.integrate_cell(0, previous, [0] * DOPPLERS, 300, 8), (560, 2))
 
+    def test_edge_tie_across_wrap(self):
+        previous = empty_map()
+        shifts = [0] * DOPPLERS
+        shifts[15] = 1
+        self.assertEqual(model.integrate_cell(0, previous, shifts, 0, 15), (0, 6))
+        shifts[15] = -1
+        self.assertEqual(model.integrate_cell(0, previous, shifts, RANGES - 1, 15), (0, 0))
+        previous[RANGES - 1][0] = 8
+        self.assertEqual(model.integrate_cell(0, previous, shifts, RANGES - 1, 15), (7, 2))
+        previous[0][0] = 8
+        shifts[15] = 1
+        self.assertEqual(model.integrate_cell(0, previous, shifts, 0, 15), (7, 8))
+
     def test_traceback_reads_wrap(self):
         track = [8, 0, 5, 15, 15, 15]
         self.assertEqual(model.traceback_reads(9, 15, track), [(0, 0, 0), (7, 15, 5), (6, 0, 15)])

@@ -567,9 +567,35 @@ def check_crossing_tracks(maps, cells, shifts):
         previous = metrics
 
 
+# EDGE TIES IN LANE 7
+# (row, Doppler bin, backpointer) of cells in the second map of a dwell whose window holds one row
+BURST_TIES = [(0, 7, 6), (RANGES - 1, 15, 0)]      # shift +1 in bin 7, -1 in bin 15
+EDGE_TIES = [(RANGES - 1, 7, 0), (0, 15, 6)]       # shift -1 in bin 7, +1 in bin 15
+
+
+def place_edge_ties(maps, ties):
+    """Zero metrics in the window row of each tie cell in the first map, and a full magnitude in the cell."""
+    for row, doppler, _ in ties:
+        for step in (-1, 0, 1):
+            maps[0][row][(doppler + step) % DOPPLERS] = 0
+        maps[1][row][doppler] = model.MAGNITUDE_MAX
+
+
+def check_edge_ties(maps, shifts, ties, thresholds):
+    """Fails unless every tie cell takes its backpointer and detects."""
+    first, _ = model.integrate_map(maps[0], None, shifts)
+    metrics, backpointers = model.integrate_map(maps[1], first, shifts)
+    for row, doppler, backpointer in ties:
+        if backpointers[row][doppler] != backpointer or metrics[row][doppler] <= thresholds[doppler]:
+            raise AssertionError(f"boundary: tie cell ({row}, {doppler}) has backpointer "
+                                 f"{backpointers[row][doppler]} and metric {metrics[row][doppler]}, "
+                                 f"against {backpointer} and threshold {thresholds[doppler]}")
+
+
 def boundary(raise_by=0):
     """Bursts in several lanes at the last and first rows of six maps of one dwell, then a dwell of
-    crossing tracks whose tracebacks read every backpointer macro at every Doppler bin."""
+    crossing tracks whose tracebacks read every backpointer macro at every Doppler bin, then a dwell
+    of two maps with zero ties at the other range edge of each of lane 7's bins."""
     script = Script("boundary", 14)
     generator = script.generator
     shifts = random_shifts(generator, -1, 1)
@@ -578,10 +604,8 @@ def boundary(raise_by=0):
     top = list(range(505, 512))
     bottom = list(range(0, 7))
     maps = [blob_map(generator, 63, 60, 1500, 4095, rows=top + bottom) for _ in range(6)]
-    # zero tie at the low edge: cell (0, 7) of map 1 sees row 0 only, backpointer 6
-    for doppler in (6, 7, 8):
-        maps[0][0][doppler] = 0
-    maps[1][0][7] = 4095
+    # lane 7 edge ties in map 1
+    place_edge_ties(maps, BURST_TIES)
     metrics = chain_metrics(maps, {0}, [shifts] * 6)
     watched = (1, 4, 6, 7, 9, 12, 14, 15)
     tables = []
@@ -592,14 +616,33 @@ def boundary(raise_by=0):
             edge = sorted((one[row][doppler] for row in top + bottom), reverse=True)
             thresholds[doppler] = min(0xFFFE, max(middle + 1, edge[3] - 1) + raise_by)
         tables.append(thresholds)
-    tables[1][7] = min(tables[1][7], metrics[1][0][7] - 1)  # tie cell detects
+    for row, doppler, _ in BURST_TIES:
+        tables[1][doppler] = min(tables[1][doppler], metrics[1][row][doppler] - 1)
+    check_edge_ties(maps, shifts, BURST_TIES, tables[1])
+
     # second dwell, maps 6 to 15: tracks detected in maps 11 to 15, whose tracebacks read maps 6 to 14
     track_shifts, track_maps = crossing_tracks(generator, 10)
     for number, track in enumerate(track_metrics(10)):
         tables.append([track - TRACK_MAGNITUDE // 2 if number >= 5 else 0xFFFF] * DOPPLERS)
+
+    # third dwell, maps 16 and 17: the edge ties with the shifts of lane 7's bins reversed
+    # Noise starts at 1, so a window row outside the map that was taken as a candidate would
+    # win the zero tie at row 511 as well as at row 0.
+    edge_shifts = random_shifts(generator, -1, 1)
+    edge_shifts[7] = -1
+    edge_shifts[15] = 1
+    edge_maps = [noise_map(generator, 63, 1) for _ in range(2)]
+    place_edge_ties(edge_maps, EDGE_TIES)
+    edge_thresholds = [0xFFFF] * DOPPLERS
+    for _, doppler, _ in EDGE_TIES:
+        edge_thresholds[doppler] = model.MAGNITUDE_MAX - 1
+    check_edge_ties(edge_maps, edge_shifts, EDGE_TIES, edge_thresholds)
+    tables += [edge_thresholds] * 2
+
+    dwell_shifts = {len(maps): track_shifts, len(maps) + len(track_maps): edge_shifts}
     setup(script, tables[0], shifts)
     script.ready(READY_HIGH)
-    for number, magnitudes in enumerate(maps + track_maps):
+    for number, magnitudes in enumerate(maps + track_maps + edge_maps):
         for index, word in enumerate(model.map_beats(magnitudes)):
             if index == 100 and number + 1 < len(maps):
                 for doppler in watched:
@@ -612,10 +655,10 @@ def boundary(raise_by=0):
                     script.write(model.THRESH + doppler, tables[number + 1][doppler], background=True)
                 if changed:
                     script.write(model.APPLY, 1, background=True)
-            if index == 300 and number + 1 == len(maps):
-                script.shifts(track_shifts, background=True)
+            if index == 300 and number + 1 in dwell_shifts:
+                script.shifts(dwell_shifts[number + 1], background=True)
                 script.write(model.APPLY, 2, background=True)
-            script.beats([word], [index == 0], [index == 0 and number in (0, len(maps))])
+            script.beats([word], [index == 0], [index == 0 and (number == 0 or number in dwell_shifts)])
     return script
 
 
