@@ -96,7 +96,7 @@ Open (each miss stands in `signoff/pending` with its figure):
 - One mutant of the current draw survives: the input stage's hold branch stuck at 0. No
   sequence of the specification brings map beats while the line buffer is not ready
   (every map that does not follow a complete map starts a dwell), so the branch is not
-  reached. The edge tie in lane 7 is tested for Doppler 7 but not for Doppler 15.
+  reached.
 
 ## RTL freeze
 
