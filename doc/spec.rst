@@ -414,6 +414,14 @@ These figures are derived here or taken from the run records, which name the run
   0.32 ns of 5% derate, 0.25 ns of uncertainty and about 0.3 ns of scan-flop setup, so
   about 1.0 ns, which the register must spend on the wire from the macro's pins. It is
   placed below its own output pin.
+* Cell count: the planned size is the synthesized one, 80,863 cells at the RTL freeze
+  (run F3), in place of the statement's estimate of about 30,000 placed cells. The window
+  select, the line buffer, the queues and the register file alone take over 60,000 cells,
+  and none of them shrinks with fewer lanes, so no lane count comes near the estimate
+  (run record of the first synthesis). Scan flops take 15,292 of the cells. The placed
+  count adds the clock trees, the timing and electrical repair, taps and antenna diodes,
+  and the run records give it by kind. The count stays under sign-off's ceiling of 1.5
+  times the specification's 60,000 cells.
 * Core: 4.122 mm2 of cells and macros at the RTL freeze (run F3), at 52% utilization and
   1.5:1, give a core of 7.923 mm2 and a die of 3,478.08 x 2,328.72 um (8.10 mm2). The
   outline is fixed there: the flow sets it as the die, so a change of the RTL no longer
