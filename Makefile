@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/tbd.toml
 PYTHON ?= python3
 
 .PHONY: clean test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff \
-	signoff-checks signoff-run ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final
+	signoff-checks signoff-run ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final
 
 # CI
 # Function checks and the flow run side by side; each step's log is in build/ci/.
@@ -48,7 +48,7 @@ script-faults:
 # before it gave; the summary names each, and the target fails if any did.
 SIGNOFF_OUT = build/signoff/tbd
 SIGNOFF_LOG = build/signoff-steps
-SIGNOFF_STEPS = signoff-run ir-typical scan-shift clock-trees current-density ir-split grid-taps floorplan-final four-state
+SIGNOFF_STEPS = signoff-run ir-slow ir-typical scan-shift clock-trees current-density ir-split grid-taps floorplan-final four-state
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
 # The routed database gets the ECO stage (make eco, flow/eco.tcl), and the variant that it
@@ -96,9 +96,16 @@ clock-trees:
 current-density:
 	$(PYTHON) scripts/check_em.py $(FINAL_DB) $(SIGNOFF_TYPICAL)/ir
 
-# the worst drop split by layer, at the slow corner
+# GRID RESULTS
+# signoff's drop at both corners, the worst drop split by layer, and current density
+ir-em: ir-slow ir-typical ir-split current-density
+
+SIGNOFF_SLOW = build/signoff/slow
+ir-slow:
+	signoff run $(SIGNOFF_CONFIG) --only ir -D variant=$(FLOW_VARIANT) -j 2 --out $(SIGNOFF_SLOW)
+
 ir-split:
-	$(PYTHON) scripts/ir_split.py $(FINAL_DB) $(SIGNOFF_OUT)/ir
+	$(PYTHON) scripts/ir_split.py $(FINAL_DB) $(SIGNOFF_SLOW)/ir
 
 # A malformed and a missing file must each fail the split before the database is read.
 IR_SPLIT_BAD = build/checks/ir_split_bad
