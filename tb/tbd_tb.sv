@@ -78,6 +78,7 @@ module tbd_tb;
   localparam int OPERATION_CHOICE = 2;
   localparam int OPERATION_REPORTS = 3;
   localparam int OPERATION_STATUS = 4;
+  localparam int OPERATION_RACE = 5;
 
   // PORTS
   logic clk_core;
@@ -150,7 +151,12 @@ module tbd_tb;
   real core_period_ns;
   int segment;
   longint reports_since_clear;
-  int choice [GROUPS];
+  int choice [GROUPS];                          // 1 for the old table, 2 for the new
+  int races;
+  int race_map [GROUPS];                        // the map that a race write meets
+  bit race_apply [GROUPS];
+  longint race_earliest [GROUPS];               // bounds of the clk_core rise at which it takes effect
+  longint race_latest [GROUPS];
 
   event never;
 
@@ -226,12 +232,38 @@ module tbd_tb;
 
   int core_rises;                               // clk_core rises since rst_core_n rose
   int smp_rises;
+  real core_release_ns;
+  real core_rise_ns;
+  bit core_release_on_edge;                     // rst_core_n rose in the time step of a clk_core rise
+  longint core_rise_index;                      // clk_core rises since the start
+  longint reg_rise_core_index;                  // clk_core rises up to the latest clk_reg rise
+  longint reg_rise_core_index_before;           // and up to the clk_reg rise before it
 
   always @(negedge rst_core_n)
     core_reset_seen = 1;
 
-  always @(posedge clk_core)
+  // A release in the same time step as a clk_core rise is counted from that rise, whichever
+  // of the two the simulator takes first, and gets the one rise of margin that the interface
+  // allows a release too close to an edge. No other release is close in a simulation.
+  always @(posedge rst_core_n) begin
+    core_release_ns = $realtime;
+    core_release_on_edge = core_rise_ns == $realtime;
+    if (core_release_on_edge)
+      core_rises = 1;
+  end
+
+  always @(posedge clk_core) begin
     core_rises = rst_core_n === 1'b1 ? core_rises + 1 : 0;
+    if (core_rises == 1 && core_release_ns == $realtime)
+      core_release_on_edge = 1;
+    core_rise_ns = $realtime;
+    core_rise_index++;
+  end
+
+  always @(posedge clk_reg) begin
+    reg_rise_core_index_before = reg_rise_core_index;
+    reg_rise_core_index = core_rise_index;
+  end
 
   always @(posedge clk_smp)
     smp_rises = rst_smp_n === 1'b1 ? smp_rises + 1 : 0;
@@ -240,6 +272,8 @@ module tbd_tb;
   longint core_edge;                            // index of the latest clk_core rise
   int source_index;                             // next beat to send
   int source_limit;                             // the source stops before this beat
+  int resume_limit;                             // source_limit from a core reset's assertion on
+  bit core_first_pending;                       // no beat taken since the case's last core reset
   bit source_begun;
   bit offering;
   int gap_left;
@@ -320,6 +354,9 @@ module tbd_tb;
 
     // beat transfer at the last rise
     if (offering && map_ready_seen) begin
+      if (core_first_pending)
+        $display("first beat after a core reset taken at rise %0d", core_rises);
+      core_first_pending = 0;
       beat_accept_edge[source_index] = core_edge;
       if (beat_words[source_index][96]) begin
         if (map_starts > 0 && idle_since_start == 0 && beats_since_start == 1024) begin
@@ -351,8 +388,9 @@ module tbd_tb;
       idle_since_start++;
     end
 
-    // map_ready is 1 from the fourth rise after a core reset on, one rise of margin for a release on an edge
-    if (rst_core_n === 1'b1 && core_rises >= 5 && core_edge > 4 && map_ready !== 1'b1)
+    // map_ready rises at the fourth rise after a core reset, the fifth after a release on an edge
+    if (rst_core_n === 1'b1 && core_edge > 4 && map_ready !== 1'b1
+        && (core_rises >= 5 || core_rises == 4 && !core_release_on_edge))
       fail($sformatf("map_ready is %b %0d rises after a core reset", map_ready, core_rises));
     map_ready_seen = map_ready === 1'b1;
 
@@ -405,8 +443,8 @@ module tbd_tb;
       if (map_ready !== 1'b0 || rpt_valid !== 1'b0)
         fail($sformatf("map_ready %b rpt_valid %b during a core reset", map_ready, rpt_valid));
     end
-    // the reset synchronizer holds the core in reset for two rises after the release
-    if (rst_core_n === 1'b1 && core_rises <= 2 && core_edge > 4 && (map_ready !== 1'b0 || rpt_valid !== 1'b0))
+    // the core leaves reset at the third rise, and both outputs hold 0 through it
+    if (rst_core_n === 1'b1 && core_rises <= 3 && core_edge > 4 && (map_ready !== 1'b0 || rpt_valid !== 1'b0))
       fail($sformatf("map_ready %b rpt_valid %b %0d rises after a core reset", map_ready, rpt_valid, core_rises));
     rpt_valid_seen = rpt_valid === 1'b1;
     rpt_data_seen = rpt_data;
@@ -479,6 +517,8 @@ module tbd_tb;
   bit register_aborted;
   real request_ns;
   real ack_ns;
+  longint request_core_index;                   // clk_core rises up to the clk_reg rise that took reg_req
+  longint ack_core_index;                       // up to the clk_reg rise before the one that raised reg_ack
   int queue_kind [QUEUE_SIZE];
   logic [7:0] queue_address [QUEUE_SIZE];
   logic [31:0] queue_data [QUEUE_SIZE];
@@ -518,6 +558,7 @@ module tbd_tb;
   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                                  output logic [31:0] value, output int outcome);
     int cycles;
+    bit registered;
     while (master_busy)
       @(negedge clk_reg);
     master_busy = 1;
@@ -539,14 +580,20 @@ module tbd_tb;
     reg_req <= 1;
     request_ns = $realtime;
     cycles = 0;
+    registered = 0;
     forever begin
       @(negedge clk_reg);
+      if (!registered)
+        request_core_index = reg_rise_core_index;
+      registered = 1;
       if (register_aborted) begin
         outcome = ABORTED;
         break;
       end
-      if (reg_ack === 1'b1)
+      if (reg_ack === 1'b1) begin
+        ack_core_index = reg_rise_core_index_before;
         break;
+      end
       if (reg_ack !== 1'b0)
         fail("reg_ack is unknown during an access");
       if (rst_core_n === 1'b1 && core_release_age > CORE_SETTLE)
@@ -608,7 +655,8 @@ module tbd_tb;
         @(negedge clk_reg);
       worker_active = 1;
       slot = queue_head % QUEUE_SIZE;
-      register_access(queue_kind[slot] == OPERATION_WRITE, queue_address[slot], queue_data[slot], value, outcome);
+      register_access(queue_kind[slot] == OPERATION_WRITE || queue_kind[slot] == OPERATION_RACE, queue_address[slot],
+                      queue_data[slot], value, outcome);
       if (outcome != DONE)
         fail("register access lost to a register-port reset");
       case (queue_kind[slot])
@@ -617,6 +665,10 @@ module tbd_tb;
             reports_since_clear = 0;
           if (queue_argument[slot] == 1)
             background_pending--;
+        end
+        OPERATION_RACE: begin
+          race_earliest[queue_argument[slot]] = request_core_index + 4;
+          race_latest[queue_argument[slot]] = ack_core_index;
         end
         OPERATION_CHECK: begin
           if (((value ^ queue_data[slot]) & queue_mask[slot]) != 0)
@@ -661,11 +713,15 @@ module tbd_tb;
   endtask
 
   // RESETS
+  // The beats that follow a core reset are offered from its assertion on, so that the first
+  // is taken in the first cycle that map_ready allows after the release.
   task automatic core_reset_start();
     @(posedge clk_core);
     #(0.1 + ($urandom % 100) * (core_period_ns / 2.0 - 0.2) / 100.0);
     rst_core_n = 0;
     reports_since_clear = 0;
+    source_limit = resume_limit;
+    core_first_pending = 1;
   endtask
 
   task automatic pulse_resets(input bit core, input bit smp, input bit register_port);
@@ -773,9 +829,11 @@ module tbd_tb;
   endtask
 
   // one write or read of every kind of reset, swept across the transfer
+  // The step is shorter than a clk_core period, so every core cycle of the transfer meets each
+  // kind, and no position falls on a clk_reg fall, where the bench samples reg_ack.
   task automatic run_reset_sweep();
-    localparam int POSITIONS = 36;
-    localparam real STEP_NS = 13.0;
+    localparam int POSITIONS = 72;
+    localparam real STEP_NS = 6.5;
     logic [31:0] current;
     logic [31:0] data;
     logic [31:0] value;
@@ -871,9 +929,14 @@ module tbd_tb;
       DRAIN: drain();
       RACE_WRITE, RACE_STATUS: begin
         wait_register_idle();
-        if (opcode == RACE_WRITE)
-          push(OPERATION_WRITE, address, data, 0, 0);
-        else
+        if (opcode == RACE_WRITE) begin
+          races++;
+          if (races >= GROUPS)
+            fail("too many races");
+          race_map[races] = map_starts;
+          race_apply[races] = address == APPLY;
+          push(OPERATION_RACE, address, data, 0, races);
+        end else
           push(OPERATION_STATUS, STATUS, data, 0, 0);
         while (reg_req !== 1'b1)
           @(reg_req);
@@ -922,18 +985,19 @@ module tbd_tb;
   // streams the beats, stopping at each event that needs the source held
   task automatic run_case();
     int index;
+    int next;
     index = 0;
     while (index < event_count) begin
       if (inline_event(index)) begin
         index++;
         continue;
       end
+      next = index + 1;
+      while (next < event_count && inline_event(next))
+        next++;
+      resume_limit = next < event_count ? event_beat(next) : beat_count;
       if (event_opcode(index) == REG_RESET || event_opcode(index) == SMP_RESET) begin
-        int next;
-        next = index + 1;
-        while (next < event_count && inline_event(next))
-          next++;
-        source_limit = next < event_count ? event_beat(next) : beat_count;
+        source_limit = resume_limit;
         while (source_index < event_beat(index))
           @(negedge clk_core);
       end else begin
@@ -1081,6 +1145,34 @@ module tbd_tb;
     end
   endtask
 
+  // The bounds come from the port's stages: the input register, two clk_core synchronizer flops,
+  // a rise to copy the access and one to make it, then two clk_reg flops for the acknowledge.
+  // An apply write reaches a map whose first beat is taken after its rise, and a shadow write
+  // one taken at that rise or later.
+  task automatic check_race(input int group);
+    longint start;
+    bit early;
+    bit late;
+    if (choice[group] == 0 || race_map[group] >= map_starts || race_map[group] >= MAPS_MAX)
+      return;
+    start = map_start_edge[race_map[group]];
+    $display("race %0d: first beat at rise %0d, write from rise %0d to %0d, %s table", group, start,
+             race_earliest[group], race_latest[group], choice[group] == 1 ? "old" : "new");
+    if (race_apply[group]) begin
+      early = choice[group] == 2 && start <= race_earliest[group];
+      late = choice[group] == 1 && start > race_latest[group];
+    end else begin
+      early = choice[group] == 2 && start < race_earliest[group];
+      late = choice[group] == 1 && start >= race_latest[group];
+    end
+    if (early)
+      fail($sformatf("race %0d: the map at rise %0d took a write that cannot act before rise %0d", group, start,
+                     race_earliest[group]));
+    if (late)
+      fail($sformatf("race %0d: the map at rise %0d missed a write that acted by rise %0d", group, start,
+                     race_latest[group]));
+  endtask
+
   // FIGURES
   task automatic print_workload_figures();
     longint first_edge;
@@ -1163,6 +1255,15 @@ module tbd_tb;
     core_release_age = 0;
     core_rises = 0;
     smp_rises = 0;
+    core_release_ns = -1.0;
+    core_rise_ns = -1.0;
+    core_release_on_edge = 0;
+    core_first_pending = 0;
+    core_rise_index = 0;
+    reg_rise_core_index = 0;
+    reg_rise_core_index_before = 0;
+    resume_limit = 0;
+    races = 0;
     core_reset_seen = 1;
     reg_reset_age = 0;
     smp_release_age = 0;
@@ -1257,6 +1358,8 @@ module tbd_tb;
     if (segment != int'(params[PARAM_SEGMENTS]) - 1 && beat_count > 0)
       fail($sformatf("the bench is in segment %0d of %0d", segment, params[PARAM_SEGMENTS]));
     compare_reports(expected_detections, final_contention);
+    for (int group = 1; group <= races; group++)
+      check_race(group);
     $display("reports %0d of %0d expected; DETECTIONS %0d REPORTS %0d DROP_FULL %0d DROP_STALE %0d FRAMING %0d",
              received_count, entry_count, detections_read, reports_read, drop_full_read, drop_stale_read,
              framing_read);

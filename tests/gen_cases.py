@@ -877,11 +877,12 @@ def resets():
     stream(1, 0, 600)
     script.core_reset(5, model.THRESH, generator.getrandbits(16))
     script.may_drop(0, [0, 1])
+    # the bench offers the next map from the assertion on, so its first beat is taken in the
+    # first cycle after the release, with the reset thresholds and shifts
+    stream(2, restart=False)
     setup(script, thresholds, shifts)
     script.ready(READY_HIGH)
-    stream(1, 600)
-    stream(2, restart=False)
-    stream(3)
+    stream(3, restart=True)
     script.drain()
     script.reset_sweep()
     setup(script, [value - 300 for value in thresholds], shifts)
@@ -889,8 +890,9 @@ def resets():
     stream(5, 0, 300)
     script.may_drop(2, [1])
     script.all_reset()
+    stream(5, 300, 340)
     setup(script, thresholds, random_shifts(generator))
-    stream(5, 300)
+    stream(5, 340)
     stream(6, restart=False)
     return script
 
