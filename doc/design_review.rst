@@ -73,8 +73,12 @@ First review
        holding parts of two maps, or uninitialized SRAM after power-on.
      - Beats are discarded until ``map_first``; the first map after reset starts a dwell;
        queues and rotation cleared; the line buffer restarts on a virtual previous map
-       that no cell reads.
-     - ``resets`` run; the four-state simulation after reset.
+       that no cell reads; every core region leaves reset on the same edge through its own
+       release stage.
+     - ``resets`` run (the map after a core reset is offered from the assertion and its first
+       beat is taken at the fifth ``clk_core`` rise, and the source resumes mid-map after all
+       resets); the checks of ``map_ready`` and ``rpt_valid`` after every core reset in every
+       run; the four-state simulation after reset.
    * - R8
      - medium
      - With ``rpt_ready`` held low the peak workload starts no traceback, so the
@@ -120,13 +124,15 @@ Second review
      - ``cluster`` run: the target of the case, all crossings reported, no drops.
    * - S2
      - high
-     - ``rst_reg_n`` falls just before the core takes a register write; the reset reaches
-       the held address, data and write flag at different times, and the core writes a
-       wrong register or value.
-     - The held address, data, write flag and read data have no reset; only request and
-       acknowledge are reset.
-     - ``resets`` run (a register-port reset swept across a transfer); the crossing check
-       at sign-off.
+     - ``rst_reg_n`` falls just before the core copies a register write into its access
+       registers; the reset reaches the held address, data and write flag at different
+       times, and the core writes a wrong register or value.
+     - The held address, data and write flag, the core's access registers and the read data
+       have no reset. Only the handshake's control flops are reset: request and acknowledge,
+       and on the core side the request edge and the access flag.
+     - ``resets`` run (each kind of reset swept across a transfer in steps shorter than a
+       ``clk_core`` period, so every core cycle of the transfer, the access cycle included,
+       meets each kind); the crossing check at sign-off.
    * - S3
      - high
      - Map m ends dwell A, map m+1 is all of dwell B, map m+2 starts dwell C. A candidate
