@@ -93,10 +93,12 @@ Open (each miss stands in `signoff/pending` with its figure):
   synchronizer and a single-cycle tree to 14,942 pins (recovery -0.37 ns, removal
   -0.27 ns). See RTL freeze below.
 - The placed cell count (108,495 against about 30,000).
-- One mutant of the current draw survives: the input stage's hold branch stuck at 0. No
-  sequence of the specification brings map beats while the line buffer is not ready
-  (every map that does not follow a complete map starts a dwell), so the branch is not
-  reached.
+- Two mutants of the current draw survive. The input stage's hold branch stuck at 0 is
+  not reached, because no sequence of the specification brings map beats while the line
+  buffer is not ready (every map that does not follow a complete map starts a dwell). The
+  release stage of candidate queue entries 8 to 15 with `test_mode` stuck at 1 releases
+  those entries at the pin instead of the third rise, but nothing can write them before
+  the threshold region leaves reset, so no port shows the difference.
 
 ## RTL freeze
 
