@@ -23,9 +23,9 @@ VIEWS_CELL_LEFS = $(VIEWS_PLATFORM)/lef/sg13g2_stdcell.lef $(VIEWS_SRAM)/lef/$(V
 VIEWS_RUN = mkdir -p $(VIEWS_DIR)/logs && $(2) $(VIEWS_OPENROAD) flow/views/$(1).tcl > $(VIEWS_DIR)/logs/$(3).log 2>&1 \
 	|| { tail -20 $(VIEWS_DIR)/logs/$(3).log; exit 1; }
 
-.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc check-views clean-views
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-boundary-sdc check-views clean-views
 
-views: views-gds views-lef views-lib views-netlist views-spef views-sdc check-views
+views: views-gds views-lef views-lib views-netlist views-spef views-sdc views-boundary-sdc check-views
 
 views-gds: $(VIEWS_DIR)/tbd.gds
 views-lef: $(VIEWS_DIR)/tbd.lef
@@ -33,6 +33,7 @@ views-lib: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/tbd_%.lib)
 views-netlist: $(VIEWS_DIR)/tbd.v
 views-spef: $(VIEWS_SPEF)
 views-sdc: $(VIEWS_DIR)/tbd_func.sdc $(VIEWS_DIR)/tbd_shift.sdc
+views-boundary-sdc: $(foreach mode,func shift,$(VIEWS_CORNERS:%=$(VIEWS_DIR)/tbd_$(mode)_boundary_%.sdc))
 
 # the flow's GDS, with the SRAM layouts merged
 $(VIEWS_DIR)/tbd.gds: $(FLOW_RESULTS)/6_final.gds
@@ -49,6 +50,15 @@ $(VIEWS_DIR)/tbd.v: $(FLOW_RESULTS)/6_final.v
 $(VIEWS_DIR)/tbd_%.sdc: constraints/tbd_%.sdc $(VIEWS_DB) flow/views/sdc.tcl
 	$(call VIEWS_RUN,sdc,VIEWS_DB=$(VIEWS_DB) VIEWS_LIBERTY="$(VIEWS_LIBERTY_slow)" VIEWS_SOURCE_SDC=$< \
 		VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_OUT_SDC=$@,sdc_$*)
+
+# Port delays against the block's clock ports, for a top that times the block by its Liberty
+# model. Each corner has its own insertion delay, so each is measured in a session of its own.
+define VIEWS_BOUNDARY_RULE
+$(VIEWS_DIR)/tbd_%_boundary_$(1).sdc: constraints/tbd_%.sdc $(VIEWS_DB) $(filter %.spef,$(VIEWS_PARASITICS)) flow/views/boundary_sdc.tcl
+	$$(call VIEWS_RUN,boundary_sdc,VIEWS_DB=$(VIEWS_DB) VIEWS_LIBERTY="$(VIEWS_LIBERTY_$(1))" VIEWS_SOURCE_SDC=$$< \
+		VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_CORNER=$(1) VIEWS_OUT_SDC=$$@,boundary_$$*_$(1))
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_BOUNDARY_RULE,$(corner))))
 
 $(VIEWS_DIR)/tbd.lef: $(VIEWS_DB) flow/views/abstract.tcl
 	$(call VIEWS_RUN,abstract,VIEWS_DB=$(VIEWS_DB) VIEWS_CELL_LEFS="$(VIEWS_CELL_LEFS)" VIEWS_LEF=$@,abstract)
