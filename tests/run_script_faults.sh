@@ -70,6 +70,21 @@ expect 1 "area.lib: area 186.500 um2 against the LEF's outline 20 x 10" views_ca
 expect 1 "narrow.lib lacks pin data_in[3] (input)" views_case good.lef narrow.lib
 expect 1 "can't read the views" views_case good.lef absent.lib
 
+# BOUNDARY SDC: the port delays move by the clock tree's insertion delay, so a database
+# without a tree stops the script
+boundary_case() {
+  local platform=$FLOW_HOME/platforms/ihp-sg13g2
+  printf 'read_lef %s\nread_lef %s\nread_def %s\nwrite_db %s\n' $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef $cases/boundary_sdc/$1.def $scratch/$1.odb > $scratch/$1_load.tcl
+  openroad -no_init -no_splash -exit $scratch/$1_load.tcl || return 1
+  env VIEWS_DB=$scratch/$1.odb VIEWS_LIBERTY=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    VIEWS_SOURCE_SDC=$cases/boundary_sdc/ports.sdc VIEWS_PARASITICS=placement VIEWS_PLATFORM=$platform \
+    VIEWS_CORNER=slow VIEWS_OUT_SDC=$scratch/$1_boundary.sdc \
+    openroad -no_init -no_splash -threads 1 -exit flow/views/boundary_sdc.tcl
+}
+expect 0 "boundary SDC: 4 port delays moved to the clock ports, inner exceptions left out: 1" boundary_case tree
+expect 1 "clk_core clocks 2 registers straight from its port" boundary_case no_tree
+
 # ECO STAGE: it stops on a missing routed database and on an unknown step, before reading any
 eco_case() {
   make --no-print-directory -f flow/flow.mk eco-step FLOW_VARIANT=eco_fault ECO_SOURCE=$PWD/$scratch/$1 ECO_STEP=$2
