@@ -36,7 +36,8 @@ divided or derived clock. Budgets count from the mean clock arrival at the port
 registers, because every input goes straight into a register and every output comes
 straight from one. The only crossings are inside the block (the register port, in each
 direction), so the chip-level constraints time each interface against its own clock
-alone.
+alone. Given against the clock ports instead, as in the boundary SDC, each budget moves by
+the clock's insertion delay inside the block (see Hand-off views for the figures).
 
 Resets
 ------
@@ -233,13 +234,139 @@ Scan and test modes
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/``: the GDS with the SRAM layouts
-merged, a LEF abstract (pins on their layers, the ten TopMetal2 taps as the only supply
-pins, obstructions over Metal1 to TopMetal2 elsewhere, antenna areas of the cells at each
-signal pin), Liberty models at the slow, typical and fast corners (functional mode, clocks
-propagated through the block's tree, no input driver counted), the final netlist without
-fill cells, one SPEF (the kit's extraction rules hold one corner), and plain SDC for
-``func`` and ``shift``. The port delays in the SDC are given against a register clock pin
-inside the block (``-reference_pin``), as the block was timed flat, so they serve flat
-chip-level timing with the netlist and SPEF. An abstract-level top uses the Liberty
-models instead.
+``make views`` writes the views into ``build/views/``:
+
+* the GDS with the SRAM layouts merged;
+* a LEF abstract (pins on their layers, the ten TopMetal2 taps as the only supply pins,
+  obstructions over Metal1 to TopMetal2 elsewhere, antenna areas of the cells at each
+  signal pin);
+* Liberty models at the slow, typical and fast corners (functional mode, clocks propagated
+  through the block's tree, no input driver counted);
+* the final netlist without fill cells, and one SPEF (the kit's extraction rules hold one
+  corner);
+* SDC for ``func`` and ``shift`` in two forms, one for each way of integrating the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Port delays given against
+     - Used for
+   * - ``tbd_func.sdc``, ``tbd_shift.sdc``
+     - a register clock pin inside the block (``-reference_pin``)
+     - flat timing with the netlist and SPEF
+   * - ``tbd_MODE_boundary_CORNER.sdc`` (``func`` and ``shift``, at ``slow``, ``typ`` and
+       ``fast``)
+     - the block's clock ports (``-clock`` alone)
+     - block-level integration with the LEF and the Liberty model of the same corner
+
+The flat SDC is the project's own, written back with every budget resolved on the final
+tree. Its reference pins exist only in the flat netlist, so an abstract-level top cannot
+read it.
+
+The boundary SDC contains the same clocks on the same ports, with the case analysis,
+drivers, loads, derates and the exceptions on ports. Exceptions between registers inside
+the block (the register-port crossings) are left out, because those paths lie inside the
+Liberty model. Every port delay is moved by the mean insertion delay L of its clock at that
+corner. An input delay D becomes D + L and an output delay D becomes D - L, so that the
+same external time is given from the clock edge at the port. The first lines of each file
+give the insertion delays that it used and the database they came from.
+
+A top that places the block by its LEF and times it by its Liberty model uses the boundary
+SDC as follows:
+
+* Each clock is defined at the block's clock port, where the top's own tree delivers it.
+* The port delays are the block's budgets as seen at its pins. The top's paths into and
+  out of the block are planned to them as given.
+* The insertion delay of the block's tree is already inside the Liberty arcs (setup and
+  hold at the inputs, clock to output at the outputs). The top must not add it again,
+  neither by a clock latency on the block's clock pins nor by budgets taken from the
+  flat SDC.
+
+The two forms time a port path alike except at the reference register. The flat form
+takes that register's own late or early clock arrival, with the 5% derate, where the
+boundary form takes the mean. In run release-1 stage 4 at the slow corner, an input's
+slack therefore reads 0.14 ns better and an output's 0.14 ns worse in the boundary form on
+``clk_core`` (0.07 to 0.10 ns on ``clk_reg``). On ``clk_smp`` the reference register also
+sits 0.25 ns from the mean, because no sample register arrives near it. Timed through
+that run's slow Liberty model with the boundary SDC, the same port paths came within
+0.26 ns of the boundary form on the flat netlist.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay is the clock arrival at a register's clock pin after the edge at the
+clock port, midway between early and late, with the SRAMs and clock gates left out. It
+includes the delay of the SDC's driving cell (``sg13g2_buf_4``) into the clock port. We
+measure it in one OpenROAD session per corner, since a session with several corners mixes
+their latencies. The figures below are from run release-1 stage 4, after the tree
+(``4_cts.odb``, parasitics estimated from placement, functional mode). The shift mode gives
+the same. They will be replaced by the routed run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Corner
+     - Mean (ns)
+     - Min (ns)
+     - Max (ns)
+   * - ``clk_core``
+     - 14,998
+     - slow
+     - 2.829
+     - 2.422
+     - 3.625
+   * -
+     -
+     - typ
+     - 1.952
+     - 1.695
+     - 2.493
+   * -
+     -
+     - fast
+     - 1.461
+     - 1.277
+     - 1.867
+   * - ``clk_smp``
+     - 290
+     - slow
+     - 2.166
+     - 0.507
+     - 2.433
+   * -
+     -
+     - typ
+     - 1.520
+     - 0.322
+     - 1.760
+   * -
+     -
+     - fast
+     - 1.148
+     - 0.215
+     - 1.371
+   * - ``clk_reg``
+     - 121
+     - slow
+     - 1.712
+     - 1.692
+     - 1.760
+   * -
+     -
+     - typ
+     - 1.205
+     - 1.191
+     - 1.249
+   * -
+     -
+     - fast
+     - 0.920
+     - 0.907
+     - 0.963
+
+The ``clk_smp`` minimum is the sample domain's reset synchronizer (two registers). At the
+slow corner the 144 east sample registers arrive at 1.92 ns and the 144 west ones at
+2.43 ns.

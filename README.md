@@ -145,7 +145,8 @@ targets and the four-state simulation. It prints each step's verdict and
 Other targets: `make place` (placed database from a clean checkout, `NUM_CORES=4` by
 default), `make place-repair` (its timing repair), `make cts`, `make route`, `make final`,
 `make views` (GDS, LEF, Liberty at slow, typical and fast corners each in a session of its
-own, netlist, SPEF and plain SDC in `build/views/`), `make report-placed`,
+own, netlist, SPEF, plain SDC, and SDC against the clock ports at each corner in
+`build/views/`), `make report-placed`,
 `make layout-image`, `make cases`, `make clean`. `FLOW_VARIANT` names the build folder
 (default `base`).
 
