@@ -285,7 +285,7 @@ SDC as follows:
 
 The two forms time a port path alike except at the reference register. The flat form
 takes that register's own late or early clock arrival, with the 5% derate, where the
-boundary form takes the mean. In run release-1 stage 4 at the slow corner, an input's
+boundary form takes the mean. In run S2 after the clock tree at the slow corner, an input's
 slack therefore reads 0.14 ns better and an output's 0.14 ns worse in the boundary form on
 ``clk_core`` (0.07 to 0.10 ns on ``clk_reg``). On ``clk_smp`` the reference register also
 sits 0.25 ns from the mean, because no sample register arrives near it. Timed through
@@ -299,7 +299,7 @@ The insertion delay is the clock arrival at a register's clock pin after the edg
 clock port, midway between early and late, with the SRAMs and clock gates left out. It
 includes the delay of the SDC's driving cell (``sg13g2_buf_4``) into the clock port. We
 measure it in one OpenROAD session per corner, since a session with several corners mixes
-their latencies. The figures below are from run release-1 stage 4, after the tree
+their latencies. The figures below are from run S2 after the clock tree
 (``4_cts.odb``, parasitics estimated from placement, functional mode). The shift mode gives
 the same. They will be replaced by the routed run's figures.
 
