@@ -211,9 +211,9 @@ Register file and port
 
 The register file runs on ``clk_core``. The register port crosses from ``clk_reg`` with a
 four-phase handshake of level signals through two-flop synchronizers. The address, data
-and write flag are held in ``clk_reg`` registers. When the synchronized request rises,
-the core side copies them into access registers beside the port and makes the access
-from those in the next cycle. The read data is taken into a ``clk_core`` register at the
+and write flag are held in ``clk_reg`` registers. One edge after the synchronized request
+rises, the core side copies them into access registers beside the port, and it makes the
+access from those in the next cycle. The read data is taken into a ``clk_core`` register at the
 end of the access, and the acknowledge rises at the same edge. The interface note
 (Register port) gives the cycles.
 
