@@ -4,7 +4,7 @@ Run records
 Runs P1 to P9 are flow runs of ``tbd`` to placement, read at the slow corner with ideal
 clocks and wires estimated from placement by ``make report-placed`` (P7 to P9 by
 ``make place-repair``); their hold is the fast corner's estimate before any hold repair.
-Runs F1 and F3 to F8 are flow runs towards ``make final``; their timing is given after the repair
+Runs F1 and F3 to F9 are flow runs towards ``make final``; their timing is given after the repair
 that follows the clock tree (propagated clocks, placement estimates) and, where reached,
 on global-route parasitics. Overflow is the global router's final count. The RTL commit is the RTL
 that the run synthesized; the flow settings of each run are given in the record. Cells and area are from
@@ -194,6 +194,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0
      - not run
      - 80,908 / 4.12
+   * - F9
+     - 0f80545
+     - global route with two repair rounds, target density 0.46 (not taken)
+     - -0.44 on global route
+     - -1.82 on global route
+     - 0 misses on global route
+     - 0
+     - not run
+     - 80,908 / 4.12
 
 Records:
 
@@ -205,8 +214,8 @@ Records:
   brings placed clk_core timing within its target.
 - ``signoff.rst``: run S1, ``make signoff`` from a clean checkout, and the first sign-off
   of run F4, with every check's result, the power beside the grid and the project's checks.
-- ``routing.rst``: runs F1 and F3 to F8, global routing over the macro field, the channel
+- ``routing.rst``: runs F1 and F3 to F9, global routing over the macro field, the channel
   regions, what global-route parasitics showed about wires and clocks that go round
   the macro rows, F5's clock trunk with a tree in each channel, F6's fanout trees split
-  the same way, F7's fixed outline and repair on global-route parasitics, and F8's load
-  bus at the channel mouths and second repair round.
+  the same way, F7's fixed outline and repair on global-route parasitics, F8's load
+  bus at the channel mouths and second repair round, and F9's lower placement density.

@@ -461,3 +461,45 @@ rerun was still going when these records were written. F8 therefore has no final
 yet, no extraction and no sign-off run. Its figures stand at global route above.
 ``f8-congestion.png`` is F8's global-route map: the load-bus strip east of the field, and
 the window's cells still short of the east edge, as in F7.
+
+F9
+--
+
+F9 asks whether the window's cells should fill their region. F7 and F8 left about 400 um
+at the east edge empty, because global placement packs the line buffer and lanes to
+``PLACE_DENSITY`` (0.55) where their nets pull, and the region holds them at 40%. F9 is the
+flow of run S2 (commit b2b7309, RTL 0f80545) with the target density at 0.46 and the two
+small regions that sat above it re-sized to 40% (the east sample register, 142 to 213 um
+long, and the traceback, 287 to 323 um). It ran to global route on 4 threads beside S2's
+detailed route.
+
+Placement now reaches about 3,260 um in the window's rows (150 to 200 um short of the
+edge) and about 3,030 um in the north part of the field. The wires grew and the timing got
+worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, after the second repair
+     - S2 (density 0.55)
+     - F9 (density 0.46)
+   * - Wirelength
+     - 14.95 m
+     - 15.58 m
+   * - Metal2 / Metal3 usage
+     - 48.9% / 50.0%
+     - 53.7% / 55.0%
+   * - WNS / TNS
+     - -0.16 / -0.22 ns (5 endpoints)
+     - -0.44 / -1.82 ns (26 endpoints)
+   * - Slew / capacitance / fanout violations
+     - 6 / 1 / 1
+     - 0 / 0 / 3
+   * - Overflow
+     - 0
+     - 0
+
+The cells spread, but every net that crosses the window gets longer, so the tracks in use
+rose rather than fell, and setup lost 0.28 ns. S2's detailed route also needed only an
+hour on this machine (run S2, in the sign-off records), so the congestion that F9 was meant to relieve no longer
+costs much run time. F9 is not taken into the flow, and the 0.55 target stays.
