@@ -191,7 +191,8 @@ make_region $block INCLUSIVE load_bus $instances \
 # the tracks over the whole region, while 400 um east of it held almost no cells. So it takes
 # the whole logic field east of the load bus strip to the east sample register, less 20 um.
 # Global placement still packs the cells to PLACE_DENSITY where their nets pull (runs F7 and
-# F8 left the same 400 um empty), so the larger box alone does not spread them.
+# F8 left the same 400 um empty), so the larger box alone does not spread them. A target of
+# 0.46 did spread them (run F9), but the window's nets grew longer and its timing worse.
 set instances [unit_instances $block {u_line_buffer/* gen_lane*.u_lane/*}]
 set bottom [expr {$core_bottom + $row_height}]
 set top [expr {[lindex [dict get $channels backpointer_1] 0] - $row_height}]
