@@ -221,10 +221,12 @@ append drt_args " -verbose 1"
 set drt_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] $drt_args]
 log_cmd detailed_route {*}$drt_args
 
-# Rerouted long nets can break the antenna rules again.
+# Rerouted long nets can break the antenna rules again. The incremental global route may end
+# with congestion, and its guides would then stop the router (DRT-0352), so the repair keeps
+# them usable.
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
+  repair_antennas -allow_congestion
   log_cmd detailed_route {*}$drt_args
   incr antenna_rounds
 }
