@@ -22,13 +22,17 @@ set macro_height [ord::dbu_to_microns [$master getHeight]]
 # Gap below each row: a backpointer pin channel (about 100 wires), the back-to-back seam
 # between tiles, the central channel (144 sample wires), a metric pin channel (about 280).
 # Everything is counted in cell rows, so each macro row and each channel starts on a row.
+# Each seam keeps one row, which cut_rows removes: macros abutted there (1.44 um apart in
+# run S2) broke NW.b1 along both seams, whose p-well between the macros' n-wells must be
+# 1.8 um wide.
 set nominal {80 0 80 70 120 0 120 0}
-set minimum {60 0 60 66 100 0 100 0}
+set minimum {60 3.78 60 66 100 3.78 100 0}
+set fixed {0 1 0 0 0 1 0 0}
 
 set macro_rows [expr {int(ceil($macro_height / $row_height - 1e-6))}]
 set core_rows [expr {int(floor(($core_top - $core_bottom) / $row_height + 1e-6))}]
-set free_rows [expr {$core_rows - 8 * $macro_rows}]
-set minimum_rows [expr {int(ceil([tcl::mathop::+ {*}$minimum] / $row_height))}]
+set free_rows [expr {$core_rows - 8 * $macro_rows - [tcl::mathop::+ {*}$fixed]}]
+set minimum_rows [expr {int(ceil([tcl::mathop::+ {*}$minimum] / $row_height)) - [tcl::mathop::+ {*}$fixed]}]
 if {$free_rows < $minimum_rows} {
   utl::error FLW 904 [format "the macro stack leaves %d rows for channels and needs %d: re-plan the field" \
     $free_rows $minimum_rows]
@@ -51,6 +55,7 @@ foreach entry [lsort -real -decreasing -index 1 $remainders] {
   lset gaps [lindex $entry 0] [expr {[lindex $gaps [lindex $entry 0]] + 1}]
   incr left_over -1
 }
+set gaps [lmap gap $gaps extra $fixed {expr {$gap + $extra}}]
 foreach gap $gaps low $minimum {
   if {$gap * $row_height < $low} {
     utl::error FLW 905 "a channel came out below its minimum width: re-plan the field"
