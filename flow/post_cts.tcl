@@ -6,6 +6,8 @@ read_sdc $::env(TBD_FUNC_SDC)
 estimate_parasitics -placement
 source [file dirname [info script]]/clock_groups.tcl
 source [file dirname [info script]]/sram_clocks.tcl
+source [file dirname [info script]]/clock_fanout.tcl
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
