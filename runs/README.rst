@@ -212,8 +212,9 @@ Records:
   change that followed.
 - ``traceback-step.rst``: run P9, the traceback step kept inside the macro field, which
   brings placed clk_core timing within its target.
-- ``signoff.rst``: run S1, ``make signoff`` from a clean checkout, and the first sign-off
-  of run F4, with every check's result, the power beside the grid and the project's checks.
+- ``signoff.rst``: runs S2 and S1, ``make signoff`` from a clean checkout (S2 with the
+  wire-estimate correlation and the cells by kind), the ECO stage's first runs, and the
+  first sign-off of run F4, with every check's result, the power beside the grid and the project's checks.
 - ``routing.rst``: runs F1 and F3 to F9, global routing over the macro field, the channel
   regions, what global-route parasitics showed about wires and clocks that go round
   the macro rows, F5's clock trunk with a tree in each channel, F6's fanout trees split

@@ -1,3 +1,130 @@
+Sign-off from a clean checkout: run S2
+======================================
+
+``make signoff`` ran whole in a fresh clone at commit b2b7309 (RTL 0f80545, the flow of run
+F8), with ``build/`` empty and 14 threads; ``HOME`` was the machine's own. It took 3 h 15
+min, against 6 h 35 min for S1 on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis, floorplan, placement, clock tree
+     - 19 min
+   * - Global route with both repair rounds (0 overflow)
+     - 22 min
+   * - Detailed route to no violation (43 rounds), two antenna rounds (296 and 26 diodes)
+     - 1 h 29 min
+   * - Fill and final report
+     - 8 min
+   * - Hand-off views
+     - 10 min
+   * - ``signoff run signoff/tbd.toml`` (every group, ``-j 14``)
+     - 26 min
+   * - The project's checks (typical-corner drop 12 min, scan shift, clock trees, current
+       density, drop split, taps, floorplan, four-state)
+     - 38 min
+
+Global route repeated F8 to the last figure (-0.16 ns, TNS -0.22 ns, 5 endpoints after the
+second repair). The first detailed-route pass found the same 47,067 violations in 6 minutes
+(14 in F8's session), and the rounds came down as F8's did.
+
+Verdict::
+
+    SIGNOFF FAIL tbd (not signed off): 24 passed; failed: ir, record; open: drc, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+    signoff-run FAIL, ir-typical PASS, scan-shift PASS, clock-trees FAIL, current-density PASS,
+    ir-split FAIL, grid-taps PASS, floorplan-final PASS, four-state PASS: 6 passed, 3 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S2
+     - Cause
+   * - ir
+     - passes: 0.88% VDD, 0.89% VSS at the slow corner (231 mW); 0.87% at typical. It fails
+       only on the stale ``tbd:ir`` row of ``signoff/pending``
+     - the grid of the specification (20 um top straps, TopMetal1 pairs every fiftieth of
+       the width); S1 had 2.43% and 2.49%
+   * - record
+     - 4 of 23 figures moved past their tolerance (setup -2.51 against -10.67 ns, hold,
+       power at the slow corner, excepted endpoints)
+     - ``runs/signoff.csv`` still holds run F4's figures
+   * - lvs, antenna, routing, grid, power
+     - pass
+     -
+   * - drc
+     - NW.b1 1,040 markers along y = 592 and 1,798 um; NBL.c and NBL.d are gone
+     - the column gap (5 um) cured the seam at x = 800 um; the two back-to-back tiles still
+       abut (1.44 um), and their n-wells meet there
+   * - slack, func setup
+     - -2.51 ns slow, 1,460 of 48,040 endpoints, TNS -1,067 ns; typical and fast met
+     - line-buffer row-slot selects and threshold read selects into their multiplexers, on
+       weak fanout buffers whose routed load the estimates missed (below)
+   * - slack, shift
+     - setup -0.49 ns (register port ``hold_address`` to ``read_hold``); hold -0.95 ns
+       (``scan_in[1]`` to a metric read-data flop); output hold -0.62 ns (``scan_out[8]``)
+     - the register port's one-cycle read (mended in the RTL since); the scan ports'
+       hold is not repaired in the flow, whose SDC holds them false for hold in ``func``;
+       chain 8 ends on ``u_reset_sync_smp/second_stage``, clocked 1.5 ns before the mean
+   * - clocks
+     - port skew of ``clk_smp`` in shift 1.54 ns (limit 1.2), from the same chain end;
+       clock slew 108 ps
+     -
+   * - electrical
+     - slew 339 pins (worst 3.89 ns slow), capacitance 370 pins (worst 581 fF on a metric
+       read-data flop), fanout 1 (the east sample tap's root drives 32), SRAM ``A_DIN`` slew
+       at typical and fast (0.57 against 0.476 ns)
+     - long nets underdriven; the tree builder's root on a small tap
+
+The project's clock-tree check fails on the same fanout of 32 and passes every SRAM clock
+(clk_core 2.23 to 3.97 ns at slow, skew 1.74 ns). Current density passes at 55.5% (Metal5
+macro straps). The drop split fails its own consistency test: at the central channel its
+rebuilt resistances sum to 6.92 mV where the solver gives 8.30 mV (16.6% off, at most 10%).
+
+Wire estimates against extraction
+---------------------------------
+
+Global route saw -0.16 ns where the flow's own extraction of the routed database saw
+-1.75 ns and sign-off -2.51 ns. On 1,023 sampled nets of S2's final database, wire
+capacitance from the flow's extraction against the global-route estimate is 1.14 in all,
+0.75 at the median and 1.33 on nets over 50 fF. A fit of extracted capacitance to routed
+length per layer (563 nets) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform estimate (pF/um)
+     - Fitted to extraction (pF/um)
+   * - Metal2
+     - 1.69e-4
+     - 1.51e-4
+   * - Metal3
+     - 1.83e-4
+     - 2.01e-4
+   * - Metal4
+     - 1.66e-4
+     - 1.81e-4
+   * - Metal5
+     - 0.86e-4
+     - 2.01e-4
+
+Metal5 carries a quarter of the long wires at less than half its capacitance, so repair on
+the estimates left those nets' drivers too small. On the worst path the row-slot flop drives
+391 fF at 1.24 ns of slew and the ``sg13g2_buf_1`` fanout buffers after it up to 286 fF at
+1.8 ns. ``flow/layer_rc.tcl`` now gives every stage the fitted values, 11% up at the slow
+corner and down at the fast one, as sign-off's RC corners are.
+
+``s2-final.png`` is the layout of S2's final database. Placed cells by kind (final report): 58,107 combinational, 15,409 sequential, 12,923
+timing-repair buffers (9,208 of them from repair at placement for slew, capacitance and the
+fanout limit of 8, 2,286 hold buffers after the tree), 8,610 other buffers (fanout trees),
+5,985 inverters, 5,568 clock buffers, 736 clock inverters, 40 clock gates and 1,539
+antenna diodes: 108,917 in all, with 16 macros and 281,350 fill cells.
+
 Sign-off from a clean checkout: run S1
 ======================================
 
