@@ -194,6 +194,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0
      - not run
      - 80,908 / 4.12
+   * - S2
+     - 0f80545
+     - ``make signoff`` from a clean checkout at b2b7309, the flow of F8 (``signoff.rst``)
+     - -2.51 at sign-off (flow's extraction -1.75, global route -0.16)
+     - -1,067 at sign-off
+     - +0.02 func, -0.95 shift (scan port) at sign-off
+     - 0
+     - 0 router violations; sign-off DRC 1,040 NW.b1 at the tile seams
+     - 80,892 / 4.12
    * - F9
      - 0f80545
      - global route with two repair rounds, target density 0.46 (not taken)
