@@ -445,3 +445,12 @@ These figures are derived here or taken from the run records, which name the run
   the typical corner's current the estimate puts the Metal4 macro pins highest, at 62% of
   the LEF's DC limit, and Metal5 at 48%. These are estimates from S1's split, not solver
   runs.
+* Measured on this grid (run S2, 231 mW at the slow corner): the worst cell drops 9.46 mV
+  on VDD and 9.60 mV on VSS at the slow corner (0.88% and 0.89%), and 10.4 mV (0.87%) at
+  the typical corner, against the estimate's 11.1 mV. The split at VDD's worst cell, an
+  output buffer at the east edge, is 1.28 mV in TopMetal2 from the tap, 1.96 mV in
+  TopVia2, 2.10 mV in TopMetal1, 2.53 mV in the stack down to the rail and 0.73 mV in the
+  rail (8.61 of the solver's 9.46 mV). At 1.25 times the typical corner's current the
+  highest densities are 55.5% in the Metal5 macro straps, 34.8% in the macros' Metal4
+  pins, 34.7% in the Metal1 rails, 24.2% in TopMetal1, 7.9% in TopMetal2, and at most
+  14% in any via.
