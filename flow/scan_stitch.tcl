@@ -76,10 +76,12 @@ proc chain_order {instances} {
   set order [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] 1] \
                [serpentine [lrange $sorted $half end] -1]]
 
-  # a synchronizer's first stage never ends a chain: shift mode would expose its
-  # metastable capture straight at scan_out
+  # A synchronizer's first stage never ends a chain, since shift mode would expose its
+  # metastable capture straight at scan_out. No other synchronizer stage ends one either:
+  # they sit by their clock's port, and chain 8 ending on the clk_smp reset synchronizer
+  # (run S2) put scan_out[8] on a register clocked 1.5 ns before the port registers' mean.
   for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
-    if {![string match *first_stage* [[lindex $order $last] getName]]} break
+    if {![string match *_stage* [[lindex $order $last] getName]]} break
   }
   set tail [lindex $order $last]
   return [concat [lreplace $order $last $last] [list $tail]]
