@@ -116,6 +116,10 @@ if {$::env(ECO_STEP) eq "extract"} {
   utl::report "ECO EXTRACT DONE"
   exit
 }
+# New nets take placement estimates, the rest the extraction. Without an estimate the
+# resizer falls back to wire-load models (EST-0027), and the first ECO on S2 sized its
+# fanout buffers for almost no wire: one sg13g2_buf_1 came to drive 0.60 pF when routed.
+estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # STATE BEFORE THE REPAIR
