@@ -125,6 +125,52 @@ fanout limit of 8, 2,286 hold buffers after the tree), 8,610 other buffers (fano
 5,985 inverters, 5,568 clock buffers, 736 clock inverters, 40 clock gates and 1,539
 antenna diodes: 108,917 in all, with 16 macros and 281,350 fill cells.
 
+ECO stage on S2's routed database: runs E1 to E3
+===============================================
+
+``make eco`` (``flow/eco.tcl``) ran on S2's ``5_route.odb`` on 10 threads, each time into a
+variant of its own, beside S2's sign-off. It extracts the routed database in one session
+(OpenRCX rewrites the wires that it reads, and the router then stops on them with DRT-1010),
+then in a second session reads that SPEF, repairs, legalises the changed cells alone,
+routes the changed nets again and repairs antennas. The figures are the flow's own, on its
+nominal extraction rules; sign-off times the slow corner on maximum RC.
+
+E1 changed 374 cells and routed 1,752 nets again to no violation, but its antenna repair
+(69 nets) stopped the router: the incremental global route had ended with congestion, and
+its guides were refused (DRT-0352, input route guides are congested). The antenna repair
+now allows congestion.
+
+E2 ran through, in 58 minutes of which the router took 40 (four calls, each with 7.5
+minutes of pin access, for the repair and three antenna rounds of 64, 10 and 1 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner
+     - Before (S2 as routed)
+     - After E2
+   * - Setup WNS / TNS
+     - -1.75 / -409 ns
+     - -3.11 / -243 ns
+   * - Setup endpoints missing
+     - 802
+     - 448
+   * - Slew / capacitance / fanout violations
+     - 162 / 199 / 58
+     - 122 / 123 / 19
+   * - Hold WNS (fast corner)
+     - +0.03 ns
+     - +0.09 ns
+   * - Cells added / resized
+     -
+     - 369 (190 buffers, 174 hold delay cells) / 456
+
+The worst path got worse: the repair split a row-slot select with a new ``sg13g2_buf_1``
+(``fanout15877``), which once routed drives 0.60 pF at 3.8 ns of slew. No estimate had
+been made in the repair session, so the resizer sized its new nets on wire-load models
+(EST-0027). The stage now makes placement estimates before it reads the SPEF, so that only
+the nets it adds are estimated. E3 is that run.
+
 Sign-off from a clean checkout: run S1
 ======================================
 

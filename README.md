@@ -88,13 +88,17 @@ Open (each miss stands in `signoff/pending` with its figure):
   capacitances fitted to S2's extraction (`flow/layer_rc.tcl`), and `make eco`
   repairs on the extracted routed database; neither has yet been through sign-off.
 - The ECO stage (`make eco`, `flow/eco.tcl`) is part of `make signoff` but has not yet
-  completed on a full run. Its first run on S2's database stopped at the router after its
-  antenna repair (DRT-0352, congested guides), and the stage now repairs antennas with
-  congestion allowed.
+  run inside a full `make signoff`. On S2's database (runs E1 to E3 in `runs/signoff.rst`)
+  its first run stopped at the router after antenna repair (congested guides), and its
+  second cut the failing endpoints from 802 to 448 and the slew, capacitance and fanout
+  misses by a third or more, but left a worse WNS (-3.11 ns against -1.75 ns on the flow's
+  extraction), because its new buffers were sized without a wire estimate. Both causes are
+  mended in the script.
 - Shift-mode hold at the scan ports (-0.95 ns in, -0.62 ns out) and `clk_smp` port skew
-  (1.54 ns). The flow's SDC holds the scan ports false for hold, so no repair sees them,
-  and chain 8 ends on the `clk_smp` reset synchronizer's second stage, clocked 1.5 ns
-  before the mean.
+  (1.54 ns), run S2. The functional SDC holds the scan ports false for hold, so no repair
+  saw them, and chain 8 ended on the `clk_smp` reset synchronizer's second stage, clocked
+  1.5 ns before the mean. The flow now gives repair the shift mode's minimum delays at
+  the scan ports (`flow/scan_port_hold.tcl`) and ends no chain on a synchronizer.
 - DRC: NW.b1 along the two tile seams of the macro field (run S2). One cut row now parts
   the back-to-back macros (5.22 um), not yet checked by a routed run.
 - Electrical limits on long nets (339 slew, 370 capacitance) and SRAM `A_DIN` slew at the
@@ -103,8 +107,10 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The drop split by layer (`scripts/ir_split.py`) fails its own consistency test on S2
   (16.6% off the solver at the central channel, 10% allowed), so its split is not trusted
   there; signoff's drop itself passes.
-- The changes since S2 (RTL release stages and register port, wire estimates, ECO stage,
-  clock fanout split, tile seams) are not yet through a full run.
+- The changes since S2 are not yet through a full run: the RTL's release stages and
+  register port, the fitted wire estimates, the ECO stage, the clock fanout split after
+  the tree, the cut row at the tile seams, the scan ports' hold in repair and the scan
+  chains' ends away from the synchronizers.
 - The input stage's backpointer write mask drives 520 macro pins in both backpointer
   channels, and each gated line-buffer clock spans the whole window. Neither is among
   S2's failing paths.
