@@ -26,8 +26,6 @@ export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slo
 export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
-# wire estimates fitted to the routed field's extraction, at sign-off's RC corners
-export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 
 # SYNTHESIS
 # flops leave synthesis as scan flops

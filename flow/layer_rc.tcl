@@ -4,7 +4,10 @@
 # heavier than their global-route estimate, so repair left them underdriven. Metal3 to Metal5
 # take the capacitance fitted to S2's extraction, Metal2 and the resistances stay the
 # platform's. Sign-off times the slow corner on maximum RC and the fast corner on minimum
-# RC, about 11% from nominal each way, and so do these estimates.
+# RC, about 11% from nominal each way, and so do these estimates. The flow takes them when
+# make is given LAYER_PARASITICS_FILE=flow/layer_rc.tcl. Run F10 did so, and its repair on
+# global-route parasitics stalled at -4.89 ns on lane-to-metric write data, which S2 met, so
+# they are not the default until that is understood.
 foreach {corner scale} {slow 1.11 fast 0.89} {
   set_layer_rc -corner $corner -layer Metal1 -resistance [expr {8.54576e-3 * $scale}] -capacitance 1e-10
   set_layer_rc -corner $corner -layer Metal2 -resistance [expr {2.53519e-3 * $scale}] -capacitance [expr {1.69121e-4 * $scale}]
