@@ -503,3 +503,23 @@ The cells spread, but every net that crosses the window gets longer, so the trac
 rose rather than fell, and setup lost 0.28 ns. S2's detailed route also needed only an
 hour on this machine (run S2, in the sign-off records), so the congestion that F9 was meant to relieve no longer
 costs much run time. F9 is not taken into the flow, and the 0.55 target stays.
+
+F10
+---
+
+F10 is the RTL with the release stages and the register port's access registers (commit
+72a5f1c), the cut row at the tile seams, and the wire capacitances fitted to S2's
+extraction in every stage (``LAYER_PARASITICS_FILE=flow/layer_rc.tcl``: Metal3 to Metal5
+at the extracted values, all 11% up at the slow corner). It ran on 4 threads beside S2's
+sign-off and the ECO runs.
+
+Placement repair inserted 9,774 buffers (S2: 9,208). After the tree, repair left -1.13 ns
+on 639 endpoints, where S2 had met (+0.003 ns), with 2,048 hold buffers (S2: 2,286). On
+global-route parasitics repair_design fixed 299 slew, 66 fanout and 219 capacitance
+violations, and repair_timing then stalled at -4.89 ns on the write data of metric bank 1
+(a lane's ``metric_q`` through three ``wire`` buffers to macro ``A_DIN[25]``), with 1,475
+endpoints failing; it had not finished after an hour, and the run was stopped there.
+The same pin has +5.65 ns on placement estimates after the tree, and S2's routed
+sign-off met it. Either the fitted values overstate these nets at global route, where the
+route's layers are assigned, or the routes go round the macro rows; which one is not yet
+known, so the fitted values stay an option.

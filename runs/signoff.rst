@@ -116,8 +116,9 @@ length per layer (563 nets) gives:
 Metal5 carries a quarter of the long wires at less than half its capacitance, so repair on
 the estimates left those nets' drivers too small. On the worst path the row-slot flop drives
 391 fF at 1.24 ns of slew and the ``sg13g2_buf_1`` fanout buffers after it up to 286 fF at
-1.8 ns. ``flow/layer_rc.tcl`` now gives every stage the fitted values, 11% up at the slow
-corner and down at the fast one, as sign-off's RC corners are.
+1.8 ns. ``flow/layer_rc.tcl`` gives the fitted values, 11% up at the slow corner and down
+at the fast one, as sign-off's RC corners are. Run F10 took them into every stage
+(``routing.rst``), and they are an option of the flow until its result is understood.
 
 ``s2-final.png`` is the layout of S2's final database. Placed cells by kind (final report): 58,107 combinational, 15,409 sequential, 12,923
 timing-repair buffers (9,208 of them from repair at placement for slew, capacitance and the

@@ -84,9 +84,10 @@ Open (each miss stands in `signoff/pending` with its figure):
 
 - Setup in `func` at the slow corner (-2.51 ns, run S2). Long nets came out a third
   heavier in extraction than in the global-route estimate, most on Metal5, whose
-  platform capacitance is half the extracted one. The flow now estimates with
-  capacitances fitted to S2's extraction (`flow/layer_rc.tcl`), and `make eco`
-  repairs on the extracted routed database; neither has yet been through sign-off.
+  platform capacitance is half the extracted one. Capacitances fitted to S2's extraction
+  (`flow/layer_rc.tcl`) are an option of the flow: run F10 with them stalled in
+  global-route repair at -4.89 ns on paths that S2 met, so they are not the default.
+  `make eco` repairs on the extracted routed database instead.
 - The ECO stage (`make eco`, `flow/eco.tcl`) is part of `make signoff` but has not yet
   run inside a full `make signoff`. On S2's database (runs E1 to E3 in `runs/signoff.rst`)
   its first run stopped at the router after antenna repair (congested guides), and its
