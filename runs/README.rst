@@ -4,7 +4,7 @@ Run records
 Runs P1 to P9 are flow runs of ``tbd`` to placement, read at the slow corner with ideal
 clocks and wires estimated from placement by ``make report-placed`` (P7 to P9 by
 ``make place-repair``); their hold is the fast corner's estimate before any hold repair.
-Runs F1 and F3 to F9 are flow runs towards ``make final``; their timing is given after the repair
+Runs F1 and F3 to F10 are flow runs towards ``make final``; their timing is given after the repair
 that follows the clock tree (propagated clocks, placement estimates) and, where reached,
 on global-route parasitics. Overflow is the global router's final count. The RTL commit is the RTL
 that the run synthesized; the flow settings of each run are given in the record. Cells and area are from
@@ -213,6 +213,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - not run
      - 80,908 / 4.12
 
+   * - F10
+     - 72a5f1c
+     - global route with fitted wire estimates (option, not taken); stopped in repair
+     - -1.13 after the tree, -4.89 during global-route repair
+     - -216 after the tree
+     - +0.10 after the tree
+     - 0
+     - not run
+     - 80,892 / 4.12
 Records:
 
 - ``first-synthesis.rst``: cell count, area and outline at the first synthesis, and the
@@ -224,8 +233,8 @@ Records:
 - ``signoff.rst``: runs S2 and S1, ``make signoff`` from a clean checkout (S2 with the
   wire-estimate correlation and the cells by kind), the ECO stage's first runs, and the
   first sign-off of run F4, with every check's result, the power beside the grid and the project's checks.
-- ``routing.rst``: runs F1 and F3 to F9, global routing over the macro field, the channel
+- ``routing.rst``: runs F1 and F3 to F10, global routing over the macro field, the channel
   regions, what global-route parasitics showed about wires and clocks that go round
   the macro rows, F5's clock trunk with a tree in each channel, F6's fanout trees split
   the same way, F7's fixed outline and repair on global-route parasitics, F8's load
-  bus at the channel mouths and second repair round, and F9's lower placement density.
+  bus at the channel mouths and second repair round, F9's lower placement density and F10's fitted wire estimates.
