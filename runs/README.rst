@@ -221,7 +221,8 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - +0.10 after the tree
      - 0
      - not run
-     - 80,892 / 4.12
+     - 81,019 / 4.13
+
 Records:
 
 - ``first-synthesis.rst``: cell count, area and outline at the first synthesis, and the
