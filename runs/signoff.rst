@@ -172,6 +172,36 @@ been made in the repair session, so the resizer sized its new nets on wire-load 
 (EST-0027). The stage now makes placement estimates before it reads the SPEF, so that only
 the nets it adds are estimated. E3 is that run.
 
+Sign-off on E2's final database (``signoff run signoff/tbd.toml -D variant=eco -j 8`` in a
+checkout of b2b7309, 25 minutes) shows the ECO's database whole and legal: LVS, antennas,
+routing and the grid pass (drop 0.90%), and DRC has S2's 1,040 seam markers and nothing
+new. Against S2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, slow corner
+     - S2
+     - E2
+   * - func setup WNS / TNS
+     - -2.51 / -1,067 ns
+     - -4.03 / -703 ns
+   * - Endpoints missing
+     - 1,460
+     - 1,200
+   * - Slew / capacitance pins over
+     - 339 / 370
+     - 207 / 291
+   * - SRAM ``A_DIN`` slew pins over at typical
+     - 6
+     - 15
+   * - shift hold at ``scan_in[1]``
+     - -0.95 ns
+     - -0.91 ns
+
+The worst slew is now at antenna diodes on the new buffers' nets (4.5 ns), and the worst
+capacitance at ``fanout15877`` (676 fF).
+
 Sign-off from a clean checkout: run S1
 ======================================
 
