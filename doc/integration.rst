@@ -301,7 +301,10 @@ includes the delay of the SDC's driving cell (``sg13g2_buf_4``) into the clock p
 measure it in one OpenROAD session per corner, since a session with several corners mixes
 their latencies. The figures below are from run S2 after the clock tree
 (``4_cts.odb``, parasitics estimated from placement, functional mode). The shift mode gives
-the same. They will be replaced by the routed run's figures.
+the same. On S2's routed database sign-off measures the mean arrivals at 2.749, 1.743 and
+1.189 ns for ``clk_core`` (slow, typical, fast), 2.057, 1.335 and 0.927 ns for ``clk_smp``,
+and 1.476, 0.937 and 0.643 ns for ``clk_reg``; the boundary SDC of a routed release run
+takes its own.
 
 .. list-table::
    :header-rows: 1
