@@ -202,6 +202,38 @@ new. Against S2:
 The worst slew is now at antenna diodes on the new buffers' nets (4.5 ns), and the worst
 capacitance at ``fanout15877`` (676 fF).
 
+E3, with the new nets estimated from placement, added 399 cells (202 buffers from
+repair_design, 26 from repair_timing, 175 hold delay cells), resized 438, removed 22 and
+routed 1,746 nets again; two antenna rounds followed. No EST-0027 warning remained. On the
+flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, flow's extraction
+     - S2 as routed
+     - E2
+     - E3
+   * - Setup WNS / TNS
+     - -1.75 / -409 ns
+     - -3.11 / -243 ns
+     - -1.44 / -55 ns
+   * - Setup endpoints missing
+     - 802
+     - 448
+     - 158
+   * - Slew / capacitance / fanout violations
+     - 162 / 199 / 58
+     - 122 / 123 / 19
+     - 23 / 89 / 22
+   * - Hold WNS (fast corner)
+     - +0.03 ns
+     - +0.09 ns
+     - +0.09 ns
+
+E3 is not yet signed off. One round leaves -1.44 ns: the repair reached -0.37 ns on its
+estimates, and the routes came out longer than the placement estimate of the new nets.
+
 Sign-off from a clean checkout: run S1
 ======================================
 
