@@ -231,8 +231,8 @@ flow's extraction:
      - +0.09 ns
      - +0.09 ns
 
-E3 is not yet signed off. One round leaves -1.44 ns: the repair reached -0.37 ns on its
-estimates, and the routes came out longer than the placement estimate of the new nets.
+E3 is not yet signed off. The repair reached -0.37 ns on its own estimates and the routed
+result is -1.44 ns; where that gap comes from has not been traced.
 
 Sign-off from a clean checkout: run S1
 ======================================
