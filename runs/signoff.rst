@@ -231,8 +231,13 @@ flow's extraction:
      - +0.09 ns
      - +0.09 ns
 
-E3 is not yet signed off. The repair reached -0.37 ns on its own estimates and the routed
-result is -1.44 ns; where that gap comes from has not been traced.
+The repair reached -0.37 ns on its own estimates and the routed result is -1.44 ns; where
+that gap comes from has not been traced. Sign-off on E3's final database (``-j 14``, 25
+minutes) ends as S2 and E2 did, with 24 checks passing (LVS, antennas, routing, grid, drop
+0.90%), but func setup is -2.17 ns at the slow corner (S2 -2.51, E2 -4.03), slew is over on
+105 pins (S2 339) and capacitance on 229 (S2 370). DRC keeps the 1,040 seam markers, and
+the shift-mode scan-port hold (-0.91 ns) is unchanged, since E3 repairs the functional mode
+only.
 
 Sign-off from a clean checkout: run S1
 ======================================

@@ -95,8 +95,8 @@ Open (each miss stands in `signoff/pending` with its figure):
   misses by a third or more, but left a worse WNS (-3.11 ns against -1.75 ns on the flow's
   extraction), because its new buffers were sized without a wire estimate. Both causes are
   mended in the script, and the third run (E3) took the flow's own figures from -1.75 to
-  -1.44 ns, TNS from -409 to -55 ns and the slew misses from 162 to 23; E3 is not yet
-  signed off.
+  -1.44 ns, TNS from -409 to -55 ns and the slew misses from 162 to 23. Sign-off on E3
+  gives -2.17 ns (S2 -2.51 ns), 105 slew and 229 capacitance pins over.
 - Shift-mode hold at the scan ports (-0.95 ns in, -0.62 ns out) and `clk_smp` port skew
   (1.54 ns), run S2. The functional SDC holds the scan ports false for hold, so no repair
   saw them, and chain 8 ended on the `clk_smp` reset synchronizer's second stage, clocked
