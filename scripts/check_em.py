@@ -216,6 +216,7 @@ def net_for(path):
 
 # SEGMENTS
 worst = {}
+taps = []
 segments = 0
 in_cells = 0
 lost = []
@@ -226,6 +227,12 @@ for path in files:
     nets_read.add(net.getName())
     wires, vias, cells = supply_shapes(net)
     net_vias = []
+    # the net's pins are its taps: a tap's current is that of the segments that leave its pin
+    net_taps = [{"net": net.getName(), "layer": box.getTechLayer().getName(),
+                 "box": (box.xMin(), box.yMin(), box.xMax(), box.yMax()), "amperes": 0.0}
+                for port in net.getBTerms() for pin in port.getBPins() for box in pin.getBoxes()]
+    if not net_taps:
+        fail(f"{net.getName()} has no pins, so no tap feeds it")
     with open(path, newline="") as stream:
         rows = csv.reader(stream)
         header = next(rows, None)
@@ -239,6 +246,10 @@ for path in files:
             except (IndexError, ValueError):
                 fail(f"{path}:{number}: unread line {','.join(row)[:80]}")
             segments += 1
+            for tap in net_taps:
+                if (first == tap["layer"] and inside((x0, y0), tap["box"])) != \
+                        (second == tap["layer"] and inside((x1, y1), tap["box"])):
+                    tap["amperes"] += amperes
             if first == second:
                 if first not in limits:
                     fail(f"{path}:{number}: {first} has no DCCURRENTDENSITY in the LEF")
@@ -261,7 +272,7 @@ for path in files:
                 where = f"{x0 / units:.2f},{y0 / units:.2f} to {x1 / units:.2f},{y1 / units:.2f}, {width_um:g} um wide"
                 key = first if None in owners else f"{first} (macro pins)"
                 if ratio > worst.get(key, (-1,))[0]:
-                    worst[key] = (ratio, where, net.getName())
+                    worst[key] = (ratio, where, net.getName(), amperes)
             else:
                 pair = tuple(sorted((first, second)))
                 # The solver joins a via to nearby nodes of both layers, which need not lie inside it.
@@ -280,6 +291,10 @@ for path in files:
                 via = min(found.values(), key=lambda entry: entry[0])[1]
                 via["amperes"] += amperes
                 net_vias.append(via)
+    for tap in net_taps:
+        if tap["amperes"] <= 0:
+            fail(f"no current leaves the {net.getName()} tap at {tap['box'][0] / units:.2f},{tap['box'][1] / units:.2f}")
+    taps += net_taps
     for via in net_vias:
         layer = via["layer"]
         if layer not in limits:
@@ -287,7 +302,7 @@ for path in files:
         ratio = MARGIN * via["amperes"] * 1e3 / (limits[layer][1] * via["cuts"])
         where = f"{via['at'][0] / units:.2f},{via['at'][1] / units:.2f}, {via['cuts']} cuts"
         if ratio > worst.get(layer, (-1,))[0]:
-            worst[layer] = (ratio, where, net.getName())
+            worst[layer] = (ratio, where, net.getName(), via["amperes"])
 
 # VERDICT
 supplies = {net.getName() for net in block.getNets()
@@ -302,12 +317,19 @@ if not segments:
 print(f"{MARK}limits: DCCURRENTDENSITY AVERAGE of {tech_lef().name}, per um of width and per cut; "
       "the LEF names no temperature, so its figures are taken as the 125 C limits")
 order = {layer.getName(): layer.getNumber() for layer in tech.getDB().getTech().getLayers()}
+for tap in sorted(taps, key=lambda tap: (tap["net"], tap["box"][1], tap["box"][0])):
+    box = tap["box"]
+    print(f"{MARK}tap {tap['net']:4s} {tap['layer']} x {box[0] / units:8.2f} to {box[2] / units:8.2f}, "
+          f"y {box[1] / units:8.2f} to {box[3] / units:8.2f} um: {1e3 * tap['amperes']:7.2f} mA "
+          f"({1e3 * MARGIN * tap['amperes']:.2f} mA at {MARGIN} times)")
+for net_name in sorted(nets_read):
+    print(f"{MARK}{net_name}: {1e3 * sum(t['amperes'] for t in taps if t['net'] == net_name):.2f} mA from its taps")
 over = []
 for key in sorted(worst, key=lambda name: (order.get(name.split()[0], 0), name)):
-    ratio, where, net_name = worst[key]
+    ratio, where, net_name, amperes = worst[key]
     kind, limit = limits[key.split()[0]]
     unit = "mA/um" if kind == "ROUTING" else "mA/cut"
-    print(f"{MARK}{key:20s} {100 * ratio:7.2f}% of {limit:g} {unit}  {net_name} at {where}")
+    print(f"{MARK}{key:20s} {100 * ratio:7.2f}% of {limit:g} {unit}  {net_name} {1e3 * MARGIN * amperes:7.3f} mA at {where}")
     if ratio > SHARE:
         over.append((ratio, key))
 

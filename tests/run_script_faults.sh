@@ -37,6 +37,8 @@ expect 1 "rpt_valid is x" python3 scripts/four_state_sim.py $cases/four_state/br
 expect 0 "check_em PASS" python3 scripts/check_em.py $cases/check_em/grid.def $cases/check_em/within
 expect 1 "Metal5 reaches 78.1% of the LEF limit" \
   python3 scripts/check_em.py $cases/check_em/grid.def $cases/check_em/over
+expect 1 "no current leaves the VDD tap at 95.00,49.00" \
+  python3 scripts/check_em.py $cases/check_em/grid.def $cases/check_em/no_tap_current
 
 # CLOCK REPORT
 clock_case() {

@@ -11,6 +11,10 @@ VIAS 1 ;
   + RECT TopVia1 ( 290 -210 ) ( 710 210 )
   + RECT TopMetal1 ( -1000 -1000 ) ( 1000 1000 ) ;
 END VIAS
+PINS 1 ;
+- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+  + LAYER TopMetal1 ( -2500 -1000 ) ( 2500 1000 ) + FIXED ( 97500 50000 ) N ;
+END PINS
 SPECIALNETS 1 ;
 - VDD
   + ROUTED Metal5 2000 + SHAPE STRIPE ( 10000 0 ) ( 10000 100000 )
