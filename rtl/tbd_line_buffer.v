@@ -244,19 +244,22 @@ module tbd_line_buffer (
         wire [5:0]   sum = {1'b0, center_next} + offset;
         wire [4:0]   row_slot_next = sum[5] ? sum[4:0] + 5'd20 : (sum[4:0] >= 5'd20) ? sum[4:0] - 5'd20 : sum[4:0];
         wire [10:0]  position = {2'b00, next_row} + {{5{offset[5]}}, offset};
-        reg  [4:0]   row_slot;       // slot of the row for the beat in the input register
         reg          in_range;
 
         always @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
-            row_slot <= 5'd0;
             in_range <= 1'b0;
           end else begin
-            row_slot <= row_slot_next;
             in_range <= (position[10:9] == 2'b00);
           end
         end
 
+        // The slot of the row for the beat in the input register is held once for each
+        // group of multiplexers that it selects (row_slot_copy): bit 0 once for each pair
+        // of slots, bit 1 once for each four, bit 2 once for each eight. One register for
+        // each bit spanned the line buffer and reached its 480 multiplexers through nine
+        // buffers (run E3, -2.17 ns). The copies take equal inputs, and the keep attribute
+        // and the synthesis script stop synthesis from merging them.
         wire [479:0] pick_two;        // slots 2j and 2j+1
         wire [239:0] pick_four;       // slots 4j to 4j+3
         wire [143:0] pick_eight;      // slots 0-7, 8-15, 16-19
@@ -264,17 +267,45 @@ module tbd_line_buffer (
 
         // A binary tree on the slot number, so that synthesis keeps it as muxes
         for (pair = 0; pair < 10; pair = pair + 1) begin : gen_two
-          assign pick_two[48*pair+47:48*pair] = row_slot[0] ? window_column[2*pair+1][16*lane+47:16*lane] : window_column[2*pair][16*lane+47:16*lane];
+          (* keep *) reg row_slot_copy;
+          always @(posedge clk or negedge rst_n) begin
+            if (!rst_n) row_slot_copy <= 1'b0;
+            else row_slot_copy <= row_slot_next[0];
+          end
+          assign pick_two[48*pair+47:48*pair] = row_slot_copy ? window_column[2*pair+1][16*lane+47:16*lane] : window_column[2*pair][16*lane+47:16*lane];
         end
         for (pair = 0; pair < 5; pair = pair + 1) begin : gen_four
-          assign pick_four[48*pair+47:48*pair] = row_slot[1] ? pick_two[96*pair+95:96*pair+48] : pick_two[96*pair+47:96*pair];
+          (* keep *) reg row_slot_copy;
+          always @(posedge clk or negedge rst_n) begin
+            if (!rst_n) row_slot_copy <= 1'b0;
+            else row_slot_copy <= row_slot_next[1];
+          end
+          assign pick_four[48*pair+47:48*pair] = row_slot_copy ? pick_two[96*pair+95:96*pair+48] : pick_two[96*pair+47:96*pair];
         end
-        assign pick_eight[47:0] = row_slot[2] ? pick_four[95:48] : pick_four[47:0];
-        assign pick_eight[95:48] = row_slot[2] ? pick_four[191:144] : pick_four[143:96];
+        for (pair = 0; pair < 2; pair = pair + 1) begin : gen_eight
+          (* keep *) reg row_slot_copy;
+          always @(posedge clk or negedge rst_n) begin
+            if (!rst_n) row_slot_copy <= 1'b0;
+            else row_slot_copy <= row_slot_next[2];
+          end
+          assign pick_eight[48*pair+47:48*pair] = row_slot_copy ? pick_four[96*pair+95:96*pair+48] : pick_four[96*pair+47:96*pair];
+        end
         assign pick_eight[143:96] = pick_four[239:192];
-        assign pick_sixteen = row_slot[3] ? pick_eight[95:48] : pick_eight[47:0];
 
-        assign window_metric[48*row+47:48*row] = row_slot[4] ? pick_eight[143:96] : pick_sixteen;
+        (* keep *) reg row_slot_sixteen;
+        (* keep *) reg row_slot_window;
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            row_slot_sixteen <= 1'b0;
+            row_slot_window <= 1'b0;
+          end else begin
+            row_slot_sixteen <= row_slot_next[3];
+            row_slot_window <= row_slot_next[4];
+          end
+        end
+        assign pick_sixteen = row_slot_sixteen ? pick_eight[95:48] : pick_eight[47:0];
+
+        assign window_metric[48*row+47:48*row] = row_slot_window ? pick_eight[143:96] : pick_sixteen;
         assign window_valid[3*row+2:3*row] = {3{in_range & ~beat_dwell}};
       end
 
