@@ -231,6 +231,112 @@ Scan and test modes
 * ``scan_in`` and ``scan_out`` are timed at 18 ns in shift. ``scan_out`` is 0 in the RTL
   and is driven by the chains once scan is inserted.
 
+Supplies
+--------
+
+One supply pair, ``VDD`` and ``VSS`` at 1.2 V (1.08 V at the slow corner), for the cells and
+the SRAMs alike. The block's only supply pins are ten taps on TopMetal2, each 52 x 10 um at
+the die edge. The chip's grid joins the block there and nowhere else: the LEF obstructs
+every layer up to TopMetal2 over the rest of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Edge
+     - x (um)
+     - Current, slow corner (mA)
+     - Current, typical corner (mA)
+   * - ``VDD``
+     - north
+     - 321.80 to 373.80
+     - 43.6
+     - 48.0
+   * - ``VSS``
+     - north
+     - 1,017.40 to 1,069.40
+     - 52.7
+     - 58.0
+   * - ``VDD``
+     - north
+     - 1,713.00 to 1,765.00
+     - 37.3
+     - 40.9
+   * - ``VSS``
+     - north
+     - 2,408.60 to 2,460.60
+     - 51.2
+     - 56.1
+   * - ``VDD``
+     - north
+     - 3,104.20 to 3,156.20
+     - 37.9
+     - 41.6
+   * - ``VSS``
+     - south
+     - 321.80 to 373.80
+     - 37.2
+     - 40.7
+   * - ``VDD``
+     - south
+     - 1,017.40 to 1,069.40
+     - 48.4
+     - 52.9
+   * - ``VSS``
+     - south
+     - 1,713.00 to 1,765.00
+     - 36.8
+     - 40.2
+   * - ``VDD``
+     - south
+     - 2,408.60 to 2,460.60
+     - 46.7
+     - 50.9
+   * - ``VSS``
+     - south
+     - 3,104.20 to 3,156.20
+     - 36.0
+     - 39.2
+
+The currents are those of sign-off's drop analysis on run S2's routed database with every
+tap held at the supply, at the peak workload's power (231 mW at the slow corner, 281 mW at
+the typical corner): 213.9 mA a rail at the slow corner and 234.2 mA at the typical corner,
+each tap's share given by ``scripts/check_em.py`` from the solver's currents. The chip's
+grid must carry 1.25 times these figures to each tap (at most 72.4 mA, at the north
+``VSS`` tap at 3/10 of the width), and the drop that the chip's grid adds up to each tap
+comes on top of the block's own. The block's own static drop is 0.88% (``VDD``) and 0.89% (``VSS``) at the slow corner in
+run S2, against the specification's 1.6%.
+
+Keep-outs
+---------
+
+* The LEF obstructs Metal1 to TopMetal2 over the whole block except at the pins, so the
+  chip routes no wire and no supply strap across it. The top's TopMetal2 straps meet the
+  taps at the north and south edges.
+* Signal pins: ``map_*`` on Metal2 along the north edge, ``reg_*``, the resets, the
+  clocks, ``test_*`` and ``scan_*`` on Metal2 along the south edge, ``rpt_*`` and
+  ``smp_out`` on Metal3 along the east edge, and ``smp_in`` on Metal3 and Metal5 along the
+  west edge. The chip's wires reach them from outside the block's outline.
+* The core starts 15.36 um (east and west) and 15.12 um (north and south) inside the die
+  edge, and the ring between them holds no cells, only the pins' wires and the grid. The
+  pins and the taps reach the outline itself, so a neighbour keeps the kit's metal spacing
+  from the outline on their layers.
+
+Known limits of the views
+-------------------------
+
+* Corners: the Liberty models and boundary SDC cover slow (1.08 V, 125 C), typical
+  (1.2 V, 25 C) and fast (1.32 V, -40 C) in functional mode. The shift mode has SDC only.
+* The SRAMs' timing and power come from the kit's models of the macro, which are
+  estimates; the macro has no silicon-correlated figures in the kit.
+* The kit's extraction rules hold one corner, so one SPEF serves all three timing
+  corners, with sign-off's 5% derate for on-chip variation.
+* The power and current figures are for the peak workload of the specification, simulated
+  on the netlist; the static drop does not include dynamic (switching) drop, and the solver
+  models no temperature rise of the metal.
+* Until the block reaches SIGNOFF PASS (see the README), the views carry the timing misses
+  that the README lists; a top that reads them sees those misses inside the block's arcs.
+
 Hand-off views
 --------------
 
