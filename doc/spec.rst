@@ -364,39 +364,190 @@ The central channel carries the sample bus alone from the west register across t
 Power grid
 ----------
 
-Metal1 follow-pin rails, Metal5 straps (over the macros too, crossing their Metal4 supply
-pins), TopMetal1 vertical and TopMetal2 horizontal straps. The supply pins are ten taps on
-TopMetal2: VDD, VSS, VDD, VSS, VDD on the north edge and VSS, VDD, VSS, VDD, VSS on the
-south edge, at 1/10, 3/10, 5/10, 7/10 and 9/10 of the width.
+The grid is derived from the power of the peak workload, with 25% margin. Its targets hold
+at the slow corner (1.08 V, 125 C): a static drop of at most 1.6% on each rail at the
+measured power (2% at 1.25 times), and a current density at 1.25 times of at most 70% of
+the technology LEF's DC limit on every wire and via. No decap cells are used. The figures
+below are from run S2 (its routed database and sign-off) unless a line names another run.
+
+Peak workload and its power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's ``workload`` test: eight maps of one dwell at full rate with no gap between
+them, every cell a clutter magnitude, thresholds at the 4% quantile of the metrics and at 0
+in two Dopplers, so that every lane finds candidates in every beat and the traceback starts
+one chain every two cycles; the tracker takes a report only every other cycle, so the report
+queue stays full; the sample bus carries new random data on every ``clk_smp`` edge.
+Sign-off's power check takes the activity of that test between its ``workload_from_ns`` and
+``workload_to_ns`` figures (59,568 to 76,626 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Power
+     - Current a rail
+     - Run
+   * - slow (1.08 V, 125 C)
+     - 231 mW (55.0 mW of it in the clock trees)
+     - 213.9 mA
+     - S2 sign-off
+   * - typical (1.2 V, 25 C)
+     - 281 mW
+     - 234.2 mA
+     - S2, drop check at the typical corner
+   * - fast (1.32 V, -40 C)
+     - not measured
+     - not measured
+     -
+
+The typical corner draws more current than the slow one, so the current density is judged
+on the typical corner's currents and the drop at both corners.
+
+Taps
+~~~~
+
+Ten taps on TopMetal2, each 52 x 10 um at the die edge: ``VDD``, ``VSS``, ``VDD``, ``VSS``,
+``VDD`` on the north edge and ``VSS``, ``VDD``, ``VSS``, ``VDD``, ``VSS`` on the south edge,
+at 1/10, 3/10, 5/10, 7/10 and 9/10 of the width (x from 321.80, 1,017.40, 1,713.00, 2,408.60
+and 3,104.20 um). They are the block's only supply pins, and sign-off's solver holds each at
+the supply. Each tap carries 36.0 to 52.7 mA at the slow corner and 39.2 to 58.0 mA at the
+typical corner; the integration notes list them one by one.
+
+Layers
+~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
+     - Direction
      - Width
      - Pitch
      - Where
+     - Worst wire's current at 1.25 times (typical corner)
    * - TopMetal2
+     - horizontal
      - 20 um, pairs 30 um apart
      - 130 um
      - whole core
+     - 25.3 mA
    * - TopMetal1
+     - vertical
      - 20 um, pairs 30 um apart
      - 69.56 um (a fiftieth of the die width)
      - whole core
+     - 72.5 mA (the feed from a tap)
    * - Metal5
+     - horizontal
      - 3 um
      - 15 um
-     - over the macros
+     - over the macros, crossing their Metal4 supply pins
+     - 3.33 mA
+   * - Metal4 (macro pins)
+     - vertical
+     - 2.81 um
+     - the macro's own
+     - inside the macros
+     - 1.96 mA
    * - Metal1
+     - horizontal
      - 0.44 um
      - every row
      - follow-pin rails
+     - 0.153 mA
 
-The grid is sized from the
-peak workload's power with 25% margin: static drop at most 1.6% at the measured power
-(2% at 1.25 times), and current density at 1.25 times at most 70% of the technology LEF's
-DC limit. No decap cells are used.
+Each Metal1 rail joins TopMetal1 by a stack of two cuts a level (Via1 to TopVia1) at each
+crossing; the macros' Metal5 straps join TopMetal1 by TopVia1 arrays, and TopMetal1 joins
+TopMetal2 by TopVia2 arrays of 100 cuts.
+
+The TopMetal1 pitch comes from run S1's grid, with 10 um top straps: its worst cell in the
+central channel dropped 26.2 mV (2.43%), and ``scripts/ir_split.py`` put 9.3 mV of that in a
+tap's feed into its strap, 5.9 mV in the rest of the top mesh, 9.6 mV in the two-cut stack
+from TopMetal1 to the rail and 0.9 mV in the rail. Wider top straps alone left each 42 ohm
+stack feeding a whole TopMetal1 pitch of rail (an estimated 16.9 mV on ``VDD`` and 18.3 mV
+on ``VSS``), so the TopMetal1 pairs stand at every fiftieth of the die width, which halves
+each stack's current and its span of rail (estimated 11.1 mV).
+
+Static drop
+~~~~~~~~~~~
+
+The solver's network is linear, so the drop at 1.25 times the power is 1.25 times the drop
+that sign-off measures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Corner
+     - Measured worst drop
+     - At 1.25 times
+     - Limit at 1.25 times
+   * - ``VDD``
+     - slow
+     - 9.46 mV (0.88%)
+     - 11.8 mV (1.09%)
+     - 21.6 mV (2%)
+   * - ``VSS``
+     - slow
+     - 9.60 mV (0.89%)
+     - 12.0 mV (1.11%)
+     - 21.6 mV (2%)
+   * - worse rail
+     - typical
+     - 10.4 mV (0.87%)
+     - 13.0 mV (1.08%)
+     - 24.0 mV (2%)
+
+Split by layer at ``VDD``'s worst cell (an output buffer at the east edge), at 1.25 times:
+1.60 mV in TopMetal2 from the tap, 2.45 mV in TopVia2, 2.63 mV in TopMetal1, 3.16 mV in the
+stack down to the rail and 0.91 mV in the rail (10.8 of the solver's 11.8 mV). At ``VSS``'s
+worst cell (a line-buffer fanout buffer in the lanes): 1.34, 2.55, 1.95 mV, 0.79 mV in Metal5,
+3.91 and 0.20 mV (10.7 of 12.0 mV). The split rebuilds each wire's resistance from the
+database and the solver's currents, and its totals fall short of the solver's drop by a
+median 0.87 mV over all cells; at the worst cell of the central channel it is 16.6% short, so
+``scripts/ir_split.py`` fails its own 10% agreement test and the split is an estimate, not a
+measurement (listed as open).
+
+Current density
+~~~~~~~~~~~~~~~
+
+At 1.25 times the typical corner's currents, against the technology LEF's
+``DCCURRENTDENSITY`` (taken as the 125 C limits, since the LEF names no temperature):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Worst wire or via
+     - Share of the LEF limit
+   * - Metal1
+     - 0.44 um rail, 0.153 mA
+     - 34.7% of 1 mA/um
+   * - Via1 to Via4
+     - two-cut stack, 0.110 mA
+     - 13.8% of 0.4 mA a cut
+   * - Metal4 (macro pins)
+     - 2.81 um, 1.96 mA
+     - 34.8% of 2 mA/um
+   * - Metal5
+     - 3 um strap beside a macro, 3.33 mA
+     - 55.5% of 2 mA/um
+   * - TopVia1
+     - 69 cuts, 8.83 mA
+     - 9.1% of 1.4 mA a cut
+   * - TopMetal1
+     - 20 um strap from a tap, 72.5 mA
+     - 24.2% of 15 mA/um
+   * - TopVia2
+     - 100 cuts under a tap, 72.4 mA
+     - 7.2% of 10 mA a cut
+   * - TopMetal2
+     - 20 um strap, 25.3 mA
+     - 7.9% of 16 mA/um
+
+The worst is Metal5 at 55.5%, within 70%. Sign-off's solver models no temperature rise of
+the metal, and the drop is static only.
 
 Sizes and margins
 -----------------
@@ -430,27 +581,3 @@ These figures are derived here or taken from the run records, which name the run
   height for the channels. In run P6 the backpointer pin channels are 130 um, the central
   channel 111 um and the metric pin channels 190 to 194 um, all above the plan's 80, 70
   and 120 um.
-* Power grid: the targets hold at the slow corner, so sign-off's drop check runs there,
-  and at the typical corner beside it. At 1.08 V the workload on run S1's routed netlist
-  draws 231 mW (about 214 mA), and 1.6% is 17.3 mV. On S1's grid, with 10 um top straps,
-  the worst cell in the central channel drops 26.2 mV (2.43%; 2.33% at the typical
-  corner). ``scripts/ir_split.py`` puts 9.3 mV of that in a tap's feed into its strap,
-  5.9 mV in the rest of the top mesh, 9.6 mV in the two-cut stack from TopMetal1 to the
-  rail and 0.9 mV in the rail.
-* With 20 um top straps alone we estimate 16.9 mV on VDD and 18.3 mV on VSS, because each
-  42 ohm stack still feeds a whole TopMetal1 pitch of rail. The TopMetal1 pairs therefore
-  stand at every fiftieth of the die width (69.56 um) over the whole core. This halves each
-  stack's current and its span of rail, for an estimated 11.1 mV (1.0%), with margin for
-  the metal's resistance at 125 C, which sign-off's solver does not model. At 1.25 times
-  the typical corner's current the estimate puts the Metal4 macro pins highest, at 62% of
-  the LEF's DC limit, and Metal5 at 48%. These are estimates from S1's split, not solver
-  runs.
-* Measured on this grid (run S2, 231 mW at the slow corner): the worst cell drops 9.46 mV
-  on VDD and 9.60 mV on VSS at the slow corner (0.88% and 0.89%), and 10.4 mV (0.87%) at
-  the typical corner, against the estimate's 11.1 mV. The split at VDD's worst cell, an
-  output buffer at the east edge, is 1.28 mV in TopMetal2 from the tap, 1.96 mV in
-  TopVia2, 2.10 mV in TopMetal1, 2.53 mV in the stack down to the rail and 0.73 mV in the
-  rail (8.61 of the solver's 9.46 mV). At 1.25 times the typical corner's current the
-  highest densities are 55.5% in the Metal5 macro straps, 34.8% in the macros' Metal4
-  pins, 34.7% in the Metal1 rails, 24.2% in TopMetal1, 7.9% in TopMetal2, and at most
-  14% in any via.
