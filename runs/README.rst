@@ -203,6 +203,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0
      - 0 router violations; sign-off DRC 1,040 NW.b1 at the tile seams
      - 80,892 / 4.12
+   * - S3
+     - 897538c
+     - ``make signoff`` from a clean checkout at efe2ee7 to the tree, then at 44735d8 from global route, with the ECO stage (``signoff.rst``)
+     - -2.49 at sign-off (ECO's extraction -2.04 before, -1.84 after; global route -0.42)
+     - -378.6 at sign-off
+     - func and shift met at sign-off
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 81,019 / 4.13
    * - F9
      - 0f80545
      - global route with two repair rounds, target density 0.46 (not taken)

@@ -1,3 +1,83 @@
+Sign-off from a clean checkout with the ECO stage: run S3
+==========================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit efe2ee7 (RTL 897538c:
+the release stages and the register port's access registers), with ``build/`` empty and
+14 threads. Synthesis to the clock tree took 19 minutes. Global route then stopped after
+26 minutes in the second repair round with ``[ERROR GRT-0229] Vertical edge usage exceeds
+the maximum allowed. (237, 280) usage=65535 limit=2800``: repair_timing ran inside an
+incremental routing session, and an edge's usage count went below zero. Commit 44735d8 runs
+repair_timing between sessions, as the flow's own first round does, and the same clone,
+pulled to 44735d8, went on from global route (the stages to the tree have the same inputs
+at both commits). From there to the sign-off verdict took 4 h 40 min: global route 32 min,
+detailed route to no violation about 2 h 10 min, the ECO stage, the final database and GDS,
+the views and ``signoff run`` (19 min). The project's own checks were still running when
+this record was written; those read are given below.
+
+Global route after the second repair round: WNS -0.42 ns, TNS -4.25 ns (S2 -0.16 ns). The
+ECO stage (``flow/eco.tcl``) on the routed database::
+
+    ECO before slow: setup WNS -2.043 ns, TNS -629.819 ns, hold WNS 0.072 ns
+    ECO before: setup violations 1141, hold violations 0
+    ECO before: slew violations 251, capacitance violations 237, fanout violations 50
+    ECO change: 640 instances added, 432 resized, 15 removed, 2310 nets routed again (5_4_eco_changes.rpt)
+    ECO route: 0 routing violations, 3 antenna repair rounds
+    ECO after slow: setup WNS -1.840 ns, TNS -67.041 ns, hold WNS 0.116 ns
+    ECO after: setup violations 233, hold violations 0
+    ECO after: slew violations 80, capacitance violations 87, fanout violations 26
+
+Verdict (with ``--record``, which wrote ``runs/signoff.csv``)::
+
+    SIGNOFF FAIL tbd (not signed off): 24 passed; failed: drc, record; open: slack, clocks,
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+``drc`` and ``record`` fail only because their pending rows remained while nothing failed
+under them: DRC now passes (the cut row at the tile seams cleared NW.b1), and the record is
+renewed. Both rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - S2
+     - S3
+   * - Setup, func, slow
+     - -2.51 ns, 1,460 endpoints, TNS -1,067 ns
+     - -2.49 ns, 999 of 48,258 endpoints, TNS -378.6 ns (row_slot[2] to metric_q)
+   * - Shift setup and hold, scan ports
+     - -0.49 ns setup; hold -0.95 ns in, -0.62 ns out
+     - met
+   * - ``clk_smp`` port skew, shift
+     - 1.54 ns
+     - 1.52 ns (limit 1.2), at the sample reset synchronizer's first stage
+   * - Clock slew
+     - 108 ps
+     - 246.55 ps at the typical corner on 8 line-buffer ``metric_q`` clock pins (limit 150)
+   * - Slew, capacitance (slow)
+     - 339, 370 pins over
+     - 154, 230 pins over; SRAM ``A_DIN`` slew 0.84 ns at typical (limit 0.476)
+   * - DRC
+     - 1,040 NW.b1 markers
+     - passes
+   * - LVS, antennas, routing
+     - pass
+     - pass
+   * - Static drop, slow / typical
+     - 0.88% and 0.89% / 0.87%
+     - 0.91% and 0.90% / 0.89% and 0.87% (235 mW slow, 286 mW typical)
+   * - Current density at 1.25 times
+     - 55.5% (Metal5)
+     - 55.7% (Metal5)
+   * - Own clock report
+     - fails (a root of fanout 32)
+     - passes (every SRAM clock in time, every clock net within a fanout of 8)
+
+The ECO's own extraction read -1.84 ns after repair, and sign-off read -2.49 ns on the same
+database; the gap between them was already seen in E3 and is not traced. The setup misses
+are the line buffer's row-slot selects; commit e8d5e1f holds the row slot once for each
+group of multiplexers, and that RTL is not yet routed. No layout picture was made of this
+run.
+
 Sign-off from a clean checkout: run S2
 ======================================
 
