@@ -11,22 +11,23 @@ backpointer subdwells).
 
 ![Layout of run S2's final database: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s2-final.png)
 
-The block is **not signed off**. The last complete `make signoff` from a clean checkout
-(run S2, commit b2b7309, RTL 0f80545) took 3 h 15 min on 14 threads and ended
-`SIGNOFF FAIL` with 24 checks passing, among them LVS, antennas, routing, the grid and
-its static drop (0.88% at the slow corner). Open are setup timing (-2.51 ns), the shift
-mode's scan-port hold, electrical limits on long nets, the clock fanout of one small tap,
-and DRC along the two tile seams of the macro field; `record` fails because
-`runs/signoff.csv` still holds run F4's figures. The causes and the flow changes made for
-them since are in `runs/signoff.rst`. Every miss stands in `signoff/pending` with its
-figure.
+The block is **not signed off**. The last complete sign-off is run S3 (`make signoff`
+from a clean checkout, RTL 897538c; stages to the clock tree at efe2ee7 and the rest at
+44735d8, whose only change is the global-route repair round). It ended `SIGNOFF FAIL` with
+24 checks passing, among them LVS, DRC, antennas, routing, the grid and its static drop
+(0.91% at the slow corner). Open are setup timing in `func` (-2.49 ns, 999 endpoints, the
+line buffer's row-slot selects), the `clk_smp` port skew in shift (1.52 ns), clock slew at
+the typical corner on eight line-buffer clock pins, and slew and capacitance on long nets;
+`drc` and `record` failed only on stale pending rows, now removed. The RTL change for the
+row-slot selects (e8d5e1f) is committed and has not been routed. Run records are in
+`runs/signoff.rst`; every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Bench figures are from `signoff run signoff/tbd.toml` at commit 72a5f1c (the current RTL,
-with the release stages and the register port's access registers). Routed and sign-off
-figures are from run S2 (`make signoff` from a clean checkout at b2b7309, RTL 0f80545);
-see `runs/`.
+Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench,coverage,mutants`
+at commit e8d5e1f (the current RTL). Routed and sign-off
+figures are from run S3 (`make signoff` from a clean checkout, RTL 897538c) unless a row
+names run S2; see `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -34,21 +35,21 @@ see `runs/`.
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| Setup, routed, slow corner | 0 | -2.51 ns func (1,460 endpoints); -0.49 ns shift | run S2 sign-off | open |
-| Hold, routed, all corners | 0 | func met (+0.02 ns fast); shift -0.95 ns at `scan_in[1]`, output hold -0.62 ns at `scan_out[8]` | run S2 sign-off | open |
-| Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register | slew 108 ps; every SRAM clock in time; one root drives 32 (east sample tap) | run S2 sign-off and own clock report | open; the root is split after the tree since |
+| Setup, routed, slow corner | 0 | -2.49 ns func (999 endpoints, TNS -378.6 ns); shift met | run S3 sign-off | open |
+| Hold, routed, all corners | 0 | func and shift met | run S3 sign-off | met |
+| Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | every clock net within fanout 8, every SRAM clock in time; slew 246.55 ps on 8 pins at typical; `clk_smp` port skew in shift 1.52 ns | run S3 sign-off and own clock report | open |
 | Global route | no overflow | 0 | run S2 | met |
 | Routing, antennas | no violation | 0 router violations, 0 antenna | run S2 sign-off | met |
-| DRC | no violation | 1,040 NW.b1 markers along the two tile seams | run S2 sign-off | open; one cut row now parts the seams |
-| LVS | match | match | run S2 sign-off | met |
-| Electrical | Liberty's and the SDC's limits | 339 slew, 370 capacitance, 1 fanout | run S2 sign-off | open |
+| DRC | no violation | passes | run S3 sign-off | met |
+| LVS | match | match | run S3 sign-off | met |
+| Electrical | Liberty's and the SDC's limits | 154 slew, 230 capacitance (slow); SRAM `A_DIN` slew at typical and fast | run S3 sign-off | open |
 | Scan | ten chains, shift simulation | ten chains, 1,891-bit pattern through every chain | run S2, own scan check | met |
 | Peak power | measured on the workload | 231 mW slow (55.0 mW of it in the clock trees) | run S2 sign-off | measured |
-| Static IR drop, each rail | 1.6% at the peak power | 0.88% VDD, 0.89% VSS slow; 0.87% typical | run S2, signoff's ir at both corners | met |
-| Current density | 70% of the LEF's DC limit at 1.25 x | 55.5% (Metal5 macro straps) | run S2, own check | met |
+| Static IR drop, each rail | 1.6% at the peak power | 0.91% VDD, 0.90% VSS slow (235 mW); 0.89% and 0.87% typical (286 mW) | run S3, signoff's ir at both corners | met |
+| Current density | 70% of the LEF's DC limit at 1.25 x | 55.7% (Metal5 macro straps) | run S3, own check | met |
 | Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S2 | met |
 | Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 80,892 at synthesis, 108,917 placed | run S2 | planned size held |
-| `make signoff` time | under 5 hours | 3 h 15 min on 14 threads | run S2 | met |
+| `make signoff` time | under 5 hours | S2: 3 h 15 min without the ECO stage; S3: about 5 h 10 min to the sign-off verdict with it (19 min to the tree, 4 h 53 min from the restart at global route) | runs S2, S3 | open |
 
 The statement's estimate of about 30,000 placed cells does not hold for this function: the
 window select, the line buffer, the queues and the register file alone take over 60,000
@@ -64,16 +65,16 @@ Closed:
   (`doc/integration.rst`) and the review table (`doc/design_review.rst`, both reviews).
 - The whole RTL at full size (`rtl/`), the Python reference model (`model/`), the
   generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the eleven-run bench
-  (`tb/tbd_tb.sv`). Every run passes at commit 72a5f1c, with coverage and the mutant bars
+  (`tb/tbd_tb.sv`). Every run passes at commit e8d5e1f (the row-slot copies), with coverage and the mutant bars
   passing (`signoff run --only lock,design,bench,coverage,mutants`).
 - Constraints for `func` and `shift` (`constraints/`), the flow to GDS with the project's
   floorplan, macro field and regions, pins, grid, taps, scan stitching, clock trunks with
   a tree below each tap, SRAM clock and read-register placement, fanout trees split per
   channel, and repair on global-route parasitics (`flow/`), with its CI checks through
   placement.
-- The power grid: static drop 0.88% and 0.89% at the slow corner and current density
-  55.5% at 1.25 times, both within their limits (run S2).
-- LVS, antennas and routing pass in sign-off (run S2).
+- The power grid: static drop 0.91% and 0.90% at the slow corner and current density
+  55.7% at 1.25 times, both within their limits (run S3).
+- LVS, DRC, antennas, routing, and shift-mode setup and hold pass in sign-off (run S3).
 - Hand-off views built by `make views` (GDS, LEF, Liberty at three corners, netlist,
   SPEF, plain SDC for both modes, SDC against the clock ports at each corner), checked
   against the RTL's ports.
@@ -82,38 +83,27 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Setup in `func` at the slow corner (-2.51 ns, run S2). Long nets came out a third
-  heavier in extraction than in the global-route estimate, most on Metal5, whose
-  platform capacitance is half the extracted one. Capacitances fitted to S2's extraction
-  (`flow/layer_rc.tcl`) are an option of the flow: run F10 with them stalled in
-  global-route repair at -4.89 ns on paths that S2 met, so they are not the default.
-  `make eco` repairs on the extracted routed database instead.
-- The ECO stage (`make eco`, `flow/eco.tcl`) is part of `make signoff` but has not yet
-  run inside a full `make signoff`. On S2's database (runs E1 to E3 in `runs/signoff.rst`)
-  its first run stopped at the router after antenna repair (congested guides), and its
-  second cut the failing endpoints from 802 to 448 and the slew, capacitance and fanout
-  misses by a third or more, but left a worse WNS (-3.11 ns against -1.75 ns on the flow's
-  extraction), because its new buffers were sized without a wire estimate. Both causes are
-  mended in the script, and the third run (E3) took the flow's own figures from -1.75 to
-  -1.44 ns, TNS from -409 to -55 ns and the slew misses from 162 to 23. Sign-off on E3
-  gives -2.17 ns (S2 -2.51 ns), 105 slew and 229 capacitance pins over.
-- Shift-mode hold at the scan ports (-0.95 ns in, -0.62 ns out) and `clk_smp` port skew
-  (1.54 ns), run S2. The functional SDC holds the scan ports false for hold, so no repair
-  saw them, and chain 8 ended on the `clk_smp` reset synchronizer's second stage, clocked
-  1.5 ns before the mean. The flow now gives repair the shift mode's minimum delays at
-  the scan ports (`flow/scan_port_hold.tcl`) and ends no chain on a synchronizer.
-- DRC: NW.b1 along the two tile seams of the macro field (run S2). One cut row now parts
-  the back-to-back macros (5.22 um), not yet checked by a routed run.
-- Electrical limits on long nets (339 slew, 370 capacitance) and SRAM `A_DIN` slew at the
-  typical and fast corners.
-- `record`: `runs/signoff.csv` is to be renewed by the next full run with `--record`.
+- Setup in `func` at the slow corner: -2.49 ns, 999 endpoints, TNS -378.6 ns (run S3,
+  after the ECO stage). The worst paths run from the line buffer's row-slot registers
+  into the window multiplexers; in E3 such a select reached its 480 multiplexers through
+  nine buffers. Commit e8d5e1f holds the row slot once for each group of multiplexers
+  (function sign-off passes); it has not been routed. Attempts so far: repair on
+  global-route parasitics (S2 -2.51 ns), fitted wire estimates (F10, stalled), and the ECO
+  on extracted parasitics (E3 -2.17 ns, S3 -2.49 ns). The ECO's own extraction reads
+  -1.84 ns on the database that sign-off reads at -2.49 ns; that gap is not traced.
+- `clk_smp` port skew in shift, 1.52 ns against 1.2 ns, at the sample reset
+  synchronizer's first stage (run S3); clock slew of 246.55 ps at the typical corner on
+  eight line-buffer clock pins.
+- Electrical limits: 154 slew and 230 capacitance pins over at the slow corner, SRAM
+  `A_DIN` slew at the typical and fast corners (run S3).
+- `make signoff` took about 5 h 10 min in S3 with the ECO stage, over the 5-hour target.
 - The drop split by layer (`scripts/ir_split.py`) fails its own consistency test on S2
-  (16.6% off the solver at the central channel, 10% allowed), so its split is not trusted
-  there; signoff's drop itself passes.
-- The changes since S2 are not yet through a full run: the RTL's release stages and
-  register port, the fitted wire estimates, the ECO stage, the clock fanout split after
-  the tree, the cut row at the tile seams, the scan ports' hold in repair and the scan
-  chains' ends away from the synchronizers.
+  (16.6% off the solver at the central channel, 10% allowed; the rebuilt drop falls short
+  by a median 0.87 mV everywhere, and the choice of wire width was tried and is not the
+  cause), so its split is an estimate; signoff's drop itself passes.
+- Issue of release 1.0: not released. The specification's grid section, the taps'
+  currents and the integration notes carry run S2's figures; S3's views and database are
+  not yet the release's.
 - The input stage's backpointer write mask drives 520 macro pins in both backpointer
   channels, and each gated line-buffer clock spans the whole window. Neither is among
   S2's failing paths.
