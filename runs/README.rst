@@ -212,6 +212,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0
      - 0 router violations; sign-off DRC passes
      - 81,019 / 4.13
+   * - R2
+     - e8d5e1f
+     - to global route with two repair rounds, 4 threads beside S3 (row-slot copies; not routed further)
+     - -3.10 after the tree (S3 -4.40), -0.32 on global route (S3 -0.42)
+     - -964 after the tree (S3 -1,180), -3.58 on global route (S3 -4.25)
+     - not read
+     - 0
+     - not run
+     - 81,420 / 4.13
    * - F9
      - 0f80545
      - global route with two repair rounds, target density 0.46 (not taken)
