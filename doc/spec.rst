@@ -364,6 +364,11 @@ The central channel carries the sample bus alone from the west register across t
 Power grid
 ----------
 
+Metal1 follow-pin rails, Metal5 straps (over the macros too, crossing their Metal4 supply
+pins), TopMetal1 vertical and TopMetal2 horizontal straps. The supply pins are ten taps on
+TopMetal2: VDD, VSS, VDD, VSS, VDD on the north edge and VSS, VDD, VSS, VDD, VSS on the
+south edge, at 1/10, 3/10, 5/10, 7/10 and 9/10 of the width.
+
 The grid is derived from the power of the peak workload, with 25% margin. Its targets hold
 at the slow corner (1.08 V, 125 C): a static drop of at most 1.6% on each rail at the
 measured power (2% at 1.25 times), and a current density at 1.25 times of at most 70% of
