@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/tbd.toml
 PYTHON ?= python3
 
 .PHONY: clean test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff \
-	signoff-checks signoff-run ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final
+	signoff-checks signoff-run risk-figures ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final
 
 # CI
 # Function checks and the flow run side by side; each step's log is in build/ci/.
@@ -48,7 +48,8 @@ script-faults:
 # before it gave; the summary names each, and the target fails if any did.
 SIGNOFF_OUT = build/signoff/tbd
 SIGNOFF_LOG = build/signoff-steps
-SIGNOFF_STEPS = signoff-run ir-slow ir-typical scan-shift clock-trees current-density ir-split grid-taps floorplan-final four-state
+SIGNOFF_STEPS = signoff-run ir-slow ir-typical scan-shift clock-trees current-density ir-split grid-taps floorplan-final four-state \
+	risk-figures
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
 # The routed database gets the ECO stage (make eco, flow/eco.tcl), and the variant that it
@@ -124,6 +125,10 @@ test-ir-split:
 
 grid-taps:
 	$(PYTHON) scripts/check_grid.py $(FINAL_DB)
+
+# sample bus, traceback step and lane drop, as the specification's known risks quote them
+risk-figures:
+	$(PYTHON) scripts/risk_figures.py $(SIGNOFF_OUT)
 
 floorplan-final:
 	$(call CHECK_FLOORPLAN,$(FINAL_DB),flow/config.mk)

@@ -97,6 +97,10 @@ mkdir -p $scratch/eco_empty
 expect 1 "FLW-0981" eco_case eco_missing repair
 expect 1 "FLW-0984" eco_case eco_empty tidy
 
+# RISK FIGURES
+expect 0 "risk_figures DONE" python3 scripts/risk_figures.py $cases/risk_figures/good
+expect 1 "sta.tsv:3: slack 'six' is not a number" python3 scripts/risk_figures.py $cases/risk_figures/torn
+
 if [ "$failures" != 0 ]; then
   echo "SCRIPT FAULTS FAIL: $failures cases went wrong"
   exit 1
