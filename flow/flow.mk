@@ -15,7 +15,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && MAKEFLAGS= $(MAKE) --no-print
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) LATCH_MAP_FILE=$(CURDIR)/flow/mux_map.v
 
-.PHONY: synth floorplan place cts route final eco eco-variant eco-step place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image clean-flow
+.PHONY: synth floorplan place cts route final eco eco-variant eco-step place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image layer-rc clean-flow
 
 synth:
 	$(ORFS) synth
@@ -147,6 +147,21 @@ layout-image:
 		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
 		klayout -zz -r flow/layout_image.py
+
+# WIRE ESTIMATES FROM A ROUTED DATABASE
+# RC_DB is extracted with the kit's rules and sign-off's cut resistances, and the fit is written
+# to flow/layer_rc.tcl. The flow reads that file only when LAYER_PARASITICS_FILE names it.
+RC_DB ?= $(FLOW_WORK)/results/ihp-sg13g2/tbd/$(ECO_VARIANT)/6_final.odb
+RC_OUT ?= flow/layer_rc.tcl
+RC_WORK = $(FLOW_WORK)/layer_rc
+
+layer-rc:
+	mkdir -p $(RC_WORK)
+	rm -f $(RC_WORK)/segments.csv
+	RC_DB=$(RC_DB) RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules RC_SEGMENTS=$(RC_WORK)/segments.csv \
+		openroad -no_init -no_splash -threads 2 -exit scripts/fit_layer_rc.tcl
+	python3 scripts/fit_layer_rc.py $(RC_WORK)/segments.csv $(RC_OUT) --command "make layer-rc" \
+		--source $(lastword $(subst /, ,$(dir $(RC_DB))))/$(notdir $(RC_DB))
 
 clean-flow:
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/reports/ihp-sg13g2/tbd/$(FLOW_VARIANT) \

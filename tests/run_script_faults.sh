@@ -101,6 +101,17 @@ expect 1 "FLW-0984" eco_case eco_empty tidy
 expect 0 "risk_figures DONE" python3 scripts/risk_figures.py $cases/risk_figures/good
 expect 1 "sta.tsv:3: slack 'six' is not a number" python3 scripts/risk_figures.py $cases/risk_figures/torn
 
+# LAYER RC FIT: it stops on a missing database and on a placed one without wires
+layer_rc_case() {
+  make --no-print-directory -f flow/flow.mk layer-rc RC_DB=$1 RC_OUT=$PWD/$scratch/layer_rc.tcl
+}
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+printf 'read_lef %s\nread_lef %s\nread_def %s\nwrite_db %s\n' $platform/lef/sg13g2_tech.lef \
+  $platform/lef/sg13g2_stdcell.lef $cases/boundary_sdc/tree.def $scratch/unrouted.odb > $scratch/unrouted_load.tcl
+openroad -no_init -no_splash -exit $scratch/unrouted_load.tcl > $scratch/unrouted_load.log 2>&1
+expect 1 "fit_layer_rc: RC_DB $scratch/absent.odb can't be read" layer_rc_case $scratch/absent.odb
+expect 1 "fit_layer_rc: $scratch/unrouted.odb holds no routed wires" layer_rc_case $scratch/unrouted.odb
+
 if [ "$failures" != 0 ]; then
   echo "SCRIPT FAULTS FAIL: $failures cases went wrong"
   exit 1
