@@ -17,7 +17,11 @@ foreach file [list $::env(ECO_SOURCE_ODB) $::env(ECO_SOURCE_SDC)] {
 if {$::env(ECO_STEP) ne "extract" && $::env(ECO_STEP) ne "repair"} {
   utl::error FLW 984 "ECO: ECO_STEP is $::env(ECO_STEP), not extract or repair"
 }
-# The flow's extraction rules are nominal, and sign-off times the slow corner on maximum RC.
+# The flow's extraction rules are nominal. Sign-off writes the same extraction with its
+# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one (*C_UNIT in its SPEF),
+# so each corner reads a copy of the ECO's SPEF with that scale in its header.
+set c_scale [dict create slow 1.12 fast 0.88]
+# The margin is for the nets that are routed again, which the repair sees on placement estimates.
 set setup_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -31,11 +35,9 @@ log_cmd read_sdc $::env(ECO_SOURCE_SDC)
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
-if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-}
+# New nets are estimated with the wire values fitted to sign-off's extraction. On run S3's
+# global routes the platform's values read -0.81 ns where sign-off read -2.49 ns.
+source [file join [file dirname [info script]] layer_rc.tcl]
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -57,7 +59,16 @@ proc eco_extract {tag} {
 
 proc eco_read_spef {spef} {
   foreach scene [sta::scenes] {
-    log_cmd read_spef -corner $scene $spef
+    if {![dict exists $::c_scale $scene]} {
+      utl::error FLW 985 "ECO: no capacitance scale for corner $scene"
+    }
+    set scaled [file rootname $spef]_$scene.spef
+    set unit [exec grep -m1 -n {^\*C_UNIT} $spef]
+    if {![regexp {^(\d+):\*C_UNIT 1 PF$} $unit -> line]} {
+      utl::error FLW 986 "ECO: $spef does not give its capacitance in 1 PF ($unit)"
+    }
+    exec sed "${line}s/.*/*C_UNIT [dict get $::c_scale $scene] PF/" $spef > $scaled
+    log_cmd read_spef -corner $scene $scaled
   }
 }
 
@@ -143,7 +154,20 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
 }
 log_cmd global_route -start_incremental
 
+source [file join [file dirname [info script]] eco_clocks.tcl]
+estimate_parasitics -placement
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# Routed nets came out up to a third heavier than their estimates (runs S2 and S3), so slew
+# and capacitance are repaired to 80% of their limits.
+set ::env(CAP_MARGIN) 20
+set ::env(SLEW_MARGIN) 20
+
+# The resizer leaves nets that case analysis holds constant, and test_mode's 54 loads across
+# the die had 3.5 ns of slew in run S3, so its case is lifted for this repair alone.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup_margin $setup_margin
 
 # LEGALISATION
