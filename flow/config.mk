@@ -27,6 +27,12 @@ export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fas
                         $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# WIRE ESTIMATES
+# Values fitted to sign-off's extraction (make layer-rc). Run R2's global-route database read
+# -0.32 ns on the platform's values and -2.88 ns on these, against -2.49 ns at sign-off for
+# S3. Run R4, with these from placement on, ended global route at -1.27 ns with no overflow.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
+
 # SYNTHESIS
 # flops leave synthesis as scan flops
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
@@ -89,6 +95,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 # Run F3 left 8 overflows after 30 rounds, each a wire or two at a macro corner; more rounds,
 # and the detailed router takes what is left (the run record gives the final count).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose -allow_congestion
+# Run S4's router held 10 to 2 violations from its 17th iteration to its 45th, at up to 12
+# minutes an iteration, and was stopped. It ends at the 30th, and what is left goes to the ECO
+# stage's router; sign-off's DRC and routing checks show whether that clears it.
+export DETAILED_ROUTE_END_ITERATION = 30
 # Repair on global-route parasitics, hold included: placement estimates see straight lines,
 # while the routes go round the macro rows. In run F5 repair_design slowed to about 1,000
 # nets in 5 minutes after the first 60,000 and was stopped; with the fanout trees split per
