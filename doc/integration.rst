@@ -203,6 +203,12 @@ expect. One register sits at the west edge behind ``smp_in`` and one at the east
 front of ``smp_out``. The bus has no handshake and no valid bit. While ``rst_smp_n`` is low
 ``smp_out`` is 0, and after release the bus runs again with the same latency.
 
+With the port budgets of the hand-off SDC, run S3's sign-off left 3.72 ns of setup slack
+from ``smp_in`` to the west register and 2.84 ns from the east register to ``smp_out`` at
+the slow corner, and 0.021 ns of hold slack at the west register's inputs at the fast
+corner, so the top must not add hold-side skew between the beamformer's launch and
+``clk_smp`` at the block.
+
 Scan and test modes
 -------------------
 

@@ -554,6 +554,32 @@ At 1.25 times the typical corner's currents, against the technology LEF's
 The worst is Metal5 at 55.5%, within 70%. Sign-off's solver models no temperature rise of
 the metal, and the drop is static only.
 
+Known risks
+-----------
+
+Three places were known to be tight when the floorplan was set. Their figures below are
+from run S3's sign-off folder, read by ``make risk-figures`` (``scripts/risk_figures.py``):
+setup at the slow corner, hold at the fast corner, and signoff's static drop at the slow
+corner.
+
+* Sample bus. The bus crosses the die in one ``clk_smp`` cycle through the central
+  channel, from the west register to the east register. Its 144 bits and their repeaters
+  are routed about two thirds on Metal5 and one third on Metal3 (470 mm in all, read from
+  S3's final database), with a few Metal2 and Metal4 hops. Setup slack is 3.72 ns from
+  ``smp_in`` to the west register, 6.07 ns across the die and 2.84 ns from the east
+  register to ``smp_out``. Hold slack is 0.021 ns at the west register's inputs, 0.74 ns at
+  the east register and 0.48 ns at ``smp_out``.
+* Traceback step. A report must follow its decision by at most 15 cycles, and the bench
+  measures 13 (``isolated``). Each step is two cycles, from a backpointer macro's read-data
+  register through the nibble select into the traceback, and from the traceback into the
+  next macro's address. Neither half meets setup in S3: the read half misses by 1.32 ns (87
+  endpoints, a ``sg13g2_nand3_1`` in the read select drives 0.19 pF towards the traceback,
+  and the read register is clocked 1.1 ns after the traceback's registers), and the address
+  half by 0.57 ns at ``A_ADDR``. Both are part of the open setup miss.
+* Lane current. The lanes draw dense current in the east field, far from the taps. The
+  worst drop of each rail lies in the lanes: 9.85 mV (0.91%) on ``VDD`` and 9.67 mV (0.89%)
+  on ``VSS``, the same as the worst of the whole block, against 1.6%.
+
 Sizes and margins
 -----------------
 
