@@ -158,11 +158,6 @@ source [file join [file dirname [info script]] eco_clocks.tcl]
 estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
-# Routed nets came out up to a third heavier than their estimates (runs S2 and S3), so slew
-# and capacitance are repaired to 80% of their limits.
-set ::env(CAP_MARGIN) 20
-set ::env(SLEW_MARGIN) 20
-
 # The resizer leaves nets that case analysis holds constant, and test_mode's 54 loads across
 # the die had 3.5 ns of slew in run S3, so its case is lifted for this repair alone.
 unset_case_analysis [get_ports test_mode]
