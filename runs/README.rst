@@ -221,6 +221,24 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0
      - not run
      - 81,420 / 4.13
+   * - S4
+     - e8d5e1f
+     - ``make signoff`` at 216cc10 on R2's stages to global route; stopped in detailed route after 2 h 45 min with 2 violations (``signoff.rst``)
+     - -0.32 on global route (R2)
+     - -3.58 on global route (R2)
+     - not read
+     - 0
+     - 2 router violations at the stop
+     - 81,420 / 4.13
+   * - R4
+     - e8d5e1f
+     - placement to global route with the fitted wire estimates (``flow/layer_rc.tcl``) on R2's floorplan, 4 threads (``signoff.rst``)
+     - -0.70 after the tree, -1.27 on global route (R2's database on the same estimates -2.88)
+     - -83.4 after the tree, -53.0 on global route (R2's -1,238)
+     - +0.10 after the tree and on global route
+     - 0
+     - not run
+     - 81,420 / 4.13 (108,638 placed)
    * - F9
      - 0f80545
      - global route with two repair rounds, target density 0.46 (not taken)
@@ -249,7 +267,7 @@ Records:
   change that followed.
 - ``traceback-step.rst``: run P9, the traceback step kept inside the macro field, which
   brings placed clk_core timing within its target.
-- ``signoff.rst``: runs S2 and S1, ``make signoff`` from a clean checkout (S2 with the
+- ``signoff.rst``: run S4 (stopped in routing), the ECO against sign-off's parasitics (E4 to E7), the fitted wire estimates through global route (R4), runs S3, S2 and S1, ``make signoff`` from a clean checkout (S2 with the
   wire-estimate correlation and the cells by kind), the ECO stage's first runs, and the
   first sign-off of run F4, with every check's result, the power beside the grid and the project's checks.
 - ``routing.rst``: runs F1 and F3 to F10, global routing over the macro field, the channel

@@ -1,5 +1,166 @@
+Sign-off run S4, stopped in detailed routing
+============================================
+
+S4 was to be ``make signoff SIGNOFF_FLAGS=--record`` on the row-slot RTL (e8d5e1f). To fit
+a session, it ran in a clone of 216cc10 whose ``build/`` held run R2's stages through global
+route: R2 synthesized e8d5e1f and ran the same flow files (nothing under ``flow/``, ``rtl/``,
+``constraints/`` or ``scripts/`` changed between the two commits) on 4 threads. The results
+were touched in stage order so that make went on from detailed routing, on 14 threads.
+
+The router did not converge. It had 15 violations after 13 iterations, but then
+held 10 to 2 violations from its 17th iteration to its 45th, and the iterations that cover
+the whole die took 6 to 12 minutes each (S3's router reached none at its 22nd). The last violations were Metal2 spacing and shorts
+between lane 4's nets and a line-buffer gated clock net near x = 1,976 um::
+
+    violation type: Metal Spacing
+        srcs: net:gen_lane\[4\].u_lane/_0807_ net:clknet_2_1_1_u_line_buffer\/gen_slot\[7\].gen_half\[0\].gated_clk
+        bbox = (1976.0400, 837.3350) - (1976.1000, 837.6250) on Layer Metal2
+
+At 2 h 45 min, with 2 violations and 19 iterations still allowed, the run was stopped,
+because the ECO stage, the views and sign-off would have ended after this session's
+landing time. No routed database, sign-off or release came from it. The flow now ends the
+router at its 30th iteration (``DETAILED_ROUTE_END_ITERATION``) and leaves what remains to
+the ECO stage's router; sign-off's DRC and routing checks show whether that clears it.
+
+ECO stage against sign-off's parasitics: runs E4 to E7
+======================================================
+
+Sign-off extracts with the same OpenRCX rules as the flow and writes its slow-corner SPEF
+with ``*C_UNIT 1.12 PF`` and its fast-corner SPEF with 0.88, while the ECO read its own
+extraction at 1.0 at both corners. That was the whole gap between the ECO's -1.84 ns and
+sign-off's -2.49 ns on S3. The ECO now gives each corner a copy of its SPEF with sign-off's
+scale in the header. E4 is the ECO's extraction step alone on S3's final database (commit
+0b68ec6's ``flow/eco.tcl``, two threads), and it reads what sign-off read::
+
+    ECO before slow: setup WNS -2.489 ns, TNS -378.571 ns, hold WNS 0.169 ns
+    ECO before: setup violations 999, hold violations 0
+    ECO before: slew violations 154, capacitance violations 230, fanout violations 26
+
+The fanout count differs because sign-off leaves antenna diodes aside.
+
+Wire estimates were fitted again, to sign-off's own extraction (``make layer-rc``,
+``scripts/fit_layer_rc.tcl`` and ``.py``, from S3's final database): per-layer resistance
+and capacitance as ratios of sums over every routed segment, capacitance scaled 1.12 at
+slow and 0.88 at fast. Timed on S3's global routes in one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics, func, slow
+     - WNS (ns)
+     - TNS (ns)
+     - Endpoints missing
+   * - Platform's ``setRC.tcl`` on global routes
+     - -0.805
+     - -12.5
+     - 43
+   * - ``flow/layer_rc.tcl`` on global routes
+     - -2.487
+     - -547.6
+     - 1,498
+   * - Sign-off's slow SPEF
+     - -2.489
+     - -378.6
+     - 999
+
+The fitted values get WNS and overstate TNS by 45%: the global-route estimate adds about
+1.3 fF a net that a per-micron value can't remove (short nets come out 1.4 to 2.2 times
+heavier than extracted). The platform's values hid most of the miss, which is why repair at
+global route (S3 -0.42 ns) left -2.04 ns once routed. The flow does not take the fitted file
+yet; run R4 takes it from placement to global route.
+
+Commit 0b68ec6 also estimated the ECO's new nets with the fitted values, repaired slew and
+capacitance to 80% of their limits, lifted ``test_mode``'s case analysis for that repair (the
+resizer leaves constant nets alone, and ``test_mode``'s 54 loads were at 3.17 ns of slew;
+1.08 ns after a repair without the case), put delay cells ahead of ``clk_smp``'s logic tap
+and split clock leaves whose slew passed 150 ps at the slow corner (``flow/eco_clocks.tcl``).
+E5 (platform estimates) and E6 (fitted estimates) ran the repair session alone on S3's
+routed database before its ECO, two threads each, and stopped before routing::
+
+    ECO clock clk_smp: 3 registers on the logic tap at 0.545 ns, 288 others at 2.149 ns
+    ECO clock clk_smp: 2 delay cells ahead of clktap_clk_smp_logic, one moves its registers by 0.715 ns
+    ECO clock leaves: 5 split for slew over 150.0 ps at the slow corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair's own view, slow
+     - E5 (platform estimates)
+     - E6 (fitted estimates)
+   * - Setup WNS / TNS
+     - -1.286 / -59.2 ns
+     - -1.396 / -95.8 ns
+   * - Endpoints missing
+     - 79
+     - 202
+   * - Slew / capacitance / fanout
+     - 75 / 142 / 0
+     - 77 / 110 / 0
+   * - Cells added / resized
+     - 759 / 696
+     - 759 / 689
+
+E5 and E6 ran without the 80% margins and the ``test_mode`` change. Their views mix routed
+parasitics with estimates for the changed nets, so E6's more pessimistic figures are the
+more honest ones. The worst path of both starts at a backpointer read register: a
+``sg13g2_nand3_1`` in the read multiplexer (``u_bp_store/gen_macro[0].u_read``) drives
+0.19 pF towards the traceback at 2.59 ns of slew, and the read register is clocked 1.1 ns
+after the traceback's registers, since the SRAM clock comes first (sign-off on S3: -1.25 ns
+at ``u_report_queue/head_data[25]``).
+
+E7 ran the whole ECO stage of 0b68ec6 on S3's routed database before its ECO (10 threads,
+``make eco`` into a variant of its own, then the final database and GDS). The repair added
+1,179 cells (767 buffers from repair_design, 335 hold delay cells) and resized 764, routed
+4,153 nets again, and the router took 27, 22 and 14 minutes for the repair and two antenna
+rounds. It made things worse::
+
+    ECO before slow: setup WNS -2.846 ns, TNS -1520.392 ns, hold WNS 0.074 ns
+    ECO before: setup violations 1819, hold violations 0
+    ECO before: slew violations 408, capacitance violations 404, fanout violations 50
+    ECO change: 1179 instances added, 764 resized, 26 removed, 4153 nets routed again (5_4_eco_changes.rpt)
+    ECO after slow: setup WNS -5.234 ns, TNS -1403.856 ns, hold WNS -0.464 ns
+    ECO after fast: setup WNS 2.087 ns, TNS 0.000 ns, hold WNS -0.563 ns
+    ECO after: setup violations 1094, hold violations 42
+    ECO after: slew violations 275, capacitance violations 71, fanout violations 24
+
+The worst setup path runs from a row slot to ``metric_q`` through line-buffer fanout
+buffers that drive 0.25 to 0.81 pF once routed (one a new ``sg13g2_buf_1``), and the worst
+hold misses are at ``metric_q`` flops on the line-buffer leaves that were split. The 80%
+margins quadrupled the repair buffers (767 against S3's ECO's 195) in an already full line
+buffer field, and the split leaves moved ``metric_q`` clocks. Both are taken out again
+(48aa3ed); the corner scale, the fitted estimates for new nets, the ``test_mode`` repair and
+the ``clk_smp`` tap delay stay. The stage as it now stands has not been routed, and no
+sign-off ran on E7's database, since its own extraction already showed it worse than S3's.
+
+.. image:: e7-final.png
+   :alt: E7's final database, S3's placement: macro field on the west, logic field on the east with about 1 mm of it empty at the east edge
+
+The picture shows S3's placement under the ECO's cells: the logic is packed into the west
+two thirds of the logic field, and about 1 mm at the east edge holds little besides the
+east sample register and scattered cells.
+
+Fitted wire estimates through the flow: run R4
+==============================================
+
+R4 took R2's synthesis and floorplan (e8d5e1f) through placement, the clock tree and
+global route with ``LAYER_PARASITICS_FILE=flow/layer_rc.tcl``, on 4 threads at low
+priority beside S4. The same global-route database of R2, timed on the fitted values, reads
+-2.88 ns (TNS -1,238 ns, 1,951 endpoints), not the -0.32 ns it read on the platform's::
+
+    R2, global route, fitted values:  WNS -2.880 ns, TNS -1238.0 ns, 1951 endpoints
+    R4 after the tree:                WNS -0.697 ns, TNS -83.4 ns
+    R4 global route, first repair:    WNS -1.756 ns
+    R4 global route, second repair:   worst slack max -1.27, tns max -53.02
+    R4 global route:                  Total 4507906 1755112 38.93% 0 / 0 / 0 (overflow)
+
+F10's stall (-4.89 ns in global-route repair with the earlier fit) did not recur: repair
+saw the real wire loads from placement on and sized for them, and global route ended with
+no overflow and 108,638 cells. Global route took 1 h 33 min on 4 threads. The flow now takes
+the fitted values by default (``flow/config.mk``); R4 was not routed further, so the effect
+at sign-off is not yet measured.
+
 Sign-off from a clean checkout with the ECO stage: run S3
-==========================================================
+=========================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit efe2ee7 (RTL 897538c:
 the release stages and the register port's access registers), with ``build/`` empty and
@@ -207,7 +368,7 @@ fanout limit of 8, 2,286 hold buffers after the tree), 8,610 other buffers (fano
 antenna diodes: 108,917 in all, with 16 macros and 281,350 fill cells.
 
 ECO stage on S2's routed database: runs E1 to E3
-===============================================
+================================================
 
 ``make eco`` (``flow/eco.tcl``) ran on S2's ``5_route.odb`` on 10 threads, each time into a
 variant of its own, beside S2's sign-off. It extracts the routed database in one session

@@ -11,16 +11,25 @@ backpointer subdwells).
 
 ![Layout of run S2's final database: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s2-final.png)
 
-The block is **not signed off**. The last complete sign-off is run S3 (`make signoff`
-from a clean checkout, RTL 897538c; stages to the clock tree at efe2ee7 and the rest at
-44735d8, whose only change is the global-route repair round). It ended `SIGNOFF FAIL` with
-24 checks passing, among them LVS, DRC, antennas, routing, the grid and its static drop
-(0.91% at the slow corner). Open are setup timing in `func` (-2.49 ns, 999 endpoints, the
-line buffer's row-slot selects), the `clk_smp` port skew in shift (1.52 ns), clock slew at
-the typical corner on eight line-buffer clock pins, and slew and capacitance on long nets;
-`drc` and `record` failed only on stale pending rows, now removed. The RTL change for the
-row-slot selects (e8d5e1f) is committed and has not been routed. Run records are in
-`runs/signoff.rst`; every miss stands in `signoff/pending` with its figure.
+The block is **not signed off**, and release 1.0 has not been made. The last complete
+sign-off is run S3 (`make signoff` from a clean checkout, RTL 897538c; stages to the clock
+tree at efe2ee7 and the rest at 44735d8, whose only change is the global-route repair
+round). It ended `SIGNOFF FAIL` with 24 checks passing, among them LVS, DRC, antennas,
+routing, the grid and its static drop (0.91% at the slow corner). Open are setup timing in
+`func` (-2.49 ns, 999 endpoints), the `clk_smp` port skew in shift (1.52 ns), clock slew at
+the typical corner on eight line-buffer clock pins, and slew and capacitance on long nets.
+
+Run S4, `make signoff` on the row-slot RTL (e8d5e1f), was stopped in detailed routing after
+2 h 45 min with 2 violations left, so that RTL has no routed database yet. The work since
+S3 found why repair missed what sign-off sees: on S3's global routes the platform's wire
+estimates read -0.81 ns where sign-off read -2.49 ns, and the ECO stage read its extraction
+without sign-off's corner scale. The ECO stage now reads exactly what sign-off reads, and
+the flow takes wire values fitted to sign-off's extraction from placement on (run R4:
+-1.27 ns at global route, where R2's database reads -2.88 ns on the same values). An ECO
+with wider electrical margins and split clock leaves made S3's database worse (run E7) and
+was taken back. Run records are in `runs/signoff.rst`; every miss
+stands in `signoff/pending` with its figure. This README describes commit 48aa3ed, and
+each figure names the run that made it; the run records name their commits.
 
 ## Targets and results
 
@@ -89,21 +98,31 @@ Open (each miss stands in `signoff/pending` with its figure):
   nine buffers. Commit e8d5e1f holds the row slot once for each group of multiplexers
   (function sign-off passes); it has not been routed. Attempts so far: repair on
   global-route parasitics (S2 -2.51 ns), fitted wire estimates (F10, stalled), and the ECO
-  on extracted parasitics (E3 -2.17 ns, S3 -2.49 ns). The ECO's own extraction reads
-  -1.84 ns on the database that sign-off reads at -2.49 ns; that gap is not traced.
+  on extracted parasitics (E3 -2.17 ns, S3 -2.49 ns). The gap between the ECO's -1.84 ns
+  and sign-off's -2.49 ns on S3 was sign-off's 1.12 capacitance scale at the slow corner;
+  the ECO now applies it (run E4 reads S3 exactly as sign-off). An ECO with 80% slew and
+  capacitance margins and split clock leaves made S3's database worse (E7, -5.23 ns and
+  hold -0.56 ns) and is taken back. The flow now takes wire values fitted to sign-off's
+  extraction from placement on (R4: -1.27 ns at global route with no overflow, where
+  R2's database reads -2.88 ns on them); that flow has not been routed.
 - `clk_smp` port skew in shift, 1.52 ns against 1.2 ns, at the sample reset
-  synchronizer's first stage (run S3); clock slew of 246.55 ps at the typical corner on
-  eight line-buffer clock pins.
+  synchronizer's first stage (run S3), which sits on a clock tap beside the port; the ECO
+  now puts two delay cells ahead of that tap (not yet signed off). Clock slew of 246.55 ps
+  at the typical corner on eight line-buffer clock pins.
 - Electrical limits: 154 slew and 230 capacitance pins over at the slow corner, SRAM
-  `A_DIN` slew at the typical and fast corners (run S3).
+  `A_DIN` slew at the typical and fast corners (run S3). `test_mode`'s net, which the
+  resizer had skipped under case analysis, is now repaired by the ECO (not yet signed off).
 - `make signoff` took about 5 h 10 min in S3 with the ECO stage, over the 5-hour target.
+  Run S4, on the row-slot RTL from R2's stages, was stopped after 2 h 45 min in detailed
+  routing with 2 violations; the router now ends at its 30th iteration and leaves the rest
+  to the ECO stage's router, which is not yet tried.
 - The drop split by layer (`scripts/ir_split.py`) fails its own consistency test on S2
   (16.6% off the solver at the central channel, 10% allowed; the rebuilt drop falls short
   by a median 0.87 mV everywhere, and the choice of wire width was tried and is not the
   cause), so its split is an estimate; signoff's drop itself passes.
-- Issue of release 1.0: not released. The specification's grid section, the taps'
-  currents and the integration notes carry run S2's figures; S3's views and database are
-  not yet the release's.
+- Release 1.0 is not made: no routed database of the current RTL exists. The
+  specification's grid section, the taps' currents and the integration notes carry run
+  S2's figures, and the known risks (specification) carry S3's.
 - The input stage's backpointer write mask drives 520 macro pins in both backpointer
   channels, and each gated line-buffer clock spans the whole window. Neither is among
   S2's failing paths.
@@ -153,9 +172,10 @@ signoff/tbd.toml` with every group, its drop check at the slow corner, and the p
 own steps (`make signoff-checks`): the drop check again at the typical corner, scan shift
 on the final netlist, clock trees with macro pins, current density at the typical corner,
 the drop split by layer (`scripts/ir_split.py`), supply taps and grid layers, floorplan
-targets and the four-state simulation. It prints each step's verdict and
-`N passed, N failed`. The last complete run (S2, on the flow of b2b7309, before the ECO
-stage, 14 threads) took 3 h 15 min. `make ir-em` runs the grid results alone on a final
+targets, the four-state simulation and the figures of the known risks (`make
+risk-figures`). It prints each step's verdict and `N passed, N failed`. The last complete
+run (S3, with the ECO stage, 14 threads) took about 5 h 10 min. `make layer-rc` fits the
+wire estimates (`flow/layer_rc.tcl`) again from a routed database. `make ir-em` runs the grid results alone on a final
 database: signoff's drop at both corners, the split and current density.
 
 Other targets: `make place` (placed database from a clean checkout, `NUM_CORES=4` by
@@ -179,5 +199,7 @@ shift simulation (`scripts/check_scan_shift.py`), the four-state simulation afte
 clock skew and insertion report including SRAM clock pins (`scripts/clock_report.tcl`),
 the drop split by layer (`scripts/ir_split.py`), the grid, tap and floorplan checks
 (`scripts/check_grid.py`, `scripts/check_floorplan.tcl`), and the hand-off view check
-(`scripts/check_views.py`). Each ran on run S2's routed database; their results are in
+(`scripts/check_views.py`), and the figures of the known risks (`scripts/risk_figures.py`).
+The wire estimates are fitted by `scripts/fit_layer_rc.tcl` and `scripts/fit_layer_rc.py`.
+The checks ran on runs S2 and S3's routed databases; their results are in
 `runs/signoff.rst` and `doc/spec.rst`.
