@@ -240,6 +240,10 @@ append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# The router ends where the flow's detailed route ends (DETAILED_ROUTE_END_ITERATION): run S4's
+# base route held 2 to 10 violations from iteration 17 to 45 at 6 to 12 minutes an iteration, and
+# an unbounded ECO route could repeat that for each antenna round.
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append drt_args " -verbose 1"
 set drt_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] $drt_args]
 log_cmd detailed_route {*}$drt_args
