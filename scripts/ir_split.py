@@ -13,10 +13,10 @@ CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 LANES = re.compile(r"gen_lane|u_line_buffer")
-TILE_UM = 20.0
-# The solver merges the nodes of a via into its layers' nodes within half of its node pitch
-# (10 um at most), so a via segment's ends can lie that far from its cuts.
-REACH_UM = 6.0
+TILE_UM = 5.0
+# The solver's node pitch on a layer is the lesser of 10 um and ten routing pitches.
+NODE_PITCH_UM = 10.0
+NODE_PITCH_TRACKS = 10
 # The rebuilt drop at a reported point must agree with the solver's own voltage there.
 AGREEMENT = 0.10
 PARTS = ["TopMetal2", "TopVia2", "TopMetal1", "Metal5", "stack", "Metal1"]
@@ -200,17 +200,11 @@ def inside(x, y, box):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
-def outside(x, y, box):
-    """Distance from a point to a box, 0 inside it."""
-    return math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
-
-
 # SHAPES AND CUTS OF A SUPPLY NET
 def net_geometry(net, scale):
-    """Metal boxes by layer and cuts by layer pair, in tenths of a nanometre."""
-    tile = round(TILE_UM * 1e4)
-    wires = Tiles(tile)
-    cuts = Tiles(tile)
+    """Metal boxes by layer and vias, in tenths of a nanometre."""
+    boxes = defaultdict(list)
+    vias = []
     cut_count = 0
 
     def box_of(rect):
@@ -219,32 +213,29 @@ def net_geometry(net, scale):
     for swire in net.getSWires():
         for box in swire.getWires():
             if not box.isVia():
-                rect = box_of((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-                wires.add(box.getTechLayer().getName(), rect, rect)
+                boxes[box.getTechLayer().getName()].append(box_of((box.xMin(), box.yMin(), box.xMax(), box.yMax())))
                 continue
             via = box.getTechVia() or box.getBlockVia()
             x, y = box.getViaXY()
-            metals, holes = [], []
+            metals, holes = set(), []
             for shape in via.getBoxes():
-                rect = box_of((x + shape.xMin(), y + shape.yMin(), x + shape.xMax(), y + shape.yMax()))
-                if shape.getTechLayer().getType() == "CUT":
-                    holes.append((shape.getTechLayer().getName(), rect))
+                layer = shape.getTechLayer()
+                if layer.getType() == "CUT":
+                    holes.append((layer.getName(), (x + (shape.xMin() + shape.xMax()) // 2) * scale,
+                                  (y + (shape.yMin() + shape.yMax()) // 2) * scale))
                 else:
-                    metals.append((shape.getTechLayer().getName(), rect))
-            for layer, rect in metals:
-                wires.add(layer, rect, rect)
-            if not holes or len({layer for layer, _ in metals}) != 2:
+                    metals.add(layer.getName())
+                    boxes[layer.getName()].append(box_of((x + shape.xMin(), y + shape.yMin(),
+                                                          x + shape.xMax(), y + shape.yMax())))
+            if not holes or len(metals) != 2:
                 continue
-            pair = tuple(sorted({layer for layer, _ in metals}, key=layer_order.get))
-            area = (min(r[0] for _, r in metals), min(r[1] for _, r in metals),
-                    max(r[2] for _, r in metals), max(r[3] for _, r in metals))
-            cuts.add(pair, area, (area, len(holes), holes[0][0]))
+            pair = tuple(sorted(metals, key=layer_order.get))
+            vias.append((pair, (x * scale, y * scale), box_of((box.xMin(), box.yMin(), box.xMax(), box.yMax())), holes))
             cut_count += len(holes)
     for port in net.getBTerms():
         for pin in port.getBPins():
             for box in pin.getBoxes():
-                rect = box_of((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-                wires.add(box.getTechLayer().getName(), rect, rect)
+                boxes[box.getTechLayer().getName()].append(box_of((box.xMin(), box.yMin(), box.xMax(), box.yMax())))
     for terminal in net.getITerms():
         instance = terminal.getInst()
         for pin in terminal.getMTerm().getMPins():
@@ -252,9 +243,8 @@ def net_geometry(net, scale):
                 layer = shape.getTechLayer()
                 if layer is None or layer.getType() != "ROUTING":
                     continue
-                rect = box_of(placed(instance, shape))
-                wires.add(layer.getName(), rect, rect)
-    return wires, cuts, cut_count
+                boxes[layer.getName()].append(box_of(placed(instance, shape)))
+    return boxes, vias, cut_count
 
 
 def source_boxes(net, scale):
@@ -270,17 +260,70 @@ def source_boxes(net, scale):
 
 
 # RESISTANCE OF EACH SEGMENT
-def segment_ohms(segments, wires, cuts, ohms, name):
-    """Each segment's ohms: sheet resistance times squares, or cut resistance over its cuts."""
+def slices(boxes, along_x):
+    """A layer's merged shapes cut across the layer's direction wherever their outline changes.
+
+    These are the solver's rectangles, and a segment's width is that of the rectangle it lies in,
+    so a rail is as narrow as the sliver between two pin edges a few nanometres apart."""
+    if not along_x:
+        boxes = [(box[1], box[0], box[3], box[2]) for box in boxes]
+    rects = []
+
+    # boxes in bands that do not touch across the layer never merge, so each band is cut alone
+    bands = []
+    for box in sorted(boxes, key=lambda box: box[1]):
+        if bands and box[1] <= bands[-1][0]:
+            bands[-1][0] = max(bands[-1][0], box[3])
+            bands[-1][1].append(box)
+        else:
+            bands.append([box[3], [box]])
+
+    for _, members in bands:
+        starts = defaultdict(list)
+        for box in members:
+            starts[box[0]].append(box)
+        active, opened = [], {}
+        for x in sorted({box[0] for box in members} | {box[2] for box in members}):
+            active = [box for box in active if box[2] > x] + starts.get(x, [])
+            spans = []
+            for low, high in sorted((box[1], box[3]) for box in active):
+                if spans and low <= spans[-1][1]:
+                    spans[-1][1] = max(spans[-1][1], high)
+                else:
+                    spans.append([low, high])
+            now = {tuple(span) for span in spans}
+            for span in [span for span in opened if span not in now]:
+                rects.append((opened.pop(span), span[0], x, span[1]))
+            for span in now - opened.keys():
+                opened[span] = x
+    if not along_x:
+        rects = [(rect[1], rect[0], rect[3], rect[2]) for rect in rects]
+    return rects
+
+
+def segment_ohms(segments, boxes, vias, ohms, name):
+    """Each segment's ohms, from the solver's pieces of metal and its count of cuts."""
+    tile = round(TILE_UM * 1e4)
+    pieces = {}
+    for layer, members in boxes.items():
+        pieces[layer] = Tiles(tile)
+        for rect in slices(members, direction[layer] != "VERTICAL"):
+            pieces[layer].add(layer, rect, rect)
+
+    def pieces_at(layer, x, y):
+        return [rect for rect in pieces[layer].near(layer, x, y) if inside(x, y, rect)] if layer in pieces else []
+
+    # METAL
     resistance = [None] * len(segments)
-    pieced = 0
-    reach = round(REACH_UM * 1e4)
-    via_segments = defaultdict(list)
+    survivors = Tiles(tile)
+    via_index = {}
     for index, (first, second, _) in enumerate(segments):
+        survivors.add(first[0], (first[1], first[2], first[1], first[2]), first)
+        survivors.add(second[0], (second[1], second[2], second[1], second[2]), second)
         if first[0] != second[0]:
             if first[0] not in layer_order or second[0] not in layer_order:
                 fail(f"{name}: unknown layer in segment {first[0]}-{second[0]}")
-            via_segments[tuple(sorted((first[0], second[0]), key=layer_order.get))].append(index)
+            via_index[tuple(sorted((first, second), key=lambda node: layer_order[node[0]]))] = index
             continue
         layer, x0, y0 = first
         _, x1, y1 = second
@@ -288,60 +331,65 @@ def segment_ohms(segments, wires, cuts, ohms, name):
             fail(f"the kit's LEF gives no sheet resistance for {layer}")
         along_x = abs(x1 - x0) > abs(y1 - y0)
         length = max(abs(x1 - x0), abs(y1 - y0))
-        middle = ((x0 + x1) // 2, (y0 + y1) // 2)
-        nearby = wires.near(layer, *middle)
-        widths = [(box[3] - box[1]) if along_x else (box[2] - box[0])
-                  for box in nearby if inside(x0, y0, box) and inside(x1, y1, box)]
-        if not widths:
-            # a segment between two pieces of one polygon: the width of the piece under its middle
-            widths = [(box[3] - box[1]) if along_x else (box[2] - box[0]) for box in nearby if inside(*middle, box)]
-            pieced += 1
+        # A segment on the edge that two pieces share is drawn in both, and the solver adds their widths.
+        widths = [(rect[3] - rect[1]) if along_x else (rect[2] - rect[0])
+                  for rect in pieces_at(layer, x0, y0) if inside(x1, y1, rect)]
         if not widths:
             fail(f"{name}: a {layer} segment from ({x0 / 1e4:.3f}, {y0 / 1e4:.3f}) to "
-                 f"({x1 / 1e4:.3f}, {y1 / 1e4:.3f}) lies on no shape of the net")
-        resistance[index] = ohms[layer] * length / max(widths) if length else 0.0
+                 f"({x1 / 1e4:.3f}, {y1 / 1e4:.3f}) lies in no piece of the net's metal")
+        resistance[index] = ohms[layer] * length / sum(widths) if length else 0.0
 
-    # The solver splits a large via into cuts and merges their nodes into nearby nodes of both
-    # layers, so the cuts that one via segment holds are not known. Every segment of one via is
-    # given the via's own drop instead: the via's current over all its cuts, which holds while
-    # the via's nodes on each layer are near one potential.
-    unjoined = 0
-    for pair, indices in via_segments.items():
-        groups = defaultdict(list)
-        for index in indices:
-            first, second, _ = segments[index]
-            best = None
-            for area, count, layer in cuts.near(pair, first[1], first[2], reach) + \
-                    cuts.near(pair, second[1], second[2], reach):
-                distance = outside(first[1], first[2], area) + outside(second[1], second[2], area)
-                if distance > 2 * reach:
-                    continue
-                centre = abs((area[0] + area[2]) / 2 - (first[1] + second[1]) / 2) + \
-                    abs((area[1] + area[3]) / 2 - (first[2] + second[2]) / 2)
-                if best is None or (distance, centre) < best[0]:
-                    best = ((distance, centre), (area, count, layer))
-            if best is None:
-                unjoined += 1
-                groups[None].append(index)
-            else:
-                groups[best[1]].append(index)
-        for via, members in groups.items():
-            if via is None:
+    # VIAS
+    # The solver puts a node at every cut of a via wider than its node pitch, and at the centre
+    # of a smaller one, then merges each into a surviving node of the same piece of metal within
+    # half a node pitch. Nodes shared by two pieces take theirs first, then nodes on a piece's
+    # centre lines, then the rest by x and y. The same rule finds which via segment holds a cut.
+    node_set = {node for first, second, _ in segments for node in (first, second)}
+
+    def survivor(layer, x, y):
+        if (layer, x, y) in node_set:
+            return (layer, x, y)
+        home = pieces_at(layer, x, y)
+        if len(home) != 1:
+            return None
+        rect = home[0]
+        centre_x = (rect[0] + rect[2]) // (2 * scale) * scale
+        centre_y = (rect[1] + rect[3]) // (2 * scale) * scale
+        reach = node_pitch[layer] // 2
+        best = None
+        for node in survivors.near(layer, x, y, reach):
+            if max(abs(node[1] - x), abs(node[2] - y)) > reach or not inside(node[1], node[2], rect):
                 continue
-            _, count, layer = via
-            if layer not in ohms:
-                fail(f"the kit's LEF gives no cut resistance for {layer}")
-            amperes = sum(segments[index][2] for index in members)
-            volts = amperes * ohms[layer] / count
-            for index in members:
-                resistance[index] = volts / segments[index][2] if segments[index][2] > 0 else ohms[layer] / count
-        for index in groups.get(None, []):
-            # a segment that no via of the database explains is taken as one cut
-            layer = cut_between.get(pair)
-            if layer not in ohms:
-                fail(f"the kit's LEF gives no cut resistance between {pair[0]} and {pair[1]}")
-            resistance[index] = ohms[layer]
-    return resistance, unjoined, pieced
+            if len(pieces_at(layer, node[1], node[2])) > 1:
+                rank = 0
+            else:
+                rank = 1 if node[1] == centre_x or node[2] == centre_y else 2
+            if best is None or (rank, node[1], node[2]) < best[0]:
+                best = ((rank, node[1], node[2]), node)
+        return best[1] if best else None
+
+    held = defaultdict(int)
+    stray = 0
+    for (low, high), centre, outline, holes in vias:
+        if max(outline[2] - outline[0], outline[3] - outline[1]) < min(node_pitch[low], node_pitch[high]):
+            points = [(centre[0], centre[1], len(holes))]
+        else:
+            points = [(x, y, 1) for _, x, y in holes]
+        for x, y, count in points:
+            index = via_index.get((survivor(low, x, y), survivor(high, x, y)))
+            if index is None:
+                stray += count
+            else:
+                held[index] += count
+    unjoined = 0
+    for (first, second), index in via_index.items():
+        layer = cut_between.get((first[0], second[0]))
+        if layer not in ohms:
+            fail(f"the kit's LEF gives no cut resistance between {first[0]} and {second[0]}")
+        if not held[index]:
+            unjoined += 1
+        resistance[index] = ohms[layer] / max(held[index], 1)
+    return resistance, unjoined, stray
 
 
 # DROP FROM THE TAPS
@@ -425,6 +473,11 @@ layer_order = {layer.getName(): layer.getNumber() for layer in tech.getDB().getT
 by_number = {layer.getNumber(): layer.getName() for layer in tech.getDB().getTech().getLayers()}
 cut_between = {(by_number[number], by_number[number + 2]): by_number[number + 1]
                for number in by_number if number + 2 in by_number}
+routing = [layer for layer in tech.getDB().getTech().getLayers() if layer.getType() == "ROUTING"]
+direction = {layer.getName(): layer.getDirection() for layer in routing}
+node_pitch = {layer.getName(): scale * min(round(NODE_PITCH_UM * block.getDefUnits()),
+                                           NODE_PITCH_TRACKS * max(1, layer.getPitch()))
+              for layer in routing}
 
 # the central channel lies between the metric and the backpointer macro tiles
 macros = [(instance.getName(), instance.getBBox()) for instance in block.getInsts() if instance.getMaster().isBlock()]
@@ -459,10 +512,12 @@ for current_path in current_files:
     volts = supply_volts(folder, name)
     segments = read_currents(current_path)
     pins = read_voltages(folder / f"{name}.voltage.csv")
-    wires, cuts, cut_count = net_geometry(net, scale)
-    resistance, unjoined, pieced = segment_ohms(segments, wires, cuts, ohms, current_path.name)
+    boxes, vias, cut_count = net_geometry(net, scale)
+    resistance, unjoined, stray = segment_ohms(segments, boxes, vias, ohms, current_path.name)
     if unjoined > 0.01 * sum(1 for first, second, _ in segments if first[0] != second[0]):
-        fail(f"{name}: {unjoined} via segments match no cut of the database")
+        fail(f"{name}: {unjoined} via segments hold no cut of the database")
+    if stray > 0.01 * cut_count:
+        fail(f"{name}: {stray} cuts of the database land on no via segment")
     sources = source_boxes(net, scale)
     drop, through = drops_from_taps(segments, resistance, sources)
 
@@ -511,8 +566,8 @@ for current_path in current_files:
             errors.append(abs(drop[node] - pin_drop(pin)))
     errors.sort()
     if errors:
-        say(f"{name}: {len(segments):,} segments ({pieced:,} across pieces of a shape), {cut_count:,} cuts, "
-            f"{unjoined} via segments joined to no cut; "
+        say(f"{name}: {len(segments):,} segments, {cut_count:,} cuts, {unjoined} via segments holding no cut, "
+            f"{stray} cuts on no via segment; "
             f"rebuilt against solver drop over {len(errors):,} sampled pins: median {1e3 * errors[len(errors) // 2]:.3f} mV, "
             f"worst {1e3 * errors[-1]:.3f} mV")
 
