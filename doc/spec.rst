@@ -504,15 +504,16 @@ that sign-off measures.
      - 13.0 mV (1.08%)
      - 24.0 mV (2%)
 
-Split by layer at ``VDD``'s worst cell (an output buffer at the east edge), at 1.25 times:
-1.60 mV in TopMetal2 from the tap, 2.45 mV in TopVia2, 2.63 mV in TopMetal1, 3.16 mV in the
-stack down to the rail and 0.91 mV in the rail (10.8 of the solver's 11.8 mV). At ``VSS``'s
-worst cell (a line-buffer fanout buffer in the lanes): 1.34, 2.55, 1.95 mV, 0.79 mV in Metal5,
-3.91 and 0.20 mV (10.7 of 12.0 mV). The split rebuilds each wire's resistance from the
-database and the solver's currents, and its totals fall short of the solver's drop by a
-median 0.87 mV over all cells; at the worst cell of the central channel it is 16.6% short, so
-``scripts/ir_split.py`` fails its own 10% agreement test and the split is an estimate, not a
-measurement (listed as open).
+On run S3, the split by layer at ``VDD``'s worst cell (a filler cell in the lanes), at 1.25
+times, is 2.64 mV in TopMetal2 from the tap, 2.90 mV in TopVia2, 3.38 mV in TopMetal1, 2.76 mV
+in the stack down to the rail and 0.64 mV in the rail (12.3 of the solver's 12.3 mV). At
+``VSS``'s worst cell, also a filler in the lanes, it is 0.30, 1.86 and 1.33 mV, then 6.08 mV in
+the stack and 2.53 mV in the rail (12.1 of 12.1 mV). The split takes the solver's currents and
+rebuilds each resistance from the database the way the solver models it, and its totals agree
+with the solver's drop within 0.6% at every reported point. Note that the parts follow one
+current path from a tap, and another path of equal drop can divide the same total
+differently. The solver cuts a rail into pieces at every pin edge, and pieces a few nanometres
+wide make its Metal1 part larger than the rail's real resistance.
 
 Current density
 ~~~~~~~~~~~~~~~

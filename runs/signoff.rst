@@ -1,3 +1,80 @@
+Drop split by layer against the solver, on S3's results
+=======================================================
+
+``scripts/ir_split.py`` failed its agreement test on S2 (6.92 mV rebuilt against the
+solver's 8.30 mV at the central channel). On S3's slow-corner results it failed the same
+way, further off at ``VDD``'s worst cell::
+
+    VDD  worst  FILLER_326_5326  2572.3, 1251.2  343,2324  0.86  1.21  0.68  2.13  2.97  0.05  7.89  9.85  0.91%
+    VDD: 924,148 segments (27,993 across pieces of a shape), 851,764 cuts, ... median 1.162 mV, worst 2.307 mV
+    ir_split FAIL: the split's total is 19.9% off the solver's drop at a reported point (at most 10%), ...
+
+For a comparison segment by segment, the solver wrote out its own network of each rail
+(``write_pg_spice``, with sign-off's layer resistances). With the solver's resistances, the
+script's own path search gives the solver's drop at every reported point within 0.05 mV, so
+the taps and the path method were right and the rebuilt resistances were not. Two kinds of
+segment differed:
+
+- Via arrays. The solver puts a node at every cut of a via wider than its node pitch and
+  merges it into a surviving node of the same piece of metal within half a pitch, so one
+  via segment holds anything from 1 to 25 cuts. The script gave every segment of a via the
+  via's average drop. Near a tap the segments of one TopVia2 array differ by up to a factor
+  of two, and the least-sum path took the ones that the average understated.
+- Metal1 widths. The solver merges the rails with the cells' pins and cuts the result
+  across the rail wherever its outline changes, so a piece between two pin edges can be
+  5 nm wide. The script took the widest box of the database that held both ends.
+
+The script now cuts each layer into the solver's pieces and takes a segment's width from its
+piece, adding the widths of two pieces whose shared edge holds it. Each via segment gets the
+cuts that the solver's merge sends to it: shared nodes take theirs first, then nodes on a
+piece's centre lines, then the rest by x and y. All 924,148 ``VDD`` and 888,696 ``VSS``
+resistances then equal the solver's, and no cut or via segment is left over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (slow)
+     - Solver
+     - Rebuilt before
+     - Rebuilt after
+   * - ``VDD`` worst
+     - 9.85 mV
+     - 7.89 mV
+     - 9.84 mV
+   * - ``VDD`` central channel
+     - 8.84 mV
+     - 7.49 mV
+     - 8.84 mV
+   * - ``VSS`` worst
+     - 9.67 mV
+     - 8.62 mV
+     - 9.67 mV
+   * - ``VSS`` central channel
+     - 9.14 mV
+     - 8.33 mV
+     - 9.19 mV
+   * - Median error over sampled pins, ``VDD`` / ``VSS``
+     -
+     - 1.16 / 0.79 mV
+     - 0.001 / 0.001 mV
+
+After::
+
+    VDD  worst  FILLER_326_5326  2572.3, 1251.2  2420,10  2.11  2.32  2.70  0.00  2.21  0.51  9.84  9.85  0.91%
+    VSS: 888,696 segments, 859,446 cuts, 0 via segments holding no cut, 0 cuts on no via segment; ... median 0.001 mV, worst 0.074 mV
+    ir_split PASS: 6 points split, each within 0.6% of the solver's drop
+
+The typical corner passes within 0.5%. The 0.6% left at ``VSS``'s channel point comes from
+the pin's position, since the voltage file gives an instance's mean pin location and the
+split takes the node nearest to it. ``make test-ir-split`` passes. The split has not been
+run again on S2's results, nor inside a full ``make signoff``.
+
+The parts follow one current path from a tap, and other paths give the same total divided
+differently (``VSS``'s worst cell has 2.02 mV in Metal1 at slow and 0.15 mV at typical, fed
+from another tap). The Metal1 slivers are the solver's model and not the rail's real
+resistance, so sign-off's drop is pessimistic there. The figures of S1's split in the
+specification's grid section came from the old script and are left as they were.
+
 Sign-off run S4, stopped in detailed routing
 ============================================
 

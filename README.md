@@ -116,10 +116,6 @@ Open (each miss stands in `signoff/pending` with its figure):
   Run S4, on the row-slot RTL from R2's stages, was stopped after 2 h 45 min in detailed
   routing with 2 violations; the router now ends at its 30th iteration and leaves the rest
   to the ECO stage's router, which is not yet tried.
-- The drop split by layer (`scripts/ir_split.py`) fails its own consistency test on S2
-  (16.6% off the solver at the central channel, 10% allowed; the rebuilt drop falls short
-  by a median 0.87 mV everywhere, and the choice of wire width was tried and is not the
-  cause), so its split is an estimate; signoff's drop itself passes.
 - Release 1.0 is not made: no routed database of the current RTL exists. The
   specification's grid section, the taps' currents and the integration notes carry run
   S2's figures, and the known risks (specification) carry S3's.
