@@ -224,6 +224,39 @@ foreach net [signal_nets $block] {
   puts $changes "rerouted $name"
   incr rerouted
 }
+
+# VIOLATIONS LEFT BY THE BASE ROUTE
+# The base router stops at its iteration bound, and in runs S4 and S5 its last violations
+# were shorts between line-buffer clock nets that it did not resolve in place over many
+# iterations. Those nets lose their wires and are routed again from their guides.
+set drc_nets {}
+set drc_file [open $::env(ECO_SOURCE_DRC)]
+foreach line [split [read $drc_file] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[string match "net:*" $source]} {
+      lappend drc_nets [string range $source 4 end]
+    }
+  }
+}
+close $drc_file
+foreach name [lsort -unique $drc_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 984 "ECO: net $name of the base route's violations is not in the database"
+  }
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts $changes "rerouted [$net getName] (routing violation in the base route)"
+  incr rerouted
+}
+utl::report "ECO change: [llength [lsort -unique $drc_nets]] nets of the base route's violations routed again"
 close $changes
 utl::report "ECO change: $added instances added, $resized resized, $removed removed,\
   $rerouted nets routed again (5_4_eco_changes.rpt)"

@@ -48,7 +48,8 @@ ECO_FROM ?= base
 ECO_VARIANT ?= eco
 ECO_SOURCE = $(FLOW_WORK)/results/ihp-sg13g2/tbd/$(ECO_FROM)
 ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE_ODB=$(ECO_SOURCE)/5_route.odb \
-	ECO_SOURCE_SDC=$(ECO_SOURCE)/5_route.sdc
+	ECO_SOURCE_SDC=$(ECO_SOURCE)/5_route.sdc \
+	ECO_SOURCE_DRC=$(FLOW_WORK)/reports/ihp-sg13g2/tbd/$(ECO_FROM)/5_route_drc.rpt
 
 eco:
 	test -f $(ECO_SOURCE)/5_route.odb
