@@ -228,7 +228,8 @@ foreach net [signal_nets $block] {
 # VIOLATIONS LEFT BY THE BASE ROUTE
 # The base router stops at its iteration bound, and in runs S4 and S5 its last violations
 # were shorts between line-buffer clock nets that it did not resolve in place over many
-# iterations. Those nets lose their wires and are routed again from their guides.
+# iterations. Those nets lose their wires and their non-default rule (the tree builder's
+# double spacing on the upper levels of each tree) and are routed again from their guides.
 set drc_nets {}
 set drc_file [open $::env(ECO_SOURCE_DRC)]
 foreach line [split [read $drc_file] "\n"] {
@@ -249,6 +250,7 @@ foreach name [lsort -unique $drc_nets] {
     utl::error FLW 984 "ECO: net $name of the base route's violations is not in the database"
   }
   if {[$net isSpecial]} continue
+  $net setNonDefaultRule NULL
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
