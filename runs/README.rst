@@ -239,6 +239,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0
      - not run
      - 81,420 / 4.13 (108,638 placed)
+   * - S5
+     - e8d5e1f
+     - ``make signoff`` at 83dcb3e on R4's stages to global route, stopped after detailed route; the base variant finished and signed off without the ECO (``signoff.rst``)
+     - -1.18 at sign-off (flow's extraction -0.76)
+     - -54.8 at sign-off
+     - +0.04 at sign-off
+     - 0
+     - 6 router violations at one spot; sign-off 1 Metal2 spacing, 1 M2.b
+     - 81,404 / 4.13 (108,925 placed)
    * - F9
      - 0f80545
      - global route with two repair rounds, target density 0.46 (not taken)
@@ -267,7 +276,7 @@ Records:
   change that followed.
 - ``traceback-step.rst``: run P9, the traceback step kept inside the macro field, which
   brings placed clk_core timing within its target.
-- ``signoff.rst``: run S4 (stopped in routing), the ECO against sign-off's parasitics (E4 to E7), the fitted wire estimates through global route (R4), runs S3, S2 and S1, ``make signoff`` from a clean checkout (S2 with the
+- ``signoff.rst``: run S5 (the row-slot RTL routed and signed off before its ECO), the drop split checked against the solver on S3's results, run S4 (stopped in routing), the ECO against sign-off's parasitics (E4 to E7), the fitted wire estimates through global route (R4), runs S3, S2 and S1, ``make signoff`` from a clean checkout (S2 with the
   wire-estimate correlation and the cells by kind), the ECO stage's first runs, and the
   first sign-off of run F4, with every check's result, the power beside the grid and the project's checks.
 - ``routing.rst``: runs F1 and F3 to F10, global routing over the macro field, the channel

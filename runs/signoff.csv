@@ -6,17 +6,17 @@ tbd,bench_traceback_cycles,13
 tbd,bench_traceback_starts_per_cycle,0.5
 tbd,bench_workload_from_ns,59568
 tbd,bench_workload_to_ns,76625.6
-tbd,cell_area_um2,2.23839e+06
+tbd,cell_area_um2,2.2336e+06
 tbd,core_area_um2,7.92286e+06
 tbd,die_area_um2,8.09947e+06
-tbd,excepted_endpoints,63914
+tbd,excepted_endpoints,63874
 tbd,exceptions,33
-tbd,hold_slack_ns,0.020568
+tbd,hold_slack_ns,0.03998
 tbd,lane_cycles_per_map,8192
 tbd,max_delays_ns,58.333
 tbd,period_ns,8.333
-tbd,power_mw,234.897
-tbd,setup_slack_ns,-2.48941
-tbd,synth_cells,81003
-tbd,timed_endpoints,112362
-tbd,wire_length_um,1.28115e+07
+tbd,power_mw,234.888
+tbd,setup_slack_ns,-1.18059
+tbd,synth_cells,81404
+tbd,timed_endpoints,112342
+tbd,wire_length_um,1.27619e+07

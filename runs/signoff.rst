@@ -1,3 +1,124 @@
+Sign-off run S5: the row-slot RTL routed, signed off before its ECO
+===================================================================
+
+S5 was started as ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 83dcb3e whose
+``build/`` held run R4's stages through global route. R4 synthesized the same RTL (e8d5e1f)
+with the same flow files, the fitted wire estimates included, on 4 threads. The results were
+touched in stage order, so make went on from detailed routing on 14 threads. Detailed routing
+took 3 h 48 min, which left no time in the session for the ECO stage, the views and
+sign-off. So ``make signoff`` was stopped when the base route was written, and the base
+variant was finished (``make -f flow/flow.mk final``, 8 min) and signed off with every project
+step (``make signoff-checks FLOW_VARIANT=base SIGNOFF_FLAGS=--record``). The clone took two
+commits before its checks ran: 0ba15bd bounds the ECO's router, and 645aa3d is the drop
+split's fix. Neither changes the base route. The ECO changes of 182cce0 and 65e1954 came in
+during the run and were not run.
+
+Detailed routing
+----------------
+
+The router reached one violation at its 19th iteration and held it through its 30th, where
+the iteration bound ended the pass. The antenna repair then ran its five rounds, and each
+round routed again up to the bound (its 30th iteration), because the same spot never
+cleared::
+
+    pass                    1      2     3     4     5     6
+    diodes added            -    249    19     8     3     8
+    violations at the end   1      2     3     4     5     6
+
+After the last round there were 0 antenna violations and 6 router violations, all within
+1 um of (1,992.6, 432.7) um in the line buffer::
+
+    violation type: Short
+        srcs: net:clknet_2_0_1_u_line_buffer\/gen_slot\[0\].gen_half\[0\].gated_clk net:clknet_2_0_1_u_line_buffer\/gen_slot\[11\].gen_half\[1\].gated_clk
+        bbox = (1992.8600, 432.5000) - (1993.0600, 432.7000) on Layer Metal3
+    violation type: Metal Spacing
+        srcs: net:u_line_buffer/_05661_ net:clknet_2_0_1_u_line_buffer\/gen_slot\[11\].gen_half\[1\].gated_clk
+
+Both clock nets are upper branches of gated line-buffer trees and carry the tree builder's
+non-default rule, which doubles the spacing (0.42 um on Metal2 to Metal5, against 0.21 um).
+Of the 5,549 clock nets, 380 carry such a rule, and 320 of those are in the line buffer. S4
+stopped on the same kind of violation 17 um west of this spot. Sign-off sees one Metal2
+spacing (routing) and one M2.b marker (DRC) there.
+
+The ECO stage now reads the base route's last violation report, takes the non-default rule
+off each net named there, and routes those nets again from their guides (182cce0, 65e1954).
+A name that is not in the database stops the stage. The parsing and lookup were run on R4's
+database against this report and against a report with an unknown net, which stopped the
+stage with FLW-0984. The ECO itself has not run on S5.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL tbd (not signed off): 23 passed; failed: routing, drc; open: slack, clocks,
+electrical``. Against S3, which is after its ECO, S5 before any ECO reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - S3 (RTL 897538c, after ECO)
+     - S5 (RTL e8d5e1f, base route)
+   * - Setup, func, slow
+     - -2.489 ns, 999 endpoints, TNS -378.6 ns
+     - -1.181 ns, 180 endpoints, TNS -54.8 ns
+   * - Hold, all corners
+     - +0.021 ns
+     - +0.040 ns
+   * - Clock slew, typical
+     - 246.55 ps on 8 pins
+     - 189.29 ps on 1 pin
+   * - ``clk_smp`` port skew, shift
+     - 1.516 ns
+     - 1.460 ns
+   * - Slew, slow
+     - 154 pins, worst 3.61 ns
+     - 42 pins, worst 4.05 ns
+   * - Capacitance, slow
+     - 230 pins, worst 445 fF
+     - 94 pins, worst 440 fF
+   * - Routing, DRC
+     - pass
+     - 1 Metal2 spacing, 1 M2.b
+   * - LVS, antennas, IR
+     - pass
+     - pass
+   * - Power at the peak workload, slow
+     - 234.9 mW
+     - 234.9 mW
+   * - Cells at synthesis, wire length
+     - 81,003, 12.81 m
+     - 81,404, 12.76 m
+
+The row-slot copies and the fitted estimates took the line-buffer class from the worst paths
+to a share of them. The 180 failing endpoints, by start and end::
+
+     71  u_bp_store rdata_q -> u_traceback read_doppler_late, stage_range, stage_doppler; u_report_queue store, head_data
+     78  u_line_buffer row_slot copies and column_half -> u_line_buffer metric_q
+     16  u_metric_store A_DOUT -> u_metric_store rdata_q (the macro's own read into its register)
+      5  u_threshold read_select -> u_threshold head
+      1  u_bp_store rdata_q -> u_bp_store A_ADDR
+
+The worst path is the traceback step's read half (``u_bp_store/gen_macro[1].u_sram/rdata_q[16]``
+to ``u_traceback/read_doppler_late[2]``, -1.18 ns). The worst slew is ``test_mode`` at the
+reset stages' multiplexers (4.05 ns at slow), which the ECO repairs with the case lifted
+since 0b68ec6. The worst capacitance is a line-buffer fanout buffer (``fanout15884``, 440 fF).
+The flow's own final report, on its extraction without sign-off's 1.12 scale, read -0.76 ns
+and TNS -18.0 ns.
+
+Placed cells after routing: 108,925 (16 macros and 278,812 fill cells aside), of which 12,697
+are timing-repair buffers, 8,636 other buffers, 5,780 clock buffers, 849 clock inverters, 40
+clock gates, 15,475 flops and 1,249 antenna diodes.
+
+.. image:: s5-final.png
+   :alt: S5's final database, macro field on the west and logic field on the east
+
+The picture shows the logic field ending about 400 um short of the east edge, apart from the
+east sample tap and a column of cells near x = 3,200 um, and a few empty patches in the
+field's northern half. Cells and macros take 59% of the core area, fill left out.
+
+Not run: the ECO stage, the views of S5 and the release. The time of ``make signoff`` from a
+clean checkout was not measured, since the stages to global route came from R4.
+
 Drop split by layer against the solver, on S3's results
 =======================================================
 

@@ -9,34 +9,27 @@ across the die in two `clk_smp` cycles. The block is one flat level in IHP SG13G
 120 MHz, with sixteen 512x64 SRAM macros (two ping-pong metric banks and eight
 backpointer subdwells).
 
-![Layout of run S2's final database: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s2-final.png)
+![Layout of run S5's final database: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s5-final.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The last complete
-sign-off is run S3 (`make signoff` from a clean checkout, RTL 897538c; stages to the clock
-tree at efe2ee7 and the rest at 44735d8, whose only change is the global-route repair
-round). It ended `SIGNOFF FAIL` with 24 checks passing, among them LVS, DRC, antennas,
-routing, the grid and its static drop (0.91% at the slow corner). Open are setup timing in
-`func` (-2.49 ns, 999 endpoints), the `clk_smp` port skew in shift (1.52 ns), clock slew at
-the typical corner on eight line-buffer clock pins, and slew and capacitance on long nets.
-
-Run S4, `make signoff` on the row-slot RTL (e8d5e1f), was stopped in detailed routing after
-2 h 45 min with 2 violations left, so that RTL has no routed database yet. The work since
-S3 found why repair missed what sign-off sees: on S3's global routes the platform's wire
-estimates read -0.81 ns where sign-off read -2.49 ns, and the ECO stage read its extraction
-without sign-off's corner scale. The ECO stage now reads exactly what sign-off reads, and
-the flow takes wire values fitted to sign-off's extraction from placement on (run R4:
--1.27 ns at global route, where R2's database reads -2.88 ns on the same values). An ECO
-with wider electrical margins and split clock leaves made S3's database worse (run E7) and
-was taken back. Run records are in `runs/signoff.rst`; every miss
-stands in `signoff/pending` with its figure. This README describes commit 48aa3ed, and
-each figure names the run that made it; the run records name their commits.
+The block is **not signed off**, and release 1.0 has not been made. The latest sign-off is
+run S5: the current RTL (e8d5e1f) through the flow of commit 83dcb3e to the routed
+database, signed off before the ECO stage because detailed routing took 3 h 48 min. It
+ended `SIGNOFF FAIL` with 23 checks passing, among them LVS, antennas, the grid, its static
+drop, power, equivalence and the gate-level simulations. Failed are routing and DRC, on
+one Metal2 spacing between two line-buffer nets, and open are setup timing in `func`
+(-1.18 ns, 180 endpoints), the `clk_smp` port skew in shift (1.46 ns), clock slew at the
+typical corner on one pin, and slew and capacitance on long nets. The ECO stage, which
+repairs on sign-off's own parasitics and now also routes the nets of leftover router
+violations again, has not run on S5. The figures below come from S5 unless a row names
+another run, and the run records (`runs/`) name each run's commits. Every miss stands in
+`signoff/pending` with its figure and the attempts made on it.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench,coverage,mutants`
-at commit e8d5e1f (the current RTL). Routed and sign-off
-figures are from run S3 (`make signoff` from a clean checkout, RTL 897538c) unless a row
-names run S2; see `runs/`.
+at commit e8d5e1f (the current RTL), and again from run S5's sign-off. Routed and sign-off
+figures are from run S5 (RTL e8d5e1f, flow at 83dcb3e, base route before the ECO) unless a
+row names another run; see `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -44,21 +37,21 @@ names run S2; see `runs/`.
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| Setup, routed, slow corner | 0 | -2.49 ns func (999 endpoints, TNS -378.6 ns); shift met | run S3 sign-off | open |
-| Hold, routed, all corners | 0 | func and shift met | run S3 sign-off | met |
-| Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | every clock net within fanout 8, every SRAM clock in time; slew 246.55 ps on 8 pins at typical; `clk_smp` port skew in shift 1.52 ns | run S3 sign-off and own clock report | open |
-| Global route | no overflow | 0 | run S2 | met |
-| Routing, antennas | no violation | 0 router violations, 0 antenna | run S2 sign-off | met |
-| DRC | no violation | passes | run S3 sign-off | met |
-| LVS | match | match | run S3 sign-off | met |
-| Electrical | Liberty's and the SDC's limits | 154 slew, 230 capacitance (slow); SRAM `A_DIN` slew at typical and fast | run S3 sign-off | open |
+| Setup, routed, slow corner | 0 | -1.18 ns func (180 endpoints, TNS -54.8 ns); shift met | run S5 sign-off | open |
+| Hold, routed, all corners | 0 | func and shift met (+0.040 ns) | run S5 sign-off | met |
+| Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | every clock net within fanout 8, every SRAM clock in time; slew 189.29 ps on 1 pin at typical; `clk_smp` port skew in shift 1.46 ns | run S5 sign-off and own clock report | open |
+| Global route | no overflow | 0 | run R4 (S5's stages to global route) | met |
+| Routing, antennas | no violation | 1 Metal2 spacing (6 router violations at one spot), 0 antenna | run S5 sign-off | open |
+| DRC | no violation | 1 M2.b at the same spot | run S5 sign-off | open |
+| LVS | match | match | run S5 sign-off | met |
+| Electrical | Liberty's and the SDC's limits | 42 slew (worst 4.05 ns on `test_mode`), 94 capacitance (slow) | run S5 sign-off | open |
 | Scan | ten chains, shift simulation | ten chains, 1,891-bit pattern through every chain | run S2, own scan check | met |
-| Peak power | measured on the workload | 231 mW slow (55.0 mW of it in the clock trees) | run S2 sign-off | measured |
+| Peak power | measured on the workload | 234.9 mW slow | run S5 sign-off | measured |
 | Static IR drop, each rail | 1.6% at the peak power | 0.91% VDD, 0.90% VSS slow (235 mW); 0.89% and 0.87% typical (286 mW) | run S3, signoff's ir at both corners | met |
 | Current density | 70% of the LEF's DC limit at 1.25 x | 55.7% (Metal5 macro straps) | run S3, own check | met |
 | Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S2 | met |
-| Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 80,892 at synthesis, 108,917 placed | run S2 | planned size held |
-| `make signoff` time | under 5 hours | S2: 3 h 15 min without the ECO stage; S3: about 5 h 10 min to the sign-off verdict with it (19 min to the tree, 4 h 53 min from the restart at global route) | runs S2, S3 | open |
+| Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 81,404 at synthesis, 108,925 placed | run S5 | planned size held |
+| `make signoff` time | under 5 hours | S3: about 5 h 10 min to the sign-off verdict with the ECO stage; S5: detailed routing alone 3 h 48 min on 14 threads | runs S3, S5 | open |
 
 The statement's estimate of about 30,000 placed cells does not hold for this function: the
 window select, the line buffer, the queues and the register file alone take over 60,000
@@ -81,9 +74,12 @@ Closed:
   a tree below each tap, SRAM clock and read-register placement, fanout trees split per
   channel, and repair on global-route parasitics (`flow/`), with its CI checks through
   placement.
-- The power grid: static drop 0.91% and 0.90% at the slow corner and current density
-  55.7% at 1.25 times, both within their limits (run S3).
-- LVS, DRC, antennas, routing, and shift-mode setup and hold pass in sign-off (run S3).
+- The power grid: static drop and current density at 1.25 times within their limits
+  (runs S3 and S5; figures in the table above).
+- LVS, antennas, equivalence, gate-level simulation, power, and shift-mode setup and
+  hold pass in sign-off (run S5).
+- The drop split by layer (`scripts/ir_split.py`) rebuilds the solver's network exactly
+  and agrees with its drop within 0.6% on S3's results.
 - Hand-off views built by `make views` (GDS, LEF, Liberty at three corners, netlist,
   SPEF, plain SDC for both modes, SDC against the clock ports at each corner), checked
   against the RTL's ports.
@@ -92,36 +88,33 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Setup in `func` at the slow corner: -2.49 ns, 999 endpoints, TNS -378.6 ns (run S3,
-  after the ECO stage). The worst paths run from the line buffer's row-slot registers
-  into the window multiplexers; in E3 such a select reached its 480 multiplexers through
-  nine buffers. Commit e8d5e1f holds the row slot once for each group of multiplexers
-  (function sign-off passes); it has not been routed. Attempts so far: repair on
-  global-route parasitics (S2 -2.51 ns), fitted wire estimates (F10, stalled), and the ECO
-  on extracted parasitics (E3 -2.17 ns, S3 -2.49 ns). The gap between the ECO's -1.84 ns
-  and sign-off's -2.49 ns on S3 was sign-off's 1.12 capacitance scale at the slow corner;
-  the ECO now applies it (run E4 reads S3 exactly as sign-off). An ECO with 80% slew and
-  capacitance margins and split clock leaves made S3's database worse (E7, -5.23 ns and
-  hold -0.56 ns) and is taken back. The flow now takes wire values fitted to sign-off's
-  extraction from placement on (R4: -1.27 ns at global route with no overflow, where
-  R2's database reads -2.88 ns on them); that flow has not been routed.
-- `clk_smp` port skew in shift, 1.52 ns against 1.2 ns, at the sample reset
-  synchronizer's first stage (run S3), which sits on a clock tap beside the port; the ECO
-  now puts two delay cells ahead of that tap (not yet signed off). Clock slew of 246.55 ps
-  at the typical corner on eight line-buffer clock pins.
-- Electrical limits: 154 slew and 230 capacitance pins over at the slow corner, SRAM
-  `A_DIN` slew at the typical and fast corners (run S3). `test_mode`'s net, which the
-  resizer had skipped under case analysis, is now repaired by the ECO (not yet signed off).
+- Setup in `func` at the slow corner: -1.18 ns, 180 endpoints, TNS -54.8 ns (run S5, base
+  route before the ECO). The worst paths are the traceback step's read half (backpointer
+  read registers into the traceback and report queue, 71 endpoints) and the line buffer's
+  row-slot copies into the window multiplexers (78). Attempts so far: repair on
+  global-route parasitics (S2 -2.51 ns), the ECO on extracted parasitics (S3 -2.49 ns),
+  and the row-slot copies with wire estimates fitted to sign-off's extraction (S5
+  -1.18 ns before its ECO). The ECO, which reads exactly what sign-off reads since run E4,
+  has not run on S5.
+- Routing and DRC: one Metal2 spacing between a line-buffer clock branch and a signal net,
+  at one spot where two gated-clock branches with the tree builder's double-spacing rule
+  meet (S5). The router held it through six passes to its 30-iteration bound. The ECO now
+  routes the nets of leftover router violations again without that rule (not yet run).
+- `clk_smp` port skew in shift, 1.46 ns against 1.2 ns, at the sample reset
+  synchronizer's first stage (run S5); the ECO puts two delay cells ahead of its clock tap
+  (not yet signed off). Clock slew of 189.29 ps at the typical corner on one line-buffer
+  clock pin.
+- Electrical limits: 42 slew and 94 capacitance pins over at the slow corner (run S5). The
+  worst slew is `test_mode`'s net, which the resizer skips under case analysis and the ECO
+  repairs with the case lifted (not yet signed off).
 - `make signoff` took about 5 h 10 min in S3 with the ECO stage, over the 5-hour target.
-  Run S4, on the row-slot RTL from R2's stages, was stopped after 2 h 45 min in detailed
-  routing with 2 violations; the router now ends at its 30th iteration and leaves the rest
-  to the ECO stage's router, which is not yet tried.
-- Release 1.0 is not made: no routed database of the current RTL exists. The
-  specification's grid section, the taps' currents and the integration notes carry run
-  S2's figures, and the known risks (specification) carry S3's.
+  In S5, detailed routing alone took 3 h 48 min, most of it in five antenna-repair passes
+  that each ran to the router's bound on the one stuck spot.
+- Release 1.0 is not made. The specification's grid section, the taps' currents and the
+  integration notes carry run S2's figures, and the known risks (specification) carry S3's.
 - The input stage's backpointer write mask drives 520 macro pins in both backpointer
   channels, and each gated line-buffer clock spans the whole window. Neither is among
-  S2's failing paths.
+  S5's failing paths.
 - Two mutants of the current draw survive. The input stage's hold branch stuck at 0 is
   not reached, because no sequence of the specification brings map beats while the line
   buffer is not ready (every map that does not follow a complete map starts a dwell). The
