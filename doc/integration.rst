@@ -203,9 +203,9 @@ expect. One register sits at the west edge behind ``smp_in`` and one at the east
 front of ``smp_out``. The bus has no handshake and no valid bit. While ``rst_smp_n`` is low
 ``smp_out`` is 0, and after release the bus runs again with the same latency.
 
-With the port budgets of the hand-off SDC, run S3's sign-off left 3.72 ns of setup slack
-from ``smp_in`` to the west register and 2.84 ns from the east register to ``smp_out`` at
-the slow corner, and 0.021 ns of hold slack at the west register's inputs at the fast
+With the port budgets of the hand-off SDC, run S5's sign-off left 3.80 ns of setup slack
+from ``smp_in`` to the west register and 3.93 ns from the east register to ``smp_out`` at
+the slow corner, and 0.048 ns of hold slack at the west register's inputs at the fast
 corner, so the top must not add hold-side skew between the beamformer's launch and
 ``clk_smp`` at the block.
 
@@ -256,62 +256,62 @@ every layer up to TopMetal2 over the rest of the block.
    * - ``VDD``
      - north
      - 321.80 to 373.80
-     - 43.6
-     - 48.0
+     - 41.9
+     - 46.1
    * - ``VSS``
      - north
      - 1,017.40 to 1,069.40
-     - 52.7
-     - 58.0
+     - 54.6
+     - 60.0
    * - ``VDD``
      - north
      - 1,713.00 to 1,765.00
-     - 37.3
-     - 40.9
+     - 38.8
+     - 42.6
    * - ``VSS``
      - north
      - 2,408.60 to 2,460.60
-     - 51.2
-     - 56.1
+     - 51.9
+     - 56.9
    * - ``VDD``
      - north
      - 3,104.20 to 3,156.20
-     - 37.9
-     - 41.6
+     - 39.3
+     - 43.1
    * - ``VSS``
      - south
      - 321.80 to 373.80
-     - 37.2
-     - 40.7
+     - 37.4
+     - 40.9
    * - ``VDD``
      - south
      - 1,017.40 to 1,069.40
-     - 48.4
-     - 52.9
+     - 49.2
+     - 53.9
    * - ``VSS``
      - south
      - 1,713.00 to 1,765.00
-     - 36.8
-     - 40.2
+     - 37.2
+     - 40.6
    * - ``VDD``
      - south
      - 2,408.60 to 2,460.60
-     - 46.7
-     - 50.9
+     - 48.2
+     - 52.5
    * - ``VSS``
      - south
      - 3,104.20 to 3,156.20
-     - 36.0
-     - 39.2
+     - 36.4
+     - 39.7
 
-The currents are those of sign-off's drop analysis on run S2's routed database with every
-tap held at the supply, at the peak workload's power (231 mW at the slow corner, 281 mW at
-the typical corner): 213.9 mA a rail at the slow corner and 234.2 mA at the typical corner,
+The currents are those of sign-off's drop analysis on run S5's routed database with every
+tap held at the supply, at the peak workload's power (234.9 mW at the slow corner, 286 mW at
+the typical corner): 217.5 mA a rail at the slow corner and 238.2 mA at the typical corner,
 each tap's share given by ``scripts/check_em.py`` from the solver's currents. The chip's
-grid must carry 1.25 times these figures to each tap (at most 72.4 mA, at the north
+grid must carry 1.25 times these figures to each tap (at most 75.1 mA, at the north
 ``VSS`` tap at 3/10 of the width), and the drop that the chip's grid adds up to each tap
-comes on top of the block's own. The block's own static drop is 0.88% (``VDD``) and 0.89% (``VSS``) at the slow corner in
-run S2, against the specification's 1.6%.
+comes on top of the block's own. The block's own static drop is 0.90% (``VDD``) and 0.93%
+(``VSS``) at the slow corner in run S5, against the specification's 1.6%.
 
 Keep-outs
 ---------

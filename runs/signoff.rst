@@ -89,6 +89,20 @@ electrical``. Against S3, which is after its ECO, S5 before any ECO reads:
      - 81,003, 12.81 m
      - 81,404, 12.76 m
 
+The project's own steps (``make signoff-checks``) gave 10 passed and 1 failed, the failure
+being sign-off itself. The drop is 9.71 mV (0.90%) on ``VDD`` and 10.05 mV (0.93%) on
+``VSS`` at the slow corner, and 0.87% and 0.90% at the typical corner. Current density at
+1.25 times peaks at 55.8% on a Metal5 macro strap. Every SRAM clock arrives before its read
+registers, at both corners, and all ten scan chains shift 1,899 bits through. The drop
+split agrees with the solver within 0.1%::
+
+    VDD  worst  FILLER_269_4905  2370.0, 1031.9  2410,5  1.72  2.55  2.73  0.00  2.49  0.22  9.71  9.71  0.90%
+    ir_split PASS: 6 points split, each within 0.1% of the solver's drop
+    check_em PASS: worst Metal5 at 55.8% of the LEF limit, within 70% (1,643,955 grid segments ...)
+    risk_figures traceback step, backpointer address: setup 0.064 ns at slow_1p08V_125C over 175 paths
+
+The run ended at 01:22 UTC, 5 h 2 min after detailed routing started.
+
 The row-slot copies and the fitted estimates took the line-buffer class from the worst paths
 to a share of them. The 180 failing endpoints, by start and end::
 

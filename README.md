@@ -45,10 +45,10 @@ row names another run; see `runs/`.
 | DRC | no violation | 1 M2.b at the same spot | run S5 sign-off | open |
 | LVS | match | match | run S5 sign-off | met |
 | Electrical | Liberty's and the SDC's limits | 42 slew (worst 4.05 ns on `test_mode`), 94 capacitance (slow) | run S5 sign-off | open |
-| Scan | ten chains, shift simulation | ten chains, 1,891-bit pattern through every chain | run S2, own scan check | met |
+| Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S5, own scan check | met |
 | Peak power | measured on the workload | 234.9 mW slow | run S5 sign-off | measured |
-| Static IR drop, each rail | 1.6% at the peak power | 0.91% VDD, 0.90% VSS slow (235 mW); 0.89% and 0.87% typical (286 mW) | run S3, signoff's ir at both corners | met |
-| Current density | 70% of the LEF's DC limit at 1.25 x | 55.7% (Metal5 macro straps) | run S3, own check | met |
+| Static IR drop, each rail | 1.6% at the peak power | 0.90% VDD, 0.93% VSS slow (235 mW); 0.87% and 0.90% typical (286 mW) | run S5, signoff's ir at both corners | met |
+| Current density | 70% of the LEF's DC limit at 1.25 x | 55.8% (Metal5 macro straps) | run S5, own check | met |
 | Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S2 | met |
 | Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 81,404 at synthesis, 108,925 placed | run S5 | planned size held |
 | `make signoff` time | under 5 hours | S3: about 5 h 10 min to the sign-off verdict with the ECO stage; S5: detailed routing alone 3 h 48 min on 14 threads | runs S3, S5 | open |
@@ -111,7 +111,8 @@ Open (each miss stands in `signoff/pending` with its figure):
   In S5, detailed routing alone took 3 h 48 min, most of it in five antenna-repair passes
   that each ran to the router's bound on the one stuck spot.
 - Release 1.0 is not made. The specification's grid section, the taps' currents and the
-  integration notes carry run S2's figures, and the known risks (specification) carry S3's.
+  known risks carry run S5's figures. The hand-off views were not built from S5, so the
+  integration notes' clock insertion delays and port figures still come from run S2.
 - The input stage's backpointer write mask drives 520 macro pins in both backpointer
   channels, and each gated line-buffer clock spans the whole window. Neither is among
   S5's failing paths.
@@ -190,5 +191,5 @@ the drop split by layer (`scripts/ir_split.py`), the grid, tap and floorplan che
 (`scripts/check_grid.py`, `scripts/check_floorplan.tcl`), and the hand-off view check
 (`scripts/check_views.py`), and the figures of the known risks (`scripts/risk_figures.py`).
 The wire estimates are fitted by `scripts/fit_layer_rc.tcl` and `scripts/fit_layer_rc.py`.
-The checks ran on runs S2 and S3's routed databases; their results are in
+The checks ran on runs S2, S3 and S5's routed databases; their results are in
 `runs/signoff.rst` and `doc/spec.rst`.
