@@ -197,7 +197,13 @@ foreach clock [all_clocks] {
 global_connect
 
 # the tree builder builds one tree below each of these nets and leaves the trunks alone
-# (-clk_nets takes one string of names, which keep their escaped brackets)
+# (-clk_nets takes one string of names, which keep their escaped brackets).
+# No non-default rule: by default the tree builder gives the upper half of each tree's levels
+# double spacing, 380 of the 5,549 clock nets in run S5, 320 of them in the line buffer's 40
+# gated trees. The base routes of S4 and S5 each ended their iterations on a short between two
+# such line-buffer clock nets, which five antenna rounds in S5 (each to the iteration bound)
+# did not clear. Sign-off checks clock slew, not crosstalk, and the clock nets are short.
 set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "] -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -apply_ndr none]
 utl::info FLW 945 "[llength $clock_nets] clock tree roots"
