@@ -106,6 +106,16 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # took 5 more.
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# DESIGN RULES IN REPAIR
+# Repair aims below the library's limits. In run S5 a backpointer read select (sg13g2_nand3_1,
+# the library's only three-input NAND) drove 154 fF of route towards the traceback with a
+# slew of 2.08 ns, inside the slow corner's limit of 2.51 ns, so repair_design left it, and
+# it cost 1.69 ns on the worst path (-1.18 ns, 71 endpoints); after global-route repair 42
+# pins were still over the slew limit and 94 over capacitance at sign-off's extraction. With
+# these margins repair_design treats slews above 1.25 ns and loads above 80% of the limit.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 # decap cells break rule M1.b
