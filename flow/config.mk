@@ -45,6 +45,12 @@ export SYNTH_HIERARCHICAL = 1
 # with the macros, against 88,000 and 4.28 mm2 from the delay script without the mux map)
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
+# ABC's buffers are removed at the floorplan, and repair_design builds the fanout trees from
+# placement. ABC leaves 4,261 buffers (run S5), strung in chains on wide selects: in S5 a
+# line-buffer row-slot copy reached its multiplexers through four ABC buffers in series
+# (sg13g2_buf_1, buf_4, buf_1, buf_2, each also driving loads) with repair's fanout buffers
+# hung on each, ten buffers and 6.3 ns in all, and that class held 78 failing endpoints.
+export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 # The outline is fixed (the specification's die area): 3,478.08 x 2,328.72 um, 1.5:1
