@@ -26,6 +26,18 @@ set setup_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
+# The ECO changes as little as it can. Its parasitics are sign-off's own (the figures before
+# the repair equal sign-off's), so hold needs no margin beyond a small one for the nets that are
+# routed again, and repair_design treats only what breaks the library's limits, without the
+# margins that the stages before routing repair to (SLEW_MARGIN, CAP_MARGIN). With those
+# margins and the flow's hold margin of 0.1 ns, the ECO on S5's base route added 770 cells
+# (332 hold buffers, 333 wire buffers), routed 3,891 nets again, and setup went from -1.18 ns
+# to -2.00 ns: new fanout buffers in the line buffer, legalized and routed among locked cells,
+# drove up to 0.59 pF.
+set hold_margin 0.02
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # DESIGN FROM THE ROUTED VARIANT
 source_env_var_if_exists PLATFORM_TCL
@@ -161,9 +173,19 @@ eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 # The resizer leaves nets that case analysis holds constant, and test_mode's 54 loads across
 # the die had 3.5 ns of slew in run S3, so its case is lifted for this repair alone.
 unset_case_analysis [get_ports test_mode]
+set margins {}
+foreach var {SLEW_MARGIN CAP_MARGIN} {
+  if {[info exists ::env($var)]} {
+    dict set margins $var $::env($var)
+    unset ::env($var)
+  }
+}
 repair_design_helper
+dict for {var value} $margins {
+  set ::env($var) $value
+}
 set_case_analysis 0 [get_ports test_mode]
-repair_timing_helper -setup_margin $setup_margin
+repair_timing_helper -setup_margin $setup_margin -hold_margin $hold_margin
 
 # LEGALISATION
 # Only added and resized cells may move, so the rest are locked until the placer is done.
