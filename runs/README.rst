@@ -248,6 +248,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0
      - 6 router violations at one spot; sign-off 1 Metal2 spacing, 1 M2.b
      - 81,404 / 4.13 (108,925 placed)
+   * - S5e
+     - e8d5e1f
+     - the ECO stage of 3c1e367 (with the pre-route repair margins) on S5's base route; not signed off (``signoff.rst``)
+     - -2.00 after the ECO on sign-off's extraction (-1.18 before; repair's estimate -0.06)
+     - -144.4 after the ECO
+     - +0.08 fast after the ECO
+     - 0
+     - 0 router violations, 3 antenna nets after 3 rounds
+     - 81,404 / 4.13 (770 cells added by the ECO)
    * - F9
      - 0f80545
      - global route with two repair rounds, target density 0.46 (not taken)
@@ -276,7 +285,7 @@ Records:
   change that followed.
 - ``traceback-step.rst``: run P9, the traceback step kept inside the macro field, which
   brings placed clk_core timing within its target.
-- ``signoff.rst``: run S5 (the row-slot RTL routed and signed off before its ECO), the drop split checked against the solver on S3's results, run S4 (stopped in routing), the ECO against sign-off's parasitics (E4 to E7), the fitted wire estimates through global route (R4), runs S3, S2 and S1, ``make signoff`` from a clean checkout (S2 with the
+- ``signoff.rst``: the ECO on S5's base route (S5e), run S5 (the row-slot RTL routed and signed off before its ECO), the drop split checked against the solver on S3's results, run S4 (stopped in routing), the ECO against sign-off's parasitics (E4 to E7), the fitted wire estimates through global route (R4), runs S3, S2 and S1, ``make signoff`` from a clean checkout (S2 with the
   wire-estimate correlation and the cells by kind), the ECO stage's first runs, and the
   first sign-off of run F4, with every check's result, the power beside the grid and the project's checks.
 - ``routing.rst``: runs F1 and F3 to F10, global routing over the macro field, the channel

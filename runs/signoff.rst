@@ -1,3 +1,51 @@
+ECO on S5's base route (S5e): the pre-route margins in the ECO
+==============================================================
+
+S5e is the ECO stage run on S5's base route in S5's clone, with the flow files of 3c1e367
+(``make -f flow/flow.mk eco NUM_CORES=10``, 01:59 to 03:48 UTC). Against S5's own ECO stage
+(65e1954) it carried the repair margins of 3c1e367 (``SLEW_MARGIN`` 50, ``CAP_MARGIN`` 20),
+which its ``repair_design`` read from the configuration. A first start without them was
+stopped after 13 minutes of ``repair_timing``, which held at -1.064 ns over 463 endpoints:
+the backpointer read select is ``sg13g2_nand3_1``, the library's only three-input NAND,
+with nothing to size it to, and its 2.08 ns slew was inside the library's limit. The ECO's
+figures come from the same extraction as sign-off's; before the repair they equal S5's
+sign-off to the picosecond::
+
+    ECO before slow: setup WNS -1.181 ns, TNS -54.792 ns, hold WNS 0.288 ns
+    ECO before: setup violations 180, hold violations 0
+    ECO before: slew violations 42, capacitance violations 94, fanout violations 39
+    repair_design -verbose -cap_margin 20 -slew_margin 50 -match_cell_footprint
+    [INFO RSZ-0034] Found 1294 slew violations.
+    [INFO RSZ-0038] Inserted 416 buffers in 568 nets.
+    repair_timing ... final  WNS -0.061  Viol 2  (setup margin 0.05, placement estimates on new nets)
+    [INFO RSZ-0032] Inserted 222 hold buffers.
+    ECO change: 770 instances added, 956 resized, 11 removed, 3891 nets routed again
+    detailed_route 3,331 s to 0 violations; antenna rounds of 135, 20 and 1 nets (742, 740, 697 s)
+    ECO route: 0 routing violations, 3 antenna repair rounds
+    [INFO ANT-0002] Found 3 net violations.      (sample_mid[133], sample_mid[137], smp_in[140])
+    ECO after slow: setup WNS -2.000 ns, TNS -144.399 ns, hold WNS 0.251 ns
+    ECO after fast: setup WNS 2.451 ns, TNS 0.000 ns, hold WNS 0.082 ns
+    ECO after: setup violations 330, hold violations 0
+    ECO after: slew violations 51, capacitance violations 23, fanout violations 28
+
+The repair's estimate (-0.061 ns) did not hold once the changed nets were routed. The
+worst path after the ECO runs from a line-buffer row-slot copy to ``metric_q`` through
+``fanout16351``, a ``sg13g2_buf_2`` that the ECO's ``repair_design`` added: routed, it drives
+0.59 pF at 1.81 ns of slew, and its loads stand from x = 1,930 to 2,084 um and y = 291 to
+646 um. The added cells were legalized among locked cells (largest move 162.7 um), and in
+the crowded line buffer their routes went long. Of the 770 cells, 332 are hold buffers from
+the flow's hold margin of 0.1 ns (sign-off's fast-corner hold was +0.040 ns before the ECO,
+so none was needed), 333 long-wire buffers, 52 fanout buffers, 30 slew buffers and 21
+rebuffers. Three sample-bus nets that were routed again kept antenna violations after the
+stage's three antenna rounds.
+
+So the margins belong to the stages before routing, where the cells are placed with room
+and repair runs on global routes, and the ECO should change as little as it can. Since
+fc5166d the ECO's ``repair_design`` works to the library's limits without the margins, and
+its hold margin is 0.02 ns on sign-off's parasitics. That ECO has not run on S5's base route.
+S5e was not signed off: its own figures above, from sign-off's extraction, already show it
+worse than S5's base.
+
 Sign-off run S5: the row-slot RTL routed, signed off before its ECO
 ===================================================================
 
