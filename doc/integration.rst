@@ -66,7 +66,7 @@ minimum lengths assume that all three clocks are running.
      - ``clk_reg`` side of the register port
 
 The interface note (Resets) states what each port does while its reset is low and after
-release. For sequencing we note:
+release. For sequencing:
 
 * At power-up, all three resets are held low while the clocks start and for at least
   120 ns with the clocks running. They can then be released in any order.
@@ -409,14 +409,11 @@ Clock insertion delay
 
 The insertion delay is the clock arrival at a register's clock pin after the edge at the
 clock port, midway between early and late, with the SRAMs and clock gates left out. It
-includes the delay of the SDC's driving cell (``sg13g2_buf_4``) into the clock port. We
-measure it in one OpenROAD session per corner, since a session with several corners mixes
-their latencies. The figures below are from run S2 after the clock tree
-(``4_cts.odb``, parasitics estimated from placement, functional mode). The shift mode gives
-the same. On S2's routed database sign-off measures the mean arrivals at 2.749, 1.743 and
-1.189 ns for ``clk_core`` (slow, typical, fast), 2.057, 1.335 and 0.927 ns for ``clk_smp``,
-and 1.476, 0.937 and 0.643 ns for ``clk_reg``; the boundary SDC of a routed release run
-takes its own.
+includes the delay of the SDC's driving cell (``sg13g2_buf_4``) into the clock port. It is
+measured in one OpenROAD session per corner, since a session with several corners mixes
+their latencies. The figures below are from run S6's final database (``6_final.odb`` of the
+ECO variant, parasitics extracted by ``make views`` into ``tbd.spef``, functional mode), as
+the first lines of its boundary SDC give them. The shift mode gives the same.
 
 .. list-table::
    :header-rows: 1
@@ -428,60 +425,60 @@ takes its own.
      - Min (ns)
      - Max (ns)
    * - ``clk_core``
-     - 14,998
+     - 15,064
      - slow
-     - 2.829
-     - 2.422
-     - 3.625
+     - 2.698
+     - 2.275
+     - 3.600
    * -
      -
      - typ
-     - 1.952
-     - 1.695
-     - 2.493
+     - 1.765
+     - 1.503
+     - 2.353
    * -
      -
      - fast
-     - 1.461
-     - 1.277
-     - 1.867
+     - 1.243
+     - 1.060
+     - 1.655
    * - ``clk_smp``
      - 290
      - slow
-     - 2.166
-     - 0.507
-     - 2.433
+     - 1.945
+     - 1.724
+     - 2.186
    * -
      -
      - typ
-     - 1.520
-     - 0.322
-     - 1.760
+     - 1.296
+     - 1.097
+     - 1.484
    * -
      -
      - fast
-     - 1.148
-     - 0.215
-     - 1.371
+     - 0.930
+     - 0.742
+     - 1.083
    * - ``clk_reg``
      - 121
      - slow
-     - 1.712
-     - 1.692
-     - 1.760
+     - 1.081
+     - 1.067
+     - 1.099
    * -
      -
      - typ
-     - 1.205
-     - 1.191
-     - 1.249
+     - 0.705
+     - 0.695
+     - 0.719
    * -
      -
      - fast
-     - 0.920
-     - 0.907
-     - 0.963
+     - 0.495
+     - 0.488
+     - 0.507
 
-The ``clk_smp`` minimum is the sample domain's reset synchronizer (two registers). At the
-slow corner the 144 east sample registers arrive at 1.92 ns and the 144 west ones at
-2.43 ns.
+The ``clk_smp`` minimum is the sample domain's reset synchronizer (two registers), which the
+ECO stage puts behind two delay cells ahead of the ``clk_smp`` logic tap (in S5 it arrived
+at 0.48 ns at the slow corner, against a mean of 1.94 ns).
