@@ -203,9 +203,9 @@ expect. One register sits at the west edge behind ``smp_in`` and one at the east
 front of ``smp_out``. The bus has no handshake and no valid bit. While ``rst_smp_n`` is low
 ``smp_out`` is 0, and after release the bus runs again with the same latency.
 
-With the port budgets of the hand-off SDC, run S5's sign-off left 3.80 ns of setup slack
-from ``smp_in`` to the west register and 3.93 ns from the east register to ``smp_out`` at
-the slow corner, and 0.048 ns of hold slack at the west register's inputs at the fast
+With the port budgets of the hand-off SDC, run S6's sign-off left 3.37 ns of setup slack
+from ``smp_in`` to the west register and 4.29 ns from the east register to ``smp_out`` at
+the slow corner, and 0.023 ns of hold slack at the west register's inputs at the fast
 corner, so the top must not add hold-side skew between the beamformer's launch and
 ``clk_smp`` at the block.
 
@@ -256,62 +256,62 @@ every layer up to TopMetal2 over the rest of the block.
    * - ``VDD``
      - north
      - 321.80 to 373.80
-     - 41.9
-     - 46.1
+     - 40.6
+     - 44.8
    * - ``VSS``
      - north
      - 1,017.40 to 1,069.40
-     - 54.6
-     - 60.0
+     - 52.9
+     - 58.3
    * - ``VDD``
      - north
      - 1,713.00 to 1,765.00
-     - 38.8
-     - 42.6
+     - 37.8
+     - 41.6
    * - ``VSS``
      - north
      - 2,408.60 to 2,460.60
-     - 51.9
-     - 56.9
+     - 49.2
+     - 54.1
    * - ``VDD``
      - north
      - 3,104.20 to 3,156.20
-     - 39.3
-     - 43.1
+     - 36.5
+     - 40.1
    * - ``VSS``
      - south
      - 321.80 to 373.80
-     - 37.4
-     - 40.9
+     - 35.9
+     - 39.5
    * - ``VDD``
      - south
      - 1,017.40 to 1,069.40
-     - 49.2
-     - 53.9
+     - 47.2
+     - 51.8
    * - ``VSS``
      - south
      - 1,713.00 to 1,765.00
-     - 37.2
-     - 40.6
+     - 35.5
+     - 38.9
    * - ``VDD``
      - south
      - 2,408.60 to 2,460.60
-     - 48.2
-     - 52.5
+     - 45.4
+     - 49.6
    * - ``VSS``
      - south
      - 3,104.20 to 3,156.20
-     - 36.4
-     - 39.7
+     - 33.9
+     - 37.1
 
-The currents are those of sign-off's drop analysis on run S5's routed database with every
-tap held at the supply, at the peak workload's power (234.9 mW at the slow corner, 286 mW at
-the typical corner): 217.5 mA a rail at the slow corner and 238.2 mA at the typical corner,
+The currents are those of sign-off's drop analysis on run S6's final database with every
+tap held at the supply, at the peak workload's power (224.0 mW at the slow corner, 273 mW at
+the typical corner): 207.4 mA a rail at the slow corner and 227.9 mA at the typical corner,
 each tap's share given by ``scripts/check_em.py`` from the solver's currents. The chip's
-grid must carry 1.25 times these figures to each tap (at most 75.1 mA, at the north
+grid must carry 1.25 times these figures to each tap (at most 72.9 mA, at the north
 ``VSS`` tap at 3/10 of the width), and the drop that the chip's grid adds up to each tap
-comes on top of the block's own. The block's own static drop is 0.90% (``VDD``) and 0.93%
-(``VSS``) at the slow corner in run S5, against the specification's 1.6%.
+comes on top of the block's own. The block's own static drop is 0.99% (``VDD``) and 0.86%
+(``VSS``) at the slow corner in run S6, against the specification's 1.6%.
 
 Keep-outs
 ---------

@@ -373,7 +373,7 @@ The grid is derived from the power of the peak workload, with 25% margin. Its ta
 at the slow corner (1.08 V, 125 C): a static drop of at most 1.6% on each rail at the
 measured power (2% at 1.25 times), and a current density at 1.25 times of at most 70% of
 the technology LEF's DC limit on every wire and via. No decap cells are used. The figures
-below are from run S5 (its routed database before the ECO stage, and its sign-off) unless a
+below are from run S6 (its final database after the ECO stage, and its sign-off) unless a
 line names another run.
 
 Peak workload and its power
@@ -395,13 +395,13 @@ Sign-off's power check takes the activity of that test between its ``workload_fr
      - Current a rail
      - Run
    * - slow (1.08 V, 125 C)
-     - 234.9 mW
-     - 217.5 mA
-     - S5 sign-off
+     - 224.0 mW
+     - 207.4 mA
+     - S6 sign-off
    * - typical (1.2 V, 25 C)
-     - 286 mW
-     - 238.3 mA
-     - S5, drop check at the typical corner
+     - 273 mW
+     - 227.9 mA
+     - S6, drop check at the typical corner
    * - fast (1.32 V, -40 C)
      - not measured
      - not measured
@@ -417,7 +417,7 @@ Ten taps on TopMetal2, each 52 x 10 um at the die edge: ``VDD``, ``VSS``, ``VDD`
 ``VDD`` on the north edge and ``VSS``, ``VDD``, ``VSS``, ``VDD``, ``VSS`` on the south edge,
 at 1/10, 3/10, 5/10, 7/10 and 9/10 of the width (x from 321.80, 1,017.40, 1,713.00, 2,408.60
 and 3,104.20 um). They are the block's only supply pins, and sign-off's solver holds each at
-the supply. Each tap carries 36.4 to 54.6 mA at the slow corner and 39.7 to 60.0 mA at the
+the supply. Each tap carries 33.9 to 52.9 mA at the slow corner and 37.1 to 58.3 mA at the
 typical corner, and the integration notes list them one by one.
 
 Layers
@@ -437,31 +437,31 @@ Layers
      - 20 um, pairs 30 um apart
      - 130 um
      - whole core
-     - 25.9 mA
+     - 23.9 mA
    * - TopMetal1
      - vertical
      - 20 um, pairs 30 um apart
      - 69.56 um (a fiftieth of the die width)
      - whole core
-     - 75.1 mA (the feed from a tap)
+     - 72.9 mA (the feed from a tap)
    * - Metal5
      - horizontal
      - 3 um
      - 15 um
      - over the macros, crossing their Metal4 supply pins
-     - 3.35 mA
+     - 3.23 mA
    * - Metal4 (macro pins)
      - vertical
      - 2.81 um
      - the macro's own
      - inside the macros
-     - 1.91 mA
+     - 1.85 mA
    * - Metal1
      - horizontal
      - 0.44 um
      - every row
      - follow-pin rails
-     - 0.132 mA
+     - 0.177 mA
 
 Each Metal1 rail joins TopMetal1 by a stack of two cuts a level (Via1 to TopVia1) at each
 crossing; the macros' Metal5 straps join TopMetal1 by TopVia1 arrays, and TopMetal1 joins
@@ -491,25 +491,26 @@ that sign-off measures.
      - Limit at 1.25 times
    * - ``VDD``
      - slow
-     - 9.71 mV (0.90%)
-     - 12.1 mV (1.12%)
+     - 10.68 mV (0.99%)
+     - 13.4 mV (1.24%)
      - 21.6 mV (2%)
    * - ``VSS``
      - slow
-     - 10.1 mV (0.93%)
-     - 12.6 mV (1.17%)
+     - 9.30 mV (0.86%)
+     - 11.6 mV (1.08%)
      - 21.6 mV (2%)
-   * - ``VSS``, the worse rail
+   * - ``VDD``, the worse rail
      - typical
-     - 10.9 mV (0.90%)
-     - 13.6 mV (1.13%)
+     - 11.46 mV (0.95%)
+     - 14.3 mV (1.19%)
      - 24.0 mV (2%)
 
-The split by layer at ``VDD``'s worst cell (a filler cell in the lanes), at 1.25 times, is
-2.15 mV in TopMetal2 from the tap, 3.19 mV in TopVia2, 3.41 mV in TopMetal1, 3.11 mV in the
-stack down to the rail and 0.28 mV in the rail (12.1 of the solver's 12.1 mV). At ``VSS``'s
-worst cell, a line-buffer buffer in the lanes, it is 0.90, 2.29 and 5.63 mV, then 2.36 mV in
-the stack and 1.39 mV in the rail (12.6 of 12.6 mV). The split takes the solver's currents and
+The split by layer at ``VDD``'s worst cell (a filler cell at the logic field's west edge,
+x = 1,601.8 um, fed from the north tap at 1/10 of the width), at 1.25 times, is 0.69 mV in
+TopMetal2 from the tap, 2.60 mV in TopVia2, 1.49 mV in TopMetal1, 0.33 mV in Metal5, 8.08 mV
+in the stack down to the rail and 0.18 mV in the rail (13.4 of the solver's 13.4 mV). At
+``VSS``'s worst cell, a filler cell in the lanes, it is 1.55, 3.21, 2.65 and 0.49 mV, then
+3.66 mV in the stack and 0.05 mV in the rail (11.6 of 11.6 mV). The split takes the solver's currents and
 rebuilds each resistance from the database the way the solver models it, and its totals agree
 with the solver's drop within 0.1% at every reported point. Note that the parts follow one
 current path from a tap, and another path of equal drop can divide the same total
@@ -529,60 +530,60 @@ At 1.25 times the typical corner's currents, against the technology LEF's
      - Worst wire or via
      - Share of the LEF limit
    * - Metal1
-     - 0.44 um rail, 0.132 mA
-     - 30.1% of 1 mA/um
+     - 0.44 um rail, 0.177 mA
+     - 40.2% of 1 mA/um
    * - Via1 to Via4
-     - two-cut stack, 0.111 mA
-     - 13.9% of 0.4 mA a cut
+     - two-cut stack, 0.141 mA
+     - 17.6% of 0.4 mA a cut
    * - Metal4 (macro pins)
-     - 2.81 um, 1.91 mA
-     - 33.9% of 2 mA/um
+     - 2.81 um, 1.85 mA
+     - 32.9% of 2 mA/um
    * - Metal5
-     - 3 um strap beside a macro, 3.35 mA
-     - 55.8% of 2 mA/um
+     - 3 um strap beside a macro, 3.23 mA
+     - 53.8% of 2 mA/um
    * - TopVia1
-     - 69 cuts, 8.88 mA
-     - 9.2% of 1.4 mA a cut
+     - 69 cuts, 8.56 mA
+     - 8.9% of 1.4 mA a cut
    * - TopMetal1
-     - 20 um strap from a tap, 75.1 mA
-     - 25.0% of 15 mA/um
+     - 20 um strap from a tap, 72.9 mA
+     - 24.3% of 15 mA/um
    * - TopVia2
-     - 100 cuts under a tap, 75.0 mA
-     - 7.5% of 10 mA a cut
+     - 100 cuts under a tap, 72.9 mA
+     - 7.3% of 10 mA a cut
    * - TopMetal2
-     - 20 um strap, 25.9 mA
-     - 8.1% of 16 mA/um
+     - 20 um strap, 23.9 mA
+     - 7.5% of 16 mA/um
 
-The worst is Metal5 at 55.8%, within 70%. Sign-off's solver models no temperature rise of
+The worst is Metal5 at 53.8%, within 70%. Sign-off's solver models no temperature rise of
 the metal, and the drop is static only.
 
 Known risks
 -----------
 
 Three places were known to be tight when the floorplan was set. Their figures below are
-from run S5's sign-off folder (its base route, before the ECO stage), read by ``make
+from run S6's sign-off folder (its final database, after the ECO stage), read by ``make
 risk-figures`` (``scripts/risk_figures.py``): setup at the slow corner, hold at the fast
 corner, and signoff's static drop at the slow corner.
 
 * Sample bus. The bus crosses the die in one ``clk_smp`` cycle through the central
   channel, from the west register to the east register. Its 144 bits and their repeaters
   are routed about two thirds on Metal5 and one third on Metal3 (470 mm in all, read from
-  run S3's final database), with a few Metal2 and Metal4 hops. Setup slack is 3.80 ns from
-  ``smp_in`` to the west register, 6.14 ns across the die and 3.93 ns from the east
-  register to ``smp_out``. Hold slack is 0.048 ns at the west register's inputs, 0.68 ns at
+  run S3's final database), with a few Metal2 and Metal4 hops. Setup slack is 3.37 ns from
+  ``smp_in`` to the west register, 6.34 ns across the die and 4.29 ns from the east
+  register to ``smp_out``. Hold slack is 0.023 ns at the west register's inputs, 0.76 ns at
   the east register and 0.13 ns at ``smp_out``.
 * Traceback step. A report must follow its decision by at most 15 cycles, and the bench
   measures 13 (``isolated``). Each step is two cycles, from a backpointer macro's read-data
   register through the nibble select into the traceback, and from the traceback into the
-  next macro's address. The address half meets setup with 0.064 ns to spare. The read half
-  misses by 1.18 ns (87 paths) and is the worst path of the block: a ``sg13g2_nand3_1`` in
-  the read select drives 0.15 pF towards the traceback with 1.69 ns of delay, and the read
-  register is clocked 0.98 ns after the traceback's registers. It is part of the open setup
-  miss.
+  next macro's address. In run S6 the address half misses setup by 0.081 ns (196 paths,
+  2 failing, into backpointer SRAMs 4 and 7) and the read half by 0.031 ns (87 paths, 2
+  failing). In S5 the read half missed by 1.18 ns, where a ``sg13g2_nand3_1`` of the read
+  select drove 0.15 pF at 2.08 ns of slew; the repair margins of S6 buffer such nets. Both
+  halves are part of the open setup miss.
 * Lane current. The lanes draw dense current in the east field, far from the taps. Their
-  worst drop is 9.61 mV (0.89%) on ``VDD`` and 9.83 mV (0.91%) on ``VSS``, against 9.71 mV
-  and 10.05 mV for the whole block (a filler cell among the line buffer's cells and a
-  line-buffer fanout buffer), all against 1.6%.
+  worst drop is 9.09 mV (0.84%) on ``VDD`` and 9.30 mV (0.86%) on ``VSS``, against 10.68 mV
+  and 9.30 mV for the whole block (filler cells at the logic field's west edge and in the
+  lanes), all against 1.6%.
 
 Sizes and margins
 -----------------

@@ -9,27 +9,28 @@ across the die in two `clk_smp` cycles. The block is one flat level in IHP SG13G
 120 MHz, with sixteen 512x64 SRAM macros (two ping-pong metric banks and eight
 backpointer subdwells).
 
-![Layout of run S5's final database: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s5-final.png)
+![Layout of run S6's final database: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s6-final.png)
 
 The block is **not signed off**, and release 1.0 has not been made. The latest sign-off is
-run S5: the current RTL (e8d5e1f) through the flow of commit 83dcb3e to the routed
-database, signed off before the ECO stage because detailed routing took 3 h 48 min. It
-ended `SIGNOFF FAIL` with 23 checks passing, among them LVS, antennas, the grid, its static
-drop, power, equivalence and the gate-level simulations. Failed are routing and DRC, on
-one Metal2 spacing between two line-buffer nets, and open are setup timing in `func`
-(-1.18 ns, 180 endpoints), the `clk_smp` port skew in shift (1.46 ns), clock slew at the
-typical corner on one pin, and slew and capacitance on long nets. The ECO stage, which
-repairs on sign-off's own parasitics and now also routes the nets of leftover router
-violations again, has not run on S5. The figures below come from S5 unless a row names
-another run, and the run records (`runs/`) name each run's commits. Every miss stands in
-`signoff/pending` with its figure and the attempts made on it.
+run S6: `make signoff` in a clean clone of 8f9bccb (RTL e8d5e1f), with the ECO stage of
+fc5166d taken in before that stage started, 4 h 1 min from start to the last check. Its
+sign-off, recorded with the pending rows of 74b6229, ends `SIGNOFF OPEN` with 26 checks
+passing: routing and DRC with no violation, LVS, antennas, clock trees, hold, the grid,
+its static drop, power, equivalence and the gate-level simulations. Open are setup timing
+in `func` (-0.146 ns, 25 endpoints) and one SRAM output 1.7 fF over its capacitance limit.
+The cause of the worst setup class and of the capacitance miss, read-data registers whose
+load-enable gates stood up to 931 um away from them, is fixed in the flow since a7dcacd;
+run S8 carries that fix and had not finished when these figures were written. The figures
+below come from S6 unless a row names another run, and the run records (`runs/`) name
+each run's commits. Every miss stands in `signoff/pending` with its figure and the
+attempts made on it.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench,coverage,mutants`
-at commit e8d5e1f (the current RTL), and again from run S5's sign-off. Routed and sign-off
-figures are from run S5 (RTL e8d5e1f, flow at 83dcb3e, base route before the ECO) unless a
-row names another run; see `runs/`.
+at commit e8d5e1f (the current RTL), and again from run S6's sign-off. Routed and sign-off
+figures are from run S6 (RTL e8d5e1f, flow at 8f9bccb with the ECO stage of fc5166d, after
+the ECO) unless a row names another run; see `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -37,21 +38,21 @@ row names another run; see `runs/`.
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| Setup, routed, slow corner | 0 | -1.18 ns func (180 endpoints, TNS -54.8 ns); shift met | run S5 sign-off | open |
-| Hold, routed, all corners | 0 | func and shift met (+0.040 ns) | run S5 sign-off | met |
-| Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | every clock net within fanout 8, every SRAM clock in time; slew 189.29 ps on 1 pin at typical; `clk_smp` port skew in shift 1.46 ns | run S5 sign-off and own clock report | open |
-| Global route | no overflow | 0 | run R4 (S5's stages to global route) | met |
-| Routing, antennas | no violation | 1 Metal2 spacing (6 router violations at one spot), 0 antenna | run S5 sign-off | open |
-| DRC | no violation | 1 M2.b at the same spot | run S5 sign-off | open |
-| LVS | match | match | run S5 sign-off | met |
-| Electrical | Liberty's and the SDC's limits | 42 slew (worst 4.05 ns on `test_mode`), 94 capacitance (slow) | run S5 sign-off | open |
-| Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S5, own scan check | met |
-| Peak power | measured on the workload | 234.9 mW slow | run S5 sign-off | measured |
-| Static IR drop, each rail | 1.6% at the peak power | 0.90% VDD, 0.93% VSS slow (235 mW); 0.87% and 0.90% typical (286 mW) | run S5, signoff's ir at both corners | met |
-| Current density | 70% of the LEF's DC limit at 1.25 x | 55.8% (Metal5 macro straps) | run S5, own check | met |
-| Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S2 | met |
-| Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 81,404 at synthesis, 108,925 placed | run S5 | planned size held |
-| `make signoff` time | under 5 hours | S3: about 5 h 10 min to the sign-off verdict with the ECO stage; S5: detailed routing alone 3 h 48 min on 14 threads | runs S3, S5 | open |
+| Setup, routed, slow corner | 0 | -0.146 ns func (25 endpoints, TNS -1.99 ns); shift +6.08 ns | run S6 sign-off | open |
+| Hold, routed, all corners | 0 | func +0.023 ns, shift +0.026 ns (fast) | run S6 sign-off | met |
+| Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | every clock net within fanout 8, every SRAM clock in time at slow and fast; worst slew 84.65 ps; worst port skew 0.42 ns | run S6 sign-off and own clock report | met |
+| Global route | no overflow | 0 | run S6 | met |
+| Routing, antennas | no violation | 0 router violations, 0 antenna | run S6 sign-off | met |
+| DRC | no violation | 0 | run S6 sign-off | met |
+| LVS | match | match | run S6 sign-off | met |
+| Electrical | Liberty's and the SDC's limits | 0 slew, 0 fanout; 1 capacitance pin (an SRAM output, 65.7 fF against 64 fF, slow) | run S6 sign-off | open |
+| Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S6, own scan check | met |
+| Peak power | measured on the workload | 224.0 mW slow, 273 mW typical | run S6 sign-off | measured |
+| Static IR drop, each rail | 1.6% at the peak power | 0.99% VDD, 0.86% VSS slow; 0.95% and 0.84% typical | run S6, signoff's ir at both corners | met |
+| Current density | 70% of the LEF's DC limit at 1.25 x | 53.8% (Metal5 macro straps) | run S6, own check | met |
+| Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S6 sign-off | met |
+| Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 81,404 at synthesis, 108,398 placed | run S6 | planned size held |
+| `make signoff` time | under 5 hours | 4 h 1 min on 14 threads (S6: clean clone of 8f9bccb, with fc5166d's ECO stage taken in during detailed routing) | run S6 | met in S6; not yet timed on one commit alone |
 
 The statement's estimate of about 30,000 placed cells does not hold for this function: the
 window select, the line buffer, the queues and the register file alone take over 60,000
@@ -75,47 +76,40 @@ Closed:
   channel, and repair on global-route parasitics (`flow/`), with its CI checks through
   placement.
 - The power grid: static drop and current density at 1.25 times within their limits
-  (runs S3 and S5; figures in the table above).
-- LVS, antennas, equivalence, gate-level simulation, power, and shift-mode setup and
-  hold pass in sign-off (run S5).
+  (runs S3, S5 and S6; figures in the table above).
+- Routing, DRC, LVS, antennas, clock trees, hold, equivalence, gate-level simulation,
+  power, and shift-mode setup pass in sign-off (run S6).
 - The drop split by layer (`scripts/ir_split.py`) rebuilds the solver's network exactly
-  and agrees with its drop within 0.6% on S3's results.
+  and agrees with its drop within 0.1% on S6's results.
 - Hand-off views built by `make views` (GDS, LEF, Liberty at three corners, netlist,
   SPEF, plain SDC for both modes, SDC against the clock ports at each corner), checked
-  against the RTL's ports.
+  against the RTL's ports, and built from S6's final database; the integration notes'
+  insertion delays, tap currents and sample-bus figures are S6's.
 - The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
   to fail on its bad input (`tests/run_script_faults.sh`, `make test-ir-split`).
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Setup in `func` at the slow corner: -1.18 ns, 180 endpoints, TNS -54.8 ns (run S5, base
-  route before the ECO). The worst paths are the traceback step's read half (backpointer
-  read registers into the traceback and report queue, 71 endpoints) and the line buffer's
-  row-slot copies into the window multiplexers (78). Attempts so far: repair on
-  global-route parasitics (S2 -2.51 ns), the ECO on extracted parasitics (S3 -2.49 ns),
-  and the row-slot copies with wire estimates fitted to sign-off's extraction (S5
-  -1.18 ns before its ECO). The ECO, which reads exactly what sign-off reads since run E4,
-  has not run on S5.
-- Routing and DRC: one Metal2 spacing between a line-buffer clock branch and a signal net,
-  at one spot where two gated-clock branches with the tree builder's double-spacing rule
-  meet (S5). The router held it through six passes to its 30-iteration bound. The ECO now
-  routes the nets of leftover router violations again without that rule (not yet run).
-- `clk_smp` port skew in shift, 1.46 ns against 1.2 ns, at the sample reset
-  synchronizer's first stage (run S5); the ECO puts two delay cells ahead of its clock tap
-  (not yet signed off). Clock slew of 189.29 ps at the typical corner on one line-buffer
-  clock pin.
-- Electrical limits: 42 slew and 94 capacitance pins over at the slow corner (run S5). The
-  worst slew is `test_mode`'s net, which the resizer skips under case analysis and the ECO
-  repairs with the case lifted (not yet signed off).
-- `make signoff` took about 5 h 10 min in S3 with the ECO stage, over the 5-hour target.
-  In S5, detailed routing alone took 3 h 48 min, most of it in five antenna-repair passes
-  that each ran to the router's bound on the one stuck spot.
-- Release 1.0 is not made. The specification's grid section, the taps' currents and the
-  known risks carry run S5's figures. The hand-off views were not built from S5, so the
-  integration notes' clock insertion delays and port figures still come from run S2.
+- Setup in `func` at the slow corner: -0.146 ns, 25 endpoints, TNS -1.99 ns (run S6). Five
+  are metric bank 0's reads into their read-data registers, 16 lie in one lane (lane 4's
+  metric_q into its group_high), and two each are the traceback step's address and read
+  halves. Attempts so far: repair on global-route parasitics (S2 -2.51 ns), the ECO on
+  extracted parasitics (S3 -2.49 ns), wire estimates fitted to sign-off's extraction (S5
+  -1.18 ns), and repair margins with ABC's buffers removed and a smaller ECO (S6 -0.146 ns).
+  The read class comes from load-enable gates left away from their registers, which the
+  flow now moves with them (a7dcacd, run S8, not yet signed off).
+- Electrical limits: one SRAM output (metric bank 0 macro 2, `A_DOUT[25]`) at 65.7 fF
+  against 64 fF, on the same cause as the read class.
+- The eastern 400 um of the logic field and its north-east corner hold almost no cells
+  (`runs/s6-congestion.png`): placement at a density of 0.55 packs the logic westwards.
+  The router converges on it in 18 minutes and no failing path runs there; spreading the
+  logic was not tried.
+- `make signoff` took 4 h 1 min in S6, but with the ECO stage file of a later commit taken
+  in during the run; no run of a single commit has been timed under 5 hours yet.
+- Release 1.0 is not made.
 - The input stage's backpointer write mask drives 520 macro pins in both backpointer
   channels, and each gated line-buffer clock spans the whole window. Neither is among
-  S5's failing paths.
+  S6's failing paths.
 - Two mutants of the current draw survive. The input stage's hold branch stuck at 0 is
   not reached, because no sequence of the specification brings map beats while the line
   buffer is not ready (every map that does not follow a complete map starts a dwell). The
@@ -164,7 +158,7 @@ on the final netlist, clock trees with macro pins, current density at the typica
 the drop split by layer (`scripts/ir_split.py`), supply taps and grid layers, floorplan
 targets, the four-state simulation and the figures of the known risks (`make
 risk-figures`). It prints each step's verdict and `N passed, N failed`. The last complete
-run (S3, with the ECO stage, 14 threads) took about 5 h 10 min. `make layer-rc` fits the
+run (S6, with the ECO stage, 14 threads) took 4 h 1 min. `make layer-rc` fits the
 wire estimates (`flow/layer_rc.tcl`) again from a routed database. `make ir-em` runs the grid results alone on a final
 database: signoff's drop at both corners, the split and current density.
 
@@ -191,5 +185,5 @@ the drop split by layer (`scripts/ir_split.py`), the grid, tap and floorplan che
 (`scripts/check_grid.py`, `scripts/check_floorplan.tcl`), and the hand-off view check
 (`scripts/check_views.py`), and the figures of the known risks (`scripts/risk_figures.py`).
 The wire estimates are fitted by `scripts/fit_layer_rc.tcl` and `scripts/fit_layer_rc.py`.
-The checks ran on runs S2, S3 and S5's routed databases; their results are in
+The checks ran on runs S2, S3, S5 and S6's routed databases; their results are in
 `runs/signoff.rst` and `doc/spec.rst`.
