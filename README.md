@@ -12,25 +12,26 @@ backpointer subdwells).
 ![Layout of run S6's final database: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s6-final.png)
 
 The block is **not signed off**, and release 1.0 has not been made. The latest sign-off is
-run S6: `make signoff` in a clean clone of 8f9bccb (RTL e8d5e1f), with the ECO stage of
-fc5166d taken in before that stage started, 4 h 1 min from start to the last check. Its
-sign-off, recorded with the pending rows of 74b6229, ends `SIGNOFF OPEN` with 26 checks
-passing: routing and DRC with no violation, LVS, antennas, clock trees, hold, the grid,
-its static drop, power, equivalence and the gate-level simulations. Open are setup timing
-in `func` (-0.146 ns, 25 endpoints) and one SRAM output 1.7 fF over its capacitance limit.
-The cause of the worst setup class and of the capacitance miss, read-data registers whose
-load-enable gates stood up to 931 um away from them, is fixed in the flow since a7dcacd;
-run S8 carries that fix and had not finished when these figures were written. The figures
-below come from S6 unless a row names another run, and the run records (`runs/`) name
-each run's commits. Every miss stands in `signoff/pending` with its figure and the
+run S8: `make signoff` in a clean clone of a7dcacd (RTL e8d5e1f). Its flow and ECO stage
+ran to the final database and GDS in 2 h 12 min; its sign-off was run on that database by
+`signoff run signoff/tbd.toml -D variant=eco --record` beside the views, and `make signoff`
+itself was stopped before its project steps when the session's time ran out. Setup meets
+in both modes for the first time, and routing, DRC, LVS, antennas, clock trees and the
+grid pass. Two things are left: hold at the `smp_out` ports (-0.058 ns at the fast corner),
+where the east sample registers are clocked 0.20 ns before the west register that
+sign-off takes as the ports' reference, and two fanout buffers that the ECO stage added
+over their capacitance limit. The table gives S8's figures where its sign-off measured
+them, and S6's (the last run with every project step) elsewhere; the run records (`runs/`)
+name each run's commits. Every miss stands in `signoff/pending` with its figure and the
 attempts made on it.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench,coverage,mutants`
 at commit e8d5e1f (the current RTL), and again from run S6's sign-off. Routed and sign-off
-figures are from run S6 (RTL e8d5e1f, flow at 8f9bccb with the ECO stage of fc5166d, after
-the ECO) unless a row names another run; see `runs/`.
+figures are from run S8 (RTL e8d5e1f, flow at a7dcacd, after the ECO) where the row names
+S8, and from run S6 (flow at 8f9bccb with the ECO stage of fc5166d) where it names S6; see
+`runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -38,20 +39,20 @@ the ECO) unless a row names another run; see `runs/`.
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| Setup, routed, slow corner | 0 | -0.146 ns func (25 endpoints, TNS -1.99 ns); shift +6.08 ns | run S6 sign-off | open |
-| Hold, routed, all corners | 0 | func +0.023 ns, shift +0.026 ns (fast) | run S6 sign-off | met |
-| Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | every clock net within fanout 8, every SRAM clock in time at slow and fast; worst slew 84.65 ps; worst port skew 0.42 ns | run S6 sign-off and own clock report | met |
-| Global route | no overflow | 0 | run S6 | met |
-| Routing, antennas | no violation | 0 router violations, 0 antenna | run S6 sign-off | met |
-| DRC | no violation | 0 | run S6 sign-off | met |
-| LVS | match | match | run S6 sign-off | met |
-| Electrical | Liberty's and the SDC's limits | 0 slew, 0 fanout; 1 capacitance pin (an SRAM output, 65.7 fF against 64 fF, slow) | run S6 sign-off | open |
+| Setup, routed, slow corner | 0 | +0.012 ns func, +5.96 ns shift (S6: -0.146 ns) | run S8 sign-off | met |
+| Hold, routed, all corners | 0 | -0.058 ns at `smp_out` (output hold, fast, 143 endpoints); registers and shift met (shift +0.063 ns); S6 met (+0.023 ns) | run S8 sign-off | open |
+| Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | every clock net within fanout 8, every SRAM clock in time at slow and fast (S6); worst slew 110.47 ps; worst port skew 0.40 ns | run S8 sign-off, S6's own clock report | met |
+| Global route | no overflow | 0 | runs S6 and S8 | met |
+| Routing, antennas | no violation | 0 router violations, 0 antenna | run S8 sign-off | met |
+| DRC | no violation | 0 | run S8 sign-off | met |
+| LVS | match | match | run S8 sign-off | met |
+| Electrical | Liberty's and the SDC's limits | 0 slew, 0 fanout; 2 capacitance pins (ECO fanout buffers, 328.1 and 312.7 fF against 300 fF, slow) | run S8 sign-off | open |
 | Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S6, own scan check | met |
-| Peak power | measured on the workload | 224.0 mW slow, 273 mW typical | run S6 sign-off | measured |
+| Peak power | measured on the workload | 223.5 mW slow (S8); 224.0 mW slow and 273 mW typical (S6) | runs S8 and S6 sign-off | measured |
 | Static IR drop, each rail | 1.6% at the peak power | 0.99% VDD, 0.86% VSS slow; 0.95% and 0.84% typical | run S6, signoff's ir at both corners | met |
 | Current density | 70% of the LEF's DC limit at 1.25 x | 53.8% (Metal5 macro straps) | run S6, own check | met |
 | Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S6 sign-off | met |
-| Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 81,404 at synthesis, 108,398 placed | run S6 | planned size held |
+| Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 81,404 at synthesis, 107,807 placed | run S8 | planned size held |
 | `make signoff` time | under 5 hours | 4 h 1 min on 14 threads (S6: clean clone of 8f9bccb, with fc5166d's ECO stage taken in during detailed routing) | run S6 | met in S6; not yet timed on one commit alone |
 
 The statement's estimate of about 30,000 placed cells does not hold for this function: the
@@ -77,8 +78,9 @@ Closed:
   placement.
 - The power grid: static drop and current density at 1.25 times within their limits
   (runs S3, S5 and S6; figures in the table above).
-- Routing, DRC, LVS, antennas, clock trees, hold, equivalence, gate-level simulation,
-  power, and shift-mode setup pass in sign-off (run S6).
+- Routing, DRC, LVS, antennas, clock trees, setup in both modes, equivalence, gate-level
+  simulation and power pass in sign-off (run S8); register hold passes, and output hold
+  at `smp_out` is open.
 - The drop split by layer (`scripts/ir_split.py`) rebuilds the solver's network exactly
   and agrees with its drop within 0.1% on S6's results.
 - Hand-off views built by `make views` (GDS, LEF, Liberty at three corners, netlist,
@@ -90,22 +92,27 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Setup in `func` at the slow corner: -0.146 ns, 25 endpoints, TNS -1.99 ns (run S6). Five
-  are metric bank 0's reads into their read-data registers, 16 lie in one lane (lane 4's
-  metric_q into its group_high), and two each are the traceback step's address and read
-  halves. Attempts so far: repair on global-route parasitics (S2 -2.51 ns), the ECO on
-  extracted parasitics (S3 -2.49 ns), wire estimates fitted to sign-off's extraction (S5
-  -1.18 ns), and repair margins with ABC's buffers removed and a smaller ECO (S6 -0.146 ns).
-  The read class comes from load-enable gates left away from their registers, which the
-  flow now moves with them (a7dcacd, run S8, not yet signed off).
-- Electrical limits: one SRAM output (metric bank 0 macro 2, `A_DOUT[25]`) at 65.7 fF
-  against 64 fF, on the same cause as the read class.
+- Output hold at `smp_out` (run S8): -0.058 ns at the fast corner over 143 of the 243
+  output endpoints, -0.029 ns at typical. Sign-off times the port budgets from the register
+  nearest the clock's mean arrival on the routed tree, a west sample register, while the
+  east sample registers that drive `smp_out` arrive 0.20 ns earlier. The ECO stage times
+  the flow's SDC, whose budgets were resolved after the clock tree, and saw hold met; it
+  should read the project's SDC again on its extracted parasitics, as sign-off does.
+- Setup in `func`: met in S8 (+0.012 ns on the ECO's extraction). Attempts that led there:
+  repair on global-route parasitics (S2 -2.51 ns), the ECO on extracted parasitics (S3
+  -2.49 ns), wire estimates fitted to sign-off's extraction (S5 -1.18 ns), repair margins
+  with ABC's buffers removed and a smaller ECO (S6 -0.146 ns), and the load-enable gates
+  moved with their read registers (S8).
+- Electrical limits: two fanout buffers added by the ECO stage at 328.1 and 312.7 fF
+  against 300 fF (run S8). The ECO buffered nets whose only miss was a fanout that counts
+  antenna diodes, which sign-off does not count; it should leave such nets alone.
 - The eastern 400 um of the logic field and its north-east corner hold almost no cells
   (`runs/s6-congestion.png`): placement at a density of 0.55 packs the logic westwards.
   The router converges on it in 18 minutes and no failing path runs there; spreading the
   logic was not tried.
 - `make signoff` took 4 h 1 min in S6, but with the ECO stage file of a later commit taken
-  in during the run; no run of a single commit has been timed under 5 hours yet.
+  in during the run. S8, a single commit, reached its final database in 2 h 12 min, and its
+  views and project steps were not run to the end.
 - Release 1.0 is not made.
 - The input stage's backpointer write mask drives 520 macro pins in both backpointer
   channels, and each gated line-buffer clock spans the whole window. Neither is among
