@@ -1,12 +1,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 utl::set_metrics_stage "eco__{}"
+set ::eco_dir [file dirname [file normalize [info script]]]
 
-foreach var {ECO_STEP ECO_SOURCE_ODB ECO_SOURCE_SDC RCX_RULES FILL_CELLS} {
+foreach var {ECO_STEP ECO_SOURCE_ODB ECO_SOURCE_SDC TBD_FUNC_SDC RCX_RULES FILL_CELLS} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {
     utl::error FLW 980 "ECO: $var is not set"
   }
 }
-foreach file [list $::env(ECO_SOURCE_ODB) $::env(ECO_SOURCE_SDC)] {
+foreach file [list $::env(ECO_SOURCE_ODB) $::env(ECO_SOURCE_SDC) $::env(TBD_FUNC_SDC)] {
   if {![file readable $file]} {
     utl::error FLW 981 "ECO: cannot read $file"
   }
@@ -84,6 +85,149 @@ proc eco_read_spef {spef} {
   }
 }
 
+# PORT BUDGETS ON THE ROUTED TREE
+# The functional SDC gives each port's delay against the register nearest its clock's mean
+# arrival, and resolves that register and its latency when it is read. The routed variant's
+# SDC (ECO_SOURCE_SDC) holds them as resolved after the clock tree, on placement estimates.
+# Sign-off resolves them on the routed tree and its extraction: in run S8 it took a west
+# sample register at 0.94 ns as clk_smp's reference where the flow's SDC held budgets from
+# after the tree, and the ECO saw output hold at smp_out met (+0.058 ns at fast) while
+# sign-off read -0.058 ns. So the ECO reads the functional SDC again, as the step after the
+# clock tree does (flow/post_cts.tcl), each time the parasitics or the clock tree change.
+#
+# Sign-off's reference register is the one nearest its clock's mean arrival, and which one
+# that is turns on picoseconds where the registers' latencies leave a gap around the mean.
+# clk_smp's sample registers arrive in two groups, the east ones about 0.2 ns before the west
+# ones at the fast corner, with the mean between them: in run S8 sign-off took a west register
+# (0.94 ns) and the ECO's session, whose latencies differ slightly (two corners loaded, its
+# own extraction of the same wires), an east one (0.79 ns), so the ECO saw output hold at
+# smp_out +0.056 ns where sign-off read -0.058 ns. The ports' minimum delays are therefore
+# made as strict as either neighbour of the mean would make them, at each corner loaded:
+# each keeps the SDC's reference register and takes the gap to the nearest register at or
+# after the mean (outputs) or at or before it (inputs). Maximum delays stay as read: setup in
+# the ECO agreed with sign-off in S6 and S8, and the ports' setup budgets are not the limit.
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  array unset ::clock_arrival::chosen
+  log_cmd read_sdc $::env(TBD_FUNC_SDC)
+  source [file join $::eco_dir scan_port_hold.tcl]
+  set_propagated_clock [all_clocks]
+  eco_port_hold_budgets
+}
+
+# The functional ports of each clock as the functional SDC groups them; the scan ports, the
+# resets, the clocks, the test controls and the supplies have their own constraints.
+set ::eco_port_groups {
+  clk_core {inputs {map_valid map_first map_restart map_data[*] rpt_ready}
+            outputs {map_ready rpt_valid rpt_data[*]}}
+  clk_smp  {inputs {smp_in[*]} outputs {smp_out[*]}}
+  clk_reg  {inputs {reg_req reg_write reg_addr[*] reg_wdata[*]} outputs {reg_ack reg_rdata[*]}}
+}
+set ::eco_other_ports {VDD VSS clk_core clk_smp clk_reg rst_core_n rst_smp_n rst_reg_n test_mode test_scan_en
+  scan_in[*] scan_out[*]}
+
+proc eco_port_hold_budgets {} {
+  # every port is in a group or among the others, so that a port added to the SDC is not missed
+  set listed {}
+  foreach pattern $::eco_other_ports {
+    lappend listed {*}[lmap port [get_ports $pattern] {get_full_name $port}]
+  }
+  dict for {clock sides} $::eco_port_groups {
+    dict for {side patterns} $sides {
+      lappend listed {*}[lmap port [get_ports $patterns] {get_full_name $port}]
+    }
+  }
+  foreach port [get_ports *] {
+    if {[get_full_name $port] ni $listed} {
+      utl::error FLW 991 "ECO: port [get_full_name $port] is in no port group of flow/eco.tcl"
+    }
+  }
+  dict for {clock sides} $::eco_port_groups {
+    set chosen [array names ::clock_arrival::chosen "$clock,*"]
+    if {[llength $chosen] != 1} {
+      utl::error FLW 992 "ECO: $clock has [llength $chosen] reference registers from the SDC, not one"
+    }
+    set reference $::clock_arrival::chosen([lindex $chosen 0])
+    lassign [::clock_arrival::measure $clock] name pins means
+    set at_reference [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] $clock]
+    set later 0.0
+    set earlier 0.0
+    dict for {corner mean} $means {
+      set after ""
+      set before ""
+      dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock $corner]} continue
+        set time [dict get $rising $clock $corner]
+        if {$time >= $mean && ($after eq "" || $time < $after)} {
+          set after $time
+        }
+        if {$time <= $mean && ($before eq "" || $time > $before)} {
+          set before $time
+        }
+      }
+      if {$after eq "" || $before eq "" || ![dict exists $at_reference $corner]} {
+        utl::error FLW 993 "ECO: no register latency of $clock around its mean at corner $corner"
+      }
+      set at [dict get $at_reference $corner]
+      utl::report [format "ECO budget %s %s: reference %s at %.3f ns, mean %.3f ns, nearest registers\
+        before and after it at %.3f and %.3f ns" $clock $corner [get_full_name $reference] \
+        [sta::time_sta_ui $at] [sta::time_sta_ui $mean] [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
+      set later [expr {max($later, $after - $at)}]
+      set earlier [expr {min($earlier, $before - $at)}]
+    }
+    set outputs [get_ports [dict get $sides outputs]]
+    set inputs [get_ports [dict get $sides inputs]]
+    if {$later > 0} {
+      set_output_delay -clock $clock -reference_pin $reference -min [expr {-[sta::time_sta_ui $later]}] $outputs
+    }
+    if {$earlier < 0} {
+      set_input_delay -clock $clock -reference_pin $reference -min [sta::time_sta_ui $earlier] $inputs
+    }
+    utl::report [format "ECO budget %s: output minimum delay %.3f ns, input minimum delay %.3f ns" \
+      $clock [expr {-[sta::time_sta_ui $later]}] [sta::time_sta_ui $earlier]]
+  }
+}
+
+# DESIGN MISSES
+# The timer counts each antenna diode's pin as a load, while sign-off counts a diode as
+# capacitance only: in run S8 the ECO found 21 "fanout" misses that sign-off did not, and its
+# repair_design put 34 buffers on them, took setup from +0.029 ns to -0.851 ns before
+# repair_timing, and left two of the buffers over 300 fF once routed. So the diodes are
+# detached while the misses are counted and repaired, and attached again to the same nets
+# after; repair_design runs only if a slew, capacitance or fanout miss is left without them.
+proc eco_detach_diodes {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  utl::report "ECO repair: [llength $detached] antenna diode pins detached for repair_design"
+  return $detached
+}
+
+proc eco_attach_diodes {detached} {
+  foreach entry $detached {
+    lassign $entry iterm net
+    $iterm connect $net
+  }
+  utl::report "ECO repair: [llength $detached] antenna diode pins attached again"
+}
+
+proc eco_design_misses {tag} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::env(REPORTS_DIR)/5_4_eco_${tag}_design.rpt
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  utl::report "ECO $tag: $slew slew, $cap capacitance, $fanout fanout misses (5_4_eco_${tag}_design.rpt)"
+  return [expr {$slew + $cap + $fanout}]
+}
+
 # figures, each corner apart
 proc eco_figures {tag} {
   foreach scene [sta::scenes] {
@@ -135,6 +279,7 @@ proc signal_nets {block} {
 
 if {$::env(ECO_STEP) eq "extract"} {
   eco_extract before
+  eco_constraints
   eco_figures before
   utl::report "ECO EXTRACT DONE"
   exit
@@ -169,6 +314,7 @@ log_cmd global_route -start_incremental
 source [file join [file dirname [info script]] eco_clocks.tcl]
 estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_constraints
 
 # The resizer leaves nets that case analysis holds constant, and test_mode's 54 loads across
 # the die had 3.5 ns of slew in run S3, so its case is lifted for this repair alone.
@@ -180,7 +326,19 @@ foreach var {SLEW_MARGIN CAP_MARGIN} {
     unset ::env($var)
   }
 }
-repair_design_helper
+set diodes [eco_detach_diodes]
+# The resizer stops on nets whose pins changed since their parasitics were read (EST-0104).
+estimate_parasitics -placement
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+if {[eco_design_misses repair] > 0} {
+  repair_design_helper
+} else {
+  utl::report "ECO repair: no slew, capacitance or fanout miss without the antenna diodes, repair_design not run"
+}
+eco_attach_diodes $diodes
+# Nets whose pins changed lose their extracted parasitics: the diodes' nets get them back.
+estimate_parasitics -placement
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 dict for {var value} $margins {
   set ::env($var) $value
 }
@@ -335,5 +493,6 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 # FIGURES AFTER THE ECO
 eco_extract after
+eco_constraints
 eco_figures after
 utl::report "ECO DONE"
