@@ -52,12 +52,15 @@ SIGNOFF_STEPS = signoff-run ir-slow ir-typical scan-shift clock-trees current-de
 	risk-figures
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
-# The routed database gets the ECO stage (make eco, flow/eco.tcl), and the variant that it
+# The routed database gets two rounds of the ECO stage (make eco, flow/eco.tcl): the second
+# repairs, on the first's routed extraction, what the first's routing moved (run S9: one
+# smp_out hold endpoint at -0.007 ns after the first round). The variant that the second
 # writes is the one that is finished, viewed and signed off.
-SIGNOFF_VARIANT = eco
+SIGNOFF_VARIANT = eco2
 signoff:
 	$(MAKE) -f flow/flow.mk route NUM_CORES=14
-	$(MAKE) -f flow/flow.mk eco NUM_CORES=14 ECO_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) -f flow/flow.mk eco NUM_CORES=14 ECO_FROM=base ECO_VARIANT=eco
+	$(MAKE) -f flow/flow.mk eco NUM_CORES=14 ECO_FROM=eco ECO_VARIANT=$(SIGNOFF_VARIANT)
 	$(MAKE) -f flow/flow.mk views NUM_CORES=14 FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	$(MAKE) signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)
 

@@ -47,13 +47,19 @@ final:
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 ECO_SOURCE = $(FLOW_WORK)/results/ihp-sg13g2/tbd/$(ECO_FROM)
+ECO_SOURCE_DRC = $(FLOW_WORK)/reports/ihp-sg13g2/tbd/$(ECO_FROM)/5_route_drc.rpt
 ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE_ODB=$(ECO_SOURCE)/5_route.odb \
-	ECO_SOURCE_SDC=$(ECO_SOURCE)/5_route.sdc \
-	ECO_SOURCE_DRC=$(FLOW_WORK)/reports/ihp-sg13g2/tbd/$(ECO_FROM)/5_route_drc.rpt
+	ECO_SOURCE_SDC=$(ECO_SOURCE)/5_route.sdc ECO_SOURCE_DRC=$(ECO_SOURCE_DRC)
 
+# An ECO variant can be the source of a further round (make signoff runs two). Its router
+# writes no report when it ends clean, so the route report of such a source is written
+# empty from its own count, and only when that count is 0.
 eco:
 	test -f $(ECO_SOURCE)/5_route.odb
 	test "$(ECO_FROM)" != "$(ECO_VARIANT)"
+	test -f $(ECO_SOURCE_DRC) || { grep -q "^ECO route: 0 routing violations" \
+		$(FLOW_WORK)/logs/ihp-sg13g2/tbd/$(ECO_FROM)/5_4_eco_repair.log && : > $(ECO_SOURCE_DRC); }
+	test -f $(ECO_SOURCE_DRC)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-variant FLOW_VARIANT=$(ECO_VARIANT)
 
 eco-variant:

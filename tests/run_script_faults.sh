@@ -97,6 +97,18 @@ mkdir -p $scratch/eco_empty
 expect 1 "FLW-0981" eco_case eco_missing repair
 expect 1 "FLW-0984" eco_case eco_empty tidy
 
+# ECO ROUND FROM AN ECO VARIANT: without a route report, its own count must be 0, and a source
+# whose ECO route ended with violations stops the round before any session
+eco_round_case() {
+  make --no-print-directory -f flow/flow.mk eco FLOW_WORK=$PWD/$scratch/eco_round ECO_FROM=$1 ECO_VARIANT=eco_round_out
+}
+mkdir -p $scratch/eco_round/results/ihp-sg13g2/tbd/dirty $scratch/eco_round/logs/ihp-sg13g2/tbd/dirty
+: > $scratch/eco_round/results/ihp-sg13g2/tbd/dirty/5_route.odb
+echo "ECO route: 3 routing violations, 1 antenna repair rounds" \
+  > $scratch/eco_round/logs/ihp-sg13g2/tbd/dirty/5_4_eco_repair.log
+rm -f $scratch/eco_round/reports/ihp-sg13g2/tbd/dirty/5_route_drc.rpt
+expect 1 "grep -q \"^ECO route: 0 routing violations\"" eco_round_case dirty
+
 # RISK FIGURES
 expect 0 "risk_figures DONE" python3 scripts/risk_figures.py $cases/risk_figures/good
 expect 1 "sta.tsv:3: slack 'six' is not a number" python3 scripts/risk_figures.py $cases/risk_figures/torn
