@@ -50,9 +50,12 @@ proc iterm_pin {iterm} {
 # CLOCK TAPS BESIDE THE PORTS
 # A clock's logic tap stands beside its port without a trunk, so its registers are clocked
 # about 1.5 ns ahead of the rest (clk_smp in run S3), and in shift mode the scan ports end on
-# some of them. Delay cells ahead of the tap bring its registers to within a quarter of a
-# nanosecond of the clock's mean arrival. One cell is measured first, then the rest are
-# added from its delay. Only clk_smp's tap is balanced: clk_core's logic tap carries most of
+# some of them. Delay cells ahead of the tap bring its registers to within half a cell's
+# delay of the clock's mean arrival. One cell is measured first, then the rest are added
+# from its delay. A tap already within 0.4 ns, a little over half of one cell's 0.72 ns at
+# the slow corner (runs S8 and S9), is left alone: one more cell would put its registers
+# further from the mean than they were (run S9's second ECO round found them 0.26 ns early
+# after the first round's two cells). Only clk_smp's tap is balanced: clk_core's logic tap carries most of
 # its registers, and its port registers were within 0.2 ns of the mean in run S3.
 set delay_cell sg13g2_dlygate4sd3_1
 set tap_gaps [dict create]
@@ -83,12 +86,16 @@ foreach name {clktap_clk_smp_logic} {
   }
   utl::report [format "ECO clock %s: %d registers on the logic tap at %.3f ns, %d others at %.3f ns" \
     $clock [llength $own] $own_mean [llength $rest] $rest_mean]
-  if {$rest_mean - $own_mean > 0.25} {
+  if {$rest_mean - $own_mean > 0.4} {
     dict set tap_gaps $clock [list $tap $own $rest]
   }
 }
 
 proc insert_tap_delay {block tap cell index} {
+  # a later ECO round numbers its cells after those of the rounds before it
+  while {[$block findInst "clkdelay_[$tap getName]_$index"] ne "NULL"} {
+    incr index
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "clkdelay_[$tap getName]_$index"]
   set net [odb::dbNet_create $block "[$inst getName]_out"]
   $net setSigType CLOCK
