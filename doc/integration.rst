@@ -203,11 +203,13 @@ expect. One register sits at the west edge behind ``smp_in`` and one at the east
 front of ``smp_out``. The bus has no handshake and no valid bit. While ``rst_smp_n`` is low
 ``smp_out`` is 0, and after release the bus runs again with the same latency.
 
-With the port budgets of the hand-off SDC, run S6's sign-off left 3.37 ns of setup slack
-from ``smp_in`` to the west register and 4.29 ns from the east register to ``smp_out`` at
-the slow corner, and 0.023 ns of hold slack at the west register's inputs at the fast
-corner, so the top must not add hold-side skew between the beamformer's launch and
-``clk_smp`` at the block.
+With the port budgets of the hand-off SDC, run S9's sign-off left 2.56 ns of setup slack
+from ``smp_in`` to the west register and 4.22 ns from the east register to ``smp_out`` at
+the slow corner, and at the fast corner 0.461 ns of hold slack at the west register's
+inputs and 0.043 ns at ``smp_out``. The west to east hop keeps 6.33 ns of setup slack. The
+ECO stage put delay cells on the bus (217 in S9) so that hold holds against either register
+next to ``clk_smp``'s mean arrival; the top must still not add hold-side skew between the
+block's ``clk_smp`` and the capture of ``smp_out`` in the next stage.
 
 Scan and test modes
 -------------------
@@ -256,18 +258,18 @@ every layer up to TopMetal2 over the rest of the block.
    * - ``VDD``
      - north
      - 321.80 to 373.80
-     - 40.6
-     - 44.8
+     - 40.5
+     - 44.7
    * - ``VSS``
      - north
      - 1,017.40 to 1,069.40
-     - 52.9
-     - 58.3
+     - 52.8
+     - 58.2
    * - ``VDD``
      - north
      - 1,713.00 to 1,765.00
-     - 37.8
-     - 41.6
+     - 37.7
+     - 41.5
    * - ``VSS``
      - north
      - 2,408.60 to 2,460.60
@@ -281,13 +283,13 @@ every layer up to TopMetal2 over the rest of the block.
    * - ``VSS``
      - south
      - 321.80 to 373.80
-     - 35.9
-     - 39.5
+     - 35.8
+     - 39.4
    * - ``VDD``
      - south
      - 1,017.40 to 1,069.40
-     - 47.2
-     - 51.8
+     - 47.1
+     - 51.7
    * - ``VSS``
      - south
      - 1,713.00 to 1,765.00
@@ -297,21 +299,21 @@ every layer up to TopMetal2 over the rest of the block.
      - south
      - 2,408.60 to 2,460.60
      - 45.4
-     - 49.6
+     - 49.7
    * - ``VSS``
      - south
      - 3,104.20 to 3,156.20
      - 33.9
      - 37.1
 
-The currents are those of sign-off's drop analysis on run S6's final database with every
-tap held at the supply, at the peak workload's power (224.0 mW at the slow corner, 273 mW at
-the typical corner): 207.4 mA a rail at the slow corner and 227.9 mA at the typical corner,
+The currents are those of sign-off's drop analysis on run S9's final database with every
+tap held at the supply, at the peak workload's power (223.7 mW at the slow corner, 273 mW at
+the typical corner): 207.1 mA a rail at the slow corner and 227.6 mA at the typical corner,
 each tap's share given by ``scripts/check_em.py`` from the solver's currents. The chip's
-grid must carry 1.25 times these figures to each tap (at most 72.9 mA, at the north
+grid must carry 1.25 times these figures to each tap (at most 72.7 mA, at the north
 ``VSS`` tap at 3/10 of the width), and the drop that the chip's grid adds up to each tap
-comes on top of the block's own. The block's own static drop is 0.99% (``VDD``) and 0.86%
-(``VSS``) at the slow corner in run S6, against the specification's 1.6%.
+comes on top of the block's own. The block's own static drop is 0.89% (``VDD``) and 0.90%
+(``VSS``) at the slow corner in run S9, against the specification's 1.6%.
 
 Keep-outs
 ---------
@@ -411,9 +413,9 @@ The insertion delay is the clock arrival at a register's clock pin after the edg
 clock port, midway between early and late, with the SRAMs and clock gates left out. It
 includes the delay of the SDC's driving cell (``sg13g2_buf_4``) into the clock port. It is
 measured in one OpenROAD session per corner, since a session with several corners mixes
-their latencies. The figures below are from run S6's final database (``6_final.odb`` of the
-ECO variant, parasitics extracted by ``make views`` into ``tbd.spef``, functional mode), as
-the first lines of its boundary SDC give them. The shift mode gives the same.
+their latencies. The figures below are from run S9's final database (``6_final.odb`` of the
+variant ``eco2``, parasitics extracted by ``make views`` into ``tbd.spef``, functional mode),
+as the first lines of its boundary SDC give them. The shift mode gives the same.
 
 .. list-table::
    :header-rows: 1
@@ -427,58 +429,61 @@ the first lines of its boundary SDC give them. The shift mode gives the same.
    * - ``clk_core``
      - 15,064
      - slow
-     - 2.698
-     - 2.275
-     - 3.600
+     - 2.708
+     - 2.281
+     - 3.541
    * -
      -
      - typ
-     - 1.765
-     - 1.503
-     - 2.353
+     - 1.775
+     - 1.509
+     - 2.316
    * -
      -
      - fast
-     - 1.243
-     - 1.060
-     - 1.655
+     - 1.254
+     - 1.067
+     - 1.630
    * - ``clk_smp``
      - 290
      - slow
-     - 1.945
-     - 1.724
-     - 2.186
+     - 1.904
+     - 1.700
+     - 2.126
    * -
      -
      - typ
-     - 1.296
-     - 1.097
-     - 1.484
+     - 1.266
+     - 1.080
+     - 1.437
    * -
      -
      - fast
-     - 0.930
-     - 0.742
-     - 1.083
+     - 0.906
+     - 0.733
+     - 1.045
    * - ``clk_reg``
      - 121
      - slow
-     - 1.081
-     - 1.067
-     - 1.099
+     - 1.135
+     - 1.120
+     - 1.160
    * -
      -
      - typ
-     - 0.705
-     - 0.695
-     - 0.719
+     - 0.738
+     - 0.727
+     - 0.758
    * -
      -
      - fast
-     - 0.495
-     - 0.488
-     - 0.507
+     - 0.518
+     - 0.509
+     - 0.534
 
-The ``clk_smp`` minimum is the sample domain's reset synchronizer (two registers), which the
-ECO stage puts behind two delay cells ahead of the ``clk_smp`` logic tap (in S5 it arrived
-at 0.48 ns at the slow corner, against a mean of 1.94 ns).
+The sample domain's reset synchronizer (two registers on the ``clk_smp`` logic tap) sits
+behind two delay cells that the ECO stage puts ahead of that tap: without them it arrived at
+0.49 ns at the slow corner against 2.08 ns for the other ``clk_smp`` registers (run S9's
+first ECO round), and with them at 1.80 ns against 2.06 ns. The east sample registers,
+which drive ``smp_out``, arrive about 0.2 ns (fast corner) to 0.4 ns (slow corner) before
+the west ones, which ``smp_in`` loads.

@@ -374,7 +374,12 @@ at the slow corner (1.08 V, 125 C): a static drop of at most 1.6% on each rail a
 measured power (2% at 1.25 times), and a current density at 1.25 times of at most 70% of
 the technology LEF's DC limit on every wire and via. No decap cells are used. The figures
 below are from run S6 (its final database after the ECO stage, and its sign-off) unless a
-line names another run.
+line names another run. Run S9, the release, has the same grid and gives: 223.7 mW at the
+slow corner and 227.6 mA a rail at the typical corner (273 mW); a static drop of 0.89%
+(``VDD``) and 0.90% (``VSS``) at the slow corner and 0.86% and 0.88% at the typical corner;
+a current density at 1.25 times of at most 53.6% of the limit (Metal5, typical corner;
+TopMetal1 24.3%, TopVia2 7.3%, Via1 to Via4 14.8%); the drop split by layer within 0.0% of
+the solver's drop; and 37.1 to 58.2 mA a tap at the typical corner.
 
 Peak workload and its power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,9 +400,9 @@ Sign-off's power check takes the activity of that test between its ``workload_fr
      - Current a rail
      - Run
    * - slow (1.08 V, 125 C)
-     - 224.0 mW
-     - 207.4 mA
-     - S6 sign-off
+     - 223.7 mW
+     - 207.1 mA
+     - S9 sign-off (S6: 224.0 mW)
    * - typical (1.2 V, 25 C)
      - 273 mW
      - 227.9 mA
@@ -561,29 +566,31 @@ Known risks
 -----------
 
 Three places were known to be tight when the floorplan was set. Their figures below are
-from run S6's sign-off folder (its final database, after the ECO stage), read by ``make
-risk-figures`` (``scripts/risk_figures.py``): setup at the slow corner, hold at the fast
-corner, and signoff's static drop at the slow corner.
+from run S9's sign-off folder (the final database of its second ECO round, the release),
+read by ``make risk-figures`` (``scripts/risk_figures.py``): setup at the slow corner, hold
+at the fast corner, and signoff's static drop at the slow corner.
 
 * Sample bus. The bus crosses the die in one ``clk_smp`` cycle through the central
   channel, from the west register to the east register. Its 144 bits and their repeaters
   are routed about two thirds on Metal5 and one third on Metal3 (470 mm in all, read from
-  run S3's final database), with a few Metal2 and Metal4 hops. Setup slack is 3.37 ns from
-  ``smp_in`` to the west register, 6.34 ns across the die and 4.29 ns from the east
-  register to ``smp_out``. Hold slack is 0.023 ns at the west register's inputs, 0.76 ns at
-  the east register and 0.13 ns at ``smp_out``.
+  run S3's final database), with a few Metal2 and Metal4 hops. Setup slack is 2.56 ns from
+  ``smp_in`` to the west register, 6.33 ns across the die and 4.22 ns from the east
+  register to ``smp_out``. Hold slack is 0.461 ns at the west register's inputs, 0.740 ns
+  at the east register and 0.043 ns at ``smp_out``. The east registers are clocked about
+  0.2 ns before the west ones at the fast corner; the ECO stage holds the ports to either
+  register next to the clock's mean arrival and put 217 delay cells on the bus for it.
 * Traceback step. A report must follow its decision by at most 15 cycles, and the bench
   measures 13 (``isolated``). Each step is two cycles, from a backpointer macro's read-data
   register through the nibble select into the traceback, and from the traceback into the
-  next macro's address. In run S6 the address half misses setup by 0.081 ns (196 paths,
-  2 failing, into backpointer SRAMs 4 and 7) and the read half by 0.031 ns (87 paths, 2
-  failing). In S5 the read half missed by 1.18 ns, where a ``sg13g2_nand3_1`` of the read
-  select drove 0.15 pF at 2.08 ns of slew; the repair margins of S6 buffer such nets. Both
-  halves are part of the open setup miss.
+  next macro's address. In run S9 the address half meets setup by 0.064 ns (189 paths,
+  into the backpointer SRAMs) and the read half by 0.091 ns (87 paths); hold at their
+  endpoints is 0.064 and 0.128 ns. In S6 the address half missed by 0.081 ns and the read
+  half by 0.031 ns; in S5 the read half missed by 1.18 ns, where a ``sg13g2_nand3_1`` of
+  the read select drove 0.15 pF at 2.08 ns of slew. The repair margins (S6) and the
+  read-data registers placed with their load-enable gates (S8) closed both halves.
 * Lane current. The lanes draw dense current in the east field, far from the taps. Their
-  worst drop is 9.09 mV (0.84%) on ``VDD`` and 9.30 mV (0.86%) on ``VSS``, against 10.68 mV
-  and 9.30 mV for the whole block (filler cells at the logic field's west edge and in the
-  lanes), all against 1.6%.
+  worst drop is 9.09 mV (0.84%) on ``VDD`` and 9.29 mV (0.86%) on ``VSS``, against 9.57 mV
+  and 9.68 mV for the whole block, all against 1.6%.
 
 Sizes and margins
 -----------------

@@ -9,29 +9,26 @@ across the die in two `clk_smp` cycles. The block is one flat level in IHP SG13G
 120 MHz, with sixteen 512x64 SRAM macros (two ping-pong metric banks and eight
 backpointer subdwells).
 
-![Layout of run S6's final database: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s6-final.png)
+![Layout of run S9's final database: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s9-final.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The latest sign-off is
-run S8: `make signoff` in a clean clone of a7dcacd (RTL e8d5e1f). Its flow and ECO stage
-ran to the final database and GDS in 2 h 12 min; its sign-off was run on that database by
-`signoff run signoff/tbd.toml -D variant=eco --record` beside the views, and `make signoff`
-itself was stopped before its project steps when the session's time ran out. Setup meets
-in both modes for the first time, and routing, DRC, LVS, antennas, clock trees and the
-grid pass. Two things are left: hold at the `smp_out` ports (-0.058 ns at the fast corner),
-where the east sample registers are clocked 0.20 ns before the west register that
-sign-off takes as the ports' reference, and two fanout buffers that the ECO stage added
-over their capacitance limit. The table gives S8's figures where its sign-off measured
-them, and S6's (the last run with every project step) elsewhere; the run records (`runs/`)
-name each run's commits. Every miss stands in `signoff/pending` with its figure and the
-attempts made on it.
+The block is **signed off**: run S9's final database gives `SIGNOFF PASS tbd: 28 passed`
+(`signoff run signoff/tbd.toml -D variant=eco2 --record`, the sign-off step of `make
+signoff`), with setup +0.037 ns and hold +0.043 ns, and every project step passes.
+Release 1.0 is the commit tagged `v1.0`. Its release run, `signoff run signoff/tbd.toml
+--release` on S9's final database at commit 280fce4 (after which `v1.0` changes documents
+only), gives `SIGNOFF PASS tbd: 30 passed`, with the lock and the record checks included.
+S9 is `make signoff` in a clean clone of cf5dd52 (RTL e8d5e1f), brought forward to the ECO
+stage of 896049b before its ECO rounds, with its second ECO round, views and project steps
+started by hand with the commands that `make signoff` runs; every file that a step read is
+as committed at 8312949. The figures below come from S9 unless a row names another run, and
+`runs/signoff.rst` records each run with its commits.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench,coverage,mutants`
-at commit e8d5e1f (the current RTL), and again from run S6's sign-off. Routed and sign-off
-figures are from run S8 (RTL e8d5e1f, flow at a7dcacd, after the ECO) where the row names
-S8, and from run S6 (flow at 8f9bccb with the ECO stage of fc5166d) where it names S6; see
-`runs/`.
+at commit e8d5e1f (the current RTL), and again from run S9's sign-off. Routed and sign-off
+figures are from run S9 (RTL e8d5e1f, stages as committed at 8312949, the second ECO round's
+final database) where the row names S9, and from run S6 where it names S6; see `runs/`.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -39,21 +36,21 @@ S8, and from run S6 (flow at 8f9bccb with the ECO stage of fc5166d) where it nam
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| Setup, routed, slow corner | 0 | +0.012 ns func, +5.96 ns shift (S6: -0.146 ns) | run S8 sign-off | met |
-| Hold, routed, all corners | 0 | -0.058 ns at `smp_out` (output hold, fast, 143 endpoints); registers and shift met (shift +0.063 ns); S6 met (+0.023 ns) | run S8 sign-off | open |
-| Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | every clock net within fanout 8, every SRAM clock in time at slow and fast (S6); worst slew 110.47 ps; worst port skew 0.40 ns | run S8 sign-off, S6's own clock report | met |
-| Global route | no overflow | 0 | runs S6 and S8 | met |
-| Routing, antennas | no violation | 0 router violations, 0 antenna | run S8 sign-off | met |
-| DRC | no violation | 0 | run S8 sign-off | met |
-| LVS | match | match | run S8 sign-off | met |
-| Electrical | Liberty's and the SDC's limits | 0 slew, 0 fanout; 2 capacitance pins (ECO fanout buffers, 328.1 and 312.7 fF against 300 fF, slow) | run S8 sign-off | open |
-| Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S6, own scan check | met |
-| Peak power | measured on the workload | 223.5 mW slow (S8); 224.0 mW slow and 273 mW typical (S6) | runs S8 and S6 sign-off | measured |
-| Static IR drop, each rail | 1.6% at the peak power | 0.99% VDD, 0.86% VSS slow; 0.95% and 0.84% typical | run S6, signoff's ir at both corners | met |
-| Current density | 70% of the LEF's DC limit at 1.25 x | 53.8% (Metal5 macro straps) | run S6, own check | met |
-| Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S6 sign-off | met |
-| Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 81,404 at synthesis, 107,807 placed | run S8 | planned size held |
-| `make signoff` time | under 5 hours | 4 h 1 min on 14 threads (S6: clean clone of 8f9bccb, with fc5166d's ECO stage taken in during detailed routing) | run S6 | met in S6; not yet timed on one commit alone |
+| Setup, routed, slow corner | 0 | +0.037 ns func, +5.96 ns shift | run S9 sign-off | met |
+| Hold, routed, all corners | 0 | +0.043 ns func (fast), +0.064 ns shift (fast); +0.101 ns typical, +0.188 ns slow | run S9 sign-off | met |
+| Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | worst slew 110.24 ps; worst port skew 0.40 ns; every clock net within fanout 8, every SRAM clock in time at slow and fast | run S9 sign-off and own clock report | met |
+| Global route | no overflow | 0 | runs S8 and S9 | met |
+| Routing, antennas | no violation | 0 router violations, 0 antenna | run S9 sign-off | met |
+| DRC | no violation | 0 | run S9 sign-off | met |
+| LVS | match | match | run S9 sign-off | met |
+| Electrical | Liberty's and the SDC's limits | 0 slew, 0 capacitance, 0 fanout pins | run S9 sign-off | met |
+| Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S9, own scan check | met |
+| Peak power | measured on the workload | 223.7 mW slow, 273 mW typical (227.6 mA a rail) | run S9 sign-off and its typical drop check | measured |
+| Static IR drop, each rail | 1.6% at the peak power | 0.89% VDD, 0.90% VSS slow; 0.86% and 0.88% typical | run S9, signoff's ir at both corners | met |
+| Current density | 70% of the LEF's DC limit at 1.25 x | 53.6% (Metal5 macro straps) | run S9, own check | met |
+| Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S9 sign-off (goals) | met |
+| Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 81,404 at synthesis, 108,033 placed | run S9 | planned size held |
+| `make signoff` time | under 5 hours | 4 h 15 min on 14 threads, start to the end of the project steps, on a shared machine (S9, see below) | run S9 | met, not on one uninterrupted invocation |
 
 The statement's estimate of about 30,000 placed cells does not hold for this function: the
 window select, the line buffer, the queues and the register file alone take over 60,000
@@ -74,49 +71,42 @@ Closed:
 - Constraints for `func` and `shift` (`constraints/`), the flow to GDS with the project's
   floorplan, macro field and regions, pins, grid, taps, scan stitching, clock trunks with
   a tree below each tap, SRAM clock and read-register placement, fanout trees split per
-  channel, and repair on global-route parasitics (`flow/`), with its CI checks through
-  placement.
+  channel, repair on global-route parasitics, and two ECO rounds on the routed database
+  (`flow/`), with its CI checks through placement.
+- Sign-off: run S9's final database passes every check of `signoff` (SIGNOFF PASS, 28
+  passed): setup and hold in both modes at all three corners, clock trees, electrical
+  limits, routing, DRC, LVS, antennas, equivalence, gate-level simulation, power, the grid
+  and its drop. The project's own steps on it pass too (`make signoff-checks`, 11 passed, 0 failed): drop at both corners, scan shift, clock trees with the SRAM clocks, current density, the drop split, taps and grid layers, floorplan, four-state simulation and the known risks.
 - The power grid: static drop and current density at 1.25 times within their limits
-  (runs S3, S5 and S6; figures in the table above).
-- Routing, DRC, LVS, antennas, clock trees, setup in both modes, equivalence, gate-level
-  simulation and power pass in sign-off (run S8); register hold passes, and output hold
-  at `smp_out` is open.
+  (runs S3, S5, S6 and S9; figures in the table above).
 - The drop split by layer (`scripts/ir_split.py`) rebuilds the solver's network exactly
   and agrees with its drop within 0.1% on S6's results.
 - Hand-off views built by `make views` (GDS, LEF, Liberty at three corners, netlist,
   SPEF, plain SDC for both modes, SDC against the clock ports at each corner), checked
-  against the RTL's ports, and built from S6's final database; the integration notes'
-  insertion delays, tap currents and sample-bus figures are S6's.
+  against the RTL's ports, and built from S9's final database; the integration notes'
+  insertion delays, tap currents and sample-bus figures are S9's.
 - The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
   to fail on its bad input (`tests/run_script_faults.sh`, `make test-ir-split`).
 
-Open (each miss stands in `signoff/pending` with its figure):
+Open, and left alone:
 
-- Output hold at `smp_out` (run S8): -0.058 ns at the fast corner over 143 of the 243
-  output endpoints, -0.029 ns at typical. Sign-off times the port budgets from the register
-  nearest the clock's mean arrival on the routed tree, a west sample register, while the
-  east sample registers that drive `smp_out` arrive 0.20 ns earlier. The ECO stage times
-  the flow's SDC, whose budgets were resolved after the clock tree, and saw hold met; it
-  should read the project's SDC again on its extracted parasitics, as sign-off does.
-- Setup in `func`: met in S8 (+0.012 ns on the ECO's extraction). Attempts that led there:
-  repair on global-route parasitics (S2 -2.51 ns), the ECO on extracted parasitics (S3
-  -2.49 ns), wire estimates fitted to sign-off's extraction (S5 -1.18 ns), repair margins
-  with ABC's buffers removed and a smaller ECO (S6 -0.146 ns), and the load-enable gates
-  moved with their read registers (S8).
-- Electrical limits: two fanout buffers added by the ECO stage at 328.1 and 312.7 fF
-  against 300 fF (run S8). The ECO buffered nets whose only miss was a fanout that counts
-  antenna diodes, which sign-off does not count; it should leave such nets alone.
 - The eastern 400 um of the logic field and its north-east corner hold almost no cells
-  (`runs/s6-congestion.png`): placement at a density of 0.55 packs the logic westwards.
-  The router converges on it in 18 minutes and no failing path runs there; spreading the
-  logic was not tried.
-- `make signoff` took 4 h 1 min in S6, but with the ECO stage file of a later commit taken
-  in during the run. S8, a single commit, reached its final database in 2 h 12 min, and its
-  views and project steps were not run to the end.
-- Release 1.0 is not made.
+  (`runs/s6-congestion.png`, and the same in `runs/s9-final.png`): placement at a density
+  of 0.55 packs the logic westwards. The router converges on it and no failing path runs
+  there; spreading the logic was not tried.
+- `make signoff` has not run from a clean checkout of one commit to its end with the
+  current flow. S9 ran its stages as committed at 8312949, but its clone was brought
+  forward twice while it ran, and its second ECO round, views and project steps were
+  started by hand. From its start to the end of its project steps it took 4 h 15 min on a machine that it shared with the ECO tests for its first two hours (`runs/signoff.rst`).
+- The ECO stage holds the port budgets to either register next to each clock's mean
+  arrival, and one SDC value serves both corners that it loads, so it repairs hold at the
+  `clk_smp` ports to a stricter budget than sign-off's (0.394 ns at the slow corner applied
+  at the fast one too, where the gap is 0.205 ns). That costs 217 delay cells on the sample
+  bus and no setup (the ports' setup budgets keep over 3 ns).
+- The ECO's own fanout counts include antenna diodes (23 after S9's second round); its
+  repair leaves them out, and sign-off counts none.
 - The input stage's backpointer write mask drives 520 macro pins in both backpointer
-  channels, and each gated line-buffer clock spans the whole window. Neither is among
-  S6's failing paths.
+  channels, and each gated line-buffer clock spans the whole window. Neither limits S9.
 - Two mutants of the current draw survive. The input stage's hold branch stuck at 0 is
   not reached, because no sequence of the specification brings map beats while the line
   buffer is not ready (every map that does not follow a complete map starts a dwell). The
@@ -157,15 +147,16 @@ checks of constraints, macros, supplies, floorplan and scan, and `signoff run --
 the placed database. It prints `N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to the routed database (`make
-route`, 14 threads), runs the ECO stage on it (`make eco`, which writes and finishes the
-variant `eco`), builds the hand-off views of that variant (`make views`), then runs `signoff run
+route`, 14 threads), runs two rounds of the ECO stage on it (`make eco`: the first writes
+and finishes the variant `eco` from the base route, the second the variant `eco2` from the
+first's routed database), builds the hand-off views of `eco2` (`make views`), then runs `signoff run
 signoff/tbd.toml` with every group, its drop check at the slow corner, and the project's
 own steps (`make signoff-checks`): the drop check again at the typical corner, scan shift
 on the final netlist, clock trees with macro pins, current density at the typical corner,
 the drop split by layer (`scripts/ir_split.py`), supply taps and grid layers, floorplan
 targets, the four-state simulation and the figures of the known risks (`make
-risk-figures`). It prints each step's verdict and `N passed, N failed`. The last complete
-run (S6, with the ECO stage, 14 threads) took 4 h 1 min. `make layer-rc` fits the
+risk-figures`). It prints each step's verdict and `N passed, N failed`. Run S9's stages
+(14 threads for the flow, 12 for the second ECO round) took 4 h 15 min from start to the end of the project steps. `make layer-rc` fits the
 wire estimates (`flow/layer_rc.tcl`) again from a routed database. `make ir-em` runs the grid results alone on a final
 database: signoff's drop at both corners, the split and current density.
 
@@ -192,5 +183,5 @@ the drop split by layer (`scripts/ir_split.py`), the grid, tap and floorplan che
 (`scripts/check_grid.py`, `scripts/check_floorplan.tcl`), and the hand-off view check
 (`scripts/check_views.py`), and the figures of the known risks (`scripts/risk_figures.py`).
 The wire estimates are fitted by `scripts/fit_layer_rc.tcl` and `scripts/fit_layer_rc.py`.
-The checks ran on runs S2, S3, S5 and S6's routed databases; their results are in
+The checks ran on runs S2, S3, S5, S6 and S9's routed databases; their results are in
 `runs/signoff.rst` and `doc/spec.rst`.
