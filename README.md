@@ -15,8 +15,9 @@ The block is **signed off**: run S9's final database gives `SIGNOFF PASS tbd: 28
 (`signoff run signoff/tbd.toml -D variant=eco2 --record`, the sign-off step of `make
 signoff`), with setup +0.037 ns and hold +0.043 ns, and every project step passes.
 Release 1.0 is the commit tagged `v1.0`. Its release run, `signoff run signoff/tbd.toml
---release` on S9's final database at commit 280fce4 (after which `v1.0` changes documents
-only), gives `SIGNOFF PASS tbd: 30 passed`, with the lock and the record checks included.
+--release` on S9's final database, gives `SIGNOFF PASS tbd: 30 passed`, with the lock and
+the record checks included, at commit 280fce4 and again at `v1.0` (ed5fd01), which adds
+the documents of the release to it.
 S9 is `make signoff` in a clean clone of cf5dd52 (RTL e8d5e1f), brought forward to the ECO
 stage of 896049b before its ECO rounds, with its second ECO round, views and project steps
 started by hand with the commands that `make signoff` runs; every file that a step read is
