@@ -98,12 +98,13 @@ Open, and left alone:
 - `make signoff` has not run from a clean checkout of one commit to its end with the
   current flow. S9 ran its stages as committed at 8312949, but its clone was brought
   forward twice while it ran, and its second ECO round, views and project steps were
-  started by hand. From its start to the end of its project steps it took 4 h 15 min on a machine that it shared with the ECO tests for its first two hours (`runs/signoff.rst`).
+  started by hand. From its start to the end of its project steps it took 4 h 15 min, on a
+  machine that it shared with the ECO tests for its first two hours (`runs/signoff.rst`).
 - The ECO stage holds the port budgets to either register next to each clock's mean
   arrival, and one SDC value serves both corners that it loads, so it repairs hold at the
   `clk_smp` ports to a stricter budget than sign-off's (0.394 ns at the slow corner applied
   at the fast one too, where the gap is 0.205 ns). That costs 217 delay cells on the sample
-  bus and no setup (the ports' setup budgets keep over 3 ns).
+  bus, and the sample-bus ports keep at least 2.56 ns of setup slack.
 - The ECO's own fanout counts include antenna diodes (23 after S9's second round); its
   repair leaves them out, and sign-off counts none.
 - The input stage's backpointer write mask drives 520 macro pins in both backpointer
