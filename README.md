@@ -11,17 +11,18 @@ backpointer subdwells).
 
 ![Layout of run S9's final database, which `make layout-image` draws byte for byte the same from S10's: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s9-final.png)
 
-The block is **signed off**. Run S10 is one `make signoff` from a clean checkout of
-release 1.0 (the commit tagged `v1.0`, ed5fd01), on an empty build folder, left alone
-from start to end: its sign-off step gives `SIGNOFF PASS tbd: 29 passed`, every project
-step passes. It took 5 h 48 min on 14 threads, over the 5 hours allowed (see What is
-closed and what is open). Its release run, `signoff run
-signoff/tbd.toml --release` on S10's final database, gives `SIGNOFF PASS tbd: 30 passed`,
-with the lock and the record checks included. S10 repeats run S9 to the digit (setup
-+0.037 ns, hold +0.043 ns, 223.69 mW; its record check compares every figure with S9's in
-`runs/signoff.csv`), so the figures below, which name S9, are S10's too. S9 was the first
-`make signoff` of this flow to pass; its clone was brought forward to later ECO stages
-while it ran. `runs/signoff.rst` records each run with its commits. S10's figures come from commit ed5fd01 (`v1.0`), as checked out.
+The block is **signed off**. Run S10 is one `make signoff` from a clean checkout of release 1.0
+(the commit tagged `v1.0`, ed5fd01), on an empty build folder, left alone from start to
+end: its sign-off step gives `SIGNOFF PASS tbd: 29 passed`, and every project step passes.
+It took 5 h 48 min on 14 threads, over the 5 hours allowed (see What is closed and what is
+open). Its release run, `signoff run signoff/tbd.toml --release` on S10's final database
+at commit 899bdd2 (which differs from `v1.0` only in two documents), gives `SIGNOFF PASS
+tbd: 30 passed`, with the lock and the record checks included. S10 repeats run S9 to the
+digit (setup +0.037 ns, hold +0.043 ns, 223.69 mW; its record check compares every figure
+with S9's in `runs/signoff.csv`), so the figures below, which name S9, are S10's too. S9
+was the first `make signoff` of this flow to pass; its clone was brought forward to later
+ECO stages while it ran. `runs/signoff.rst` records each run with its commits. S10's
+figures come from commit ed5fd01 (`v1.0`), as checked out.
 
 ## Targets and results
 
