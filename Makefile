@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/tbd.toml
 PYTHON ?= python3
 
 .PHONY: clean test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff \
-	signoff-checks signoff-run risk-figures ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final
+	signoff-checks signoff-round1-finish signoff-round2 signoff-run risk-figures ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final
 
 # CI
 # Function checks and the flow run side by side; each step's log is in build/ci/.
@@ -43,44 +43,70 @@ script-faults:
 -include flow/flow.mk
 
 # SIGN-OFF
-# From a clean checkout: the flow to the routed database, the ECO stage and GDS, the hand-off views, every check of signoff, then the
-# project's own checks of what signoff does not measure. Every step runs, whatever the ones
-# before it gave; the summary names each, and the target fails if any did.
+# From a clean checkout: the flow to the routed database, the ECO stage and GDS, then beside
+# each other the hand-off views, every check of signoff and the project's own checks of what
+# signoff does not measure. Every step runs, whatever the ones before it gave; the summary
+# names each, and the target fails if any did.
 SIGNOFF_OUT = build/signoff/tbd
 SIGNOFF_LOG = build/signoff-steps
-SIGNOFF_STEPS = signoff-run ir-slow ir-typical scan-shift clock-trees current-density ir-split grid-taps floorplan-final four-state \
-	risk-figures
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
 # The routed database gets two rounds of the ECO stage (make eco, flow/eco.tcl): the second
 # repairs, on the first's routed extraction, what the first's routing moved (run S9: one
 # smp_out hold endpoint at -0.007 ns after the first round). The variant that the second
-# writes is the one that is finished, viewed and signed off.
+# writes is the one that is finished, viewed and signed off. The second round reads only the
+# first's routed database, so the first's finish (final database, extraction, reports and
+# GDS, 11 minutes in run S10) runs on one thread beside the second round's 14.
 SIGNOFF_VARIANT = eco2
 signoff:
 	$(MAKE) -f flow/flow.mk route NUM_CORES=14
-	$(MAKE) -f flow/flow.mk eco NUM_CORES=14 ECO_FROM=base ECO_VARIANT=eco
-	$(MAKE) -f flow/flow.mk eco NUM_CORES=14 ECO_FROM=eco ECO_VARIANT=$(SIGNOFF_VARIANT)
-	$(MAKE) -f flow/flow.mk views NUM_CORES=14 FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) -f flow/flow.mk eco NUM_CORES=14 ECO_FROM=base ECO_VARIANT=eco ECO_FINISH=later
+	$(MAKE) --no-print-directory -j2 signoff-round1-finish signoff-round2
 	$(MAKE) signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)
+
+signoff-round1-finish:
+	$(MAKE) -j1 -f flow/flow.mk eco-finish NUM_CORES=1 FLOW_VARIANT=eco
+
+signoff-round2:
+	$(MAKE) -j1 -f flow/flow.mk eco NUM_CORES=14 ECO_FROM=eco ECO_VARIANT=$(SIGNOFF_VARIANT)
+
+# The hand-off views and the steps run in three lanes beside each other, each lane's steps in
+# order, since a later step reads what an earlier one wrote: sign-off on 8 jobs, then what
+# reads its parasitics (clock-trees, risk-figures); the views' sessions on 4 threads, then the
+# checks of the final database; the drop runs on 2 (one supply each), each followed by what
+# reads its currents. In run S10 the same steps ran one after another and took 1 h 46 min.
+# A step that fails does not stop its lane. The summary lists the steps in the order below,
+# whatever order they ended in; a step that left no status counts as failed.
+SIGNOFF_LANE_run = signoff-run clock-trees risk-figures
+SIGNOFF_LANE_views = views scan-shift grid-taps floorplan-final four-state
+SIGNOFF_LANE_grid = ir-slow ir-split ir-typical current-density
+SIGNOFF_LANES = run views grid
+SIGNOFF_STEPS = $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
 
 signoff-checks:
 	rm -rf $(SIGNOFF_LOG)
 	mkdir -p $(SIGNOFF_LOG)
+	-$(MAKE) --no-print-directory -j$(words $(SIGNOFF_LANES)) $(SIGNOFF_LANES:%=signoff-lane-%)
 	@for step in $(SIGNOFF_STEPS); do \
-		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
-			echo pass > $(SIGNOFF_LOG)/$$step.status; echo "PASS  $$step"; \
-		else \
-			echo fail > $(SIGNOFF_LOG)/$$step.status; echo "FAIL  $$step (see $(SIGNOFF_LOG)/$$step.log)"; \
-		fi; \
-		grep -E "^SIGNOFF |(PASS|FAIL)[: ]" $(SIGNOFF_LOG)/$$step.log | tail -3 | sed 's/^/      /'; \
+		if grep -qx pass $(SIGNOFF_LOG)/$$step.status 2>/dev/null; then echo "PASS  $$step"; \
+		else echo "FAIL  $$step (see $(SIGNOFF_LOG)/$$step.log)"; fi; \
+		grep -E "^SIGNOFF |(PASS|FAIL)[: ]" $(SIGNOFF_LOG)/$$step.log 2>/dev/null | tail -3 | sed 's/^/      /'; \
 	done
-	@passed=$$(cat $(SIGNOFF_LOG)/*.status | grep -c '^pass'); failed=$$(cat $(SIGNOFF_LOG)/*.status | grep -c '^fail'); \
+	@passed=$$(for step in $(SIGNOFF_STEPS); do grep -x pass $(SIGNOFF_LOG)/$$step.status 2>/dev/null; done | wc -l); \
+	failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
 	echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
+
+# one lane: its steps in order, each with its log, its status and the time it ended
+signoff-lane-%:
+	@for step in $(SIGNOFF_LANE_$*); do \
+		if $(MAKE) -j1 --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
+			echo pass > $(SIGNOFF_LOG)/$$step.status; else echo fail > $(SIGNOFF_LOG)/$$step.status; fi; \
+		echo "$$(date -u +%FT%TZ)  lane $*: $$step $$(cat $(SIGNOFF_LOG)/$$step.status)"; \
+	done
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 14 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Sign-off's drop check runs at the slow corner, where the specification sets its targets. The
 # typical corner draws about 10% more current, so the drop is also judged there, by the same

@@ -15,7 +15,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && MAKEFLAGS= $(MAKE) --no-print
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) LATCH_MAP_FILE=$(CURDIR)/flow/mux_map.v
 
-.PHONY: synth floorplan place cts route final eco eco-variant eco-step place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image layer-rc clean-flow
+.PHONY: synth floorplan place cts route final eco eco-variant eco-finish eco-step place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image layer-rc clean-flow
 
 synth:
 	$(ORFS) synth
@@ -51,6 +51,10 @@ ECO_SOURCE_DRC = $(FLOW_WORK)/reports/ihp-sg13g2/tbd/$(ECO_FROM)/5_route_drc.rpt
 ECO_ARGS = RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE_ODB=$(ECO_SOURCE)/5_route.odb \
 	ECO_SOURCE_SDC=$(ECO_SOURCE)/5_route.sdc ECO_SOURCE_DRC=$(ECO_SOURCE_DRC)
 
+# ECO_FINISH=later leaves the finish to make eco-finish (make signoff runs it beside the next
+# round, which reads only this round's routed database).
+ECO_FINISH ?= now
+
 # An ECO variant can be the source of a further round (make signoff runs two). Its router
 # writes no report when it ends clean, so the route report of such a source is written
 # empty from its own count, and only when that count is 0.
@@ -70,6 +74,11 @@ eco-variant:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-step ECO_STEP=repair
 	grep -q "^ECO DONE" $(FLOW_LOGS)/5_4_eco_repair.log
 	grep "^ECO " $(FLOW_LOGS)/5_4_eco_extract.log $(FLOW_LOGS)/5_4_eco_repair.log
+	$(if $(filter later,$(ECO_FINISH)),echo "ECO $(FLOW_VARIANT): finish left to make eco-finish",$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-finish)
+
+# the final database, its extraction and reports, and the GDS of an ECO variant
+eco-finish:
+	test -f $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # one session of flow/eco.tcl
