@@ -9,20 +9,21 @@ across the die in two `clk_smp` cycles. The block is one flat level in IHP SG13G
 120 MHz, with sixteen 512x64 SRAM macros (two ping-pong metric banks and eight
 backpointer subdwells).
 
-![Layout of run S9's final database, which `make layout-image` draws byte for byte the same from S10's: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s9-final.png)
+![Layout of run S9's final database, which `make layout-image` draws byte for byte the same from S10's and S11's: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s9-final.png)
 
-The block is **signed off**. Run S10 is one `make signoff` from a clean checkout of release 1.0
-(the commit tagged `v1.0`, ed5fd01), on an empty build folder, left alone from start to
-end: its sign-off step gives `SIGNOFF PASS tbd: 29 passed`, and every project step passes.
-It took 5 h 48 min on 14 threads, over the 5 hours allowed (see What is closed and what is
-open). Its release run, `signoff run signoff/tbd.toml --release` on S10's final database
-at commit 899bdd2 (which differs from `v1.0` only in two documents), gives `SIGNOFF PASS
-tbd: 30 passed`, with the lock and the record checks included. S10 repeats run S9 to the
-digit (setup +0.037 ns, hold +0.043 ns, 223.69 mW; its record check compares every figure
-with S9's in `runs/signoff.csv`), so the figures below, which name S9, are S10's too. S9
-was the first `make signoff` of this flow to pass; its clone was brought forward to later
-ECO stages while it ran. `runs/signoff.rst` records each run with its commits. S10's
-figures come from commit ed5fd01 (`v1.0`), as checked out.
+The block is **signed off**. Run S11 is one `make signoff` from a clean checkout of commit
+0f960d1, on an empty build folder, left alone from start to end: its sign-off step gives
+`SIGNOFF PASS tbd: 29 passed`, all twelve project steps pass, and it took 3 h 56 min on 14
+threads, within the 5 hours allowed. Its release run, `signoff run signoff/tbd.toml
+--release` on S11's final database, gives `SIGNOFF PASS tbd: 30 passed`, with the lock and
+the record checks included. S11 repeats runs S9 and S10 to the digit (setup +0.037 ns, hold
++0.043 ns, 223.69 mW; its record check compares every figure with S9's in
+`runs/signoff.csv`), so the figures below, which name S9, are S10's and S11's too. S9 was
+the first `make signoff` of this flow to pass, and release 1.0 (the commit tagged `v1.0`,
+ed5fd01) was tagged on it; S10 is that release from a clean checkout, which took 5 h 48 min
+with the views and steps one after another. 0f960d1 changes only the order of `make
+signoff`'s last part. `runs/signoff.rst` records each run with its commits. S11's figures
+come from commit 0f960d1, as checked out.
 
 ## Targets and results
 
@@ -51,7 +52,7 @@ final database) where the row names S9, and from run S6 where it names S6; see `
 | Current density | 70% of the LEF's DC limit at 1.25 x | 53.6% (Metal5 macro straps) | run S9, own check | met |
 | Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S9 sign-off (goals) | met |
 | Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 81,404 at synthesis, 108,033 placed | run S9 | planned size held |
-| `make signoff` time | under 5 hours | 5 h 48 min on 14 threads, from a clean checkout to the end of the project steps, in one invocation (4 h 03 min to the final database) | run S10 | not met |
+| `make signoff` time | under 5 hours | 3 h 56 min on 14 threads, from a clean checkout to the end of the project steps, in one invocation (3 h 25 min to the final database); S10, with the steps one after another, 5 h 48 min | run S11 | met |
 
 The statement's estimate of about 30,000 placed cells does not hold for this function: the
 window select, the line buffer, the queues and the register file alone take over 60,000
@@ -74,10 +75,10 @@ Closed:
   a tree below each tap, SRAM clock and read-register placement, fanout trees split per
   channel, repair on global-route parasitics, and two ECO rounds on the routed database
   (`flow/`), with its CI checks through placement.
-- Sign-off: the final databases of runs S9 and S10 pass every check of `signoff` (SIGNOFF
-  PASS, 28 and 29 passed): setup and hold in both modes at all three corners, clock trees, electrical
+- Sign-off: the final databases of runs S9, S10 and S11 pass every check of `signoff` (SIGNOFF
+  PASS, 28, 29 and 29 passed): setup and hold in both modes at all three corners, clock trees, electrical
   limits, routing, DRC, LVS, antennas, equivalence, gate-level simulation, power, the grid
-  and its drop. The project's own steps on it pass too (`make signoff-checks`, 11 passed, 0 failed): drop at both corners, scan shift, clock trees with the SRAM clocks, current density, the drop split, taps and grid layers, floorplan, four-state simulation and the known risks.
+  and its drop. The project's own steps on it pass too (`make signoff-checks`, 12 passed, 0 failed in S11): the views, drop at both corners, scan shift, clock trees with the SRAM clocks, current density, the drop split, taps and grid layers, floorplan, four-state simulation and the known risks.
 - The power grid: static drop and current density at 1.25 times within their limits
   (runs S3, S5, S6 and S9; figures in the table above).
 - The drop split by layer (`scripts/ir_split.py`) rebuilds the solver's network exactly
@@ -95,13 +96,6 @@ Open, and left alone:
   (`runs/s6-congestion.png`, and the same in `runs/s9-final.png`): placement at a density
   of 0.55 packs the logic westwards. The router converges on it and no failing path runs
   there; spreading the logic was not tried.
-- `make signoff` takes 5 h 48 min on 14 threads (run S10), over the 5 hours allowed. Its
-  flow stages took 20 to 40% longer on the machine that ran S10 than on S9's, on the same
-  inputs with the same results, and a release run shared 55 minutes of S10's views and
-  sign-off step. The views
-  and the project steps run one after another, though most of them read only the final
-  database; run beside the sign-off step they would save about 50 minutes (an estimate from
-  S10's step times, not tried; `runs/signoff.rst`, run S10).
 - The ECO stage holds the port budgets to either register next to each clock's mean
   arrival, and one SDC value serves both corners that it loads, so it repairs hold at the
   `clk_smp` ports to a stricter budget than sign-off's (0.394 ns at the slow corner applied
@@ -152,15 +146,18 @@ the placed database. It prints `N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to the routed database (`make
 route`, 14 threads), runs two rounds of the ECO stage on it (`make eco`: the first writes
-and finishes the variant `eco` from the base route, the second the variant `eco2` from the
-first's routed database), builds the hand-off views of `eco2` (`make views`), then runs `signoff run
-signoff/tbd.toml` with every group, its drop check at the slow corner, and the project's
-own steps (`make signoff-checks`): the drop check again at the typical corner, scan shift
-on the final netlist, clock trees with macro pins, current density at the typical corner,
-the drop split by layer (`scripts/ir_split.py`), supply taps and grid layers, floorplan
-targets, the four-state simulation and the figures of the known risks (`make
-risk-figures`). It prints each step's verdict and `N passed, N failed`. Run S10, from a
-clean checkout of `v1.0` on 14 threads, took 5 h 48 min from start to the end of the project steps. `make layer-rc` fits the
+the variant `eco` from the base route, the second the variant `eco2` from the first's
+routed database, while the first's finish runs on one thread beside it), then runs twelve
+steps on `eco2` in three lanes beside each other, 14 threads in all (`make
+signoff-checks`): `signoff run signoff/tbd.toml` with every group on 8 jobs, followed by
+the clock trees with macro pins and the figures of the known risks (`make risk-figures`),
+which read its parasitics; the hand-off views (`make views`, 4 threads), followed by scan
+shift on the final netlist, supply taps and grid layers, floorplan targets and the
+four-state simulation; and signoff's drop check at the slow corner and again at the typical
+corner, each followed by what reads its currents (the drop split by layer,
+`scripts/ir_split.py`, and current density). It prints each step's verdict, the time each
+ended, and `N passed, N failed`. Run S11, from a clean checkout of 0f960d1 on 14 threads,
+took 3 h 56 min from start to the end of the project steps. `make layer-rc` fits the
 wire estimates (`flow/layer_rc.tcl`) again from a routed database. `make ir-em` runs the grid results alone on a final
 database: signoff's drop at both corners, the split and current density.
 
@@ -187,5 +184,5 @@ the drop split by layer (`scripts/ir_split.py`), the grid, tap and floorplan che
 (`scripts/check_grid.py`, `scripts/check_floorplan.tcl`), and the hand-off view check
 (`scripts/check_views.py`), and the figures of the known risks (`scripts/risk_figures.py`).
 The wire estimates are fitted by `scripts/fit_layer_rc.tcl` and `scripts/fit_layer_rc.py`.
-The checks ran on runs S2, S3, S5, S6, S9 and S10's routed databases; their results are in
+The checks ran on runs S2, S3, S5, S6, S9, S10 and S11's routed databases; their results are in
 `runs/signoff.rst` and `doc/spec.rst`.
