@@ -19,11 +19,24 @@ threads, within the 5 hours allowed. Its release run, `signoff run signoff/tbd.t
 the record checks included. S11 repeats runs S9 and S10 to the digit (setup +0.037 ns, hold
 +0.043 ns, 223.69 mW; its record check compares every figure with S9's in
 `runs/signoff.csv`), so the figures below, which name S9, are S10's and S11's too. S9 was
-the first `make signoff` of this flow to pass, and release 1.0 (the commit tagged `v1.0`,
-ed5fd01) was tagged on it; S10 is that release from a clean checkout, which took 5 h 48 min
+the first `make signoff` of this flow to pass, and release 1.0 (commit
+ed5fd01) was cut from it; S10 is that release from a clean checkout, which took 5 h 48 min
 with the views and steps one after another. 0f960d1 changes only the order of `make
 signoff`'s last part. `runs/signoff.rst` records each run with its commits. S11's figures
 come from commit 0f960d1, as checked out.
+
+## Releases
+
+| Release | Commit | `make signoff` runs | Power, slow corner, workload | Worst func setup / hold | Status |
+|---|---|---|---|---|---|
+| 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 (clean checkout of 0f960d1, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
+| 1.1 | not yet cut | none yet | target at most 201 mW | | in progress |
+
+A release is rebuilt from its commit: check the commit out into a clean folder and run `make
+signoff`, which builds everything from the committed files and ends with the sign-off and
+the project's own steps. Git tags are not part of the branch, so the table, not a tag, names
+each release's commit. Release 1.1 changes the RTL, the flow and the sign-off goals, and
+none of its files is needed to rebuild 1.0.
 
 ## Targets and results
 
