@@ -2,7 +2,8 @@ SIGNOFF_CONFIG := signoff/tbd.toml
 PYTHON ?= python3
 
 .PHONY: clean test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff \
-	signoff-checks signoff-round1-finish signoff-round2 signoff-run risk-figures ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final
+	signoff-checks signoff-round1-finish signoff-round2 signoff-run risk-figures ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final \
+	register-activity
 
 # CI
 # Function checks and the flow run side by side; each step's log is in build/ci/.
@@ -161,6 +162,12 @@ risk-figures:
 
 floorplan-final:
 	$(call CHECK_FLOORPLAN,$(FINAL_DB),flow/config.mk)
+
+# REGISTER ACTIVITY
+# Share of the power window's cycles in which each register loads new data, by unit and group,
+# from the workload run on RTL; tables in build/activity/.
+register-activity:
+	$(PYTHON) scripts/register_activity.py
 
 # FUNCTION
 bench:
