@@ -124,6 +124,11 @@ openroad -no_init -no_splash -exit $scratch/unrouted_load.tcl > $scratch/unroute
 expect 1 "fit_layer_rc: RC_DB $scratch/absent.odb can't be read" layer_rc_case $scratch/absent.odb
 expect 1 "fit_layer_rc: $scratch/unrouted.odb holds no routed wires" layer_rc_case $scratch/unrouted.odb
 
+# REGISTER ACTIVITY: the isolated run prints no power window
+expect 0 "register_activity DONE" python3 scripts/register_activity.py --out $scratch/activity_workload
+expect 1 "the bench printed no FIGURE workload_from_ns for +test=isolated" \
+  python3 scripts/register_activity.py --test isolated --out $scratch/activity_isolated
+
 if [ "$failures" != 0 ]; then
   echo "SCRIPT FAULTS FAIL: $failures cases went wrong"
   exit 1
