@@ -2,6 +2,7 @@
 module tbd_bp_read (
   input         clk,
   input         rst_n,
+  input         test_scan_en,
   input         write,
   input  [8:0]  write_row,
   input         direct,
@@ -16,6 +17,7 @@ module tbd_bp_read (
 );
 
   reg  [8:0]  read_address;
+  wire        index_clk;
   reg  [15:0] index;              // one-hot nibble index
   reg         read_last;
   reg  [3:0]  selected;
@@ -48,10 +50,17 @@ module tbd_bp_read (
 
   // The index is kept one-hot, so the nibble select is an AND-OR and not a mux tree
   // on the traceback's step path.
-  always @(posedge clk or negedge rst_n) begin
+  tbd_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (read_last),
+    .test_enable (test_scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= 16'd1;
-    end else if (read_last) begin
+    end else begin
       index <= 16'd1 << doppler;
     end
   end

@@ -2,6 +2,7 @@
 module tbd_bp_store (
   input          clk,
   input          rst_n,
+  input          test_scan_en,
   input          wr_valid,
   input  [2:0]   wr_macro,
   input  [8:0]   wr_row,
@@ -37,14 +38,15 @@ module tbd_bp_store (
       assign write = wr_valid & (wr_macro == INDEX);
 
       tbd_sram u_sram (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .read  (read),
-        .write (write),
-        .addr  (address),
-        .wdata (write_data),
-        .wmask (write_mask),
-        .rdata (read_data)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_scan_en (test_scan_en),
+        .read         (read),
+        .write        (write),
+        .addr         (address),
+        .wdata        (write_data),
+        .wmask        (write_mask),
+        .rdata        (read_data)
       );
 
       // Placed beside its macro's read-data register, so the step path from one macro to
@@ -52,6 +54,7 @@ module tbd_bp_store (
       tbd_bp_read u_read (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_scan_en  (test_scan_en),
         .write         (write),
         .write_row     (wr_row),
         .direct        (rd_direct[macro]),

@@ -2,6 +2,7 @@
 module tbd_sram (
   input         clk,
   input         rst_n,
+  input         test_scan_en,
   input         read,
   input         write,
   input  [8:0]  addr,
@@ -11,6 +12,7 @@ module tbd_sram (
 );
 
   wire [63:0] macro_dout;
+  wire        read_clk;
   reg         read_done;
   reg  [63:0] rdata_q;
 
@@ -43,10 +45,19 @@ module tbd_sram (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // READ-DATA REGISTER
+
+  tbd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= 64'd0;
-    end else if (read_done) begin
+    end else begin
       rdata_q <= macro_dout;
     end
   end
