@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/tbd.toml
 PYTHON ?= python3
 
 .PHONY: clean test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff \
-	signoff-checks signoff-round1-finish signoff-round2 signoff-run risk-figures ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final
+	signoff-checks signoff-round1-finish signoff-round2 signoff-run risk-figures ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final power-breakdown test-power-breakdown
 
 # CI
 # Function checks and the flow run side by side; each step's log is in build/ci/.
@@ -161,6 +161,31 @@ risk-figures:
 
 floorplan-final:
 	$(call CHECK_FLOORPLAN,$(FINAL_DB),flow/config.mk)
+
+# POWER BREAKDOWN
+# Power by kind and unit of a placed, globally routed or final database (DB=...), from the
+# workload's activity on its own netlist. SPEF=... reads extracted parasitics instead of the
+# estimates. The results go to build/power/VARIANT_STAGE unless OUT names a folder.
+POWER_SRAM_MODELS = $(VIEWS_SRAM)/verilog/$(VIEWS_SRAM_NAME).v $(VIEWS_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+OUT ?= build/power/$(notdir $(patsubst %/,%,$(dir $(DB))))_$(basename $(notdir $(DB)))
+
+power-breakdown:
+	test -n "$(DB)"
+	POWER_LIBERTY="$(VIEWS_LIBERTY_slow)" POWER_LIBERTY_FAST="$(VIEWS_LIBERTY_fast)" \
+		POWER_SRAM_MODELS="$(POWER_SRAM_MODELS)" POWER_LAYER_RC=$(CURDIR)/flow/layer_rc.tcl \
+		$(PYTHON) scripts/power_breakdown.py $(DB) $(OUT) --cores $(NUM_CORES) $(if $(SPEF),--spef $(SPEF))
+
+# A database with one metric macro's clock left open must fail the workload. It takes one
+# netlist build (about 7 minutes), so it runs outside CI.
+POWER_FAULTS = build/checks/power_breakdown
+test-power-breakdown:
+	rm -rf $(POWER_FAULTS)
+	mkdir -p $(POWER_FAULTS)
+	SOURCE_DB=$(PLACED_DB) TARGET_DB=$(POWER_FAULTS)/open_macro_clock.odb \
+		openroad -no_init -no_splash -exit tests/cases/power_breakdown/break_db.tcl
+	! $(MAKE) --no-print-directory power-breakdown DB=$(POWER_FAULTS)/open_macro_clock.odb OUT=$(POWER_FAULTS)/open_macro_clock \
+		> $(POWER_FAULTS)/open_macro_clock.log 2>&1
+	grep "^power_breakdown FAIL: .*BENCH" $(POWER_FAULTS)/open_macro_clock.log
 
 # FUNCTION
 bench:

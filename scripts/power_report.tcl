@@ -1,0 +1,96 @@
+# LIBRARIES
+# Power is reported at the slow corner; the fast corner is loaded only because the wire
+# estimates set values for both.
+define_corners slow fast
+foreach library $::env(POWER_LIBERTY) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(POWER_LIBERTY_FAST) {
+  read_liberty -corner fast $library
+}
+read_db $::env(POWER_DB)
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# The port budgets follow the tree once there is one, as in the flow after the clock tree.
+set ::clock_tree_built [expr {[llength [get_cells -quiet {clktap_* clkbuf_*}]] > 0}]
+read_sdc $::env(POWER_SDC)
+
+# PARASITICS
+source $::env(POWER_LAYER_RC)
+if {$::env(POWER_SPEF) ne ""} {
+  read_spef -corner slow $::env(POWER_SPEF)
+  set parasitics "read from $::env(POWER_SPEF)"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global route"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "POWER PARASITICS $parasitics; clock tree [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
+
+# ACTIVITY
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+set annotation $::env(POWER_OUT)/annotation.txt
+report_activity_annotation -report_unannotated > $annotation
+set file [open $annotation]
+set counts [dict create]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+)\s+(\d+)$} [string trim $line] -> source count]} {
+    dict incr counts $source $count
+  }
+}
+close $file
+set annotated [expr {[dict exists $counts vcd] ? [dict get $counts vcd] : 0}]
+set pins 0
+dict for {source count} $counts {
+  incr pins $count
+}
+puts "POWER PINS $annotated annotated $annotated of $pins"
+
+# DESIGN
+report_power -scene slow -digits 5
+set scene [sta::find_scene slow]
+lassign [sta::design_power $scene] internal switching leakage total
+puts "POWER DESIGN internal $internal switching $switching leakage $leakage total $total"
+
+# INSTANCES
+set file [open $::env(POWER_OUT)/power_instances.tsv w]
+puts $file "instance\tmaster\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw"
+foreach inst [get_cells *] {
+  lassign [sta::instance_power $inst $scene] internal switching leakage total
+  puts $file "[get_full_name $inst]\t[get_property $inst ref_name]\t$internal\t$switching\t$leakage\t$total"
+}
+close $file
+
+# LOADS OF THE CELLS AT THE TOP
+# Repair and tree buffers carry no unit in their names; their loads give it. A net that the
+# timer finds in a clock network is marked.
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+set file [open $::env(POWER_OUT)/power_nets.tsv w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first / $name] >= 0} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+    foreach port [$net getBTerms] {
+      lappend loads [$port getName]
+    }
+    set clock [dict exists $clock_nets [$net getName]]
+    puts $file [join [list [$net getName] $name $clock {*}$loads] \t]
+  }
+}
+close $file
+puts "POWER REPORT DONE"
