@@ -286,6 +286,25 @@ def figures(lines):
     return found
 
 
+def escape_scopes(vcd):
+    """Brackets in the scope names escaped, as the timer finds the cells by those names.
+
+    The clock tree builder's names hold the / of the nets they are named after, and the timer
+    finds such a cell only by its name with escaped brackets. Names from synthesis are found
+    either way.
+    """
+    escaped = vcd.with_suffix(".escaped.vcd")
+    with open(vcd, "rb") as source, open(escaped, "wb") as target:
+        for line in source:
+            if line.lstrip().startswith(b"$scope module "):
+                line = line.replace(b"[", b"\\[").replace(b"]", b"\\]")
+            target.write(line)
+            if line.startswith(b"$enddefinitions"):
+                break
+        shutil.copyfileobj(source, target, 1 << 24)
+    escaped.replace(vcd)
+
+
 # CLASSES
 KINDS = ("clock_tree", "clock_gate", "flop", "combinational", "fanout_tree", "repair", "sample", "macro", "tie",
          "physical", "unclassified")
@@ -298,9 +317,7 @@ SAMPLE_PORTS = ("smp_in", "smp_out")
 
 
 def unit_of_name(name):
-    """Unit from the name under tbd, generate indices dropped; None for a cell of the top."""
-    if "/" not in name:
-        return None
+    """Unit from the name under tbd, generate indices dropped."""
     head = GENERATE_INDEX.sub("", name.split("/")[0])
     return re.sub(r"^(u_stage|u_reset_sync|u_sample)_\w+$", r"\1", head)
 
@@ -349,15 +366,17 @@ def classify(instances, nets, classes):
 
     def resolved_unit(name, trail=()):
         """A cell at the top takes the unit that most of its loads have, through further such cells."""
-        own = unit_of_name(name)
-        if own or name in unit_cache:
-            return own or unit_cache[name]
+        if name in instances and not instances[name]["top"]:
+            return unit_of_name(name)
+        if name in unit_cache:
+            return unit_cache[name]
         if name in trail:
             return None
         votes = {}
         for pin in loads.get(name, []):
-            if "/" in pin:
-                unit = resolved_unit(pin.rsplit("/", 1)[0], trail + (name,))
+            load = pin.rsplit("/", 1)[0]
+            if load in instances:
+                unit = resolved_unit(load, trail + (name,))
             else:
                 unit = "u_sample" if pin.startswith(SAMPLE_PORTS) else None
             if unit:
@@ -371,7 +390,7 @@ def classify(instances, nets, classes):
         master = row["master"]
         cell = classes.get(master)
         unit = resolved_unit(name)
-        top = "/" not in name
+        top = row["top"]
         if cell == "macro":
             kind = "macro"
         elif cell == "physical":
@@ -443,8 +462,9 @@ def breakdown(out, database, liberty, report, activity, started):
     rows = {}
     with open(out / "power_instances.tsv") as handle:
         for line in csv.DictReader(handle, delimiter="\t"):
-            rows[line["instance"]] = {"master": line["master"], **{column: float(line[column]) * 1e3
-                                                                    for column in COLUMNS}}
+            rows[line["instance"]] = {"master": line["master"], "top": line["top"] == "1",
+                                      **{column: float(line[column.replace("_mw", "_w")]) * 1e3
+                                         for column in COLUMNS}}
     nets = []
     with open(out / "power_nets.tsv") as handle:
         for line in handle:
@@ -482,7 +502,17 @@ def breakdown(out, database, liberty, report, activity, started):
              f"{float(design_total.group(4)) * 1e3:.3f} mW)",
              f"unclassified {len(unclassified)} instances, {sum(row['total_mw'] for row in unclassified):.3f} mW",
              ""]
+    tool_groups = {}
+    for group in ("sequential", "combinational", "clock", "macro", "pad"):
+        found = re.search(rf"^POWER {group.upper()} internal (\S+) switching (\S+) leakage (\S+) total (\S+)$",
+                          report, re.M)
+        if not found:
+            fail(f"the power report has no {group} group; see {out / 'power.log'}")
+        tool_groups[group] = {"count": 0, **{column: float(value) * 1e3 for column, value in
+                                              zip(COLUMNS, found.groups())}}
     lines += table("BY KIND", kinds, kind_order) + [""]
+    lines += table("THE TOOL'S GROUPS (clock: the cells in clock networks; count not given)", tool_groups,
+                   list(tool_groups)) + [""]
     lines += table("BY UNIT", units) + [""]
     lines += table("BY KIND WITHIN UNIT", within) + [""]
     lines.append(f"run time {time.time() - started:.0f} s")
@@ -601,7 +631,7 @@ def main():
     build_dir = out / "sim" / "obj"
     command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-DFUNCTIONAL",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "power_top", "-Mdir", str(build_dir),
-               "--build-jobs", str(arguments.cores), "--output-split", "20000", "--output-split-cfuncs", "1000", "--x-assign", "0", "--x-initial", "0",
+               "-j", str(arguments.cores), "--output-split", "20000", "--output-split-cfuncs", "1000", "--x-assign", "0", "--x-initial", "0",
                str(control), str(models), *map(str, sram_models), str(netlist), *bench_files, str(harness)]
     if run_logged(command, out / "build.log") != 0 or not (build_dir / "Vpower_top").is_file():
         errors = [line for line in (out / "build.log").read_text(errors="replace").splitlines() if "%Error" in line]
@@ -639,6 +669,8 @@ def main():
     vcd = out / "sim" / "activity.vcd"
     if "POWER WINDOW DONE" not in (out / "window.log").read_text(errors="replace") or not vcd.is_file():
         fail(f"the window run did not reach {to_ns} ns (exit {code}); see {out / 'window.log'}")
+
+    escape_scopes(vcd)
 
     # POWER
     step("power in OpenROAD")

@@ -52,15 +52,26 @@ puts "POWER PINS $annotated annotated $annotated of $pins"
 # DESIGN
 report_power -scene slow -digits 5
 set scene [sta::find_scene slow]
-lassign [sta::design_power $scene] internal switching leakage total
-puts "POWER DESIGN internal $internal switching $switching leakage $leakage total $total"
+set groups [sta::design_power $scene]
+foreach group {design sequential combinational clock macro pad} {
+  lassign [lrange $groups 0 3] internal switching leakage total
+  set groups [lrange $groups 4 end]
+  puts "POWER [string toupper $group] internal $internal switching $switching leakage $leakage total $total"
+}
 
 # INSTANCES
+# Names from the synthesis keep the units' hierarchy as a plain /, while the clock tree
+# builder names its buffers after nets and escapes the /, so those count as cells of the top.
+proc top_level {name} {
+  return [expr {![regexp {(^|[^\\])/} $name]}]
+}
+
 set file [open $::env(POWER_OUT)/power_instances.tsv w]
-puts $file "instance\tmaster\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw"
+puts $file "instance\tmaster\ttop\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 foreach inst [get_cells *] {
   lassign [sta::instance_power $inst $scene] internal switching leakage total
-  puts $file "[get_full_name $inst]\t[get_property $inst ref_name]\t$internal\t$switching\t$leakage\t$total"
+  set top [top_level [[sta::sta_to_db_inst $inst] getName]]
+  puts $file "[get_full_name $inst]\t[get_property $inst ref_name]\t$top\t$internal\t$switching\t$leakage\t$total"
 }
 close $file
 
@@ -74,7 +85,7 @@ foreach net [sta::find_all_clk_nets] {
 set file [open $::env(POWER_OUT)/power_nets.tsv w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string first / $name] >= 0} continue
+  if {![top_level $name]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
