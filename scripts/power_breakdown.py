@@ -432,7 +432,8 @@ def table(title, groups, order=None):
         group = groups.get(key)
         if not group:
             continue
-        lines.append(f"{key:36s} {group['count']:8d} {group['internal_mw']:10.3f} {group['switching_mw']:10.3f} "
+        count = "" if group["count"] is None else group["count"]
+        lines.append(f"{key:36s} {count:>8} {group['internal_mw']:10.3f} {group['switching_mw']:10.3f} "
                      f"{group['leakage_mw']:10.4f} {group['total_mw']:10.3f} {100 * group['total_mw'] / total:6.1f}%")
     return lines
 
@@ -455,6 +456,11 @@ def breakdown(out, database, liberty, report, activity, started):
     design_total = re.search(r"^POWER DESIGN internal (\S+) switching (\S+) leakage (\S+) total (\S+)$", report, re.M)
     if not annotation or not parasitics or not design_total:
         fail(f"a section of the power report is missing; see {out / 'power.log'}")
+    ports = re.search(r"^POWER PORTS clock (\S+) data (\S+)$", report, re.M)
+    if not ports:
+        fail(f"the power report has no figure for the nets from the ports; see {out / 'power.log'}")
+    voltage = float(liberty_groups(liberty[0])[2]["nom_voltage"])
+    clock_ports, data_ports = (0.5 * float(value) * voltage ** 2 * 1e3 for value in ports.groups())
     annotated, pin_count = int(annotation.group(2)), int(annotation.group(3))
     share = annotated / pin_count if pin_count else 0.0
 
@@ -501,6 +507,8 @@ def breakdown(out, database, liberty, report, activity, started):
              f"total       {total:.3f} mW ({len(values)} instances; the tool's design total "
              f"{float(design_total.group(4)) * 1e3:.3f} mW)",
              f"unclassified {len(unclassified)} instances, {sum(row['total_mw'] for row in unclassified):.3f} mW",
+             f"ports       {clock_ports + data_ports:.3f} mW switching on the nets that input ports drive "
+             f"({clock_ports:.3f} mW on the clock ports), not in the total: no cell drives them",
              ""]
     tool_groups = {}
     for group in ("sequential", "combinational", "clock", "macro", "pad"):
@@ -508,10 +516,10 @@ def breakdown(out, database, liberty, report, activity, started):
                           report, re.M)
         if not found:
             fail(f"the power report has no {group} group; see {out / 'power.log'}")
-        tool_groups[group] = {"count": 0, **{column: float(value) * 1e3 for column, value in
+        tool_groups[group] = {"count": None, **{column: float(value) * 1e3 for column, value in
                                               zip(COLUMNS, found.groups())}}
     lines += table("BY KIND", kinds, kind_order) + [""]
-    lines += table("THE TOOL'S GROUPS (clock: the cells in clock networks; count not given)", tool_groups,
+    lines += table("THE TOOL'S GROUPS (clock: the cells in clock networks)", tool_groups,
                    list(tool_groups)) + [""]
     lines += table("BY UNIT", units) + [""]
     lines += table("BY KIND WITHIN UNIT", within) + [""]

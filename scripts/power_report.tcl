@@ -59,6 +59,20 @@ foreach group {design sequential combinational clock macro pad} {
   puts "POWER [string toupper $group] internal $internal switching $switching leakage $leakage total $total"
 }
 
+# NETS FROM THE PORTS
+# No cell drives them, so no power is counted on them. Before the clock tree is built the
+# clock ports drive every register's clock pin.
+set loads [dict create clock 0.0 data 0.0]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet $name]
+  if {$net eq ""} continue
+  lassign [get_property [sta::find_pin $name] activity] density duty origin
+  dict set loads [expr {$origin eq "clock" ? "clock" : "data"}] \
+    [expr {[dict get $loads [expr {$origin eq "clock" ? "clock" : "data"}]] + $density * [$net capacitance $scene max]}]
+}
+puts "POWER PORTS clock [dict get $loads clock] data [dict get $loads data]"
+
 # INSTANCES
 # Names from the synthesis keep the units' hierarchy as a plain /, while the clock tree
 # builder names its buffers after nets and escapes the /, so those count as cells of the top.
