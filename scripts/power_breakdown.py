@@ -451,7 +451,7 @@ def grouped(rows, key):
 def breakdown(out, database, liberty, report, activity, started):
     """instances.tsv and the summary from the tool's report, and the verdict."""
     # ANNOTATION
-    annotation = re.search(r"^POWER PINS (\d+) annotated (\d+) of (\d+)$", report, re.M)
+    annotation = re.search(r"^POWER PINS annotated (\d+) of (\d+)$", report, re.M)
     parasitics = re.search(r"^POWER PARASITICS (.+)$", report, re.M)
     design_total = re.search(r"^POWER DESIGN internal (\S+) switching (\S+) leakage (\S+) total (\S+)$", report, re.M)
     if not annotation or not parasitics or not design_total:
@@ -461,7 +461,7 @@ def breakdown(out, database, liberty, report, activity, started):
         fail(f"the power report has no figure for the nets from the ports; see {out / 'power.log'}")
     voltage = float(liberty_groups(liberty[0])[2]["nom_voltage"])
     clock_ports, data_ports = (0.5 * float(value) * voltage ** 2 * 1e3 for value in ports.groups())
-    annotated, pin_count = int(annotation.group(2)), int(annotation.group(3))
+    annotated, pin_count = int(annotation.group(1)), int(annotation.group(2))
     share = annotated / pin_count if pin_count else 0.0
 
     # INSTANCES
@@ -475,7 +475,7 @@ def breakdown(out, database, liberty, report, activity, started):
     with open(out / "power_nets.tsv") as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            # the database escapes brackets in names, the timer does not
+            # the database escapes brackets and some slashes in names, the timer does not
             fields = [re.sub(r"\\(.)", r"\1", field) for field in fields]
             nets.append((fields[0], fields[1], fields[2], fields[3:]))
     if not rows:
@@ -503,7 +503,7 @@ def breakdown(out, database, liberty, report, activity, started):
              f"parasitics  {parasitics.group(1)}",
              f"activity    {activity}",
              f"pins        {annotated} of {pin_count} annotated from the VCD ({100 * share:.1f}%), "
-             f"{pin_count - annotated} with no activity from it",
+             f"{pin_count - annotated} with no activity from it (listed in annotation.txt)",
              f"total       {total:.3f} mW ({len(values)} instances; the tool's design total "
              f"{float(design_total.group(4)) * 1e3:.3f} mW)",
              f"unclassified {len(unclassified)} instances, {sum(row['total_mw'] for row in unclassified):.3f} mW",
@@ -521,7 +521,8 @@ def breakdown(out, database, liberty, report, activity, started):
     lines += table("BY KIND", kinds, kind_order) + [""]
     lines += table("THE TOOL'S GROUPS (clock: the cells in clock networks)", tool_groups,
                    list(tool_groups)) + [""]
-    lines += table("BY UNIT", units) + [""]
+    lines += table("BY UNIT (top: cells at the top whose loads reach no unit; repair: such repair buffers)",
+                   units) + [""]
     lines += table("BY KIND WITHIN UNIT", within) + [""]
     lines.append(f"run time {time.time() - started:.0f} s")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
@@ -533,7 +534,6 @@ def breakdown(out, database, liberty, report, activity, started):
     if abs(total - float(design_total.group(4)) * 1e3) > 0.01 * max(total, 1e-9):
         fail(f"the instances add up to {total:.3f} mW, the design total is {float(design_total.group(4)) * 1e3:.3f} mW")
     print(f"power_breakdown PASS: {total:.3f} mW, {100 * share:.1f}% of pins annotated")
-
 
 
 # MAIN

@@ -47,7 +47,7 @@ set pins 0
 dict for {source count} $counts {
   incr pins $count
 }
-puts "POWER PINS $annotated annotated $annotated of $pins"
+puts "POWER PINS annotated $annotated of $pins"
 
 # DESIGN
 report_power -scene slow -digits 5

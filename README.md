@@ -169,6 +169,16 @@ own, netlist, SPEF, plain SDC, and SDC against the clock ports at each corner in
 `make layout-image`, `make cases`, `make clean`. `FLOW_VARIANT` names the build folder
 (default `base`).
 
+`make power-breakdown DB=<odb> [OUT=<folder>] [SPEF=<file>] [NUM_CORES=4]` splits the
+workload's power at the slow corner by kind of cell and by unit, on a placed, globally
+routed or final database, in about 8 minutes (`scripts/power_breakdown.py` and
+`scripts/power_report.tcl`). The database's own netlist runs the bench's workload in
+Verilator with zero-delay cell models made from the Liberty, and OpenROAD reads the
+activity of the workload window, with parasitics estimated for the stage unless a SPEF is
+given. It writes `instances.tsv` and `summary.txt` under `build/power/`, and fails when the
+bench does not pass, a figure or a report section is missing, or the activity covers under
+90% of the pins. Sign-off's `power_mw` remains the figure of record.
+
 ## Tools
 
 The project needs, as installed on the build machine: the `signoff` command (the
