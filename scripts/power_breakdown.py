@@ -432,6 +432,8 @@ def table(title, groups, order=None):
         group = groups.get(key)
         if not group:
             continue
+        # no minus sign on a sum that rounds to zero
+        group = {name: round(value, 4) + 0.0 if isinstance(value, float) else value for name, value in group.items()}
         count = "" if group["count"] is None else group["count"]
         lines.append(f"{key:36s} {count:>8} {group['internal_mw']:10.3f} {group['switching_mw']:10.3f} "
                      f"{group['leakage_mw']:10.4f} {group['total_mw']:10.3f} {100 * group['total_mw'] / total:6.1f}%")
@@ -678,6 +680,7 @@ def main():
     if "POWER WINDOW DONE" not in (out / "window.log").read_text(errors="replace") or not vcd.is_file():
         fail(f"the window run did not reach {to_ns} ns (exit {code}); see {out / 'window.log'}")
 
+    shutil.rmtree(build_dir)
     escape_scopes(vcd)
 
     # POWER

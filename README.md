@@ -171,7 +171,7 @@ own, netlist, SPEF, plain SDC, and SDC against the clock ports at each corner in
 
 `make power-breakdown DB=<odb> [OUT=<folder>] [SPEF=<file>] [NUM_CORES=4]` splits the
 workload's power at the slow corner by kind of cell and by unit, on a placed, globally
-routed or final database, in about 8 minutes (`scripts/power_breakdown.py` and
+routed or final database, in 8 to 10 minutes on 4 threads (`scripts/power_breakdown.py` and
 `scripts/power_report.tcl`). The database's own netlist runs the bench's workload in
 Verilator with zero-delay cell models made from the Liberty, and OpenROAD reads the
 activity of the workload window, with parasitics estimated for the stage unless a SPEF is
