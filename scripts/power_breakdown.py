@@ -306,11 +306,12 @@ def escape_scopes(vcd):
 
 
 # CLASSES
-KINDS = ("clock_tree", "clock_gate", "flop", "combinational", "fanout_tree", "repair", "sample", "macro", "tie",
-         "physical", "unclassified")
+KINDS = ("clock_tree", "clock_gate", "flop", "combinational", "fanout_tree", "repair", "hold", "sample", "macro",
+         "tie", "physical", "unclassified")
 # names that repair_design, repair_timing and the port buffering give; fanout_ with the
 # underscore is the project's own fanout trees
-REPAIR_NAMES = re.compile(r"^(rebuffer|split|wire|max_cap|max_length|input|output|hold|fanout|load_slew)\d+$")
+REPAIR_NAMES = re.compile(r"^(rebuffer|split|wire|max_cap|max_length|input|output|fanout|load_slew)\d+$")
+HOLD_NAMES = re.compile(r"^hold\d+$")
 CLOCK_TREE_NAMES = re.compile(r"^(clkbuf_|clkload|clkinv|clktrunk_|clktap_|clkfan_|clkdelay_)")
 GENERATE_INDEX = re.compile(r"^gen_\w+\[\d+\]\.")
 SAMPLE_PORTS = ("smp_in", "smp_out")
@@ -391,6 +392,7 @@ def classify(instances, nets, classes):
         cell = classes.get(master)
         unit = resolved_unit(name)
         top = row["top"]
+        leaf = name.rsplit("/", 1)[-1]
         if cell == "macro":
             kind = "macro"
         elif cell == "physical":
@@ -407,15 +409,16 @@ def classify(instances, nets, classes):
             kind = "flop"
         elif cell == "buffer" and top and name.startswith("fanout_"):
             kind = "fanout_tree"
-        elif cell == "buffer" and (master.startswith("sg13g2_dlygate") or
-                                   (top and (name.startswith("port_buffer_") or REPAIR_NAMES.match(name)))):
+        elif cell == "buffer" and (master.startswith("sg13g2_dlygate") or HOLD_NAMES.match(leaf)):
+            kind = "hold"
+        elif cell == "buffer" and (REPAIR_NAMES.match(leaf) or (top and name.startswith("port_buffer_"))):
             kind = "repair"
         elif cell in ("logic", "buffer") and not top:
             kind = "combinational"
         else:
             kind = "unclassified"
         if unit is None:
-            unit = "repair" if kind in ("repair", "fanout_tree") else "top"
+            unit = "repair" if kind in ("repair", "hold", "fanout_tree") else "top"
         row["kind"] = kind
         row["unit"] = unit
 
