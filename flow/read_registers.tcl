@@ -12,11 +12,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each register is clocked through its wrapper's clock gate, which opens on read_done, so D
-# takes the macro pin with no multiplexer in front of it. The gate goes with its 64 registers,
-# below the middle of the macro, on the row after the odd bits: global placement puts it among
-# the registers' loads, and the clock trunks take a gate's tree from the group in which the
-# gate stands.
+# The metric wrappers' registers are clocked through a clock gate that opens on read_done, so
+# D takes the macro pin directly. The gate goes with its 64 registers, below the middle of the
+# macro, on the row after the odd bits: global placement puts it among the registers' loads,
+# and the clock trunks take a gate's tree from the group in which the gate stands.
 proc clock_gate {register} {
   set net [[$register findITerm CLK] getNet]
   if {$net ne "NULL"} {
@@ -28,11 +27,51 @@ proc clock_gate {register} {
       }
     }
   }
-  utl::error FLW 994 "[$register getName] is not clocked through a clock gate"
+  return ""
+}
+
+# The backpointer wrappers' registers keep their load enable, which synthesis builds as a
+# multiplexer of three NAND gates ahead of D. Global placement put those gates between the
+# macro and the register's loads: in run S6, 441 of the 1,024 registers had the gate driving D
+# over 50 um away, up to 931 um, and the read from metric bank 0 missed setup by 0.15 ns, a
+# sg13g2_nand2_2 driving 0.24 pF into D. The gates that drive D, and those that drive only
+# that gate, move with the register; the enable's own net is shared by the 64 bits and stays.
+proc enable_gates {register} {
+  set net [[$register findITerm D] getNet]
+  set gates {}
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  lappend gates $driver
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set input [$iterm getNet]
+    if {[llength [$input getITerms]] != 2} continue
+    set gate [net_driver $input]
+    if {$gate ne ""} {
+      lappend gates $gate
+    }
+  }
+  return $gates
+}
+
+# the combinational cell that drives a net, or nothing
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      return ""
+    }
+    return [$iterm getInst]
+  }
+  return ""
 }
 
 set snapped 0
 set moved 0
+set enable_moved 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set wrapper [file dirname [$macro getName]]
@@ -57,7 +96,20 @@ foreach macro [$block getInsts] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr snapped
-    lappend gates [clock_gate $inst]
+    set gate [clock_gate $inst]
+    if {$gate ne ""} {
+      lappend gates $gate
+      continue
+    }
+    set enables [enable_gates $inst]
+    if {![llength $enables]} {
+      utl::error FLW 994 "[$inst getName] has neither a clock gate nor a load enable"
+    }
+    foreach enable $enables {
+      $enable setLocation $x $y
+      $enable setPlacementStatus PLACED
+      incr enable_moved
+    }
   }
 
   # the clock gate of the wrapper's registers
@@ -73,4 +125,4 @@ foreach macro [$block getInsts] {
     incr moved
   }
 }
-utl::info FLW 993 "$snapped read-data registers placed at their macros' pins, $moved clock gates with them"
+utl::info FLW 993 "$snapped read-data registers placed at their macros' pins, $moved clock gates and $enable_moved enable gates with them"

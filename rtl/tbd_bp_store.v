@@ -37,7 +37,9 @@ module tbd_bp_store (
 
       assign write = wr_valid & (wr_macro == INDEX);
 
-      tbd_sram u_sram (
+      tbd_sram #(
+        .READ_GATE (0)
+      ) u_sram (
         .clk          (clk),
         .rst_n        (rst_n),
         .test_scan_en (test_scan_en),
