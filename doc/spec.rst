@@ -311,12 +311,12 @@ workload window (see Peak workload and its power) in which the enable is 1.
      - 128
      - landing half and slot
      - 2.5%
-   * - SRAM wrapper
+   * - metric store
      - read-data register
-     - 16
+     - 8
      - 64
      - ``read_done``
-     - metric 25.0%, backpointer 0 to 49.8%
+     - 25.0%
    * - backpointer store
      - nibble index
      - 8
@@ -405,6 +405,10 @@ These registers are left on the free-running clock:
   cycle of the workload.
 * The report queue's head loads in 50.0% of the cycles, and its enable takes ``rpt_ready``
   from the port.
+* The backpointer store's read-data registers (0 to 49.8%) keep their load enable. Behind
+  a gate and its tree their clock came about 0.9 ns later than on the free clock, on the
+  traceback's step path, and the first clock-tree run of the gated RTL missed setup there
+  by up to 1.02 ns. The wrapper's ``READ_GATE`` parameter selects the gate.
 * The lanes, the input stage's beat registers and the traceback's stage registers load in
   every cycle by design. The traceback's map and tag fields seldom change, but they shift
   with the pipeline and have no load condition to gate.
@@ -494,8 +498,9 @@ tiles go round the field's east end. The backpointer macros form a ring that cha
 only there: 0 to 3 go round the north tile and 4 to 7 round the south tile, and macros
 ``t+1`` and ``t`` of a traceback step face each other across a pin channel, sit side by
 side in one row, or (4 to 3 and 0 to 7) meet round the east end. Each pin channel holds
-only the read side of its four macros (read-data registers with their clock gates and, for
-the backpointer macros, the read logic), and the central channel only the west sample register. The traceback sits at the mouths of the
+only the read side of its four macros (read-data registers, with their clock gates for the
+metric macros and their load enables and read logic for the backpointer macros), and the
+central channel only the west sample register. The traceback sits at the mouths of the
 backpointer channels, and the line buffer and lanes at the mouths of the metric channels.
 The central channel carries the sample bus alone from the west register across the field.
 
