@@ -74,10 +74,8 @@ export GPL_TIMING_DRIVEN = 0
 # The congestion to avoid is structural (channels, macro rows), and with the channels as
 # regions the routability loop reverted and inflated without end (run F3, 16 rounds).
 export GPL_ROUTABILITY_DRIVEN = 0
-# Just above what the logic field needs: the placer stops spreading at the target, and at
-# 0.55 it left the window's east 400 um and the north-east corner empty (S9). The regions are
-# sized from it (flow/floorplan.tcl).
-export PLACE_DENSITY = 0.43
+# the cells that the channel blockages keep out of the macro field come to the logic field
+export PLACE_DENSITY = 0.55
 # the default step (1.05) diverged with the line buffer's region
 export MAX_PLACE_STEP_COEF = 1.03
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl

@@ -90,17 +90,6 @@ place_edge_pins $die $names south Metal2 $first $step
 # Regions for the units whose place the data flow fixes, each sized from its cells' area at a
 # target density; the other units follow their pins. They steer global placement only and are
 # removed once it is done.
-#
-# Global placement places each region, and the cells outside them, on its own, at the one
-# target PLACE_DENSITY, and stops spreading once no bin is above it, so the cells stay where
-# their nets pull (west, towards the macros) and the rest of each region stays empty. In S9
-# (target 0.55) the window region was filled to 42% and the cells outside the regions to 33%
-# of their area, which left the window's east 400 um and the north-east corner empty. The
-# small regions are therefore sized at 85% of the target, the window must stay within 90%,
-# and the window takes the field's east end too, so that every region and the rest of the
-# logic field are filled to about 90% of the target (the placer adds 7 to 9% for pins).
-set region_density [expr {0.85 * $::env(PLACE_DENSITY)}]
-
 proc unit_instances {block patterns} {
   set found {}
   foreach inst [$block getInsts] {
@@ -124,28 +113,22 @@ proc instance_area {instances} {
   return $area
 }
 
-# a region of one or more boxes {left bottom right top}
-proc make_region {block type name instances boxes} {
+proc make_region {block type name instances box} {
   if {![llength $instances]} {
     utl::error FLW 912 "region $name has no instances"
   }
+  lassign $box left bottom right top
   set region [odb::dbRegion_create $block $name]
   $region setRegionType $type
-  set area 0.0
-  foreach box $boxes {
-    lassign $box left bottom right top
-    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
-    set area [expr {$area + ($right - $left) * ($top - $bottom)}]
-  }
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
   set group [odb::dbGroup_create $region $name]
   foreach inst $instances {
     $group addInst $inst
   }
-  utl::info FLW 913 [format "region %s: %d cells, %.0f um2 in %d boxes of %.0f um2 (%.0f%%)" $name \
-    [llength $instances] [instance_area $instances] [llength $boxes] $area \
-    [expr {100.0 * [instance_area $instances] / $area}]]
-  return [expr {[instance_area $instances] / $area}]
+  utl::info FLW 913 [format "region %s: %d cells, %.0f um2 in %.0f x %.0f um (%.0f%%)" $name \
+    [llength $instances] [instance_area $instances] [expr {$right - $left}] [expr {$top - $bottom}] \
+    [expr {100.0 * [instance_area $instances] / (($right - $left) * ($top - $bottom))}]]
 }
 
 # SRAM READ SIDE AND CHANNELS
@@ -169,21 +152,21 @@ foreach name {backpointer_0 backpointer_1 metric_0 metric_1} first {0 2 4 6} {
   }
   lassign [dict get $channels $name] bottom top
   make_region $block EXCLUSIVE read_$name $instances \
-    [list [list $core_left [expr {$bottom + $row_height}] $field_east [expr {$top - $row_height}]]]
+    [list $core_left [expr {$bottom + $row_height}] $field_east [expr {$top - $row_height}]]
 }
 
 # Sample registers: west in the central channel, which carries the sample bus alone and so
 # is the west register's region up to the field's east edge; east against the east edge.
+set density 0.6
 set height [expr {$central_top - $central_bottom - 2 * $row_height}]
 set instances [unit_instances $block {u_sample_west/*}]
 make_region $block EXCLUSIVE sample_west $instances \
-  [list [list $core_left [expr {$central_bottom + $row_height}] $field_east [expr {$central_top - $row_height}]]]
+  [list $core_left [expr {$central_bottom + $row_height}] $field_east [expr {$central_top - $row_height}]]
 
 set instances [unit_instances $block {u_sample_east/*}]
-set sample_east_length [expr {[instance_area $instances] / $height / $region_density}]
-set sample_east_box [list [expr {$core_right - $sample_east_length}] [expr {$central_bottom + $row_height}] \
-  $core_right [expr {$central_top - $row_height}]]
-make_region $block EXCLUSIVE sample_east $instances [list $sample_east_box]
+set sample_east_length [expr {[instance_area $instances] / $height / $density}]
+make_region $block EXCLUSIVE sample_east $instances \
+  [list [expr {$core_right - $sample_east_length}] [expr {$central_bottom + $row_height}] $core_right [expr {$central_top - $row_height}]]
 
 # Load bus at the metric channels' mouths: the 256 multiplexers that pick bank 0 or bank 1,
 # their select registers and the macros' address and write selects. Left free, global
@@ -199,38 +182,34 @@ foreach inst [unit_instances $block {u_metric_store/*}] {
   if {![string match {u_metric_store/gen_bank*} [$inst getName]]} { lappend instances $inst }
 }
 make_region $block INCLUSIVE load_bus $instances \
-  [list [list $logic_left [expr {$mouth_bottom + $row_height}] [expr {$logic_left + $mouth_width}] [expr {$mouth_top - $row_height}]]]
+  [list $logic_left [expr {$mouth_bottom + $row_height}] [expr {$logic_left + $mouth_width}] [expr {$mouth_top - $row_height}]]
 
 # Line buffer and lanes: one region west in the logic field, from the mouths of the metric
 # channels up to the mouth of the lower backpointer channel, which stays free for the
 # traceback. The sample bus crosses it at the central channel. It holds the densest wiring of
 # the block: at 45% cell density (run F5, 1,460 um long) its global route used about 100% of
 # the tracks over the whole region, while 400 um east of it held almost no cells. So it takes
-# the whole logic field east of the load bus strip up to the east edge, round the east sample
-# register 20 um clear: a box west of that register, and one south and one north of it.
-# Global placement packs the cells to PLACE_DENSITY where their nets pull (runs F7, F8 and S9
-# left the east 400 um empty), so the box alone does not spread them: the region must be
-# nearly as full as the target (see REGIONS above). The placer spreads the window's own cells
-# over the boxes' bounding box, so a few of them land on the east sample register (402 cells,
-# 7,200 um2 in its 25,000 um2 in run P1) and are legalized round it.
+# the whole logic field east of the load bus strip to the east sample register, less 20 um.
+# Global placement still packs the cells to PLACE_DENSITY where their nets pull (runs F7 and
+# F8 left the same 400 um empty), so the larger box alone does not spread them. A target of
+# 0.46 did spread them (run F9), but the window's nets grew longer and its timing worse.
 set instances [unit_instances $block {u_line_buffer/* gen_lane*.u_lane/*}]
 set bottom [expr {$core_bottom + $row_height}]
 set top [expr {[lindex [dict get $channels backpointer_1] 0] - $row_height}]
+set area [instance_area $instances]
 set window_left [expr {$logic_left + $mouth_width}]
-lassign $sample_east_box sample_left sample_bottom - sample_top
-set clear 20.0
-set boxes [list [list $window_left $bottom [expr {$sample_left - $clear}] $top] \
-  [list [expr {$sample_left - $clear}] $bottom $logic_right [expr {$sample_bottom - $clear}]] \
-  [list [expr {$sample_left - $clear}] [expr {$sample_top + $clear}] $logic_right $top]]
-set density [make_region $block INCLUSIVE window $instances $boxes]
-if {$density > 0.9 * $::env(PLACE_DENSITY)} {
-  utl::error FLW 914 [format "line buffer and lanes would fill %.0f%% of their region, over 90%% of the target: re-plan the field" \
+set length [expr {$logic_right - $sample_east_length - 20.0 - $window_left}]
+set density [expr {$area / ($top - $bottom) / $length}]
+if {$density > 0.6} {
+  utl::error FLW 914 [format "line buffer and lanes would fill %.0f%% of their region: re-plan the field" \
     [expr {100.0 * $density}]]
 }
+make_region $block INCLUSIVE window $instances [list $window_left $bottom [expr {$window_left + $length}] $top]
 
 # traceback at the mouths of the backpointer channels
+set density 0.45
 set instances [unit_instances $block {u_traceback/*}]
 set bottom [lindex [dict get $channels backpointer_1] 0]
 set top [lindex [dict get $channels backpointer_0] 1]
-set length [expr {[instance_area $instances] / ($top - $bottom) / $region_density}]
-make_region $block INCLUSIVE traceback $instances [list [list $logic_left $bottom [expr {$logic_left + $length}] $top]]
+set length [expr {[instance_area $instances] / ($top - $bottom) / $density}]
+make_region $block INCLUSIVE traceback $instances [list $logic_left $bottom [expr {$logic_left + $length}] $top]
