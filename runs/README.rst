@@ -4,7 +4,7 @@ Run records
 Runs P1 to P9 are flow runs of ``tbd`` to placement, read at the slow corner with ideal
 clocks and wires estimated from placement by ``make report-placed`` (P7 to P9 by
 ``make place-repair``); their hold is the fast corner's estimate before any hold repair.
-Runs F1 and F3 to F10 are flow runs towards ``make final``; their timing is given after the repair
+Runs F1, F3 to F10, L1 and L2 are flow runs towards ``make final``; their timing is given after the repair
 that follows the clock tree (propagated clocks, placement estimates) and, where reached,
 on global-route parasitics. Overflow is the global router's final count. The RTL commit is the RTL
 that the run synthesized; the flow settings of each run are given in the record. Cells and area are from
@@ -321,6 +321,24 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0
      - not run
      - 81,019 / 4.13
+   * - L1
+     - e8d5e1f
+     - global route with two repair rounds and the recovery step, placement density 0.43 over the whole logic field (not taken)
+     - -0.72 on global route
+     - -11.9 on global route
+     - 0 misses on global route
+     - 0
+     - not run
+     - 81,404 / 4.13
+   * - L2
+     - e8d5e1f
+     - release 1.0's tree, global route with two repair rounds and the recovery step (not taken)
+     - -0.35 on global route
+     - -2.50 on global route
+     - 0 misses on global route
+     - 0
+     - not run
+     - 81,404 / 4.13
 
 Records:
 
@@ -338,3 +356,6 @@ Records:
   the macro rows, F5's clock trunk with a tree in each channel, F6's fanout trees split
   the same way, F7's fixed outline and repair on global-route parasitics, F8's load
   bus at the channel mouths and second repair round, F9's lower placement density and F10's fitted wire estimates.
+- ``power-levers.rst``: runs L1 and L2, placement over the whole logic field and the removal
+  of repair buffers and downsizing after the last repair, against release 1.0 at global
+  route; neither was taken into the flow.

@@ -95,7 +95,9 @@ Open, and left alone:
 - The eastern 400 um of the logic field and its north-east corner hold almost no cells
   (`runs/s6-congestion.png`, and the same in `runs/s9-final.png`): placement at a density
   of 0.55 packs the logic westwards. The router converges on it and no failing path runs
-  there; spreading the logic was not tried.
+  there. Run L1 filled the field at a density of 0.43, and its wires, clock tree, repair
+  buffers and timing all came out worse while the field's usage hardly fell
+  (`runs/power-levers.rst`), so the 0.55 stays.
 - The ECO stage holds the port budgets to either register next to each clock's mean
   arrival, and one SDC value serves both corners that it loads, so it repairs hold at the
   `clk_smp` ports to a stricter budget than sign-off's (0.394 ns at the slow corner applied
