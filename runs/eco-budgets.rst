@@ -69,17 +69,18 @@ the west reference at the fast corner, the case that failed sign-off in S8.
      - +0.345 ns (``smp_in``)
 
 After the route (one antenna round, no routing violation), on the ECO's own extraction,
-against release 1.0's first round as S9 recorded it (S10 and S11 repeated it to the digit)::
+against the first round as released (``eco``, the same figures as S9's first round)::
 
-           S9 round 1                                                 ecopc
+           eco                                                        ecopc
     slow   setup WNS 0.019 ns, TNS 0.000 ns, hold WNS 0.184 ns        setup WNS 0.053 ns, TNS 0.000 ns, hold WNS 0.186 ns
     fast   setup WNS 2.574 ns, TNS 0.000 ns, hold WNS -0.007 ns       setup WNS 2.574 ns, TNS 0.000 ns, hold WNS -0.006 ns
            setup violations 0, hold violations 1                      setup violations 0, hold violations 1
 
     ecopc  ECO after port hold clk_smp slow: input minimum delay -0.391 ns, slack 0.340 ns, smp_in[141] to u_sample_west/sample[141]$_DFF_PN0_/D
 
-The one hold miss left at the fast corner is at ``smp_out`` in both, as in S9, where the
-second round repaired it with one cell.
+The one hold miss left at the fast corner is at ``smp_out[0]`` in both, as in S9, where the
+second round repaired it with one cell. ``eco`` routed with two antenna rounds, ``ecopc``
+with one.
 
 Sign-off's timing on ``ecopc`` (``signoff run signoff/tbd.toml --only timing -D
 variant=ecopc -j 4 --out build/signoff/ecopc``) took the same west register as the
@@ -143,7 +144,16 @@ stage, and the flow now gives them empty, so the report prints that the analysis
 skipped and no log carries a second drop. The design's configuration is not changed for
 it: the flow's make file passes them with the rest of its command line.
 
-The final report of ``ecopc`` (``6_report.log``) prints::
+On this route the first round as released (``eco``) printed, in its final report::
+
+    Net              : VDD
+    Corner           : slow
+    Total power      : 3.32e-01 W
+    Percentage drop  : 1.71 %
+    Net              : VSS
+    Percentage drop  : 1.83 %
+
+and ``ecopc``'s final report prints instead::
 
     IR drop analysis for power nets is skipped because PWR_NETS_VOLTAGES is undefined
     IR drop analysis for ground nets is skipped because GND_NETS_VOLTAGES is undefined
@@ -213,8 +223,8 @@ What was not run
 * The slow corner's checks after the repair and after the route (``FLW-0996``,
   ``FLW-0997``) passed on ``ecopc``. Neither has met a miss on a real database, only on a
   four-flop netlist, where the check found one on an output and one on an input.
-* Release 1.0's final report (1.72% at 332 mW) was not read again here, since this run's
-  second round had not reached its finish.
+* The final report of this run's second round, which release 1.0's 1.72% came from, had
+  not been written. The first round's (1.71% and 1.83% at 332 mW) was read instead.
 * The insertion spread was read on the base route, not on the second round's final
   database that release 1.0 signed off (it was not yet written), and with the ECO's
   extraction rather than the views' SPEF that the integration notes used. The ECO rounds
