@@ -89,6 +89,11 @@ reference at each corner and found that miss and no other::
     PASS  electrical   19 of 19 items passed, 334 s
     FAIL  slack        38 of 39 items passed, 335 s
           fail output_hold/func/fast_1p32V_m40C: -0.006425 ns (at least 0), u_sample_east/sample[0]$_DFF_PN0_/Q to smp_out[0]; 1 of 243 endpoints miss, by 0.006425 ns in all
+    figures: period_ns=8.333 setup_slack_ns=0.053142 hold_slack_ns=-0.006425 ...
+    SIGNOFF FAIL tbd (not signed off): 7 passed; failed: slack; not run: lock, design, ...
+
+The other groups of the run (parasitics, corners, clocks, exceptions, sdc, constrained)
+passed.
 
 S9's first round read -0.007023 ns at the same endpoint in its own sign-off. The sample
 ports on ``ecopc``, from sign-off's reports (setup at the ports, hold at ``smp_out``) and,
