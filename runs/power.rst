@@ -1,0 +1,221 @@
+Power on the workload
+=====================
+
+Release 1.0 draws 223.7 mW at the slow corner on the workload window (runs S9 to S11,
+sign-off's ``power_mw``): clock network 55.2 mW, macros 40.1 mW, the rest 128.4 mW. The
+grid, the supply taps and the chip's budget were sized on that figure, and release 1.1
+must draw at most 201 mW with every other target held. ``signoff/tbd.toml`` carries that
+bound as a goal, and the row ``tbd:goals:power_mw`` in ``tb/pending`` stands until a
+release meets it.
+
+We judge each lever in minutes on a placed or globally routed database rather than in a
+five-hour run:
+
+- ``make power-breakdown DB=...`` writes the database's netlist, simulates the locked
+  bench's workload run on it at gate level with zero delay, dumps the window, and reads
+  the activity into OpenROAD at the slow corner with the func SDC and the fitted wire
+  estimates (a SPEF when one is given). It sorts every instance by kind and unit.
+  Every pin gets its activity from the dump, gated clocks included.
+- ``make register-activity`` simulates the RTL on the same window and gives, for every
+  register, the share of ``clk_core`` cycles in which it loads new data, and for every
+  load enable and clock gate the share of cycles in which it is 1.
+
+The window holds 2,047 ``clk_core`` cycles (59,568.0 to 76,625.6 ns). The estimates run
+close to sign-off: 220.6 mW on release 1.0's tree (``4_cts.odb``), 229.1 mW on its global
+route and 218.6 mW on its first ECO round's extracted final database, against 223.7 mW
+signed off on the second round's.
+
+Release 1.0 by kind
+-------------------
+
+From release 1.0's own ``make signoff`` of 166112a on this machine (14 threads), which
+repeats S9's databases: variant ``base`` at the tree and global route, and the first ECO
+round's final database (variant ``eco``) with the flow's own extraction
+(``6_final.spef``). The 1,424 sample-bus cells of the routed database hold the ECO's 217
+hold delay cells. Repair buffers are the cells that placement,
+tree and global-route repair insert (``fanout``, ``wire``, ``load_slew``, ``rebuffer``,
+``split`` and port buffers), wherever the hierarchical netlist puts them. Hold cells are
+the delay cells and ``hold`` buffers. The project's own fanout trees drive the scan
+enable and the reset stages only, so they draw leakage alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW, slow corner)
+     - Cells (tree / route)
+     - Tree (``4_cts``)
+     - Global route (``5_1_grt``)
+     - Routed, first ECO round, extracted
+   * - clock tree buffers and inverters
+     - 6,387 / 6,389
+     - 55.8
+     - 56.7
+     - 54.4
+   * - clock gates
+     - 40
+     - 0.07
+     - 0.07
+     - 0.06
+   * - flops (internal, which holds the clock pin, and output switching)
+     - 15,187
+     - 58.0 (52.2 and 5.7)
+     - 58.2 (52.2 and 6.0)
+     - 57.3 (52.3 and 4.9)
+   * - repair buffers
+     - 13,133 / 13,871
+     - 32.5
+     - 37.8
+     - 33.3
+   * - hold cells
+     - 1,372 / 1,478
+     - 0.35
+     - 0.39
+     - 0.35
+   * - other logic
+     - 61,274
+     - 28.1
+     - 30.0
+     - 27.4
+   * - sample bus (``clk_smp``)
+     - 1,198 / 1,424
+     - 5.6
+     - 5.9
+     - 5.8
+   * - macros
+     - 16
+     - 40.0
+     - 40.0
+     - 40.0
+   * - total
+     -
+     - 220.6
+     - 229.1
+     - 218.6
+
+By unit on the tree: line buffer 70.6 mW, backpointer store 33.4 (23.4 of it the eight
+macros), threshold unit and candidate queue 32.3, metric store 27.2 (16.7 macros), lanes
+18.8, register file 11.3, sample bus 7.3, traceback 7.2, report queue 4.9, input stage
+3.5, register port 1.1.
+
+What the breakdown shows:
+
+- Every clock tree buffer is a ``sg13g2_buf_16``. The 1,627 leaf buffers draw 31.0 mW and
+  the 825 inner ones 19.9 mW on global route, although a leaf drives five to eight clock
+  pins a few tens of microns away.
+- Flops draw 58 mW, and 6,226 of them hold their data through a multiplexer while their
+  clock pins toggle in every cycle. The threshold unit's flops alone draw 13.5 mW and the
+  clock tree below them 14.8 mW.
+- The line buffer's repair buffers draw 22.5 mW, 17.8 mW of it in 5,473 fanout buffers
+  that carry each slot's ``column_half`` (which toggles in every cycle) to its 160
+  half-select multiplexers. That is inherent to the half pre-select of the window and was
+  left as it is.
+
+Register load shares
+--------------------
+
+``make register-activity`` on the RTL of release 1.0, 864 registers and 16,122 bits, mean
+share 0.297.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bits
+     - Mean share
+     - Notes
+   * - lanes
+     - 1,120
+     - 0.996
+     - every register loads in every cycle
+   * - line buffer
+     - 6,898
+     - 0.225
+     - 40 gated half-row slots (5,120 bits) at 0.025; lane registers at 1.0
+   * - threshold unit
+     - 3,545
+     - 0.139
+     - candidate queue entries (16 x 188 bits) at 0.028 each; head 0.500; decision
+       registers 1.0
+   * - register file
+     - 1,206
+     - 0.059
+     - tables, banks and shift copies 0; two counters 0.5 and 0.55, ``DETECTIONS`` 1.0
+   * - traceback
+     - 807
+     - 0.836
+     - stage registers load in every cycle
+   * - backpointer store
+     - 656
+     - 0.166
+     - read-data registers 0.160 (at most 0.280), nibble index 0.133
+   * - metric store
+     - 525
+     - 0.251
+     - read-data registers 0.250
+   * - report queue
+     - 523
+     - 0.124
+     - entry 0 and the head 0.5, entries 1 to 6 0 (the queue stays full)
+   * - input stage
+     - 328
+     - 0.887
+     - beat registers load in every cycle
+   * - register port
+     - 197
+     - 0
+     - no register access in the window
+   * - sample bus
+     - 288
+     - 1.0
+     - both sample registers
+
+The specification (Clock gates) lists the groups that were gated from these shares and
+the ones left on the free clock, with their reasons.
+
+Run S12: register clock gates (first attempt)
+---------------------------------------------
+
+``make signoff`` from a clean clone of the candidate, 14 threads as the target pins,
+started at 08:36 UTC beside release 1.0's own run. The candidate is the gated RTL
+(0259c00, with the backpointer read-data registers on their load enable again, b0debeb),
+the ECO's fanout count without diodes, the final report without its own drop, and the
+first version of the power recovery after global route, which was later taken out of the
+flow (``power-levers.rst``, run L2).
+
+The gated RTL synthesizes to 66,612 cells against 81,404, with 268 flops left on a load
+enable against 6,226 and 118 clock gates against 40. In a first tree run of it (variant
+``base`` of an earlier candidate) every setup miss left after the tree's repair started
+at a backpointer read-data register: a gate and the five-level tree below it clock those
+registers about 0.9 ns later than the free clock does, on the traceback's step path
+(-1.02 ns into the report queue). S12 keeps those eight registers on their load enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tree, ``4_cts``)
+     - Release 1.0
+     - S12
+   * - total power (mW)
+     - 220.6
+     - 192.1
+   * - clock tree (mW, cells)
+     - 55.8, 6,387
+     - 40.9, 7,403
+   * - flops (mW)
+     - 58.0
+     - 45.2
+   * - clock gates (mW, cells)
+     - 0.07, 40
+     - 0.22, 110
+   * - repair buffers (mW)
+     - 32.5
+     - 31.8
+   * - other logic (mW)
+     - 28.1
+     - 27.8
+   * - hold cells after the tree's repair
+     - 1,578
+     - 672
+   * - setup after the tree's repair
+     - +0.001 ns
+     - -0.269 ns, 36 endpoints (line-buffer gate enables)

@@ -11,26 +11,33 @@ backpointer subdwells).
 
 ![Layout of run S9's final database, which `make layout-image` draws byte for byte the same from S10's and S11's: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s9-final.png)
 
-The block is **signed off**. Run S11 is one `make signoff` from a clean checkout of commit
-0f960d1, on an empty build folder, left alone from start to end: its sign-off step gives
-`SIGNOFF PASS tbd: 29 passed`, all twelve project steps pass, and it took 3 h 56 min on 14
-threads, within the 5 hours allowed. Its release run, `signoff run signoff/tbd.toml
---release` on S11's final database, gives `SIGNOFF PASS tbd: 30 passed`, with the lock and
-the record checks included. S11 repeats runs S9 and S10 to the digit (setup +0.037 ns, hold
-+0.043 ns, 223.69 mW; its record check compares every figure with S9's in
-`runs/signoff.csv`), so the figures below, which name S9, are S10's and S11's too. S9 was
-the first `make signoff` of this flow to pass, and release 1.0 (commit
-ed5fd01) was cut from it; S10 is that release from a clean checkout, which took 5 h 48 min
-with the views and steps one after another. 0f960d1 changes only the order of `make
-signoff`'s last part. `runs/signoff.rst` records each run with its commits. S11's figures
-come from commit 0f960d1, as checked out.
+Release 1.0 (commit ed5fd01) is **signed off**. Run S11 is one `make signoff` from a clean
+checkout of commit 0f960d1, on an empty build folder, left alone from start to end: its
+sign-off step gives `SIGNOFF PASS tbd: 29 passed`, all twelve project steps pass, and it
+took 3 h 56 min on 14 threads, within the 5 hours allowed. Its release run, `signoff run
+signoff/tbd.toml --release` on S11's final database, gives `SIGNOFF PASS tbd: 30 passed`,
+with the lock and the record checks included. S11 repeats runs S9 and S10 to the digit
+(setup +0.037 ns, hold +0.043 ns, 223.69 mW; its record check compares every figure with
+S9's in `runs/signoff.csv`), so the figures below, which name S9, are S10's and S11's too.
+S9 was the first `make signoff` of this flow to pass, and release 1.0 was cut from it; S10
+is that release from a clean checkout, which took 5 h 48 min with the views and steps one
+after another. 0f960d1 changes only the order of `make signoff`'s last part.
+`runs/signoff.rst` records each run with its commits. S11's figures come from commit
+0f960d1, as checked out.
+
+The branch now carries the work towards release 1.1, which must draw at least 10% less on
+the same workload with every other target held: register clock gates by group in the RTL,
+a per-corner port hold budget and a diode-free fanout count in the ECO, and the tools that
+measure power by kind and unit on any database. Nothing of it is signed off yet, and `make
+signoff` on the branch stops short of SIGNOFF PASS until release 1.1's figures are recorded
+(`runs/power.rst`).
 
 ## Releases
 
 | Release | Commit | `make signoff` runs | Power, slow corner, workload | Worst func setup / hold | Status |
 |---|---|---|---|---|---|
 | 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 (clean checkout of 0f960d1, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
-| 1.1 | not yet cut | none yet | target at most 201 mW | | in progress |
+| 1.1 | not yet cut | S12 (candidate, not finished) | target at most 201 mW; S12 192.1 mW on its tree, estimated | | in progress |
 
 A release is rebuilt from its commit: check the commit out into a clean folder and run `make
 signoff`, which builds everything from the committed files and ends with the sign-off and
@@ -41,7 +48,8 @@ none of its files is needed to rebuild 1.0.
 ## Targets and results
 
 Bench figures are from `signoff run signoff/tbd.toml --only lock,design,bench,coverage,mutants`
-at commit e8d5e1f (the current RTL), and again from run S9's sign-off. Routed and sign-off
+at commit e8d5e1f (release 1.0's RTL), and again from run S9's sign-off; the gated RTL of
+commit caf4664 gives the same bench figures. Routed and sign-off
 figures are from run S9 (RTL e8d5e1f, stages as committed at 8312949, the second ECO round's
 final database) where the row names S9, and from run S6 where it names S6; see `runs/`.
 
@@ -60,7 +68,8 @@ final database) where the row names S9, and from run S6 where it names S6; see `
 | LVS | match | match | run S9 sign-off | met |
 | Electrical | Liberty's and the SDC's limits | 0 slew, 0 capacitance, 0 fanout pins | run S9 sign-off | met |
 | Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S9, own scan check | met |
-| Peak power | measured on the workload | 223.7 mW slow, 273 mW typical (227.6 mA a rail) | run S9 sign-off and its typical drop check | measured |
+| Peak power, release 1.0 | measured on the workload | 223.7 mW slow, 273 mW typical (227.6 mA a rail) | run S9 sign-off and its typical drop check | measured |
+| Peak power, release 1.1 | at most 201 mW slow on the same workload and window (sign-off goal) | 192.1 mW on run S12's tree, from `make power-breakdown` (release 1.0: 220.6 mW on its tree) | run S12, not signed off | open |
 | Static IR drop, each rail | 1.6% at the peak power | 0.89% VDD, 0.90% VSS slow; 0.86% and 0.88% typical | run S9, signoff's ir at both corners | met |
 | Current density | 70% of the LEF's DC limit at 1.25 x | 53.6% (Metal5 macro straps) | run S9, own check | met |
 | Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S9 sign-off (goals) | met |
@@ -81,8 +90,15 @@ Closed:
   (`doc/integration.rst`) and the review table (`doc/design_review.rst`, both reviews).
 - The whole RTL at full size (`rtl/`), the Python reference model (`model/`), the
   generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the eleven-run bench
-  (`tb/tbd_tb.sv`). Every run passes at commit e8d5e1f (the row-slot copies), with coverage and the mutant bars
-  passing (`signoff run --only lock,design,bench,coverage,mutants`).
+  (`tb/tbd_tb.sv`, locked with its cases). Every run passes at commit e8d5e1f (release
+  1.0) and at caf4664 (the register clock gates), with coverage and the mutant bars passing
+  (`signoff run --only lock,design,bench,coverage,mutants`) and the same two survivors.
+- Register clock gates by group in the RTL for release 1.1 (specification, Clock gates):
+  110 gates on the groups that load in at most about half the workload's cycles, chosen
+  from the measured shares, 66,612 cells at synthesis against 81,404.
+- The power tools: `make register-activity` (each register's share of load cycles in the
+  workload window, on RTL) and `make power-breakdown` (power by kind and unit on any
+  database), with release 1.0's breakdown in `runs/power.rst`.
 - Constraints for `func` and `shift` (`constraints/`), the flow to GDS with the project's
   floorplan, macro field and regions, pins, grid, taps, scan stitching, clock trunks with
   a tree below each tap, SRAM clock and read-register placement, fanout trees split per
@@ -103,29 +119,16 @@ Closed:
 - The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
   to fail on its bad input (`tests/run_script_faults.sh`, `make test-ir-split`).
 
-Open, and left alone:
+Open: `tb/pending` is the project's one list of open items, a row each with its figure,
+which sign-off reads too. It holds release 1.1's power goal (`tbd:goals:power_mw`), the
+release itself, the ECO's new budgets until a `make signoff` has run them, the `clk_core`
+insertion spread, the backpointer write mask's load and the two surviving mutants.
 
-- The eastern 400 um of the logic field and its north-east corner hold almost no cells
-  (`runs/s6-congestion.png`, and the same in `runs/s9-final.png`): placement at a density
-  of 0.55 packs the logic westwards. The router converges on it and no failing path runs
-  there. Run L1 filled the field at a density of 0.43, and its wires, clock tree, repair
-  buffers and timing all came out worse while the field's usage hardly fell
-  (`runs/power-levers.rst`), so the 0.55 stays.
-- The ECO stage holds the port budgets to either register next to each clock's mean
-  arrival, and one SDC value serves both corners that it loads, so it repairs hold at the
-  `clk_smp` ports to a stricter budget than sign-off's (0.394 ns at the slow corner applied
-  at the fast one too, where the gap is 0.205 ns). That costs 217 delay cells on the sample
-  bus, and the sample-bus ports keep at least 2.56 ns of setup slack.
-- The ECO's own fanout counts include antenna diodes (23 after S9's second round); its
-  repair leaves them out, and sign-off counts none.
-- The input stage's backpointer write mask drives 520 macro pins in both backpointer
-  channels, and each gated line-buffer clock spans the whole window. Neither limits S9.
-- Two mutants of the current draw survive. The input stage's hold branch stuck at 0 is
-  not reached, because no sequence of the specification brings map beats while the line
-  buffer is not ready (every map that does not follow a complete map starts a dwell). The
-  release stage of candidate queue entries 8 to 15 with `test_mode` stuck at 1 releases
-  those entries at the pin instead of the third rise, but nothing can write them before
-  the threshold region leaves reset, so no port shows the difference.
+Decided and left as it is: the eastern 400 um of the logic field and its north-east corner
+hold almost no cells, because placement at a density of 0.55 packs the logic westwards.
+Run L1 filled the field at a density of 0.43, and its wires, clock tree, repair buffers and
+timing all came out worse while the field's usage hardly fell (`runs/power-levers.rst`), so
+the 0.55 stays.
 
 ## RTL freeze
 
@@ -183,6 +186,11 @@ own, netlist, SPEF, plain SDC, and SDC against the clock ports at each corner in
 `build/views/`), `make report-placed`,
 `make layout-image`, `make cases`, `make clean`. `FLOW_VARIANT` names the build folder
 (default `base`).
+
+`make register-activity` simulates the RTL on the bench's workload run and writes, for
+every register, the share of the power window's cycles in which it loads new data, and for
+every load enable and clock gate the share in which it is 1 (`build/activity/`, under a
+minute).
 
 `make power-breakdown DB=<odb> [OUT=<folder>] [SPEF=<file>] [NUM_CORES=4]` splits the
 workload's power at the slow corner by kind of cell and by unit, on a placed, globally
