@@ -196,7 +196,9 @@ proc eco_port_hold_budgets {} {
 # repair_timing, and left two of the buffers over 300 fF once routed. So the diodes are
 # detached while the misses are counted and repaired, and attached again to the same nets
 # after; repair_design runs only if a slew, capacitance or fanout miss is left without them.
-proc eco_detach_diodes {} {
+# The figures before and after the ECO count fanout without the diodes too (23 misses with
+# them after S9's second round, none at sign-off).
+proc eco_detach_diodes {tag reason} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
@@ -206,16 +208,16 @@ proc eco_detach_diodes {} {
       $iterm disconnect
     }
   }
-  utl::report "ECO repair: [llength $detached] antenna diode pins detached for repair_design"
+  utl::report "ECO $tag: [llength $detached] antenna diode pins detached $reason"
   return $detached
 }
 
-proc eco_attach_diodes {detached} {
+proc eco_attach_diodes {tag detached} {
   foreach entry $detached {
     lassign $entry iterm net
     $iterm connect $net
   }
-  utl::report "ECO repair: [llength $detached] antenna diode pins attached again"
+  utl::report "ECO $tag: [llength $detached] antenna diode pins attached again"
 }
 
 proc eco_design_misses {tag} {
@@ -240,16 +242,21 @@ proc eco_figures {tag} {
   }
   utl::report "ECO $tag: setup violations [sta::endpoint_violation_count max],\
     hold violations [sta::endpoint_violation_count min]"
-  # the counts need the checkers that report_check_types sets up
-  set electrical $::env(REPORTS_DIR)/5_4_eco_${tag}_electrical.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
   report_checks -path_delay max -group_path_count 5 -fields {slew cap input net fanout} \
     -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_${tag}_setup.rpt
   report_checks -path_delay min -group_path_count 5 -fields {slew cap input net fanout} \
     -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_${tag}_hold.rpt
-  utl::report "ECO $tag: slew violations [sta::max_slew_violation_count],\
-    capacitance violations [sta::max_capacitance_violation_count],\
-    fanout violations [sta::max_fanout_violation_count]"
+  # The counts need the checkers that report_check_types sets up. Fanout comes last, without
+  # the diodes, whose nets lose their extracted parasitics while they are detached.
+  set electrical $::env(REPORTS_DIR)/5_4_eco_${tag}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $electrical
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set diodes [eco_detach_diodes $tag "for the fanout count"]
+  report_check_types -max_fanout -violators >> $electrical
+  set fanout [sta::max_fanout_violation_count]
+  eco_attach_diodes $tag $diodes
+  utl::report "ECO $tag: slew violations $slew, capacitance violations $cap, fanout violations $fanout"
 }
 
 # pins, cells, locations and orientations
@@ -326,7 +333,7 @@ foreach var {SLEW_MARGIN CAP_MARGIN} {
     unset ::env($var)
   }
 }
-set diodes [eco_detach_diodes]
+set diodes [eco_detach_diodes repair "for repair_design"]
 # The resizer stops on nets whose pins changed since their parasitics were read (EST-0104).
 estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -335,7 +342,7 @@ if {[eco_design_misses repair] > 0} {
 } else {
   utl::report "ECO repair: no slew, capacitance or fanout miss without the antenna diodes, repair_design not run"
 }
-eco_attach_diodes $diodes
+eco_attach_diodes repair $diodes
 # Nets whose pins changed lose their extracted parasitics: the diodes' nets get them back.
 estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
