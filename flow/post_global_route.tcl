@@ -22,5 +22,7 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 estimate_parasitics -global_routing
 
+source [file dirname [info script]]/recover_power.tcl
+
 # the state that the detailed router takes, in 5_global_route_second_repair.rpt
 report_metrics 5 "global route second repair"
