@@ -22,7 +22,12 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 estimate_parasitics -global_routing
 
-source [file dirname [info script]]/recover_power.tcl
+# The recovery is an option of the stage: if it stops, the stage goes on with what it left,
+# and the warning says so.
+if {[catch {source [file dirname [info script]]/recover_power.tcl} message]} {
+  utl::warn FLW 972 "power recovery stopped: $message"
+  estimate_parasitics -global_routing
+}
 
 # the state that the detailed router takes, in 5_global_route_second_repair.rpt
 report_metrics 5 "global route second repair"
