@@ -5,8 +5,8 @@
 # routing) and every load's slew under keep_slew, below the 1.25 ns at which repair_design
 # with SLEW_MARGIN starts, so that the ECO's repairs do not undo it. repair_timing's own
 # -recover_power accepts a worst slack down to half of what it was and ignores -setup_margin,
-# so it is not used. Flops, clock gates, delay cells and the clock tree keep their cells:
-# their clock pins set the tree's balance, and a clock net has no data slack.
+# so it is not used. Flops, clock gates, delay cells and the clock tree keep their cells,
+# since their clock pins and buffers set the tree's balance.
 set candidate_slack 0.3
 set keep_slack 0.1
 set keep_slew 1.0
@@ -37,6 +37,17 @@ proc smaller_cell {name} {
     }
   }
   return [lindex $best 0]
+}
+
+# A clock buffer's output has data slack once the tree is propagated, so the clock network is
+# told apart by the clocks that reach a pin as a clock.
+proc clock_network {pins} {
+  foreach pin $pins {
+    if {[llength [get_property $pin clocks]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc worst_load_slew {pin} {
@@ -84,6 +95,7 @@ foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
   if {[$inst isDoNotTouch]} continue
   set output [get_pins -of_objects $cell -filter "direction==output"]
+  if {[clock_network $output]} continue
   set output_net [get_nets -quiet -of_objects $output]
   set input_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
   if {![llength $output_net] || ![llength $input_net]} continue
@@ -136,7 +148,7 @@ if {[llength $undo]} {
   global_route -start_incremental
   foreach removal $undo {
     lassign $removal name master driver loads x y
-    insert_buffer -buffer_cell [get_lib_cells */$master] -load_pins [get_pins $loads] -location [list $x $y] \
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins [get_pins $loads] -location [list $x $y] \
       -buffer_name $name
   }
   detailed_placement
@@ -156,6 +168,7 @@ foreach cell [get_cells *] {
   set smaller [dict get $seen $master]
   if {$smaller eq "" || [[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
   set outputs [get_pins -of_objects $cell -filter "direction==output"]
+  if {[clock_network $outputs]} continue
   set slacks [lmap pin $outputs { finite_slack $pin }]
   if {!([llength $slacks] && [lsearch $slacks ""] < 0)} continue
   if {[tcl::mathfunc::min {*}$slacks] < $candidate_slack} continue
