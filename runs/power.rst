@@ -192,30 +192,70 @@ registers about 0.9 ns later than the free clock does, on the traceback's step p
 .. list-table::
    :header-rows: 1
 
-   * - Figure (tree, ``4_cts``)
-     - Release 1.0
-     - S12
-   * - total power (mW)
+   * - Figure (``make power-breakdown``, mW)
+     - Release 1.0, tree
+     - S12, tree
+     - Release 1.0, global route
+     - S12, global route
+   * - total
      - 220.6
      - 192.1
-   * - clock tree (mW, cells)
-     - 55.8, 6,387
-     - 40.9, 7,403
-   * - flops (mW)
+     - 229.1
+     - 198.4
+   * - clock tree (cells)
+     - 55.8 (6,387)
+     - 40.9 (7,403)
+     - 56.7 (6,387)
+     - 41.5 (7,403)
+   * - flops
      - 58.0
      - 45.2
-   * - clock gates (mW, cells)
-     - 0.07, 40
-     - 0.22, 110
-   * - repair buffers (mW)
-     - 32.5
-     - 31.8
-   * - other logic (mW)
-     - 28.1
-     - 27.8
-   * - hold cells after the tree's repair
-     - 1,578
-     - 672
-   * - setup after the tree's repair
-     - +0.001 ns
-     - -0.269 ns, 36 endpoints (line-buffer gate enables)
+     - 58.2
+     - 45.6
+   * - clock gates (cells)
+     - 0.07 (40)
+     - 0.22 (110)
+     - 0.07 (40)
+     - 0.22 (110)
+   * - repair buffers (cells)
+     - 32.5 (13,133)
+     - 31.8 (11,440)
+     - 37.8 (13,865)
+     - 34.8 (11,462)
+   * - hold cells (cells)
+     - 0.35 (1,372)
+     - 0.62 (2,678)
+     - 0.39 (1,478)
+     - 0.71 (3,175)
+   * - other logic (cells)
+     - 28.1 (61,274)
+     - 27.8 (49,462)
+     - 30.0 (61,274)
+     - 29.6 (49,462)
+   * - sample bus
+     - 5.6
+     - 5.6
+     - 5.9
+     - 6.0
+   * - macros
+     - 40.0
+     - 40.0
+     - 40.0
+     - 40.0
+
+The gates take 14.9 mW off the clock tree and 12.8 mW off the flops on the tree, and the
+hold multiplexers they replace take 12,000 cells out of the netlist. The threshold unit
+falls from 32.3 to 16.5 mW and the register file from 11.3 to 1.5 mW. The delay cells for
+hold rise from 1,372 to 2,678 on the tree, for 0.3 mW; which paths take them was not
+traced.
+
+Timing did not follow. The tree's repair ended at -0.269 ns (36 endpoints, the line
+buffer's gate enables, which release 1.0 also had at -0.10 ns before its repair), and the
+two global-route repairs at -0.631 ns with 50 endpoints, against -0.310 ns and 16 in
+release 1.0. The worst paths run from the backpointer read-data registers of macro 1
+through the read logic to the traceback, as in release 1.0, but synthesis now maps the
+nibble select into an ``a221oi_1`` and a ``nand3_1`` that drive the long wire to the
+traceback with about 1 ns of slew each. Global-route wire is 12.53 m against 13.02 m.
+The recovery step then downsized 7,282 cells and left 147 slew and 33 capacitance misses
+for the ECO, which is why it was taken out of the flow afterwards (run L2). Detailed
+routing, the two ECO rounds and sign-off were still running when this record was written.

@@ -37,7 +37,7 @@ signoff` on the branch stops short of SIGNOFF PASS until release 1.1's figures a
 | Release | Commit | `make signoff` runs | Power, slow corner, workload | Worst func setup / hold | Status |
 |---|---|---|---|---|---|
 | 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 (clean checkout of 0f960d1, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
-| 1.1 | not yet cut | S12 (candidate, not finished) | target at most 201 mW; S12 192.1 mW on its tree, estimated | | in progress |
+| 1.1 | not yet cut | S12 (candidate, not finished) | target at most 201 mW; S12 198.4 mW on its global route, estimated | | in progress |
 
 A release is rebuilt from its commit: check the commit out into a clean folder and run `make
 signoff`, which builds everything from the committed files and ends with the sign-off and
@@ -69,7 +69,7 @@ final database) where the row names S9, and from run S6 where it names S6; see `
 | Electrical | Liberty's and the SDC's limits | 0 slew, 0 capacitance, 0 fanout pins | run S9 sign-off | met |
 | Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S9, own scan check | met |
 | Peak power, release 1.0 | measured on the workload | 223.7 mW slow, 273 mW typical (227.6 mA a rail) | run S9 sign-off and its typical drop check | measured |
-| Peak power, release 1.1 | at most 201 mW slow on the same workload and window (sign-off goal) | 192.1 mW on run S12's tree, from `make power-breakdown` (release 1.0: 220.6 mW on its tree) | run S12, not signed off | open |
+| Peak power, release 1.1 | at most 201 mW slow on the same workload and window (sign-off goal) | 198.4 mW on run S12's global route, from `make power-breakdown` (release 1.0: 229.1 mW on its global route) | run S12, not signed off | open |
 | Static IR drop, each rail | 1.6% at the peak power | 0.89% VDD, 0.90% VSS slow; 0.86% and 0.88% typical | run S9, signoff's ir at both corners | met |
 | Current density | 70% of the LEF's DC limit at 1.25 x | 53.6% (Metal5 macro straps) | run S9, own check | met |
 | Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S9 sign-off (goals) | met |
