@@ -22,17 +22,17 @@ five-hour run:
 
 The window holds 2,047 ``clk_core`` cycles (59,568.0 to 76,625.6 ns). The estimates run
 close to sign-off: 220.6 mW on release 1.0's tree (``4_cts.odb``), 229.1 mW on its global
-route and 218.6 mW on its first ECO round's extracted final database, against 223.7 mW
-signed off on the second round's.
+route and 218.6 mW on its final database with the flow's extraction, against 223.7 mW
+signed off on the same database with sign-off's own.
 
 Release 1.0 by kind
 -------------------
 
 From release 1.0's own ``make signoff`` of 166112a on this machine (14 threads), which
-repeats S9's databases: variant ``base`` at the tree and global route, and the first ECO
-round's final database (variant ``eco``) with the flow's own extraction
-(``6_final.spef``). The 1,424 sample-bus cells of the routed database hold the ECO's 217
-hold delay cells. Repair buffers are the cells that placement,
+repeats S9's databases: variant ``base`` at the tree and global route, and the second ECO
+round's final database (variant ``eco2``, the one that is signed off) with the flow's own
+extraction (``6_final.spef``). The 1,425 sample-bus cells of the final database hold the
+ECO's 217 hold delay cells. Repair buffers are the cells that placement,
 tree and global-route repair insert (``fanout``, ``wire``, ``load_slew``, ``rebuffer``,
 ``split`` and port buffers), wherever the hierarchical netlist puts them. Hold cells are
 the delay cells and ``hold`` buffers. The project's own fanout trees drive the scan
@@ -45,7 +45,7 @@ enable and the reset stages only, so they draw leakage alone.
      - Cells (tree / route)
      - Tree (``4_cts``)
      - Global route (``5_1_grt``)
-     - Routed, first ECO round, extracted
+     - Final database, extracted
    * - clock tree buffers and inverters
      - 6,387 / 6,389
      - 55.8
@@ -62,7 +62,7 @@ enable and the reset stages only, so they draw leakage alone.
      - 58.2 (52.2 and 6.0)
      - 57.3 (52.3 and 4.9)
    * - repair buffers
-     - 13,133 / 13,871
+     - 13,133 / 13,873
      - 32.5
      - 37.8
      - 33.3
@@ -77,7 +77,7 @@ enable and the reset stages only, so they draw leakage alone.
      - 30.0
      - 27.4
    * - sample bus (``clk_smp``)
-     - 1,198 / 1,424
+     - 1,198 / 1,425
      - 5.6
      - 5.9
      - 5.8
