@@ -134,11 +134,11 @@ Results
      - 0.224 (16 pins over 0.150)
      - 0.106
      - 0.109
-   * - Setup after the tree's repair: WNS / TNS (ns), endpoints
-     - -0.269 / -13.4, 36
-     - -0.510 / -21.3, 35
-     - -0.606 / -24.4, 35
-     - -0.335 / -25.8, 42
+   * - Setup after the tree's repair: WNS / endpoint TNS (ns), endpoints
+     - -0.269 / -5.9, 36
+     - -0.510 / -10.9, 35
+     - -0.606 / -12.5, 35
+     - -0.335 / -8.3, 42
    * - Hold cells in the database
      - 2,865
      - 2,726
@@ -221,18 +221,64 @@ Two trials of the tree builder alone with K1's buffers at 200 um (no sizing or r
 it) gave the same gated depths with ``-sink_clustering_max_diameter`` at 50 um (the default)
 and at 100 um:
 the larger diameter took the logic tap's leaves from 946 to 750 and changed no gated tree
-but one register file bank. ``-balance_levels`` was not tried.
+but the register file's two banks (0.807 to 0.784 ns below the gate). ``-balance_levels`` was
+not tried.
+
+Global route
+------------
+
+K3 went on through global routing with its repair (``5_1_grt``, the platform's Makefile as
+``flow/flow.mk`` calls it, 2 threads, 59 min), and K0 is the candidate's own run of that stage.
+That run then recovers power by downsizing (``flow/recover_power.tcl`` at dc7db7d, not yet at
+caf4664, and leaving the clock network alone), so only its clock tree power and the repair's
+own lines compare. Power is ``make power-breakdown`` on each ``5_1_grt.odb``, with wires
+estimated from the global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - K0
+     - K3
+   * - Clock tree power (mW)
+     - 41.5
+     - 20.3
+   * - of it internal / switching (mW)
+     - 27.6 / 13.9
+     - 9.6 / 10.7
+   * - Total (mW)
+     - 198.4, after its recovery
+     - 178.0, without recovery
+   * - Setup after the second repair: WNS / endpoint TNS (ns), endpoints
+     - -0.631 / -23.1, 50
+     - -0.751 / -28.8, 63
+   * - Hold cells added in the two repairs
+     - 399 + 146
+     - 252 + 17
+   * - Overflow, wire length
+     - 0, 12.53 m
+     - 0, 12.35 m
+
+The tree saves 21.2 mW at global route as at the tree stage, and K3's total, with no power
+recovery, is 20.5 mW under K0's with it (K0's breakdown found no activity on 242 of its
+337,593 pins). Both end on the same path, a backpointer read into
+``u_traceback/read_doppler_late``, one of the known risks. K3 clocks the logic tap's registers
+0.11 ns earlier on average and the backpointer macros 0.02 to 0.04 ns earlier, which probably
+accounts for most of the 0.12 ns that this path lost. We did not try to win it back at the
+trunk.
 
 Not run or not checked
 ----------------------
 
-* Every figure rests on placement estimates. No run reached extraction or sign-off, so clock
-  pin slew, skew and the SRAM clock order are not checked on routed parasitics, and the slews at
-  the typical corner use the fitted wire values without a typical-corner fit.
+* Every figure rests on placement or global-route estimates. No run reached detailed routing,
+  extraction or sign-off, so clock pin slew, skew and the SRAM clock order are not checked on
+  routed parasitics, and the slews at the typical corner use the fitted wire values without a
+  typical-corner fit.
 * K2's power and clock report were not run; the breakdown was stopped to free threads for
   global routing.
-* Setup after the tree is worse in K3 than in K0 (-0.335 against -0.269 ns, TNS -25.8 against
-  -13.4 ns); the repair on global-route parasitics and the ECO rounds have to take it up.
+* Setup is worse in K3 than in K0, after the tree (-0.335 against -0.269 ns) and after global
+  routing (-0.751 against -0.631 ns); the ECO rounds on extracted parasitics have to take it
+  up, and no run showed that they do.
 * ``flow/clock_fanout.tcl`` still splits with ``sg13g2_buf_16``, and at 200 um it split eight
   nets (K0: one), 18 buffers drawing 0.22 mW.
-* Distances over 200 um, where the platform's experience ends, were not tried.
+* Distances over 200 um were not tried, nor ``sg13g2_buf_4`` along the branches.
