@@ -259,3 +259,48 @@ traceback with about 1 ns of slew each. Global-route wire is 12.53 m against 13.
 The recovery step then downsized 7,282 cells and left 147 slew and 33 capacitance misses
 for the ECO, which is why it was taken out of the flow afterwards (run L2). Detailed
 routing, the two ECO rounds and sign-off were still running when this record was written.
+
+Levers after S12
+----------------
+
+Each lever was judged at the tree or global route against the same stage of S12 or of
+release 1.0, and is recorded in full in the file named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Runs
+     - Measured
+     - In the flow
+   * - clock tree buffers sized by load (``sg13g2_buf_8`` inside the trees, ``sg13g2_buf_4``
+       at the leaves, a buffer every 200 um, wide leaves up a size)
+     - K0 to K3 (``clock-power.rst``)
+     - clock tree 41.5 to 20.3 mW at global route, 178.0 mW in all without the recovery
+       step; setup -0.751 ns against S12's -0.631 ns (63 endpoints against 50)
+     - yes
+   * - placement over the whole logic field (density 0.43)
+     - L1 (``power-levers.rst``)
+     - 9% more wire, 574 more clock buffers, setup 0.41 ns worse at global route; the
+       field's usage hardly fell
+     - no
+   * - power recovery after global route (remove unneeded repair buffers, downsize cells
+       with slack)
+     - L2, S12 (``power-levers.rst``)
+     - 5.2 mW less on the vectorless estimate, but 210 slew misses at SRAM inputs in L2 and
+       147 slew and 33 capacitance misses in S12
+     - no
+   * - ECO port hold budgets per corner, fanout counted without diodes
+     - ``ecopc`` (``eco-budgets.rst``)
+     - 144 delay cells on the sample bus against 217; 0 fanout misses against 22
+     - yes
+
+With the gates and the smaller clock buffers the estimate on global route is 178.0 mW,
+23 mW under the goal and 51 mW under release 1.0 on the same estimate. What limits now is
+setup on the traceback's step path, from the backpointer read-data registers through the
+read logic to ``read_doppler_late``: -0.75 ns at global route, where release 1.0 stood at
+-0.31 ns and its ECO rounds closed it to +0.037 ns. ``clk_core``'s insertion spread costs
+that path 0.34 to 0.74 ns, because the backpointer channels' taps sit behind 14 trunk
+buffers and the traceback's registers hang on the logic tap beside the port
+(``eco-budgets.rst``). Bringing the logic tap's registers nearer the channels' arrival is
+the next change to try, before release 1.1's ``make signoff``.
