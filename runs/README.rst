@@ -4,7 +4,7 @@ Run records
 Runs P1 to P9 are flow runs of ``tbd`` to placement, read at the slow corner with ideal
 clocks and wires estimated from placement by ``make report-placed`` (P7 to P9 by
 ``make place-repair``); their hold is the fast corner's estimate before any hold repair.
-Runs F1, F3 to F10, L1 and L2 are flow runs towards ``make final``; their timing is given after the repair
+Runs F1, F3 to F10, L1, L2 and K3 are flow runs towards ``make final``; their timing is given after the repair
 that follows the clock tree (propagated clocks, placement estimates) and, where reached,
 on global-route parasitics. Overflow is the global router's final count. The RTL commit is the RTL
 that the run synthesized; the flow settings of each run are given in the record. Cells and area are from
@@ -339,6 +339,24 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0
      - not run
      - 81,404 / 4.13
+   * - S12
+     - b0debeb
+     - ``make signoff`` in a clean clone of dc7db7d (the register clock gates, with the power recovery that was later taken out), 14 threads, started 08:36 UTC; global route reached, detailed routing and the ECO rounds still running when recorded (``power.rst``)
+     - -0.631 on global route
+     - -23.1 on global route (endpoints)
+     - 0 misses on global route
+     - 0
+     - not run
+     - 68,172 / 4.02
+   * - K3
+     - b0debeb
+     - S12's placed database, clock trees with buffers sized by load and a buffer every 200 um, global route with two repair rounds (``clock-power.rst``)
+     - -0.751 on global route
+     - -28.8 on global route (endpoints)
+     - 0 misses on global route
+     - 0
+     - not run
+     - 68,172 / 4.02
 
 Records:
 
@@ -359,3 +377,11 @@ Records:
 - ``power-levers.rst``: runs L1 and L2, placement over the whole logic field and the removal
   of repair buffers and downsizing after the last repair, against release 1.0 at global
   route; neither was taken into the flow.
+- ``power.rst``: release 1.0's power by kind and unit at the tree, the global route and the
+  signed-off database, each unit's register load shares, run S12 with the register clock
+  gates, and the levers that followed it with their verdicts.
+- ``clock-power.rst``: runs K0 to K3, the clock trees' buffer sizes, against S12's tree and
+  global route.
+- ``eco-budgets.rst``: the ECO's port hold budgets per corner and its fanout count without
+  diodes on release 1.0's route (``ecopc``), the final report without its own drop, and
+  where ``clk_core``'s insertion spread comes from.

@@ -182,8 +182,10 @@ the ECO's fanout count without diodes, the final report without its own drop, an
 first version of the power recovery after global route, which was later taken out of the
 flow (``power-levers.rst``, run L2).
 
-The gated RTL synthesizes to 66,612 cells against 81,404, with 268 flops left on a load
-enable against 6,226 and 118 clock gates against 40. In a first tree run of it (variant
+The first gated RTL (0259c00) synthesizes to 66,612 cells against release 1.0's 81,404,
+with 268 flops left on a load enable against 6,226 and 118 clock gates against 40. S12's
+RTL, with the eight backpointer wrappers on their load enable again, gives 68,156 cells and
+110 gates. In a first tree run of it (variant
 ``base`` of an earlier candidate) every setup miss left after the tree's repair started
 at a backpointer read-data register: a gate and the five-level tree below it clock those
 registers about 0.9 ns later than the free clock does, on the traceback's step path

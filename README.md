@@ -27,7 +27,8 @@ after another. 0f960d1 changes only the order of `make signoff`'s last part.
 
 The branch now carries the work towards release 1.1, which must draw at least 10% less on
 the same workload with every other target held: register clock gates by group in the RTL,
-a per-corner port hold budget and a diode-free fanout count in the ECO, and the tools that
+clock trees built of buffers sized by load instead of `sg13g2_buf_16` throughout, a
+per-corner port hold budget and a diode-free fanout count in the ECO, and the tools that
 measure power by kind and unit on any database. Nothing of it is signed off yet, and `make
 signoff` on the branch stops short of SIGNOFF PASS until release 1.1's figures are recorded
 (`runs/power.rst`).
@@ -37,7 +38,7 @@ signoff` on the branch stops short of SIGNOFF PASS until release 1.1's figures a
 | Release | Commit | `make signoff` runs | Power, slow corner, workload | Worst func setup / hold | Status |
 |---|---|---|---|---|---|
 | 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 (clean checkout of 0f960d1, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
-| 1.1 | not yet cut | S12 (candidate, not finished) | target at most 201 mW; S12 198.4 mW on its global route, estimated | | in progress |
+| 1.1 | not yet cut | S12 (candidate, not finished) | target at most 201 mW; 178.0 mW estimated on global route with the gates and the sized clock buffers (run K3) | -0.751 ns on global route (K3) | in progress |
 
 A release is rebuilt from its commit: check the commit out into a clean folder and run `make
 signoff`, which builds everything from the committed files and ends with the sign-off and
@@ -69,7 +70,7 @@ final database) where the row names S9, and from run S6 where it names S6; see `
 | Electrical | Liberty's and the SDC's limits | 0 slew, 0 capacitance, 0 fanout pins | run S9 sign-off | met |
 | Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S9, own scan check | met |
 | Peak power, release 1.0 | measured on the workload | 223.7 mW slow, 273 mW typical (227.6 mA a rail) | run S9 sign-off and its typical drop check | measured |
-| Peak power, release 1.1 | at most 201 mW slow on the same workload and window (sign-off goal) | 198.4 mW on run S12's global route, from `make power-breakdown` (release 1.0: 229.1 mW on its global route) | run S12, not signed off | open |
+| Peak power, release 1.1 | at most 201 mW slow on the same workload and window (sign-off goal) | 178.0 mW on run K3's global route (the gates and the sized clock buffers), 198.4 mW on run S12's (the gates alone), from `make power-breakdown`; release 1.0 229.1 mW on the same estimate | runs K3 and S12, not signed off | open |
 | Static IR drop, each rail | 1.6% at the peak power | 0.89% VDD, 0.90% VSS slow; 0.86% and 0.88% typical | run S9, signoff's ir at both corners | met |
 | Current density | 70% of the LEF's DC limit at 1.25 x | 53.6% (Metal5 macro straps) | run S9, own check | met |
 | Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S9 sign-off (goals) | met |
@@ -95,7 +96,7 @@ Closed:
   (`signoff run --only lock,design,bench,coverage,mutants`) and the same two survivors.
 - Register clock gates by group in the RTL for release 1.1 (specification, Clock gates):
   110 gates on the groups that load in at most about half the workload's cycles, chosen
-  from the measured shares, 66,612 cells at synthesis against 81,404.
+  from the measured shares, 68,156 cells at synthesis against 81,404 (run S12).
 - The power tools: `make register-activity` (each register's share of load cycles in the
   workload window, on RTL) and `make power-breakdown` (power by kind and unit on any
   database), with release 1.0's breakdown in `runs/power.rst`.
