@@ -149,3 +149,54 @@ Second review
        dwell; a missing one discards beats until the next ``map_first``, which starts a
        dwell; each fault is counted.
      - ``framing`` run.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (ed5fd01) was read again before the power work of release 1.1. These findings
+are about the release and its records rather than the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - V1
+     - low
+     - The README names a ``v1.0`` tag, but tags do not travel with the branch, so a clone
+       holds none.
+     - The README's release table names each release by its commit, its ``make signoff``
+       runs and its main figures, and says how to rebuild one.
+     - README, Releases.
+   * - V2
+     - medium
+     - A clean ``make signoff`` of 166112a took 5 h 54 min on another machine of the same
+       kind, against S11's 3 h 56 min, so the 5 hours are not met everywhere.
+     - Release 1.1's run records its stage times beside S11's.
+     - Open until release 1.1's ``make signoff`` (``tb/pending``, ``project:release-1.1``).
+   * - V3
+     - low
+     - The flow's final report prints its own static drop, 1.72% at 332 mW from the flow's
+       default activity, beside sign-off's 0.90% on the workload.
+     - The final report leaves its drop analysis out (``PWR_NETS_VOLTAGES`` and
+       ``GND_NETS_VOLTAGES`` empty in ``flow/flow.mk``).
+     - ECO round ``ecopc``, whose final report says the analysis is skipped
+       (``runs/eco-budgets.rst``).
+   * - V4
+     - medium
+     - Release 1.0 must stay buildable from its commit while release 1.1 changes the RTL,
+       the flow and the goals.
+     - Nothing of release 1.1 is needed to build ed5fd01, and the release table names it.
+     - Run S10, a clean ``make signoff`` of ed5fd01.
+   * - V5
+     - medium
+     - ``clk_core``'s insertion delay spreads from 2.281 to 3.541 ns at the slow corner, 15%
+       of the period, with no record of which sinks are earliest and latest or why.
+     - ``runs/eco-budgets.rst`` names them: the gated line-buffer trees are earliest, the
+       backpointer channels' registers behind 14 trunk buffers latest. No path needs the
+       spread, and the traceback step loses 0.34 to 0.74 ns to it.
+     - Open: the spread is not narrowed yet (``tb/pending``, ``project:clock-spread``).
