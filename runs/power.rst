@@ -46,56 +46,72 @@ enable and the reset stages only, so they draw leakage alone.
      - Tree (``4_cts``)
      - Global route (``5_1_grt``)
      - Final database, extracted
+     - Final database, sign-off
    * - clock tree buffers and inverters
      - 6,387 / 6,389
      - 55.8
      - 56.7
      - 54.4
+     - 55.2
    * - clock gates
      - 40
      - 0.07
      - 0.07
+     - 0.06
      - 0.06
    * - flops (internal, which holds the clock pin, and output switching)
      - 15,187
      - 58.0 (52.2 and 5.7)
      - 58.2 (52.2 and 6.0)
      - 57.3 (52.3 and 4.9)
+     - 57.7
    * - repair buffers
      - 13,133 / 13,873
      - 32.5
      - 37.8
      - 33.3
+     - 35.9
    * - hold cells
      - 1,372 / 1,478
      - 0.35
      - 0.39
      - 0.35
+     - 0.36
    * - other logic
      - 61,274
      - 28.1
      - 30.0
      - 27.4
+     - 28.3
    * - sample bus (``clk_smp``)
      - 1,198 / 1,425
      - 5.6
      - 5.9
      - 5.8
+     - 6.1
    * - macros
      - 16
      - 40.0
      - 40.0
      - 40.0
+     - 40.1
    * - total
      -
      - 220.6
      - 229.1
      - 218.6
+     - 223.7
 
-By unit on the tree: line buffer 70.6 mW, backpointer store 33.4 (23.4 of it the eight
-macros), threshold unit and candidate queue 32.3, metric store 27.2 (16.7 macros), lanes
-18.8, register file 11.3, sample bus 7.3, traceback 7.2, report queue 4.9, input stage
-3.5, register port 1.1.
+The last column is sign-off's own per-instance power of the same final database
+(``power/instances.tsv`` of its ``signoff run``), summed by the kinds and units that
+``make power-breakdown`` gave the same instances (``scripts/signoff_power_by_kind.py``,
+which stops on an instance that the breakdown does not hold). Every kind of the estimate
+lies within 7% of sign-off's, the repair buffers furthest.
+
+By unit, from sign-off: line buffer 71.1 mW, backpointer store 34.7 (23.4 of it the eight
+macros), threshold unit and candidate queue 31.9, metric store 28.8 (16.7 macros), lanes
+18.8, register file 11.2, sample bus 7.8, traceback 7.3, report queue 4.9, input stage
+3.4, clock tree loads at the top 2.6, register port 1.1.
 
 What the breakdown shows:
 
@@ -204,6 +220,7 @@ registers about 0.9 ns later than the free clock does, on the traceback's step p
      - 192.1
      - 229.1
      - 198.4
+     - 223.7
    * - clock tree (cells)
      - 55.8 (6,387)
      - 40.9 (7,403)
@@ -244,6 +261,7 @@ registers about 0.9 ns later than the free clock does, on the traceback's step p
      - 40.0
      - 40.0
      - 40.0
+     - 40.1
 
 The gates take 14.9 mW off the clock tree and 12.8 mW off the flops on the tree, and the
 hold multiplexers they replace take 12,000 cells out of the netlist. The threshold unit
