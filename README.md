@@ -201,7 +201,9 @@ Verilator with zero-delay cell models made from the Liberty, and OpenROAD reads 
 activity of the workload window, with parasitics estimated for the stage unless a SPEF is
 given. It writes `instances.tsv` and `summary.txt` under `build/power/`, and fails when the
 bench does not pass, a figure or a report section is missing, or the activity covers under
-90% of the pins. Sign-off's `power_mw` remains the figure of record.
+90% of the pins. Sign-off's `power_mw` remains the figure of record;
+`scripts/signoff_power_by_kind.py` sums sign-off's own `power/instances.tsv` by the kinds
+and units of a breakdown of the same database.
 
 ## Tools
 
