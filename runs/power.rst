@@ -28,8 +28,8 @@ signed off on the same database with sign-off's own.
 Release 1.0 by kind
 -------------------
 
-From release 1.0's own ``make signoff`` of 166112a on this machine (14 threads), which
-repeats S9's databases: variant ``base`` at the tree and global route, and the second ECO
+From run S13, release 1.0's ``make signoff`` of 166112a on this machine (14 threads,
+``signoff.rst``), which repeats S9's figures: variant ``base`` at the tree and global route, and the second ECO
 round's final database (variant ``eco2``, the one that is signed off) with the flow's own
 extraction (``6_final.spef``). The 1,425 sample-bus cells of the final database hold the
 ECO's 217 hold delay cells. Repair buffers are the cells that placement,
