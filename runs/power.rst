@@ -275,7 +275,10 @@ two global-route repairs at -0.631 ns with 50 endpoints, against -0.310 ns and 1
 release 1.0. The worst paths run from the backpointer read-data registers of macro 1
 through the read logic to the traceback, as in release 1.0, but synthesis now maps the
 nibble select into an ``a221oi_1`` and a ``nand3_1`` that drive the long wire to the
-traceback with about 1 ns of slew each. Global-route wire is 12.53 m against 13.02 m.
+traceback with about 1 ns of slew each. Global-route wire is 12.53 m against 13.02 m, with no overflow. The congestion map of
+S12's global route (``s12-congestion.png``, ``flow/congestion_map.tcl`` and ``.py`` on
+``5_1_grt.odb``) has release 1.0's shape: the logic field near 100% on its fullest layer
+and the eastern strip empty.
 The recovery step then downsized 7,282 cells and left 147 slew and 33 capacitance misses
 for the ECO, which is why it was taken out of the flow afterwards (run L2). Detailed
 routing, the two ECO rounds and sign-off were still running when this record was written.
