@@ -281,7 +281,22 @@ S12's global route (``s12-congestion.png``, ``flow/congestion_map.tcl`` and ``.p
 and the eastern strip empty.
 The recovery step then downsized 7,282 cells and left 147 slew and 33 capacitance misses
 for the ECO, which is why it was taken out of the flow afterwards (run L2). Detailed
-routing, the two ECO rounds and sign-off were still running when this record was written.
+routing ended at 11:29 UTC, and the first ECO round read the routed database::
+
+    ECO before slow: setup WNS -0.693 ns, TNS -19.543 ns, hold WNS 0.062 ns
+    ECO before fast: setup WNS 2.522 ns, TNS 0.000 ns, hold WNS -0.209 ns
+    ECO before: slew violations 68, capacitance violations 0, fanout violations 0
+
+Release 1.0's first round read +0.029 ns at the same point (run S13), so on extracted wires
+release 1.0 gained 0.34 ns over its global route and S12 lost 0.06 ns. Every failing path
+starts at a backpointer read-data register of macro 0 or 1 and ends at
+``read_doppler_late``. In the worst, an ``a221oi_1`` and a ``nand3_1`` of the nibble select
+each drive 0.06 pF, with 1.31 and 0.93 ns of slew (1.14 and 1.22 ns of delay), and four
+``sg13g2_buf_1`` rebuffers in series add 0.5 ns in the traceback. The round's SPEF also
+misses some instance names that the recovery step gave (``STA-1648``, such as
+``u_line_buffer/u_line_buffer/wire938720356``), so part of its timing is read without those
+nets' parasitics. The two ECO rounds and sign-off were still running when this record was
+written; the build is in the run's own clone and ``make signoff`` resumes it.
 
 Levers after S12
 ----------------
