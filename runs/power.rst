@@ -340,5 +340,8 @@ read logic to ``read_doppler_late``: -0.75 ns at global route, where release 1.0
 -0.31 ns and its ECO rounds closed it to +0.037 ns. ``clk_core``'s insertion spread costs
 that path 0.34 to 0.74 ns, because the backpointer channels' taps sit behind 14 trunk
 buffers and the traceback's registers hang on the logic tap beside the port
-(``eco-budgets.rst``). Bringing the logic tap's registers nearer the channels' arrival is
-the next change to try, before release 1.1's ``make signoff``.
+(``eco-budgets.rst``). S12's routed database still reads -0.69 ns there.
+Three changes are next, before release 1.1's ``make signoff``: bring the logic tap's
+registers nearer the channels' arrival, give the nibble select's cells the drive for their
+wires (or keep them beside their loads), and take out the chains of small rebuffers that
+repair leaves on the path.
