@@ -23,7 +23,8 @@ S9 was the first `make signoff` of this flow to pass, and release 1.0 was cut fr
 is that release from a clean checkout, which took 5 h 48 min with the views and steps one
 after another. 0f960d1 changes only the order of `make signoff`'s last part.
 `runs/signoff.rst` records each run with its commits. S11's figures come from commit
-0f960d1, as checked out.
+0f960d1, as checked out; run S13, a clean `make signoff` of 166112a on a new machine shared
+with other runs, gave the same figures in 5 h 04 min.
 
 The branch now carries the work towards release 1.1, which must draw at least 10% less on
 the same workload with every other target held: register clock gates by group in the RTL,
@@ -37,8 +38,8 @@ signoff` on the branch stops short of SIGNOFF PASS until release 1.1's figures a
 
 | Release | Commit | `make signoff` runs | Power, slow corner, workload | Worst func setup / hold | Status |
 |---|---|---|---|---|---|
-| 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 (clean checkout of 0f960d1, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
-| 1.1 | not yet cut | S12 (candidate, not finished) | target at most 201 mW; 178.0 mW estimated on global route with the gates and the sized clock buffers (run K3) | -0.751 ns on global route (K3) | in progress |
+| 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 and S13 (clean checkouts of 0f960d1 and 166112a, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
+| 1.1 | not yet cut | S12 (candidate of dc7db7d, in its ECO rounds when recorded) | target at most 201 mW; 178.0 mW estimated on global route with the gates and the sized clock buffers (run K3) | -0.751 ns on global route (K3); -0.693 ns on S12's routed database | in progress |
 
 A release is rebuilt from its commit: check the commit out into a clean folder and run `make
 signoff`, which builds everything from the committed files and ends with the sign-off and
