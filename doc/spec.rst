@@ -90,8 +90,7 @@ Memories
 --------
 
 All sixteen macros are ``RM_IHPSG13_1P_512x64_c2_bm_bist``. Each sits behind a wrapper that
-holds the macro and its 64-bit read-data register, which loads the cycle after a read
-through a clock gate of its own (see Clock gates).
+holds the macro and its 64-bit read-data register, which loads the cycle after a read.
 Read data is thus available two cycles after the address is driven. BIST inputs are tied
 off and ``A_DLY`` is tied to 1 as the datasheet says.
 
@@ -274,147 +273,6 @@ at 40 ns: the enable settles between the last shift edge and the capture edge. A
 period would hold the enable's tree, which reaches every flop, to a limit that no use of
 the block sets.
 
-Clock gates
-~~~~~~~~~~~
-
-A register that holds its value in most cycles sits behind a clock gate (``tbd_clock_gate``
-on the kit's ``sg13g2_slgcp_1``) instead of a hold multiplexer. Registers that load under
-the same condition share one gate, whose enable is the OR of their load conditions, and the
-register keeps only the selection between its sources. Every enable comes from registers of
-the gate's own clock through a few levels of logic, never from a port, so that it settles
-well before the gate's latch closes. The registers keep their asynchronous resets. In
-``shift`` every gate is open. In capture (``test_mode`` 1, ``test_scan_en`` 0) the gates
-work as in function.
-
-The register file's gates and the register port's read-data gate are also open while their
-reset is asserted. A reset that is low from power-up has no falling edge in simulation, and
-those registers are read or used after reset, so they must take their reset values on a
-clock edge.
-
-A group is gated only where it loads in at most about half the cycles of the peak workload,
-because a gate that opens in nearly every cycle costs more than it saves. The share is the
-fraction of ``clk_core`` cycles (``clk_reg`` cycles for the port's ``clk_reg`` side) in the
-workload window (see Peak workload and its power) in which the enable is 1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Group
-     - Gates
-     - Bits each
-     - Enable
-     - Share
-   * - line buffer
-     - half-row slot
-     - 40
-     - 128
-     - landing half and slot
-     - 2.5%
-   * - metric store
-     - read-data register
-     - 8
-     - 64
-     - ``read_done``
-     - 25.0%
-   * - backpointer store
-     - nibble index
-     - 8
-     - 16
-     - ``read_last``
-     - 0 to 49.8%
-   * - threshold unit
-     - candidate queue entry
-     - 16
-     - 188
-     - write at the entry's pointer
-     - 2.8%
-   * - threshold unit
-     - queue head without its hit field
-     - 1
-     - 180
-     - pop with an entry behind, or a write into the queue's head
-     - 44.7%
-   * - report queue
-     - stored entry
-     - 7
-     - 64
-     - push at the entry's pointer
-     - entry 0 50.0%, others 0
-   * - register file
-     - threshold shadow word
-     - 16
-     - 16
-     - write to its address
-     - 0
-   * - register file
-     - shift shadow, low and high word
-     - 2
-     - 32
-     - write to its address
-     - 0
-   * - register file
-     - threshold bank
-     - 2
-     - 256
-     - copy into that bank
-     - 0
-   * - register file
-     - shift table copy
-     - 3
-     - 64
-     - copy at that tag
-     - 0
-   * - register file
-     - ``REPORTS``, ``DROP_STALE``, ``FRAMING``
-     - 3
-     - 32
-     - count not zero, or a clearing write
-     - 50.0%, 0, 0
-   * - register port
-     - holding registers (``clk_reg``)
-     - 1
-     - 41
-     - new request
-     - 0
-   * - register port
-     - read data out (``clk_reg``)
-     - 1
-     - 32
-     - acknowledge of a read
-     - 0
-   * - register port
-     - access registers
-     - 1
-     - 41
-     - synchronized request edge
-     - 0
-   * - register port
-     - read hold
-     - 1
-     - 32
-     - access
-     - 0
-
-These registers are left on the free-running clock:
-
-* ``DETECTIONS`` and ``DROP_FULL`` count in 100% and 55.3% of the cycles.
-* The queue head's hit field (8 bits) changes at every start and pop, in 50.0% of the
-  cycles.
-* The decision register and ``written_map`` load with ``lane_valid``, which is 1 in every
-  cycle of the workload.
-* The report queue's head loads in 50.0% of the cycles, and its enable takes ``rpt_ready``
-  from the port.
-* The backpointer store's read-data registers (0 to 49.8%) keep their load enable. Behind
-  a gate and its tree their clock came about 0.9 ns later than on the free clock, on the
-  traceback's step path, and the first clock-tree run of the gated RTL missed setup there
-  by up to 1.02 ns. The wrapper's ``READ_GATE`` parameter selects the gate.
-* The lanes, the input stage's beat registers and the traceback's stage registers load in
-  every cycle by design. The traceback's map and tag fields seldom change, but they shift
-  with the pipeline and have no load condition to gate.
-* The dwell tag, the bank select and the apply flags are one or two bits each, and their
-  enables take the map port's handshake.
-
 Resets
 ------
 
@@ -498,9 +356,8 @@ tiles go round the field's east end. The backpointer macros form a ring that cha
 only there: 0 to 3 go round the north tile and 4 to 7 round the south tile, and macros
 ``t+1`` and ``t`` of a traceback step face each other across a pin channel, sit side by
 side in one row, or (4 to 3 and 0 to 7) meet round the east end. Each pin channel holds
-only the read side of its four macros (read-data registers, with their clock gates for the
-metric macros and their load enables and read logic for the backpointer macros), and the
-central channel only the west sample register. The traceback sits at the mouths of the
+only the read side of its four macros (read-data registers and, for the backpointer
+macros, the read logic), and the central channel only the west sample register. The traceback sits at the mouths of the
 backpointer channels, and the line buffer and lanes at the mouths of the metric channels.
 The central channel carries the sample bus alone from the west register across the field.
 

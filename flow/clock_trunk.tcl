@@ -203,16 +203,7 @@ global_connect
 # gated trees. The base routes of S4 and S5 each ended their iterations on a short between two
 # such line-buffer clock nets, which five antenna rounds in S5 (each to the iteration bound)
 # did not clear. Sign-off checks clock slew, not crosstalk, and the clock nets are short.
-#
-# Buffers below the taps by load, not the strongest everywhere. Slow corner, input slew 0.1 ns:
-# a leaf drives at most 8 flop clock pins (2.75 fF each) and its cluster's wire, about 40 fF,
-# where sg13g2_buf_4 gives 0.09 ns of slew for 0.014 pJ an edge, against 0.056 pJ for
-# sg13g2_buf_16 (sg13g2_buf_2 would give 0.14 ns, too near the limit of 0.15). A tree buffer
-# drives up to two branches of CTS_BUF_DISTANCE (200 um, 42 fF each) and their buffers, about
-# 90 fF, where sg13g2_buf_8 gives 0.09 ns for 0.029 pJ (sg13g2_buf_4 0.16 ns). The root of a
-# gated tree loads its clock gate (sg13g2_slgcp_1) with 8 fF instead of 16. Leaves with sinks
-# spread wider than a cluster go up a size after the tree (flow/clock_sizes.tcl).
 set ::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "] -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none]
+  -apply_ndr none]
 utl::info FLW 945 "[llength $clock_nets] clock tree roots"

@@ -85,10 +85,7 @@ export TBD_SCAN_CHAINS = $(RESULTS_DIR)/scan_chains.json
 # CLOCK TREE
 # the kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
-# A buffer every 200 um along a tree's branches. At 100 um the line buffer's gated trees were
-# up to 11 buffers deep below their gates and the logic tap's 18 (run K0); at 200 um, 7 and 13
-# (run K3), with sg13g2_buf_8 still under 0.1 ns of slew at a branch point.
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 100
 # a placed trunk to a tap in each pin channel, and one tree below each tap
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 # port budgets follow the tree, so repair runs after the SDC is read again

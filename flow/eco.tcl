@@ -102,20 +102,10 @@ proc eco_read_spef {spef} {
 # (0.94 ns) and the ECO's session, whose latencies differ slightly (two corners loaded, its
 # own extraction of the same wires), an east one (0.79 ns), so the ECO saw output hold at
 # smp_out +0.056 ns where sign-off read -0.058 ns. The ports' minimum delays are therefore
-# made as strict as either neighbour of the mean would make them, at each corner: each keeps
-# the SDC's reference register and takes the gap to the nearest register at or after the mean
-# (outputs) or at or before it (inputs). Maximum delays stay as read: setup in the ECO agreed
-# with sign-off in S6 and S8, and the ports' setup budgets are not the limit.
-#
-# A port delay holds one value for every corner, while sign-off resolves the budgets with one
-# corner loaded, so each corner has a gap of its own. Taking the larger gap at both corners
-# held clk_smp's inputs to the slow corner's 0.394 ns at the fast corner too, where the gap is
-# 0.205 ns, and put 217 delay cells on the sample bus in S9. The ECO therefore sets the gaps
-# of the corner at which it repairs hold (hold_corner). Where another corner's gap is larger,
-# the ports are timed at that corner with its own gap after the repair and after the route,
-# and the ECO stops on a miss there, which its repair would not have seen.
-set hold_corner fast
-
+# made as strict as either neighbour of the mean would make them, at each corner loaded:
+# each keeps the SDC's reference register and takes the gap to the nearest register at or
+# after the mean (outputs) or at or before it (inputs). Maximum delays stay as read: setup in
+# the ECO agreed with sign-off in S6 and S8, and the ports' setup budgets are not the limit.
 proc eco_constraints {} {
   set ::clock_tree_built 1
   array unset ::clock_arrival::chosen
@@ -152,7 +142,6 @@ proc eco_port_hold_budgets {} {
       utl::error FLW 991 "ECO: port [get_full_name $port] is in no port group of flow/eco.tcl"
     }
   }
-  set ::eco_budgets {}
   dict for {clock sides} $::eco_port_groups {
     set chosen [array names ::clock_arrival::chosen "$clock,*"]
     if {[llength $chosen] != 1} {
@@ -161,6 +150,8 @@ proc eco_port_hold_budgets {} {
     set reference $::clock_arrival::chosen([lindex $chosen 0])
     lassign [::clock_arrival::measure $clock] name pins means
     set at_reference [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] $clock]
+    set later 0.0
+    set earlier 0.0
     dict for {corner mean} $means {
       set after ""
       set before ""
@@ -182,57 +173,20 @@ proc eco_port_hold_budgets {} {
       utl::report [format "ECO budget %s %s: reference %s at %.3f ns, mean %.3f ns, nearest registers\
         before and after it at %.3f and %.3f ns" $clock $corner [get_full_name $reference] \
         [sta::time_sta_ui $at] [sta::time_sta_ui $mean] [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
-      set output [sta::time_sta_ui [expr {-max(0.0, $after - $at)}]]
-      set input [sta::time_sta_ui [expr {min(0.0, $before - $at)}]]
-      dict set ::eco_budgets $clock $corner [list $reference $output $input]
-      utl::report [format "ECO budget %s %s: output minimum delay %.3f ns, input minimum delay %.3f ns" \
-        $clock $corner $output $input]
+      set later [expr {max($later, $after - $at)}]
+      set earlier [expr {min($earlier, $before - $at)}]
     }
-    if {![dict exists $::eco_budgets $clock $::hold_corner]} {
-      utl::error FLW 994 "ECO: no corner $::hold_corner among [dict keys $means] for the budgets of $clock"
+    set outputs [get_ports [dict get $sides outputs]]
+    set inputs [get_ports [dict get $sides inputs]]
+    if {$later > 0} {
+      set_output_delay -clock $clock -reference_pin $reference -min [expr {-[sta::time_sta_ui $later]}] $outputs
     }
-    eco_set_port_budgets $clock $::hold_corner
-    utl::report "ECO budget $clock: the $::hold_corner corner's minimum delays are set"
+    if {$earlier < 0} {
+      set_input_delay -clock $clock -reference_pin $reference -min [sta::time_sta_ui $earlier] $inputs
+    }
+    utl::report [format "ECO budget %s: output minimum delay %.3f ns, input minimum delay %.3f ns" \
+      $clock [expr {-[sta::time_sta_ui $later]}] [sta::time_sta_ui $earlier]]
   }
-}
-
-proc eco_set_port_budgets {clock corner} {
-  lassign [dict get $::eco_budgets $clock $corner] reference output input
-  set sides [dict get $::eco_port_groups $clock]
-  set_output_delay -clock $clock -reference_pin $reference -min $output [get_ports [dict get $sides outputs]]
-  set_input_delay -clock $clock -reference_pin $reference -min $input [get_ports [dict get $sides inputs]]
-}
-
-# hold at the ports, at each corner whose own gap is larger than the one set
-proc eco_port_hold_check {tag} {
-  set misses 0
-  dict for {clock corners} $::eco_budgets {
-    lassign [dict get $corners $::hold_corner] reference set_output set_input
-    dict for {corner budget} $corners {
-      lassign $budget reference output input
-      if {$output >= $set_output && $input >= $set_input} continue
-      eco_set_port_budgets $clock $corner
-      set sides [dict get $::eco_port_groups $clock]
-      foreach {side from_to delay set_delay} [list inputs -from $input $set_input outputs -to $output $set_output] {
-        if {$delay >= $set_delay} continue
-        set paths [find_timing_paths -path_delay min $from_to [get_ports [dict get $sides $side]] \
-          -scenes $corner -group_path_count 1 -sort_by_slack]
-        if {![llength $paths]} {
-          utl::error FLW 995 "ECO: no hold path at the $side of $clock at corner $corner"
-        }
-        set worst [lindex $paths 0]
-        set slack [get_property $worst slack]
-        utl::report [format "ECO %s port hold %s %s: %s minimum delay %.3f ns, slack %.3f ns, %s to %s" \
-          $tag $clock $corner [string range $side 0 end-1] $delay $slack \
-          [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
-        if {$slack < 0} {
-          incr misses
-        }
-      }
-      eco_set_port_budgets $clock $::hold_corner
-    }
-  }
-  return $misses
 }
 
 # DESIGN MISSES
@@ -242,9 +196,7 @@ proc eco_port_hold_check {tag} {
 # repair_timing, and left two of the buffers over 300 fF once routed. So the diodes are
 # detached while the misses are counted and repaired, and attached again to the same nets
 # after; repair_design runs only if a slew, capacitance or fanout miss is left without them.
-# The figures before and after the ECO count fanout without the diodes too (23 misses with
-# them after S9's second round, none at sign-off).
-proc eco_detach_diodes {tag reason} {
+proc eco_detach_diodes {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
@@ -254,16 +206,16 @@ proc eco_detach_diodes {tag reason} {
       $iterm disconnect
     }
   }
-  utl::report "ECO $tag: [llength $detached] antenna diode pins detached $reason"
+  utl::report "ECO repair: [llength $detached] antenna diode pins detached for repair_design"
   return $detached
 }
 
-proc eco_attach_diodes {tag detached} {
+proc eco_attach_diodes {detached} {
   foreach entry $detached {
     lassign $entry iterm net
     $iterm connect $net
   }
-  utl::report "ECO $tag: [llength $detached] antenna diode pins attached again"
+  utl::report "ECO repair: [llength $detached] antenna diode pins attached again"
 }
 
 proc eco_design_misses {tag} {
@@ -288,21 +240,16 @@ proc eco_figures {tag} {
   }
   utl::report "ECO $tag: setup violations [sta::endpoint_violation_count max],\
     hold violations [sta::endpoint_violation_count min]"
+  # the counts need the checkers that report_check_types sets up
+  set electrical $::env(REPORTS_DIR)/5_4_eco_${tag}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
   report_checks -path_delay max -group_path_count 5 -fields {slew cap input net fanout} \
     -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_${tag}_setup.rpt
   report_checks -path_delay min -group_path_count 5 -fields {slew cap input net fanout} \
     -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_${tag}_hold.rpt
-  # The counts need the checkers that report_check_types sets up. Fanout comes last, without
-  # the diodes, whose nets lose their extracted parasitics while they are detached.
-  set electrical $::env(REPORTS_DIR)/5_4_eco_${tag}_electrical.rpt
-  report_check_types -max_slew -max_capacitance -violators > $electrical
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  set diodes [eco_detach_diodes $tag "for the fanout count"]
-  report_check_types -max_fanout -violators >> $electrical
-  set fanout [sta::max_fanout_violation_count]
-  eco_attach_diodes $tag $diodes
-  utl::report "ECO $tag: slew violations $slew, capacitance violations $cap, fanout violations $fanout"
+  utl::report "ECO $tag: slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count],\
+    fanout violations [sta::max_fanout_violation_count]"
 }
 
 # pins, cells, locations and orientations
@@ -333,7 +280,6 @@ proc signal_nets {block} {
 if {$::env(ECO_STEP) eq "extract"} {
   eco_extract before
   eco_constraints
-  eco_port_hold_check before
   eco_figures before
   utl::report "ECO EXTRACT DONE"
   exit
@@ -380,7 +326,7 @@ foreach var {SLEW_MARGIN CAP_MARGIN} {
     unset ::env($var)
   }
 }
-set diodes [eco_detach_diodes repair "for repair_design"]
+set diodes [eco_detach_diodes]
 # The resizer stops on nets whose pins changed since their parasitics were read (EST-0104).
 estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -389,7 +335,7 @@ if {[eco_design_misses repair] > 0} {
 } else {
   utl::report "ECO repair: no slew, capacitance or fanout miss without the antenna diodes, repair_design not run"
 }
-eco_attach_diodes repair $diodes
+eco_attach_diodes $diodes
 # Nets whose pins changed lose their extracted parasitics: the diodes' nets get them back.
 estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -398,9 +344,6 @@ dict for {var value} $margins {
 }
 set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup_margin $setup_margin -hold_margin $hold_margin
-if {[eco_port_hold_check repair] > 0} {
-  utl::error FLW 996 "ECO: hold misses at the ports at a corner whose budget the repair did not see"
-}
 
 # LEGALISATION
 # Only added and resized cells may move, so the rest are locked until the placer is done.
@@ -551,9 +494,5 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 # FIGURES AFTER THE ECO
 eco_extract after
 eco_constraints
-set port_misses [eco_port_hold_check after]
 eco_figures after
-if {$port_misses > 0} {
-  utl::error FLW 997 "ECO: hold misses at the ports at a corner whose budget the repair did not see"
-}
 utl::report "ECO DONE"

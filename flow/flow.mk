@@ -11,12 +11,9 @@ PLACED_DB = $(FLOW_RESULTS)/3_place.odb
 # 2.1 mm2 of cells); mapping two-input muxes to the kit's mux cell first gave 79,000 cells and
 # 1.7 mm2. LATCH_MAP_FILE is the techmap hook that ORFS runs ahead of flop mapping (the design
 # has no latches), and the platform sets it after this design's configuration is read.
-# The final report's static drop is left out (PWR_NETS_VOLTAGES and GND_NETS_VOLTAGES empty):
-# it runs at the timer's default activity, 1.72% at 332 mW in release 1.0, where
-# sign-off's drop on the workload's activity is 0.90% at 223.7 mW.
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(NUM_CORES) LATCH_MAP_FILE=$(CURDIR)/flow/mux_map.v PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+	NUM_CORES=$(NUM_CORES) LATCH_MAP_FILE=$(CURDIR)/flow/mux_map.v
 
 .PHONY: synth floorplan place cts route final eco eco-variant eco-finish eco-step place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image layer-rc clean-flow
 

@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TBD_FUNC_SDC)
 source [file dirname [info script]]/scan_port_hold.tcl
 estimate_parasitics -placement
-source [file dirname [info script]]/clock_sizes.tcl
 source [file dirname [info script]]/clock_groups.tcl
 source [file dirname [info script]]/sram_clocks.tcl
 source [file dirname [info script]]/clock_fanout.tcl

@@ -12,30 +12,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The metric wrappers' registers are clocked through a clock gate that opens on read_done, so
-# D takes the macro pin directly. The gate goes with its 64 registers, below the middle of the
-# macro, on the row after the odd bits: global placement puts it among the registers' loads,
-# and the clock trunks take a gate's tree from the group in which the gate stands.
-proc clock_gate {register} {
-  set net [[$register findITerm CLK] getNet]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-        return $inst
-      }
-    }
-  }
-  return ""
-}
-
-# The backpointer wrappers' registers keep their load enable, which synthesis builds as a
-# multiplexer of three NAND gates ahead of D. Global placement put those gates between the
-# macro and the register's loads: in run S6, 441 of the 1,024 registers had the gate driving D
-# over 50 um away, up to 931 um, and the read from metric bank 0 missed setup by 0.15 ns, a
-# sg13g2_nand2_2 driving 0.24 pF into D. The gates that drive D, and those that drive only
-# that gate, move with the register; the enable's own net is shared by the 64 bits and stays.
+# Each register loads under read_done, which synthesis builds as a multiplexer of three NAND
+# gates ahead of D. Global placement put those gates between the macro and the register's
+# loads: in run S6, 441 of the 1,024 registers had the gate driving D over 50 um away, up to
+# 931 um, and the read from metric bank 0 missed setup by 0.15 ns, a sg13g2_nand2_2 driving
+# 0.24 pF into D. The gates that drive D, and those that drive only that gate, move with the
+# register; the enable's own net is shared by the 64 bits and stays.
 proc enable_gates {register} {
   set net [[$register findITerm D] getNet]
   set gates {}
@@ -71,7 +53,6 @@ proc net_driver {net} {
 
 set snapped 0
 set moved 0
-set enable_moved 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set wrapper [file dirname [$macro getName]]
@@ -79,7 +60,6 @@ foreach macro [$block getInsts] {
     utl::error FLW 991 "[$macro getName] has no read-data registers"
   }
   set box [$macro getBBox]
-  set gates {}
   foreach {bit inst} [dict get $registers $wrapper] {
     set pin [$macro findITerm "A_DOUT\[$bit\]"]
     if {$pin eq "NULL"} {
@@ -96,33 +76,12 @@ foreach macro [$block getInsts] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr snapped
-    set gate [clock_gate $inst]
-    if {$gate ne ""} {
-      lappend gates $gate
-      continue
+    # the register's load enable: the gates between the pin and D go with it
+    foreach gate [enable_gates $inst] {
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr moved
     }
-    set enables [enable_gates $inst]
-    if {![llength $enables]} {
-      utl::error FLW 994 "[$inst getName] has neither a clock gate nor a load enable"
-    }
-    foreach enable $enables {
-      $enable setLocation $x $y
-      $enable setPlacementStatus PLACED
-      incr enable_moved
-    }
-  }
-
-  # the clock gate of the wrapper's registers
-  foreach gate [lsort -unique $gates] {
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$macro getOrient] eq "R0"} {
-      set y [expr {[$box yMin] - [ord::microns_to_dbu [expr {4 * $row_height}]]}]
-    } else {
-      set y [expr {[$box yMax] + [ord::microns_to_dbu [expr {3 * $row_height}]]}]
-    }
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    incr moved
   }
 }
-utl::info FLW 993 "$snapped read-data registers placed at their macros' pins, $moved clock gates and $enable_moved enable gates with them"
+utl::info FLW 993 "$snapped read-data registers placed at their macros' pins, $moved enable gates with them"

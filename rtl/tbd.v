@@ -230,28 +230,26 @@ module tbd (
   wire [3:0]   rpt_reserved;
 
   tbd_reg_port u_reg_port (
-    .clk_reg      (clk_reg),
-    .rst_reg_n    (register_rst_n),
-    .clk_core     (clk_core),
-    .rst_core_n   (reg_port_rst_n),
-    .test_scan_en (test_scan_en),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .acc_valid    (acc_valid),
-    .acc_write    (acc_write),
-    .acc_addr     (acc_addr),
-    .acc_wdata    (acc_wdata),
-    .acc_rdata    (acc_rdata)
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (register_rst_n),
+    .clk_core   (clk_core),
+    .rst_core_n (reg_port_rst_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .acc_valid  (acc_valid),
+    .acc_write  (acc_write),
+    .acc_addr   (acc_addr),
+    .acc_wdata  (acc_wdata),
+    .acc_rdata  (acc_rdata)
   );
 
   tbd_reg_file u_reg_file (
     .clk              (clk_core),
     .rst_n            (reg_file_rst_n),
-    .test_scan_en     (test_scan_en),
     .acc_valid        (acc_valid),
     .acc_write        (acc_write),
     .acc_addr         (acc_addr),
@@ -347,7 +345,6 @@ module tbd (
   tbd_metric_store u_metric_store (
     .clk          (clk_core),
     .rst_n        (metric_store_rst_n),
-    .test_scan_en (test_scan_en),
     .write_valid  (lane_valid),
     .write_bank   (lane_map[0]),
     .write_row    (lane_row),
@@ -428,7 +425,6 @@ module tbd (
     .clk              (clk_core),
     .rst_n            (threshold_rst_n),
     .queue_rst_n      (queue_rst_n),
-    .test_scan_en     (test_scan_en),
     .lane_valid       (lane_valid),
     .lane_map         (lane_map),
     .lane_tag         (lane_tag),
@@ -479,32 +475,30 @@ module tbd (
   );
 
   tbd_bp_store u_bp_store (
-    .clk          (clk_core),
-    .rst_n        (bp_store_rst_n),
-    .test_scan_en (test_scan_en),
-    .wr_valid     (lane_valid),
-    .wr_macro     (lane_map[2:0]),
-    .wr_row       (lane_row),
-    .wr_half      (lane_half),
-    .wr_bp        (lane_bp),
-    .rd_direct    (bp_read_direct),
-    .rd_walk      (bp_read_walk),
-    .rd_cand      (bp_read_cand),
-    .rd_doppler   (bp_read_doppler),
-    .rd_nibble    (bp_nibble)
+    .clk        (clk_core),
+    .rst_n      (bp_store_rst_n),
+    .wr_valid   (lane_valid),
+    .wr_macro   (lane_map[2:0]),
+    .wr_row     (lane_row),
+    .wr_half    (lane_half),
+    .wr_bp      (lane_bp),
+    .rd_direct  (bp_read_direct),
+    .rd_walk    (bp_read_walk),
+    .rd_cand    (bp_read_cand),
+    .rd_doppler (bp_read_doppler),
+    .rd_nibble  (bp_nibble)
   );
 
   tbd_report_queue u_report_queue (
-    .clk          (clk_core),
-    .rst_n        (report_queue_rst_n),
-    .test_scan_en (test_scan_en),
-    .push         (rpt_push),
-    .push_data    (rpt_entry),
-    .rpt_valid    (rpt_valid),
-    .rpt_ready    (rpt_ready),
-    .rpt_data     (rpt_data),
-    .count        (rpt_count),
-    .report_sent  (report_sent)
+    .clk         (clk_core),
+    .rst_n       (report_queue_rst_n),
+    .push        (rpt_push),
+    .push_data   (rpt_entry),
+    .rpt_valid   (rpt_valid),
+    .rpt_ready   (rpt_ready),
+    .rpt_data    (rpt_data),
+    .count       (rpt_count),
+    .report_sent (report_sent)
   );
 
   // SCAN

@@ -2,7 +2,6 @@
 module tbd_bp_read (
   input         clk,
   input         rst_n,
-  input         test_scan_en,
   input         write,
   input  [8:0]  write_row,
   input         direct,
@@ -17,7 +16,6 @@ module tbd_bp_read (
 );
 
   reg  [8:0]  read_address;
-  wire        index_clk;
   reg  [15:0] index;              // one-hot nibble index
   reg         read_last;
   reg  [3:0]  selected;
@@ -50,17 +48,10 @@ module tbd_bp_read (
 
   // The index is kept one-hot, so the nibble select is an AND-OR and not a mux tree
   // on the traceback's step path.
-  tbd_clock_gate u_index_gate (
-    .clk         (clk),
-    .enable      (read_last),
-    .test_enable (test_scan_en),
-    .gated_clk   (index_clk)
-  );
-
-  always @(posedge index_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= 16'd1;
-    end else begin
+    end else if (read_last) begin
       index <= 16'd1 << doppler;
     end
   end

@@ -2,7 +2,6 @@
 module tbd_bp_store (
   input          clk,
   input          rst_n,
-  input          test_scan_en,
   input          wr_valid,
   input  [2:0]   wr_macro,
   input  [8:0]   wr_row,
@@ -37,18 +36,15 @@ module tbd_bp_store (
 
       assign write = wr_valid & (wr_macro == INDEX);
 
-      tbd_sram #(
-        .READ_GATE (0)
-      ) u_sram (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .test_scan_en (test_scan_en),
-        .read         (read),
-        .write        (write),
-        .addr         (address),
-        .wdata        (write_data),
-        .wmask        (write_mask),
-        .rdata        (read_data)
+      tbd_sram u_sram (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .read  (read),
+        .write (write),
+        .addr  (address),
+        .wdata (write_data),
+        .wmask (write_mask),
+        .rdata (read_data)
       );
 
       // Placed beside its macro's read-data register, so the step path from one macro to
@@ -56,7 +52,6 @@ module tbd_bp_store (
       tbd_bp_read u_read (
         .clk           (clk),
         .rst_n         (rst_n),
-        .test_scan_en  (test_scan_en),
         .write         (write),
         .write_row     (wr_row),
         .direct        (rd_direct[macro]),

@@ -2,7 +2,6 @@
 module tbd_metric_store (
   input          clk,
   input          rst_n,
-  input          test_scan_en,
   input          write_valid,
   input          write_bank,
   input  [8:0]   write_row,
@@ -32,15 +31,14 @@ module tbd_metric_store (
         wire [63:0] read_data;
 
         tbd_sram u_sram (
-          .clk          (clk),
-          .rst_n        (rst_n),
-          .test_scan_en (test_scan_en),
-          .read         (macro_read),
-          .write        (macro_write),
-          .addr         (address),
-          .wdata        (write_metric[64*(macro%2)+63:64*(macro%2)]),
-          .wmask        ({64{1'b1}}),
-          .rdata        (read_data)
+          .clk   (clk),
+          .rst_n (rst_n),
+          .read  (macro_read),
+          .write (macro_write),
+          .addr  (address),
+          .wdata (write_metric[64*(macro%2)+63:64*(macro%2)]),
+          .wmask ({64{1'b1}}),
+          .rdata (read_data)
         );
 
         assign bank_data[256*bank+64*macro+63:256*bank+64*macro] = read_data;

@@ -4,7 +4,6 @@ module tbd_reg_file #(
 ) (
   input          clk,
   input          rst_n,
-  input          test_scan_en,
   input          acc_valid,
   input          acc_write,
   input  [7:0]   acc_addr,
@@ -41,28 +40,23 @@ module tbd_reg_file #(
   localparam [7:0] ADDRESS_SHIFT_LOW = 8'h10;
   localparam [7:0] ADDRESS_SHIFT_HIGH = 8'h11;
 
-  reg  [31:0]  detections;
-  reg  [31:0]  reports;
-  reg  [31:0]  drop_full;
-  reg  [31:0]  drop_stale;
-  reg  [31:0]  framing;
-  reg          threshold_pending;
-  reg          shift_pending;
-  wire [63:0]  shift_shadow;
-  wire [255:0] threshold_shadow;
-  reg  [63:0]  shift_copy0;
-  reg  [63:0]  shift_copy1;
-  reg  [63:0]  shift_copy2;
-  reg  [1:0]   tag;
-  reg  [255:0] threshold_bank0;
-  reg  [255:0] threshold_bank1;
-  reg          threshold_select;
-  reg  [31:0]  read_data;
-
-  // Every clock gate here is also open while the reset is asserted. A reset that is low from
-  // power-up has no falling edge in simulation, so the registers behind a closed gate would
-  // keep their start values, and each of them is read or used after reset.
-  wire in_reset = ~rst_n;
+  reg [31:0]  detections;
+  reg [31:0]  reports;
+  reg [31:0]  drop_full;
+  reg [31:0]  drop_stale;
+  reg [31:0]  framing;
+  reg         threshold_pending;
+  reg         shift_pending;
+  reg [63:0]  shift_shadow;
+  reg [255:0] threshold_shadow;
+  reg [63:0]  shift_copy0;
+  reg [63:0]  shift_copy1;
+  reg [63:0]  shift_copy2;
+  reg [1:0]   tag;
+  reg [255:0] threshold_bank0;
+  reg [255:0] threshold_bank1;
+  reg         threshold_select;
+  reg [31:0]  read_data;
 
   // WRITE DECODE
 
@@ -116,28 +110,6 @@ module tbd_reg_file #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_full <= 32'd0;
-    end else if (write_drop_full) begin
-      drop_full <= 32'd0;
-    end else begin
-      drop_full <= drop_full + {28'd0, drop_full_count_q};
-    end
-  end
-
-  // These three add zero in most cycles, so their clocks run only while they count or are cleared.
-  wire reports_clk;
-  wire drop_stale_clk;
-  wire framing_clk;
-
-  tbd_clock_gate u_reports_gate (
-    .clk         (clk),
-    .enable      (in_reset | write_reports | report_sent_q),
-    .test_enable (test_scan_en),
-    .gated_clk   (reports_clk)
-  );
-
-  always @(posedge reports_clk or negedge rst_n) begin
-    if (!rst_n) begin
       reports <= 32'd0;
     end else if (write_reports) begin
       reports <= 32'd0;
@@ -146,14 +118,17 @@ module tbd_reg_file #(
     end
   end
 
-  tbd_clock_gate u_drop_stale_gate (
-    .clk         (clk),
-    .enable      (in_reset | write_drop_stale | (drop_stale_count_q != 4'd0)),
-    .test_enable (test_scan_en),
-    .gated_clk   (drop_stale_clk)
-  );
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_full <= 32'd0;
+    end else if (write_drop_full) begin
+      drop_full <= 32'd0;
+    end else begin
+      drop_full <= drop_full + {28'd0, drop_full_count_q};
+    end
+  end
 
-  always @(posedge drop_stale_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_stale <= 32'd0;
     end else if (write_drop_stale) begin
@@ -163,14 +138,7 @@ module tbd_reg_file #(
     end
   end
 
-  tbd_clock_gate u_framing_gate (
-    .clk         (clk),
-    .enable      (in_reset | write_framing | framing_fault_q),
-    .test_enable (test_scan_en),
-    .gated_clk   (framing_clk)
-  );
-
-  always @(posedge framing_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       framing <= 32'd0;
     end else if (write_framing) begin
@@ -182,66 +150,33 @@ module tbd_reg_file #(
 
   // SHADOW TABLES
 
-  reg  [31:0] shift_low;
-  reg  [31:0] shift_high;
-  wire        shift_low_clk;
-  wire        shift_high_clk;
-
-  tbd_clock_gate u_shift_low_gate (
-    .clk         (clk),
-    .enable      (in_reset | write_shift_low),
-    .test_enable (test_scan_en),
-    .gated_clk   (shift_low_clk)
-  );
-
-  always @(posedge shift_low_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift_low <= 32'd0;
-    end else begin
-      shift_low <= acc_wdata;
+      shift_shadow[31:0] <= 32'd0;
+    end else if (write_shift_low) begin
+      shift_shadow[31:0] <= acc_wdata;
     end
   end
 
-  tbd_clock_gate u_shift_high_gate (
-    .clk         (clk),
-    .enable      (in_reset | write_shift_high),
-    .test_enable (test_scan_en),
-    .gated_clk   (shift_high_clk)
-  );
-
-  always @(posedge shift_high_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift_high <= 32'd0;
-    end else begin
-      shift_high <= acc_wdata;
+      shift_shadow[63:32] <= 32'd0;
+    end else if (write_shift_high) begin
+      shift_shadow[63:32] <= acc_wdata;
     end
   end
-
-  assign shift_shadow = {shift_high, shift_low};
 
   genvar doppler;
 
   generate
     for (doppler = 0; doppler < 16; doppler = doppler + 1) begin : gen_threshold
-      wire        shadow_clk;
-      reg  [15:0] shadow_word;
-
-      tbd_clock_gate u_shadow_gate (
-        .clk         (clk),
-        .enable      (in_reset | (write_threshold & (acc_addr[3:0] == doppler))),
-        .test_enable (test_scan_en),
-        .gated_clk   (shadow_clk)
-      );
-
-      always @(posedge shadow_clk or negedge rst_n) begin
+      always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          shadow_word <= 16'hFFFF;
-        end else begin
-          shadow_word <= acc_wdata[15:0];
+          threshold_shadow[16*doppler+15:16*doppler] <= 16'hFFFF;
+        end else if (write_threshold && acc_addr[3:0] == doppler) begin
+          threshold_shadow[16*doppler+15:16*doppler] <= acc_wdata[15:0];
         end
       end
-
-      assign threshold_shadow[16*doppler+15:16*doppler] = shadow_word;
     end
   endgenerate
 
@@ -270,9 +205,9 @@ module tbd_reg_file #(
 
   // THRESHOLD BANKS
 
-  // The banks and copies load at the edge after the map start, so their clock gates'
-  // enables come from a register instead of from the map port. They take the shadow
-  // values as they are after the start edge.
+  // The banks and copies load at the edge after the map start, so their 700 enables
+  // hang on a register instead of on the map port. They take the shadow values as they
+  // are after the start edge.
   wire apply_threshold = map_start & threshold_pending;
 
   reg copy_threshold;
@@ -299,35 +234,18 @@ module tbd_reg_file #(
     end
   end
 
-  wire bank0_clk;
-  wire bank1_clk;
-
-  tbd_clock_gate u_bank0_gate (
-    .clk         (clk),
-    .enable      (in_reset | (copy_threshold & ~threshold_select)),
-    .test_enable (test_scan_en),
-    .gated_clk   (bank0_clk)
-  );
-
-  always @(posedge bank0_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_bank0 <= {16{16'hFFFF}};
-    end else begin
+    end else if (copy_threshold && !threshold_select) begin
       threshold_bank0 <= threshold_shadow;
     end
   end
 
-  tbd_clock_gate u_bank1_gate (
-    .clk         (clk),
-    .enable      (in_reset | (copy_threshold & threshold_select)),
-    .test_enable (test_scan_en),
-    .gated_clk   (bank1_clk)
-  );
-
-  always @(posedge bank1_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_bank1 <= {16{16'hFFFF}};
-    end else begin
+    end else if (copy_threshold && threshold_select) begin
       threshold_bank1 <= threshold_shadow;
     end
   end
@@ -358,51 +276,26 @@ module tbd_reg_file #(
     end
   end
 
-  wire copy0_clk;
-  wire copy1_clk;
-  wire copy2_clk;
-
-  tbd_clock_gate u_copy0_gate (
-    .clk         (clk),
-    .enable      (in_reset | (copy_shift & (tag == 2'd0))),
-    .test_enable (test_scan_en),
-    .gated_clk   (copy0_clk)
-  );
-
-  always @(posedge copy0_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_copy0 <= 64'd0;
-    end else begin
+    end else if (copy_shift && tag == 2'd0) begin
       shift_copy0 <= new_copy;
     end
   end
 
-  tbd_clock_gate u_copy1_gate (
-    .clk         (clk),
-    .enable      (in_reset | (copy_shift & (tag == 2'd1))),
-    .test_enable (test_scan_en),
-    .gated_clk   (copy1_clk)
-  );
-
-  always @(posedge copy1_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_copy1 <= 64'd0;
-    end else begin
+    end else if (copy_shift && tag == 2'd1) begin
       shift_copy1 <= new_copy;
     end
   end
 
-  tbd_clock_gate u_copy2_gate (
-    .clk         (clk),
-    .enable      (in_reset | (copy_shift & (tag == 2'd2))),
-    .test_enable (test_scan_en),
-    .gated_clk   (copy2_clk)
-  );
-
-  always @(posedge copy2_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_copy2 <= 64'd0;
-    end else begin
+    end else if (copy_shift && tag == 2'd2) begin
       shift_copy2 <= new_copy;
     end
   end

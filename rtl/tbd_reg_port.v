@@ -4,7 +4,6 @@ module tbd_reg_port (
   input         rst_reg_n,
   input         clk_core,
   input         rst_core_n,
-  input         test_scan_en,
   input         reg_req,
   input         reg_write,
   input  [7:0]  reg_addr,
@@ -38,10 +37,6 @@ module tbd_reg_port (
 
   wire acknowledge_synced;
   wire request_synced;
-  wire hold_clk;
-  wire read_out_clk;
-  wire access_clk;
-  wire read_hold_clk;
 
   // PORT INPUT REGISTERS
 
@@ -76,17 +71,12 @@ module tbd_reg_port (
   end
 
   // The holding registers have no reset, so a reset of either side cannot change an access in flight.
-  tbd_clock_gate u_hold_gate (
-    .clk         (clk_reg),
-    .enable      (start),
-    .test_enable (test_scan_en),
-    .gated_clk   (hold_clk)
-  );
-
-  always @(posedge hold_clk) begin
-    hold_write <= write_in;
-    hold_address <= address_in;
-    hold_data <= data_in;
+  always @(posedge clk_reg) begin
+    if (start) begin
+      hold_write <= write_in;
+      hold_address <= address_in;
+      hold_data <= data_in;
+    end
   end
 
   always @(posedge clk_reg or negedge rst_reg_n) begin
@@ -99,19 +89,11 @@ module tbd_reg_port (
     end
   end
 
-  // Read data after reads only. The gate is also open during reset, because a reset that is
-  // low from power-up has no falling edge in simulation and reg_rdata must read zero.
-  tbd_clock_gate u_read_out_gate (
-    .clk         (clk_reg),
-    .enable      (!rst_reg_n || (done && !hold_write)),
-    .test_enable (test_scan_en),
-    .gated_clk   (read_out_clk)
-  );
-
-  always @(posedge read_out_clk or negedge rst_reg_n) begin
+  // read data after reads only
+  always @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       read_data_out <= 32'd0;
-    end else begin
+    end else if (done && !hold_write) begin
       read_data_out <= read_hold;
     end
   end
@@ -153,29 +135,19 @@ module tbd_reg_port (
   end
 
   // access fields, no reset like the holding registers
-  tbd_clock_gate u_access_gate (
-    .clk         (clk_core),
-    .enable      (request_new),
-    .test_enable (test_scan_en),
-    .gated_clk   (access_clk)
-  );
-
-  always @(posedge access_clk) begin
-    access_write <= hold_write;
-    access_address <= hold_address;
-    access_data <= hold_data;
+  always @(posedge clk_core) begin
+    if (request_new) begin
+      access_write <= hold_write;
+      access_address <= hold_address;
+      access_data <= hold_data;
+    end
   end
 
   // read data for clk_reg, no reset like the holding registers
-  tbd_clock_gate u_read_hold_gate (
-    .clk         (clk_core),
-    .enable      (access),
-    .test_enable (test_scan_en),
-    .gated_clk   (read_hold_clk)
-  );
-
-  always @(posedge read_hold_clk) begin
-    read_hold <= acc_rdata;
+  always @(posedge clk_core) begin
+    if (access) begin
+      read_hold <= acc_rdata;
+    end
   end
 
   assign acc_valid = access;

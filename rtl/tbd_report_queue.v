@@ -2,7 +2,6 @@
 module tbd_report_queue (
   input          clk,
   input          rst_n,
-  input          test_scan_en,
   input          push,
   input  [63:0]  push_data,
   output         rpt_valid,
@@ -20,7 +19,7 @@ module tbd_report_queue (
   reg  [2:0]      stored;
   reg  [2:0]      read_pointer;
   reg  [2:0]      write_pointer;
-  wire [64*DEPTH-1:0] store;
+  reg  [64*DEPTH-1:0] store;
   reg             sent;
 
   wire head_free;
@@ -83,30 +82,19 @@ module tbd_report_queue (
   end
 
   // Every push is written at the tail, and the tail moves on only when the report stays
-  // there. This keeps rpt_ready off the clock gates of the stored entries.
+  // there. This keeps rpt_ready off the enables of the stored entries.
   genvar entry;
   generate
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : gen_entry
       localparam [2:0] INDEX = entry;
-      wire        entry_clk;
-      reg  [63:0] entry_word;
 
-      tbd_clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (push & (write_pointer == INDEX)),
-        .test_enable (test_scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always @(posedge entry_clk or negedge rst_n) begin
+      always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          entry_word <= 64'd0;
-        end else begin
-          entry_word <= push_data;
+          store[64*entry+63:64*entry] <= 64'd0;
+        end else if (push & (write_pointer == INDEX)) begin
+          store[64*entry+63:64*entry] <= push_data;
         end
       end
-
-      assign store[64*entry+63:64*entry] = entry_word;
     end
   endgenerate
 

@@ -1,10 +1,7 @@
 // SRAM wrapper: one 512x64 macro and its read-data register.
-module tbd_sram #(
-  parameter READ_GATE = 1               // read-data register behind a clock gate
-) (
+module tbd_sram (
   input         clk,
   input         rst_n,
-  input         test_scan_en,
   input         read,
   input         write,
   input  [8:0]  addr,
@@ -46,38 +43,13 @@ module tbd_sram #(
     end
   end
 
-  // READ-DATA REGISTER
-
-  // The backpointer wrappers keep the load enable: the gate and its tree put the register's
-  // clock about 0.9 ns later, on the traceback's step path, which has no slack to give.
-  generate
-    if (READ_GATE) begin : gen_gated
-      wire read_clk;
-
-      tbd_clock_gate u_read_gate (
-        .clk         (clk),
-        .enable      (read_done),
-        .test_enable (test_scan_en),
-        .gated_clk   (read_clk)
-      );
-
-      always @(posedge read_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          rdata_q <= 64'd0;
-        end else begin
-          rdata_q <= macro_dout;
-        end
-      end
-    end else begin : gen_enabled
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          rdata_q <= 64'd0;
-        end else if (read_done) begin
-          rdata_q <= macro_dout;
-        end
-      end
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= 64'd0;
+    end else if (read_done) begin
+      rdata_q <= macro_dout;
     end
-  endgenerate
+  end
 
   assign rdata = rdata_q;
 

@@ -3,7 +3,6 @@ module tbd_threshold (
   input          clk,
   input          rst_n,
   input  [1:0]   queue_rst_n,       // candidate queue entries 0 to 7 and 8 to 15
-  input          test_scan_en,
   input          lane_valid,
   input  [7:0]   lane_map,
   input  [1:0]   lane_tag,
@@ -149,20 +148,12 @@ module tbd_threshold (
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : gen_entry
       localparam [3:0] INDEX = entry;
       wire             entry_reset_n = queue_rst_n[entry/8];
-      wire             entry_clk;
       reg [WIDTH-1:0]  entry_word;
 
-      tbd_clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (write & (write_pointer == INDEX)),
-        .test_enable (test_scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always @(posedge entry_clk or negedge entry_reset_n) begin
+      always @(posedge clk or negedge entry_reset_n) begin
         if (!entry_reset_n) begin
           entry_word <= {WIDTH{1'b0}};
-        end else begin
+        end else if (write & (write_pointer == INDEX)) begin
           entry_word <= decision_entry;
         end
       end
@@ -175,9 +166,7 @@ module tbd_threshold (
 
   // The head entry is a register of its own, so the start fields never pass the
   // 16-way read mux; its hit field holds the lanes not yet started.
-  reg     [WIDTH-9:0] head_fields;      // the head without its hit field
-  reg     [7:0]       head_hit;
-  wire    [WIDTH-1:0] head;
+  reg     [WIDTH-1:0] head;
   reg     [WIDTH-1:0] following;        // the entry behind the head
   integer             slot;
 
@@ -187,8 +176,6 @@ module tbd_threshold (
       following = following | (queue[WIDTH*slot +: WIDTH] & {WIDTH{read_select[(slot+DEPTH-1)%DEPTH]}});
     end
   end
-
-  assign head = {head_fields[WIDTH-9:HIT], head_hit, head_fields[HIT-1:0]};
 
   wire [7:0] remaining;
   wire [7:0] head_map;
@@ -232,45 +219,22 @@ module tbd_threshold (
     end
   end
 
-  // The hit field changes at every start and pop, in half the cycles of the workload. The
-  // other fields change only with a new entry, so they have a clock gate of their own.
-  // The entry behind the head is either stored or written at this edge.
-  wire head_next = pop & |count[4:1];
-  wire head_load = (pop & (|count[4:1] | write)) | (empty & write);
-  wire head_clk;
-
-  tbd_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (test_scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always @(posedge head_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_fields <= {WIDTH-8{1'b0}};
-    end else if (head_next) begin
-      head_fields <= {following[WIDTH-1:HALF], following[HIT-1:0]};
-    end else begin
-      head_fields <= {decision_entry[WIDTH-1:HALF], decision_entry[HIT-1:0]};
-    end
-  end
-
+  // the entry behind the head is either stored or written at this edge
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_hit <= 8'd0;
+      head <= {WIDTH{1'b0}};
     end else if (pop) begin
       if (|count[4:1]) begin
-        head_hit <= following[HIT+7:HIT];
+        head <= following;
       end else if (write) begin
-        head_hit <= decision_hit;
+        head <= decision_entry;
       end else begin
-        head_hit <= 8'd0;
+        head[HIT+7:HIT] <= 8'd0;
       end
     end else if (start) begin
-      head_hit <= remaining_after;
+      head[HIT+7:HIT] <= remaining_after;
     end else if (empty & write) begin
-      head_hit <= decision_hit;
+      head <= decision_entry;
     end
   end
 

@@ -38,11 +38,6 @@ mode = "func"
 # the specification's drop and current targets hold at the slow corner (1.08 V, 125 C)
 corner = "slow_1p08V_125C"
 
-# Release 1.1 draws at least 10% less than release 1.0's 223.7 mW on the same workload and window.
-[[goal]]
-figure = "power_mw"
-max = 201.0
-
 # PORTS OUTSIDE THE LOCKED BUDGETS
 # Clocks, resets and test controls are driven and loaded like the functional ports.
 [[timing.port]]
