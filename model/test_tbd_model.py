@@ -218,6 +218,29 @@ class Framing(unittest.TestCase):
         self.assertTrue(integrator.dwell_start)
 
 
+class ShortMaps(unittest.TestCase):
+    """Maps cut to one beat by framing faults, each taking a table."""
+
+    def test_last_beat_keeps_its_thresholds(self):
+        hit = model.pack_beat([9] * model.LANES)
+        for own, taken, dopplers in ((0xFFFF, 0, []), (0, 0xFFFF, list(range(8, 16)))):
+            integrator = model.Integrator()
+            set_thresholds(integrator, [own] * DOPPLERS)
+            integrator.write(model.APPLY, 1)
+            integrator.beat(0, True, True)
+            set_thresholds(integrator, [taken] * DOPPLERS)
+            integrator.write(model.APPLY, 1)
+            made = integrator.beat(hit, False, False)
+            integrator.beat(0, True, True)
+            integrator.write(model.APPLY, 1)
+            integrator.beat(0, True, False)
+            self.assertEqual([detection.doppler for detection in made], dopplers)
+            self.assertTrue(all(detection.metric == 9 and detection.range_bin == 0 for detection in made))
+            self.assertEqual(integrator.thresholds, [taken] * DOPPLERS)
+            self.assertEqual(integrator.read(model.APPLY), 0)
+            self.assertEqual(integrator.framing_faults, 2)
+
+
 class Apply(unittest.TestCase):
 
     def test_thresholds_at_next_map(self):

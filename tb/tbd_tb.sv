@@ -29,6 +29,7 @@ module tbd_tb;
   localparam logic [7:0] ALL_RESET = 8'h0d;
   localparam logic [7:0] RESET_SWEEP = 8'h0e;
   localparam logic [7:0] REPORTS_CHECK = 8'h0f;
+  localparam logic [7:0] TIMED_WRITE = 8'h10;
 
   // PARAMETER WORDS
   localparam int PARAM_BEATS = 0;
@@ -904,6 +905,35 @@ module tbd_tb;
              POSITIONS, counts[0], counts[1], counts[2]);
   endtask
 
+  // TIMED WRITE
+  // The access takes effect at the fourth clk_core rise after the clk_reg edge that raises the
+  // request toward the core, the second after reg_req rises. The event's beat is offered for the
+  // third rise, so that the beat after it is loaded at the edge of the access.
+  task automatic run_timed_write(input int beat, input logic [7:0] address, input logic [31:0] data);
+    real edge_ns;
+    longint access_rise;
+    wait_register_idle();
+    if (resume_limit < beat + 2)
+      fail("a timed write needs the two beats after its own");
+    push(OPERATION_WRITE, address, data, 0, 0);
+    while (reg_req !== 1'b1)
+      @(reg_req);
+    repeat (2) @(posedge clk_reg);
+    edge_ns = $realtime;
+    #0.001;
+    if (core_rise_ns == edge_ns)
+      fail("timed write: a clk_core rise meets the clk_reg edge that raises the request");
+    repeat (2) @(posedge clk_core);
+    #0.1;
+    access_rise = core_rise_index + 2;
+    source_limit = resume_limit;
+    while (source_index < beat + 2)
+      @(negedge clk_core);
+    if (beat_accept_edge[beat + 1] != access_rise)
+      fail($sformatf("timed write: beat %0d taken at rise %0d, the access acts at rise %0d", beat + 1,
+                     beat_accept_edge[beat + 1], access_rise));
+  endtask
+
   // HOLDING EVENTS
   task automatic run_event(input int index);
     logic [7:0] opcode;
@@ -961,6 +991,7 @@ module tbd_tb;
         push(OPERATION_REPORTS, REPORTS, 0, 0, 0);
         wait_register_idle();
       end
+      TIMED_WRITE: run_timed_write(event_beat(index), address, data);
       default: fail($sformatf("unknown event opcode %h", opcode));
     endcase
   endtask
