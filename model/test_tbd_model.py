@@ -221,6 +221,22 @@ class Framing(unittest.TestCase):
 class ShortMaps(unittest.TestCase):
     """Maps cut to one beat by framing faults, each taking a table."""
 
+    def bird(self, integrator, maps, threshold):
+        """A bird of magnitude 1,000 moving two range bins a map in Doppler 4, from a dwell start."""
+        shifts = [0] * DOPPLERS
+        shifts[4] = 2
+        set_shifts(integrator, shifts)
+        thresholds = [0xFFFF] * DOPPLERS
+        thresholds[4] = threshold
+        set_thresholds(integrator, thresholds)
+        integrator.write(model.APPLY, 3)
+        made = []
+        for number in range(maps):
+            magnitudes = empty_map()
+            magnitudes[100 + 2 * number][4] = 1000
+            made += feed_map(integrator, magnitudes, restart=number == 0)
+        return shifts, made
+
     def test_last_beat_keeps_its_thresholds(self):
         hit = model.pack_beat([9] * model.LANES)
         for own, taken, dopplers in ((0xFFFF, 0, []), (0, 0xFFFF, list(range(8, 16)))):
@@ -239,6 +255,22 @@ class ShortMaps(unittest.TestCase):
             self.assertEqual(integrator.thresholds, [taken] * DOPPLERS)
             self.assertEqual(integrator.read(model.APPLY), 0)
             self.assertEqual(integrator.framing_faults, 2)
+
+    def test_track_keeps_its_dwell_shifts(self):
+        integrator = model.Integrator()
+        shifts, made = self.bird(integrator, 4, 2000)
+        set_shifts(integrator, [-3] * DOPPLERS)
+        integrator.write(model.APPLY, 2)
+        for restart in (True, False, False):
+            integrator.beat(0, True, restart)
+        detection = made[0]
+        dwell = integrator.dwell_of_map[detection.map_number]
+        self.assertEqual((detection.map_number, detection.track), (2, [4, 4, 15, 15, 15, 15]))
+        self.assertEqual(integrator.dwell_of_map[6], dwell + 3)
+        self.assertEqual(integrator.shifts, [-3] * DOPPLERS)
+        self.assertEqual(integrator.shifts_of_dwell[dwell], shifts)
+        self.assertEqual(model.traceback_cells(2, detection.range_bin, detection.doppler, detection.track,
+                                               integrator.shifts_of_dwell[dwell]), [(1, 102, 4), (0, 100, 4)])
 
 
 class Apply(unittest.TestCase):

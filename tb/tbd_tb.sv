@@ -4,7 +4,7 @@
 module tbd_tb;
 
   // LIMITS
-  localparam int BEATS_MAX = 32768;
+  localparam int BEATS_MAX = 262144;
   localparam int ENTRIES_MAX = 16384;
   localparam int EVENTS_MAX = 512;
   localparam int RECEIVED_MAX = 16384;

@@ -50,6 +50,7 @@ OLD = 1                               # race outcome: the map kept the old table
 NEW = 2                               # race outcome: the map took the new one
 QUEUE_BURSTS = 10                     # bursts a case may keep waiting, of the 16 the queue holds
 START_INTERVAL = 3                    # cycles a start takes in the queue check, against two in the block
+TRACEBACK_CYCLES = 12                 # from a start to its report entering the report queue
 
 
 # MAPS
@@ -318,7 +319,8 @@ class Script:
     # CHECKS
 
     def check_queue(self, segment_maps=None):
-        """Fails when a case without contention could fill the candidate queue or let a candidate go stale."""
+        """Fails when a case without contention could fill the candidate queue, let a candidate go stale, or
+        let a report enter the report queue after the first beat of the map three after its own."""
         first_beats = {}
         position = 0
         segment = 0
@@ -352,6 +354,10 @@ class Script:
             deadline = first_beats.get((segment, map_number + 2))
             if deadline is not None and finish - START_INTERVAL >= deadline + 5:
                 raise AssertionError(f"{self.name}: map {map_number} candidates could go stale")
+            later = first_beats.get((segment, map_number + 3))
+            if later is not None and finish - START_INTERVAL + TRACEBACK_CYCLES >= later:
+                raise AssertionError(f"{self.name}: map {map_number} reports could miss the start of map "
+                                     f"{map_number + 3}")
             clock = finish
             waiting.append((finish, len(hits)))
             worst = max(worst, len(waiting))
@@ -726,6 +732,7 @@ def dwells():
                 script.write(model.APPLY, 1, background=True)
             script.beats([word], [index == 0], [index == 0 and number in starts])
     script.may_drop(0, [2, 3, 4, 5, 7, 8, 9])
+    shift_copies(script)
     return script
 
 
@@ -1068,6 +1075,97 @@ def registers(raise_by=0):
     if len(stalled) < 30:
         raise AssertionError("registers: too few bursts to fill the queues in the stall")
     return script
+
+
+# SHORT MAPS AFTER A STALL
+# Each part repeats its input for every rpt_ready release that the bench can place, counted in edges
+# before the first backpointer write of the map two after the stalled one, five edges after that
+# map's first beat. A READY event on a beat acts from the edge that loads the beat.
+SHIFT_COPY_THRESHOLD = 9500           # crossed by tracks in their fourth and fifth maps
+QUIET_CYCLES = 40                     # idle cycles after the one-beat maps
+
+
+def planted_dwell(generator, shifts, count, ends):
+    """Maps of a dwell with a track of TRACK_MAGNITUDE cells from its first map to each (map, row, Doppler)
+    of ends, each cell's predecessor drawn from its window, over noise up to TRACK_NOISE. Returns the maps
+    and the track cells."""
+    maps = [noise_map(generator, TRACK_NOISE) for _ in range(count)]
+    cells = set()
+    for last, row, doppler in ends:
+        for number in range(last, -1, -1):
+            maps[number][row][doppler] = TRACK_MAGNITUDE
+            cells.add((number, row, doppler))
+            if number:
+                window = [(row - shifts[doppler] + offset // 3 - 1, (doppler + offset % 3 - 1) % DOPPLERS)
+                          for offset in range(9)]
+                row, doppler = generator.choice([cell for cell in window if 0 <= cell[0] < RANGES])
+    return maps, cells
+
+
+def check_planted(name, maps, shifts, cells, threshold):
+    """Fails unless the detections of a planted dwell are its track cells whose metric crosses threshold."""
+    metrics = chain_metrics(maps, {0}, [shifts] * len(maps))
+    found = {(number, row, doppler) for number, one in enumerate(metrics) for row in range(RANGES)
+             for doppler in range(DOPPLERS) if one[row][doppler] > threshold}
+    wanted = {cell for cell in cells if track_metrics(cell[0] + 1)[-1] > threshold}
+    if found != wanted:
+        raise AssertionError(f"{name}: {len(found ^ wanted)} detections differ from the planted tracks")
+
+
+def single_beat(generator):
+    return model.pack_beat([generator.randint(0, TRACK_NOISE) for _ in range(LANES)])
+
+
+def shift_copies(script):
+    """For each release from 2 to 11 edges before the first backpointer write of map n+2: a dwell of maps
+    n-3 to n+1 whose tracks detect in maps n and n+1, rpt_ready low from map n+1's first beat, a new shift
+    table applied during map n+1, maps n+2, n+3 and n+4 of one beat each on consecutive edges, each
+    starting a dwell, then QUIET_CYCLES idle cycles and the next dwell."""
+    generator = script.generator
+    script.drain()
+    clear_counters(script, generator)
+    shifts = [generator.randint(1, 7) for _ in range(DOPPLERS)]
+    setup(script, [SHIFT_COPY_THRESHOLD] * DOPPLERS, shifts)
+    release = False
+    for repeat, early in enumerate(range(2, 12)):
+        # 24 detections in the last rows of map n, four tracks on through map n+1
+        ends = []
+        for row in range(RANGES - 4, RANGES):
+            for half in range(2):
+                ends += [(3, row, doppler) for doppler in generator.sample(range(8 * half, 8 * half + 8), 3)]
+        for row in generator.sample(range(100, 160), 2):
+            half = generator.randrange(2)
+            ends += [(4, row, doppler) for doppler in generator.sample(range(8 * half, 8 * half + 8), 2)]
+        maps, cells = planted_dwell(generator, shifts, 5, ends)
+        check_planted("shift copies", maps, shifts, cells, SHIFT_COPY_THRESHOLD)
+        following = [generator.choice([value for value in range(1, 8) if value != shifts[doppler]])
+                     for doppler in range(DOPPLERS)]
+        segment, first = script.next_map()
+        for number, magnitudes in enumerate(maps):
+            for index, word in enumerate(model.map_beats(magnitudes)):
+                if number == 0 and index == 0 and release:
+                    script.ready(READY_HIGH)
+                    release = False
+                if number == 4 and index == 0:
+                    script.ready(READY_LOW)
+                if number == 4 and index == 300:
+                    script.shifts(following, background=True)
+                    script.write(model.APPLY, 2, background=True)
+                if number == 4 and early > 5 and index == BEATS_PER_MAP - (early - 5):
+                    script.ready(READY_HIGH)
+                gap = QUIET_CYCLES if number == 0 and index == 0 and repeat else 0
+                script.beats([word], [index == 0], [index == 0 and number == 0 and repeat == 0], [gap])
+        for position in range(3):
+            if early == 5 - position:
+                script.ready(READY_HIGH)
+            script.beats([single_beat(generator)], [1], [position == 0])
+        release = early == 2
+        script.may_drop(segment, [first + 3, first + 4])
+        shifts = following
+    if release:
+        script.ready(READY_HIGH)
+    script.map(noise_map(generator, TRACK_NOISE), gaps=[QUIET_CYCLES] + [0] * (BEATS_PER_MAP - 1))
+    script.read_check(model.DROP_FULL, value=0)
 
 
 def fitted(case):
