@@ -39,7 +39,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=isolated", "+test=sample", "+test=boundary", "+test=dwells",
                  "+test=gaps", "+test=cluster", "+test=apply", "+test=resets", "+test=framing",
-                 "+test=registers"]
+                 "+test=registers", "+test=macro_reads"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tbd_model.py",

@@ -272,6 +272,20 @@ class ShortMaps(unittest.TestCase):
         self.assertEqual(model.traceback_cells(2, detection.range_bin, detection.doppler, detection.track,
                                                integrator.shifts_of_dwell[dwell]), [(1, 102, 4), (0, 100, 4)])
 
+    def test_six_steps_before_a_short_map(self):
+        integrator = model.Integrator()
+        _, made = self.bird(integrator, 7, 4600)
+        made += feed_map(integrator, empty_map())
+        integrator.beat(0, True, False)
+        integrator.beat(0, True, False)
+        self.assertEqual(len(made), 1)
+        detection = made[0]
+        self.assertEqual((detection.map_number, detection.range_bin, detection.track), (6, 112, [4] * 6))
+        macros = [macro for macro, _, _ in model.traceback_reads(6, 4, detection.track)]
+        self.assertEqual(macros, [5, 4, 3, 2, 1])
+        self.assertEqual(9 % model.BACKPOINTER_MACROS, macros[-1])
+        self.assertEqual((integrator.maps_started, integrator.framing_faults), (10, 1))
+
 
 class Apply(unittest.TestCase):
 

@@ -1082,6 +1082,7 @@ def registers(raise_by=0):
 # before the first backpointer write of the map two after the stalled one, five edges after that
 # map's first beat. A READY event on a beat acts from the edge that loads the beat.
 SHIFT_COPY_THRESHOLD = 9500           # crossed by tracks in their fourth and fifth maps
+MACRO_READ_THRESHOLD = 14000          # crossed by tracks in their seventh map only
 QUIET_CYCLES = 40                     # idle cycles after the one-beat maps
 
 
@@ -1168,6 +1169,47 @@ def shift_copies(script):
     script.read_check(model.DROP_FULL, value=0)
 
 
+def macro_reads():
+    """For each release from 1 to 16 edges before the first backpointer write of map m+2: a dwell of maps
+    m-6 to m+1 whose six-step tracks detect in map m, rpt_ready low from map m's first beat, map m+2 of
+    one beat and, on the next edge, map m+3, a framing fault that starts the next dwell."""
+    script = Script("macro_reads", 22)
+    generator = script.generator
+    shifts = random_shifts(generator)
+    setup(script, [MACRO_READ_THRESHOLD] * DOPPLERS, shifts)
+    script.ready(READY_HIGH)
+    release = None
+    for repeat, early in enumerate(range(1, 17)):
+        # 22 detections, two to a beat
+        ends = []
+        for row in generator.sample(range(100, 400), 11):
+            half = generator.randrange(2)
+            ends += [(6, row, doppler) for doppler in generator.sample(range(8 * half, 8 * half + 8), 2)]
+        maps, cells = planted_dwell(generator, shifts, 8, ends)
+        check_planted("macro reads", maps, shifts, cells, MACRO_READ_THRESHOLD)
+        segment, first = script.next_map()
+        for number, magnitudes in enumerate(maps):
+            for index, word in enumerate(model.map_beats(magnitudes)):
+                if number == 0 and index == release:
+                    script.ready(READY_HIGH)
+                if number == 6 and index == 0:
+                    script.ready(READY_LOW)
+                if number == 7 and early > 5 and index == BEATS_PER_MAP - (early - 5):
+                    script.ready(READY_HIGH)
+                script.beats([word], [index == 0], [index == 0 and number == 0 and repeat == 0])
+        if early == 5:
+            script.ready(READY_HIGH)
+        script.beats([single_beat(generator)], [1])
+        release = 4 - early if early <= 4 else None
+        script.may_drop(segment, [first + 6])
+    for index, word in enumerate(model.map_beats(noise_map(generator, TRACK_NOISE))):
+        if index == release:
+            script.ready(READY_HIGH)
+        script.beats([word], [index == 0])
+    script.read_check(model.DROP_FULL, value=0)
+    return script
+
+
 def fitted(case):
     """A case without contention, with its thresholds raised until the candidate queue never fills."""
     def attempt():
@@ -1184,7 +1226,7 @@ def fitted(case):
 
 
 CASES = [workload, isolated, sample, fitted(boundary), dwells, gaps, cluster, fitted(apply_case), resets, fitted(framing),
-         fitted(registers)]
+         fitted(registers), macro_reads]
 
 
 def check_backpointer_reads(scripts):
