@@ -30,6 +30,7 @@ module tbd_tb;
   localparam logic [7:0] RESET_SWEEP = 8'h0e;
   localparam logic [7:0] REPORTS_CHECK = 8'h0f;
   localparam logic [7:0] TIMED_WRITE = 8'h10;
+  localparam logic [7:0] REQUEST_RESETS = 8'h11;
 
   // PARAMETER WORDS
   localparam int PARAM_BEATS = 0;
@@ -528,9 +529,11 @@ module tbd_tb;
   int queue_head;
   int queue_tail;
   bit worker_active;
+  bit request_held;                             // the master keeps reg_req through a register-port reset
 
   always @(negedge rst_reg_n) begin
-    reg_req = 0;
+    if (!request_held)
+      reg_req = 0;
     register_aborted = 1;
     rdata_held = 0;
   end
@@ -934,6 +937,148 @@ module tbd_tb;
                      beat_accept_edge[beat + 1], access_rise));
   endtask
 
+  // REQUESTS HELD THROUGH A REGISTER-PORT RESET
+  task automatic reset_port(input bit all);
+    rst_reg_n = 0;
+    if (all) begin
+      rst_core_n = 0;
+      rst_smp_n = 0;
+      reports_since_clear = 0;
+    end
+    #(SMP_RESET_NS);
+    rst_smp_n = 1;
+    #(REG_RESET_NS - SMP_RESET_NS);
+    rst_core_n = 1;
+    rst_reg_n = 1;
+  endtask
+
+  // raises reg_req at a clk_reg fall; rises counts the clk_reg rises up to the one that raised reg_ack
+  task automatic pin_access(input bit write, input logic [7:0] address, input logic [31:0] data, output int rises);
+    @(negedge clk_reg);
+    reg_addr <= address;
+    reg_write <= write;
+    reg_wdata <= data;
+    reg_req <= 1;
+    read_in_flight = !write;
+    rises = 0;
+    do begin
+      @(negedge clk_reg);
+      rises++;
+      if (rises > 40)
+        fail($sformatf("no reg_ack for %s of address %h", write ? "a write" : "a read", address));
+    end while (reg_ack !== 1'b1);
+    read_in_flight = 0;
+    if (!write)
+      rdata_held = reg_rdata;
+  endtask
+
+  task automatic pin_release();
+    int cycles;
+    reg_req <= 0;
+    cycles = 0;
+    do begin
+      @(negedge clk_reg);
+      cycles++;
+      if (cycles > 40)
+        fail("reg_ack stuck high after the request fell");
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  // A register-port reset alone or with the others, first 1 to 3 cycles after the acknowledge of a
+  // read whose reg_req the master keeps for 4 to 11 cycles, then 1 to 4 cycles into a write that the
+  // master keeps requesting through the reset.
+  task automatic run_request_resets();
+    logic [31:0] current;
+    logic [31:0] data;
+    logic [31:0] value;
+    int rises;
+    int cycles;
+    string trial;
+    read_register(SHIFT_LO, current);
+    for (int all = 0; all < 2; all++) begin
+      for (int hold = 4; hold <= 11; hold++) begin
+        for (int delay = 1; delay <= 3; delay++) begin
+          data = $urandom;
+          if (data == current)
+            data = ~data;
+          trial = $sformatf("%s reset %0d cycles after the acknowledge of a read, reg_req held %0d",
+                            all ? "full" : "register-port", delay, hold);
+          master_busy = 1;
+          pin_access(0, SHIFT_LO, 0, rises);
+          if (rdata_held != current)
+            fail($sformatf("SHIFT_LO read %h, expected %h", rdata_held, current));
+          request_held = 1;
+          fork
+            begin
+              repeat (delay) @(posedge clk_reg);
+              #7;
+              reset_port(all);
+            end
+          join_none
+
+          // reg_ack stays low from the release, and the master waits four clk_reg edges after it
+          cycles = 0;
+          while (cycles < hold || rst_reg_n !== 1'b1 || reg_reset_age < 5) begin
+            @(negedge clk_reg);
+            cycles++;
+            if (cycles == hold)
+              reg_req <= 0;
+            if (cycles > delay && rst_reg_n === 1'b1 && reg_ack !== 1'b0)
+              fail($sformatf("reg_ack %b after the release (%s)", reg_ack, trial));
+            if (cycles > 60)
+              fail("register-port reset did not end");
+          end
+          request_held = 0;
+          if (all)
+            current = 0;
+
+          pin_access(1, SHIFT_LO, data, rises);
+          if (rises < 5)
+            fail($sformatf("reg_ack %0d clk_reg edges after the reg_req of a write, before the fifth (%s)", rises,
+                           trial));
+          pin_release();
+          master_busy = 0;
+          read_register(SHIFT_LO, value);
+          if (value != data)
+            fail($sformatf("SHIFT_LO reads %h after a write of %h (%s)", value, data, trial));
+          current = data;
+        end
+      end
+      for (int delay = 1; delay <= 4; delay++) begin
+        data = $urandom;
+        if (data == current)
+          data = ~data;
+        master_busy = 1;
+        request_held = 1;
+        @(negedge clk_reg);
+        reg_addr <= SHIFT_LO;
+        reg_write <= 1;
+        reg_wdata <= data;
+        reg_req <= 1;
+        repeat (delay) @(posedge clk_reg);
+        #7;
+        reset_port(all);
+        cycles = 0;
+        do begin
+          @(negedge clk_reg);
+          cycles++;
+          if (cycles > 40)
+            fail($sformatf("no reg_ack for a write held through a %s reset %0d cycles after its reg_req",
+                           all ? "full" : "register-port", delay));
+        end while (reg_ack !== 1'b1);
+        pin_release();
+        request_held = 0;
+        master_busy = 0;
+        read_register(SHIFT_LO, value);
+        if (value != data)
+          fail($sformatf("SHIFT_LO reads %h after a write of %h held through a %s reset", value, data,
+                         all ? "full" : "register-port"));
+        current = data;
+      end
+    end
+    $display("requests held through resets: all accesses checked");
+  endtask
+
   // HOLDING EVENTS
   task automatic run_event(input int index);
     logic [7:0] opcode;
@@ -992,6 +1137,10 @@ module tbd_tb;
         wait_register_idle();
       end
       TIMED_WRITE: run_timed_write(event_beat(index), address, data);
+      REQUEST_RESETS: begin
+        run_request_resets();
+        segment++;
+      end
       default: fail($sformatf("unknown event opcode %h", opcode));
     endcase
   endtask
@@ -1324,6 +1473,7 @@ module tbd_tb;
     smp_latency = 0;
     smp_checked = 0;
     master_busy = 0;
+    request_held = 0;
     register_aborted = 0;
     read_in_flight = 0;
     rdata_held = 0;

@@ -27,6 +27,7 @@ ALL_RESET = 0x0D
 RESET_SWEEP = 0x0E
 REPORTS_CHECK = 0x0F
 TIMED_WRITE = 0x10
+REQUEST_RESETS = 0x11
 
 # REPORT READY PATTERNS
 READY_HIGH = 0
@@ -199,6 +200,10 @@ class Script:
     def reset_sweep(self):
         self.operations.append(("reset",))
         self._event(RESET_SWEEP)
+
+    def request_resets(self):
+        self.operations.append(("reset",))
+        self._event(REQUEST_RESETS)
 
     def next_map(self):
         """Segment and number of the map that the next first beat starts."""
@@ -942,10 +947,11 @@ def resets():
     stream(3, restart=True)
     script.drain()
     script.reset_sweep()
+    script.request_resets()
     setup(script, [value - 300 for value in thresholds], shifts)
     stream(4)
     stream(5, 0, 300)
-    script.may_drop(2, [1])
+    script.may_drop(3, [1])
     script.all_reset()
     stream(5, 300, 340)
     setup(script, thresholds, random_shifts(generator))
