@@ -207,6 +207,7 @@ Framing rules, which the block applies to every transferred beat:
   the first of a dwell.
 * A beat without ``map_first`` after the end of a map is a framing fault. It is discarded,
   as are the beats that follow, until one carries ``map_first``. That map starts a dwell.
+  The run counts as one fault.
 * Each framing fault adds one to ``FRAMING``. Detections of a map cut short are kept and
   reported, because their tracks only use complete earlier maps.
 
@@ -281,7 +282,9 @@ and map traffic is free. The rules below say what happens when they meet.
 Inside the core the request passes a two-flop synchronizer. One ``clk_core`` edge after
 the synchronized request rises, the address, write flag and data are taken into the core
 side of the port, and the access takes effect one edge later. The acknowledge starts back
-toward ``clk_reg`` at the edge of the access, with the read data already held.
+toward ``clk_reg`` at the edge of the access, with the read data already held. A read
+returns the registers as they are after the edge before its access edge. ``STATUS`` and the
+pending bits change at the edge of the beat that starts or ends a map or takes a table.
 
 Registers
 ---------
@@ -333,7 +336,7 @@ Registers are 32-bit words at 8-bit word addresses. A read of an unlisted addres
      - ``DROP_STALE``
      - R/W
      - 0
-     - [31:0] detections dropped because their backpointers were about to be overwritten
+     - [31:0] detections dropped because their backpointers or shift table were about to be overwritten
    * - 0x07
      - ``FRAMING``
      - R/W
@@ -355,8 +358,13 @@ Registers are 32-bit words at 8-bit word addresses. A read of an unlisted addres
      - 0x0000_FFFF
      - [15:0] shadow threshold of Doppler bin ``d`` (0 to 15)
 
-The counters wrap modulo 2\ :sup:`32`. A write of any value to a counter clears it. If the
-counter would also count in the cycle of the write, the write wins and that count is lost.
+The counters wrap modulo 2\ :sup:`32`. A write of any value to a counter clears it. A
+counter counts at the second ``clk_core`` edge after its event: the decision for
+``DETECTIONS`` and ``DROP_FULL``, the transfer for ``REPORTS``, the faulty beat for
+``FRAMING``, and for ``DROP_STALE`` the edge at which the detection goes stale (see
+Detections and drops), one edge later for each stale entry ahead of it in the candidate
+queue. If the counter would also count in the cycle of the write, the write wins and that
+count is lost.
 
 A cell is a detection when its new metric is greater than the threshold of its Doppler
 bin. A threshold of 0xFFFF therefore detects nothing, and that is the reset state.
@@ -432,14 +440,21 @@ Detections and drops
 
 Detections of one beat enter the candidate queue together as one entry (a burst), and are
 started one at a time in lane order. The queue holds 16 bursts. A traceback starts at most
-every second cycle, and only when a report-queue entry can be reserved for it, so a started
-traceback always completes and its report is never lost.
+every second cycle, and only when a report-queue entry can be reserved for it, so a report
+is never lost for want of room. An entry freed by a transfer at edge X can be reserved by a
+start at edge X+2.
 
 * A burst that finds 16 bursts in the candidate queue at the edge that would write it is
   dropped, even if the head leaves at that edge, and its detections add to ``DROP_FULL``.
-* A detection of map ``m`` that has not started by the edge of the first backpointer write
-  of map ``m+2`` is dropped and counted in ``DROP_STALE``. Its track reads macros ``m-1`` to
-  ``m-5``, and the macros written from map ``m+3`` on would meet them.
+* A detection of map ``m`` goes stale when it has not started by the edge of the first
+  backpointer write of map ``m+2``, or when its report has not entered the report queue by
+  the edge after the one that loads the first beat of map ``m+3``, whichever comes first.
+  It is then dropped and counted in ``DROP_STALE``, and a traceback still running is
+  stopped. Its track reads macros ``m-1`` to ``m-5``, which the maps from ``m+3`` on
+  overwrite, and the dwell start of map ``m+3`` may reload its shift table. The second
+  limit comes first only when framing faults cut maps short.
+* Stale entries leave the queue head one a cycle, and no traceback starts while the head is
+  stale.
 
 Every detection is therefore reported, or counted once in ``DROP_FULL`` or ``DROP_STALE``,
 and ``DETECTIONS`` equals ``REPORTS`` plus both drop counters once traffic has stopped and

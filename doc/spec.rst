@@ -189,22 +189,38 @@ The traceback is a pipeline of single-cycle stages, with up to six tracebacks in
 
 Starts are in decision order and at least two cycles apart, so two tracebacks never
 drive one macro in the same cycle: a later start from the same map is at least one step
-behind, and a start from a later map reads older macros later. A candidate of map ``m``
-starts only before the first backpointer write of map ``m+2``, so tracebacks read macros
-``m-1`` to ``m-5`` while only macros ``m``, ``m+1`` and ``m+2`` can be written. A step takes two
-cycles, so six steps take 11 cycles, and a report follows its decision by 12 to 14 cycles
-against the limit of 15.
+behind, and a start from a later map reads older macros later. A step takes two cycles, so
+six steps take 11 cycles, and a report follows its decision by 12 to 14 cycles against the
+limit of 15.
+
+Macro ``k`` is read by the tracebacks of maps ``k+1`` to ``k+5`` and written again by map
+``k+8``. A candidate of map ``m`` starts no later than the edge of the first backpointer
+write of map ``m+2``, and a traceback of map ``m`` that is still running at the edge after
+the start of map ``m+3`` is stopped there and counted as a stale drop. The first backpointer
+write of map ``m+3`` comes four edges later, so no macro is read after a later map has
+begun to write it, and none is read and written in the same cycle. With whole maps the stop
+never acts, since a traceback ends 11 cycles after its start and map ``m+3`` starts about a
+map later. Maps cut short by framing faults can bring the start of map ``m+3`` within a
+traceback, and the stop covers that case. The candidate queue holds the same limit: its head
+goes stale at whichever of the two edges comes first.
 
 Tables, dwells and maps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each map carries its map number (modulo 256) and its dwell tag (modulo 3) down the
 pipeline and into the candidate queue. Three copies of the shift table are kept, indexed
-by dwell tag, because a traceback of map ``m`` may still run when map ``m+2`` starts, and
-``m``, ``m+1`` and ``m+2`` may each be a whole dwell. At a dwell start the tag advances and
-its copy is loaded from the shadow table if it is pending, else from the copy of the
-previous dwell. Two threshold banks are kept, with a bank select that travels with each
-beat, so the last beats of one map and the first of the next use their own thresholds.
+by dwell tag. At a dwell start the tag advances, and at the next edge its copy is loaded
+from the shadow table if it is pending, else from the copy of the previous dwell. A copy is
+therefore reloaded only at the edge after the third later dwell start, which for any map
+``m`` of its dwell is the start of map ``m+3`` or later. That is the edge at which the
+traceback stops the detections of map ``m`` (see Traceback), so a traceback never keeps a
+result computed from a reloaded copy.
+
+Three threshold banks are kept in rotation, each loaded at the edge after a map start that
+takes the table, with a bank select that travels with each beat. A beat picks its bank
+three edges after it is loaded. The third later map start that takes a table comes at
+least three edges after the beat, so its bank is reloaded only after the beat has used it,
+even when framing faults cut maps to one beat.
 
 Register file and port
 ~~~~~~~~~~~~~~~~~~~~~~

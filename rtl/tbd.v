@@ -215,13 +215,16 @@ module tbd (
   wire         map_start;
   wire         dwell_start;
   wire [1:0]   cur_tag;
-  wire         cur_thr_sel;
+  wire [1:0]   cur_thr_sel;
   wire [191:0] shift_copies;
   wire [255:0] thr_bank0;
   wire [255:0] thr_bank1;
+  wire [255:0] thr_bank2;
   wire [3:0]   det_count;
   wire [3:0]   drop_full_count;
   wire [3:0]   drop_stale_count;
+  wire [3:0]   stop_count;
+  wire [3:0]   stale_count;
   wire         report_sent;
   wire         framing_fault;
   wire [7:0]   status_map;
@@ -262,9 +265,10 @@ module tbd (
     .shift_copies     (shift_copies),
     .thr_bank0        (thr_bank0),
     .thr_bank1        (thr_bank1),
+    .thr_bank2        (thr_bank2),
     .det_count        (det_count),
     .drop_full_count  (drop_full_count),
-    .drop_stale_count (drop_stale_count),
+    .drop_stale_count (stale_count),
     .report_sent      (report_sent),
     .framing_fault    (framing_fault),
     .status_map       (status_map),
@@ -286,12 +290,12 @@ module tbd (
   wire [8:0]    beat_row;
   wire          beat_half;
   wire [95:0]   beat_magnitude;
-  wire          early_thr_sel;
+  wire [1:0]    early_thr_sel;
   wire          early_half;
   wire          lane_valid;
   wire [7:0]    lane_map;
   wire [1:0]    lane_tag;
-  wire          lane_thr_sel;
+  wire [1:0]    lane_thr_sel;
   wire [8:0]    lane_row;
   wire          lane_half;
   wire [127:0]  lane_metric;
@@ -437,6 +441,8 @@ module tbd (
     .early_half       (early_half),
     .thr_bank0        (thr_bank0),
     .thr_bank1        (thr_bank1),
+    .thr_bank2        (thr_bank2),
+    .started_map      (status_map),
     .start_valid      (start_valid),
     .start_ready      (start_ready),
     .start_map        (start_map),
@@ -463,6 +469,7 @@ module tbd (
     .start_metric    (start_metric),
     .start_bp        (start_bp),
     .shift_copies    (shift_copies),
+    .started_map     (status_map),
     .bp_read_direct  (bp_read_direct),
     .bp_read_walk    (bp_read_walk),
     .bp_read_cand    (bp_read_cand),
@@ -471,8 +478,12 @@ module tbd (
     .rpt_count       (rpt_count),
     .rpt_push        (rpt_push),
     .rpt_entry       (rpt_entry),
-    .rpt_reserved    (rpt_reserved)
+    .rpt_reserved    (rpt_reserved),
+    .stop_count      (stop_count)
   );
+
+  // stale drops from the candidate queue and stopped tracebacks
+  assign stale_count = drop_stale_count + stop_count;
 
   tbd_bp_store u_bp_store (
     .clk        (clk_core),

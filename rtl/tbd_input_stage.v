@@ -10,7 +10,7 @@ module tbd_input_stage (
   output         map_start,
   output         dwell_start,
   input  [1:0]   cur_tag,
-  input          cur_thr_sel,
+  input  [1:0]   cur_thr_sel,
   output         framing_fault,
   output [7:0]   status_map,
   output         status_in_map,
@@ -25,12 +25,12 @@ module tbd_input_stage (
   output [8:0]   beat_row,
   output         beat_half,
   output [95:0]  beat_magnitude,
-  output         early_thr_sel,
+  output [1:0]   early_thr_sel,
   output         early_half,
   output         lane_valid,
   output [7:0]   lane_map,
   output [1:0]   lane_tag,
-  output         lane_thr_sel,
+  output [1:0]   lane_thr_sel,
   output [8:0]   lane_row,
   output         lane_half
 );
@@ -55,10 +55,10 @@ module tbd_input_stage (
   reg  [8:0]  beat_row_q;
   reg         beat_half_q;
   reg  [95:0] beat_magnitude_q;
-  reg  [21:0] fields_candidates;      // {valid, map, tag, thr_sel, row, half}
-  reg  [21:0] fields_compare;
-  reg  [21:0] fields_best;
-  reg  [21:0] fields_result;
+  reg  [22:0] fields_candidates;      // {valid, map, tag, thr_sel, row, half}
+  reg  [22:0] fields_compare;
+  reg  [22:0] fields_best;
+  reg  [22:0] fields_result;
 
   // OFFERED BEAT
 
@@ -166,10 +166,10 @@ module tbd_input_stage (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fields_candidates <= 22'd0;
-      fields_compare <= 22'd0;
-      fields_best <= 22'd0;
-      fields_result <= 22'd0;
+      fields_candidates <= 23'd0;
+      fields_compare <= 23'd0;
+      fields_best <= 23'd0;
+      fields_result <= 23'd0;
     end else begin
       fields_candidates <= {beat_valid_q, beat_map_q, cur_tag, cur_thr_sel, beat_row_q, beat_half_q};
       fields_compare <= fields_candidates;
@@ -193,12 +193,12 @@ module tbd_input_stage (
   assign beat_row = beat_row_q;
   assign beat_half = beat_half_q;
   assign beat_magnitude = beat_magnitude_q;
-  assign early_thr_sel = fields_best[10];
+  assign early_thr_sel = fields_best[11:10];
   assign early_half = fields_best[0];
-  assign lane_valid = fields_result[21];
-  assign lane_map = fields_result[20:13];
-  assign lane_tag = fields_result[12:11];
-  assign lane_thr_sel = fields_result[10];
+  assign lane_valid = fields_result[22];
+  assign lane_map = fields_result[21:14];
+  assign lane_tag = fields_result[13:12];
+  assign lane_thr_sel = fields_result[11:10];
   assign lane_row = fields_result[9:1];
   assign lane_half = fields_result[0];
 

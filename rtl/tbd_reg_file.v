@@ -12,10 +12,11 @@ module tbd_reg_file #(
   input          map_start,
   input          dwell_start,
   output [1:0]   cur_tag,
-  output         cur_thr_sel,
+  output [1:0]   cur_thr_sel,
   output [191:0] shift_copies,
   output [255:0] thr_bank0,
   output [255:0] thr_bank1,
+  output [255:0] thr_bank2,
   input  [3:0]   det_count,
   input  [3:0]   drop_full_count,
   input  [3:0]   drop_stale_count,
@@ -55,7 +56,8 @@ module tbd_reg_file #(
   reg [1:0]   tag;
   reg [255:0] threshold_bank0;
   reg [255:0] threshold_bank1;
-  reg         threshold_select;
+  reg [255:0] threshold_bank2;
+  reg [1:0]   threshold_select;
   reg [31:0]  read_data;
 
   // WRITE DECODE
@@ -205,7 +207,7 @@ module tbd_reg_file #(
 
   // THRESHOLD BANKS
 
-  // The banks and copies load at the edge after the map start, so their 700 enables
+  // The banks and copies load at the edge after the map start, so their 960 enables
   // hang on a register instead of on the map port. They take the shadow values as they
   // are after the start edge.
   wire apply_threshold = map_start & threshold_pending;
@@ -226,18 +228,21 @@ module tbd_reg_file #(
     end
   end
 
+  // A beat picks its bank three edges after it is loaded. The banks rotate, so a bank is
+  // reloaded only after the third later map start that takes a table, which comes at least
+  // three edges after the beat, even when framing faults cut maps to one beat.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      threshold_select <= 1'b0;
+      threshold_select <= 2'd0;
     end else if (apply_threshold) begin
-      threshold_select <= ~threshold_select;
+      threshold_select <= threshold_select[1] ? 2'd0 : threshold_select + 2'd1;
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_bank0 <= {16{16'hFFFF}};
-    end else if (copy_threshold && !threshold_select) begin
+    end else if (copy_threshold && threshold_select == 2'd0) begin
       threshold_bank0 <= threshold_shadow;
     end
   end
@@ -245,13 +250,24 @@ module tbd_reg_file #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_bank1 <= {16{16'hFFFF}};
-    end else if (copy_threshold && threshold_select) begin
+    end else if (copy_threshold && threshold_select == 2'd1) begin
       threshold_bank1 <= threshold_shadow;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_bank2 <= {16{16'hFFFF}};
+    end else if (copy_threshold && threshold_select == 2'd2) begin
+      threshold_bank2 <= threshold_shadow;
     end
   end
 
   // SHIFT TABLE COPIES
 
+  // A dwell's copy is reloaded at the edge after the third later dwell start, so no earlier
+  // than the edge after the start of map m+3 for any map m of the dwell. The traceback
+  // stops every detection of map m at that edge.
   // tag counts 0, 1, 2 and wraps
   wire [1:0] next_tag = tag[1] ? 2'd0 : tag + 2'd1;
 
@@ -327,5 +343,6 @@ module tbd_reg_file #(
   assign shift_copies = {shift_copy2, shift_copy1, shift_copy0};
   assign thr_bank0 = threshold_bank0;
   assign thr_bank1 = threshold_bank1;
+  assign thr_bank2 = threshold_bank2;
 
 endmodule

@@ -6,15 +6,17 @@ module tbd_threshold (
   input          lane_valid,
   input  [7:0]   lane_map,
   input  [1:0]   lane_tag,
-  input          lane_thr_sel,
+  input  [1:0]   lane_thr_sel,
   input  [8:0]   lane_row,
   input          lane_half,
   input  [127:0] lane_metric,
   input  [31:0]  lane_bp,
-  input          early_thr_sel,     // beat fields one stage ahead of lane_*
+  input  [1:0]   early_thr_sel,     // beat fields one stage ahead of lane_*
   input          early_half,
   input  [255:0] thr_bank0,
   input  [255:0] thr_bank1,
+  input  [255:0] thr_bank2,
+  input  [7:0]   started_map,       // map of the latest map start
   output         start_valid,
   input          start_ready,
   output [7:0]   start_map,
@@ -61,7 +63,7 @@ module tbd_threshold (
   reg  [127:0] threshold;
   wire [7:0]   hit;
 
-  assign threshold_bank = early_thr_sel ? thr_bank1 : thr_bank0;
+  assign threshold_bank = early_thr_sel[1] ? thr_bank2 : early_thr_sel[0] ? thr_bank1 : thr_bank0;
   assign threshold_next = early_half ? threshold_bank[255:128] : threshold_bank[127:0];
 
   always @(posedge clk or negedge rst_n) begin
@@ -126,6 +128,17 @@ module tbd_threshold (
     end
   end
 
+  // registered here, since the input stage sits across the die
+  reg  [7:0]   started_map_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_map_q <= 8'd0;
+    end else begin
+      started_map_q <= started_map;
+    end
+  end
+
   // CANDIDATE QUEUE
 
   reg  [4:0]           count;
@@ -180,6 +193,7 @@ module tbd_threshold (
   wire [7:0] remaining;
   wire [7:0] head_map;
   wire [7:0] map_age;
+  wire [7:0] start_age;
   wire       stale;
   wire [7:0] lane_select;
   wire [2:0] lane_index;
@@ -191,7 +205,12 @@ module tbd_threshold (
   assign remaining = head[HIT+7:HIT];
   assign head_map = head[MAP+7:MAP];
   assign map_age = written_map - head_map;
-  assign stale = (map_age >= 8'd2);
+  assign start_age = started_map_q - head_map;
+
+  // Map m goes stale at the first backpointer write of map m+2, or earlier at the edge
+  // after the start of map m+3, when short maps bring that start first. From then on a
+  // later map may reload its shift copy or write the macros that its tracks read.
+  assign stale = (map_age >= 8'd2) | (start_age >= 8'd3);
 
   // lowest lane still waiting
   assign lane_select = remaining & (~remaining + 8'd1);

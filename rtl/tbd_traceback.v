@@ -11,6 +11,7 @@ module tbd_traceback (
   input  [15:0]  start_metric,
   input  [3:0]   start_bp,
   input  [191:0] shift_copies,
+  input  [7:0]   started_map,       // map of the latest map start
   output [7:0]   bp_read_direct,
   output [7:0]   bp_read_walk,
   output [215:0] bp_read_cand,
@@ -19,7 +20,8 @@ module tbd_traceback (
   input  [3:0]   rpt_count,
   output         rpt_push,
   output [63:0]  rpt_entry,
-  output [3:0]   rpt_reserved
+  output [3:0]   rpt_reserved,
+  output [3:0]   stop_count
 );
 
   // Even stage 2j-2 takes bp(j), read while the traceback was two stages earlier, and
@@ -119,11 +121,45 @@ module tbd_traceback (
   assign start = start_valid & start_ready;
   assign start_base = step_base(start_row, shift_of(shift_copies, start_tag, start_doppler));
 
+  // STOP
+
+  // At the edge after the start of map m+3, a later dwell may have reloaded the shift copy
+  // of map m, and that map's backpointer writes will meet the macros of map m's tracks. So
+  // every traceback of map m still running then is stopped, and counted as a stale drop.
+  reg  [7:0]         started_map_q;
+  wire [STAGES-1:0]  stop;
+  reg  [3:0]         stopped;
+  integer            stopping;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_map_q <= 8'd0;
+    end else begin
+      started_map_q <= started_map;
+    end
+  end
+
+  genvar running;
+  generate
+    for (running = 0; running < STAGES; running = running + 1) begin : gen_stop
+      wire [7:0] age = started_map_q - stage_map[8*running+7:8*running];
+
+      assign stop[running] = stage_valid[running] & (age >= 8'd3);
+    end
+  endgenerate
+
+  always @(*) begin
+    stopped = 4'd0;
+    for (stopping = 0; stopping < STAGES; stopping = stopping + 1) begin
+      stopped = stopped + {3'd0, stop[stopping]};
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= 3'd0;
     end else begin
-      in_flight <= in_flight + {2'd0, start} - {2'd0, rpt_push};
+      in_flight <= in_flight + {2'd0, start} - {2'd0, rpt_push} - stopped[2:0];
     end
   end
 
@@ -139,7 +175,7 @@ module tbd_traceback (
       stage_doppler <= {4*WALK_STAGES{1'b0}};
       stage_track <= {20*STAGES{1'b1}};
     end else begin
-      stage_valid <= {stage_valid[STAGES-2:0], start};
+      stage_valid <= {stage_valid[STAGES-2:0] & ~stop[STAGES-2:0], start};
       stage_map <= {stage_map[8*(STAGES-1)-1:0], start_map};
       stage_tag <= {stage_tag[2*(TAG_STAGES-1)-1:0], start_tag};
       stage_metric <= {stage_metric[16*(STAGES-1)-1:0], start_metric};
@@ -306,7 +342,8 @@ module tbd_traceback (
     end
   end
 
-  assign rpt_push = stage_valid[STAGES-1];
+  assign rpt_push = stage_valid[STAGES-1] & ~stop[STAGES-1];
+  assign stop_count = stopped;
   assign rpt_entry = {stage_metric[16*(STAGES-1)+15:16*(STAGES-1)], last_map, stage_row[9*(STAGES-1)+8:9*(STAGES-1)], stage_cell_doppler[4*(STAGES-1)+3:4*(STAGES-1)], steps, bp6, last_track};
 
 endmodule
