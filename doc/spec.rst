@@ -222,10 +222,18 @@ The crossing from ``clk_reg`` thus ends beside the port, and the register file, 
 run S1 the ``clk_reg`` holding registers drove the register file directly and the read
 data came back in the same core cycle, which missed by 0.19 ns.
 
-The holding, access and read-data registers have no reset. Only the handshake's control
-flops are reset (request, acknowledge, and on the core side the request edge and the
-access flag), so a reset of either side cannot change the held values while the other
-side uses them.
+The holding, access and read-data registers have no reset. The handshake's control flops
+are reset (request, acknowledge, and on the core side the request edge and the access
+flag), so a reset of either side cannot change the held values while the other side uses
+them.
+
+The ``clk_reg`` side also has a served flag, which records that the master has seen
+``reg_ack`` for the request it still holds. It is set at the edge after ``reg_ack`` rises
+and cleared at an edge where both ``reg_ack`` and ``reg_req`` are 0, and a new access starts
+only while it is clear. The flag has no reset and samples ``reg_req`` at the pin, so it
+keeps its value through a register-port reset and still sees the master lower the request
+during one. A request held through that reset is thus performed after the release only if
+it had not been acknowledged before it.
 
 Sample pipeline
 ~~~~~~~~~~~~~~~

@@ -27,6 +27,7 @@ module tbd_reg_port (
   reg [31:0] hold_data;
   reg        acknowledge_out;
   reg [31:0] read_data_out;
+  reg        request_served;    // reg_ack seen for the request that is still high
   reg        request_seen;
   reg        access;
   reg        access_write;
@@ -57,8 +58,15 @@ module tbd_reg_port (
   // REQUEST SIDE
 
   // A new access also waits for an acknowledge left over from a reset to fall.
-  wire start = request_in & ~request & ~acknowledge_synced & ~acknowledge_out;
+  wire start = request_in & ~request_served & ~request & ~acknowledge_synced & ~acknowledge_out;
   wire done = request & acknowledge_synced;
+
+  // The served flag has no reset and takes reg_req from the pin, so that it keeps its value
+  // through a register-port reset and still sees reg_req fall during one. A request that was
+  // acknowledged before the reset is then not performed again.
+  always @(posedge clk_reg) begin
+    request_served <= acknowledge_out | (request_served & reg_req);
+  end
 
   always @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
