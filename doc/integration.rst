@@ -145,9 +145,13 @@ Around a reset the port behaves as follows:
 * A register-port reset clears ``reg_ack`` and ``reg_rdata``. The access in flight was
   performed in full or not at all, and it is not acknowledged. The port's input
   registers leave reset two ``clk_reg`` edges after the release and take a request from
-  then on. A master that keeps
-  ``reg_req`` high through the reset gets its access performed after the release, which
-  repeats a write that had been performed before it.
+  then on. A master that keeps ``reg_req`` high through the reset for an access it has not
+  seen acknowledged gets the access performed and acknowledged after the release, which
+  repeats a write that had been performed before it. A request that was acknowledged before
+  the reset is not performed again, and the port waits for ``reg_req`` to fall.
+* The port keeps that record in a flag without reset, which clears at any ``clk_reg`` edge
+  where ``reg_req`` is 0. At power-up, ``reg_req`` must therefore be 0 at one ``clk_reg``
+  edge or more while ``rst_reg_n`` is low.
 
 Applying the tables
 -------------------
