@@ -332,10 +332,10 @@ pins below are counted in a flat Yosys synthesis of the RTL.
      - 5
    * - register file
      - ``u_stage_reg_file``
-     - 1,206
+     - 1,463
    * - input stage
      - ``u_stage_input``
-     - 230
+     - 235
    * - metric store
      - ``u_stage_metric_store``
      - 521
@@ -350,13 +350,13 @@ pins below are counted in a flat Yosys synthesis of the RTL.
      - 133 each
    * - threshold compare, decision register and queue head
      - ``u_stage_threshold``
-     - 537
+     - 545
    * - candidate queue entries ``8h`` to ``8h+7`` (``h`` = 0, 1)
      - ``gen_queue_stage[h]``
      - 1,504 each
    * - traceback
      - ``u_stage_traceback``
-     - 707
+     - 715
    * - backpointer store
      - ``u_stage_bp_store``
      - 656
