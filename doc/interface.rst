@@ -446,11 +446,11 @@ start at edge X+2.
 
 * A burst that finds 16 bursts in the candidate queue at the edge that would write it is
   dropped, even if the head leaves at that edge, and its detections add to ``DROP_FULL``.
-* A detection of map ``m`` goes stale when it has not started by the edge of the first
-  backpointer write of map ``m+2``, or when its report has not entered the report queue by
-  the edge after the one that loads the first beat of map ``m+3``, whichever comes first.
-  It is then dropped and counted in ``DROP_STALE``, and a traceback still running is
-  stopped. Its track reads macros ``m-1`` to ``m-5``, which the maps from ``m+3`` on
+* A detection of map ``m`` goes stale at the edge of the first backpointer write of map
+  ``m+2`` if it has not started by then, or at the edge after the one that loads the first
+  beat of map ``m+3`` if its report has not entered the report queue by then, whichever
+  comes first. It is then dropped and counted in ``DROP_STALE``, and a traceback still
+  running is stopped. Its track reads macros ``m-1`` to ``m-5``, which the maps from ``m+3`` on
   overwrite, and the dwell start of map ``m+3`` may reload its shift table. The second
   limit comes first only when framing faults cut maps short.
 * Stale entries leave the queue head one a cycle, and no traceback starts while the head is
