@@ -176,14 +176,15 @@ are about the release and its records rather than the plan.
      - medium
      - A clean ``make signoff`` of 166112a took 5 h 54 min on another machine of the same
        kind, against S11's 3 h 56 min, so the 5 hours are not met everywhere.
-     - Release 1.1's run records its stage times beside S11's.
-     - Open until release 1.1's ``make signoff`` (``tb/pending``, ``project:release-1.1``).
+     - Each release run records its stage times beside S11's.
+     - Run S14 (release 1.0.1), ``runs/signoff.rst``.
    * - V3
      - low
      - The flow's final report prints its own static drop, 1.72% at 332 mW from the flow's
        default activity, beside sign-off's 0.90% on the workload.
      - The final report leaves its drop analysis out (``PWR_NETS_VOLTAGES`` and
-       ``GND_NETS_VOLTAGES`` empty in ``flow/flow.mk``).
+       ``GND_NETS_VOLTAGES`` empty in the flow's make file), on branch ``power-1.1``.
+       Release 1.0.1 keeps release 1.0's flow, whose final report still prints it.
      - ECO round ``ecopc``, whose final report says the analysis is skipped
        (``runs/eco-budgets.rst``).
    * - V4
@@ -200,3 +201,65 @@ are about the release and its records rather than the plan.
        backpointer channels' registers behind 14 trunk buffers latest. No path needs the
        spread, and the traceback step loses 0.34 to 0.74 ns to it.
      - Open: the spread is not narrowed yet (``tb/pending``, ``project:clock-spread``).
+
+Defects found after release 1.0
+-------------------------------
+
+These defects were found in release 1.0 by working the interface note's rules through
+inputs that it allows. The first three share one assumption: a map lasts longer than a
+beat's pipeline and a traceback, so resources recycled by map or dwell count are free again
+when they are reused. Framing faults cut a map to as little as one beat and break it.
+Release 1.0.1 repairs all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - Map starts at two successive edges that both take a pending threshold table reload,
+       one edge after the second, the bank that the previous map's last beat still selects.
+       That beat is judged against the new thresholds.
+     - Three threshold banks in rotation, so a bank is reloaded only at least three edges
+       after any beat that uses it.
+     - ``apply`` run, its one-beat maps that each take a table (``threshold_banks``).
+   * - D2
+     - high
+     - Dwell starts at maps n+2, n+3 and n+4 on successive edges reload the shift-table copy
+       of map n's dwell while map n's tracebacks wait or run, so its reports carry wrong
+       tracks.
+     - A detection of map m goes stale at the edge after the start of map m+3, and a
+       traceback still running then is stopped and counted in ``DROP_STALE``. A copy is
+       reloaded no earlier than that edge.
+     - ``dwells`` run, its three one-beat dwells after a stall (``shift_copies``).
+   * - D3
+     - high
+     - Maps m+1 and m+2 shorter than a traceback let map m+3 write macro m-5 while a
+       traceback of map m reads it. The write wins, and the report carries another cell's
+       backpointer.
+     - The stale limit of D2, which stops a traceback of map m four edges before the first
+       backpointer write of map m+3.
+     - ``macro_reads`` run; the store's assertion that no macro is read and written in one
+       cycle.
+   * - D4
+     - high
+     - A register-port reset while the master still holds the request of an acknowledged
+       read makes the port perform that read again after the release, and its acknowledge
+       lands on the master's next request, whose write is never performed.
+     - A served flag without reset on the ``clk_reg`` side blocks a new access until the
+       master has lowered the acknowledged request.
+     - ``resets`` run, a register-port reset alone and with the other resets after an
+       acknowledged read (``request_resets``).
+   * - D5
+     - medium
+     - The hand-off views are built from the nominal extraction at all three corners, while
+       sign-off times the slow corner on maximum and the fast corner on minimum
+       capacitance.
+     - Each corner's timing model and boundary SDCs read that corner's copy of the
+       extraction at sign-off's scale, one corner a session.
+     - ``make views`` in run S14, checked by ``scripts/check_views.py``.
