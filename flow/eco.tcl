@@ -18,10 +18,8 @@ foreach file [list $::env(ECO_SOURCE_ODB) $::env(ECO_SOURCE_SDC) $::env(TBD_FUNC
 if {$::env(ECO_STEP) ne "extract" && $::env(ECO_STEP) ne "repair"} {
   utl::error FLW 984 "ECO: ECO_STEP is $::env(ECO_STEP), not extract or repair"
 }
-# The flow's extraction rules are nominal. Sign-off writes the same extraction with its
-# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one (*C_UNIT in its SPEF),
-# so each corner reads a copy of the ECO's SPEF with that scale in its header.
-set c_scale [dict create slow 1.12 fast 0.88]
+# Each corner reads a copy of the ECO's SPEF at sign-off's capacitance scale.
+source [file join $::eco_dir spef_corners.tcl]
 # The margin is for the nets that are routed again, which the repair sees on placement estimates.
 set setup_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
@@ -61,7 +59,7 @@ if {![grt::have_routes]} {
   utl::error FLW 982 "ECO: $::env(ECO_SOURCE_ODB) holds no global routes"
 }
 
-# The platform's extraction rules hold one corner, which annotates every scene.
+# The platform's extraction rules hold one nominal corner, which each scene reads at its own scale.
 proc eco_extract {tag} {
   set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
   define_process_corner -ext_model_index 0 X
@@ -72,15 +70,8 @@ proc eco_extract {tag} {
 
 proc eco_read_spef {spef} {
   foreach scene [sta::scenes] {
-    if {![dict exists $::c_scale $scene]} {
-      utl::error FLW 985 "ECO: no capacitance scale for corner $scene"
-    }
     set scaled [file rootname $spef]_$scene.spef
-    set unit [exec grep -m1 -n {^\*C_UNIT} $spef]
-    if {![regexp {^(\d+):\*C_UNIT 1 PF$} $unit -> line]} {
-      utl::error FLW 986 "ECO: $spef does not give its capacitance in 1 PF ($unit)"
-    }
-    exec sed "${line}s/.*/*C_UNIT [dict get $::c_scale $scene] PF/" $spef > $scaled
+    write_corner_spef $spef $scene $scaled
     log_cmd read_spef -corner $scene $scaled
   }
 }
