@@ -101,7 +101,7 @@ if {$converted == 0} {
 }
 
 set file [open $draft w]
-puts $file "# [file tail $::env(VIEWS_SOURCE_SDC)] against the clock ports, [file tail $::env(VIEWS_DB)] with $parasitics"
+puts $file "# [file tail $::env(VIEWS_SOURCE_SDC)] against the clock ports at the $::env(VIEWS_CORNER) corner, [file tail $::env(VIEWS_DB)] with $parasitics"
 puts $file [join $notes \n]
 puts $file "# exceptions on pins inside the block, left out: $dropped"
 puts $file [join $lines \n]

@@ -12,8 +12,10 @@ read_sdc $::env(VIEWS_SDC)
 if {$::env(VIEWS_PARASITICS) eq "placement"} {
   source $::env(VIEWS_PLATFORM)/setRC.tcl
   estimate_parasitics -placement
+  set parasitics "parasitics estimated from placement"
 } else {
   read_spef $::env(VIEWS_PARASITICS)
+  set parasitics "parasitics from [file tail $::env(VIEWS_PARASITICS)]"
 }
 set_propagated_clock [all_clocks]
 
@@ -29,6 +31,12 @@ close $file
 file delete $draft
 if {[regsub {^library \([^)]*\)} $text "library ($library_name)" text] != 1} {
   utl::error FLW 940 "no library group in the timing model"
+}
+
+# The library's comment names the database and the parasitics, so that check_views can hold
+# each corner's model to its corner's capacitance scale.
+if {[regsub {\n  comment\s*: "";} $text "\n  comment : \"[file tail $::env(VIEWS_DB)] with $parasitics\";" text] != 1} {
+  utl::error FLW 939 "no comment in the timing model's library group"
 }
 
 # AREA
