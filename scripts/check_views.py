@@ -216,7 +216,11 @@ def read_liberty(path):
                 if "direction" in pin.attributes:
                     pins.update(dict.fromkeys(expand(name), pin.attributes["direction"]))
     supplies = {pin.arguments[0]: pin.attributes.get("pg_type") for pin in cell.children("pg_pin")}
-    return float(cell.attributes["area"]), pins, supplies
+    # the library's comment gives the database and the parasitics (DATABASE with PARASITICS)
+    name = library.arguments[0] if library.arguments else ""
+    source = re.sub(r"^\S+ with ", "", library.attributes.get("comment", ""))
+    return {"area": float(cell.attributes["area"]), "pins": pins, "supplies": supplies,
+            "library": name, "source": source}
 
 
 def expand(name):
@@ -225,6 +229,64 @@ def expand(name):
         return [name]
     first, last = int(bits.group(2)), int(bits.group(3))
     return [f"{bits.group(1)}[{bit}]" for bit in range(min(first, last), max(first, last) + 1)]
+
+
+# PARASITICS
+
+# sign-off's capacitance scale for each corner, as the flow's Tcl sets it
+def read_scales(path):
+    text = re.sub(r"#[^\n]*", " ", Path(path).read_text())
+    found = re.search(r"\bc_scale\s+\[dict create ([^\]]*)\]", text)
+    if not found:
+        raise Unreadable(f"no c_scale dictionary in {path}")
+    words = found.group(1).split()
+    if not words or len(words) % 2:
+        raise Unreadable(f"c_scale in {path} does not pair each corner with a scale")
+    return {corner: float(scale) for corner, scale in zip(words[0::2], words[1::2])}
+
+
+# the corner and the parasitics that a boundary SDC names in its first line
+def read_boundary_source(path):
+    with open(path) as file:
+        first = file.readline()
+    found = re.match(r"# \S+ against the clock ports at the (\S+) corner, \S+ with (.+)$", first)
+    if not found:
+        raise Unreadable(f"{Path(path).name} does not name its corner and parasitics in its first line")
+    return found.group(1), found.group(2)
+
+
+# *C_UNIT of a SPEF's header, the scale over the nominal extraction's 1 PF
+def spef_capacitance_unit(path):
+    with open(path) as file:
+        for line in file:
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                if len(words) != 3:
+                    raise Unreadable(f"{Path(path).name}: can't read '{line.strip()}'")
+                return float(words[1]), words[2]
+            if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
+                break
+    raise Unreadable(f"{Path(path).name} has no *C_UNIT in its header")
+
+
+def check_parasitics(view, corner, source, folder, scales, units, failures):
+    if corner not in scales:
+        failures.append(f"{view}: sign-off gives no capacitance scale for a corner '{corner}' "
+                        f"(only {', '.join(scales)})")
+        return
+    expected = scales[corner]
+    found = re.search(r"\bparasitics from (\S+\.spef)$", source)
+    if not found:
+        failures.append(f"{view}: the {corner} corner is built on '{source or 'parasitics it does not name'}', "
+                        f"not on a SPEF at sign-off's scale of {expected:g}")
+        return
+    spef = folder / found.group(1)
+    if spef not in units:
+        units[spef] = spef_capacitance_unit(spef)
+    value, unit = units[spef]
+    if unit.upper() != "PF" or abs(value - expected) > 1e-6:
+        failures.append(f"{view}: the {corner} corner is built on {spef.name} at *C_UNIT {value:g} {unit}, "
+                        f"where sign-off scales it to {expected:g} PF")
 
 
 # CHECKS
@@ -245,15 +307,19 @@ def compare_pins(view, pins, ports, failures):
 
 
 def main():
-    if len(sys.argv) < 4:
-        print("usage: check_views.py RTL LEF LIBERTY...")
+    if len(sys.argv) < 5:
+        print("usage: check_views.py RTL SCALES LEF LIBERTY... [BOUNDARY_SDC...]")
         return 1
-    rtl, lef, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
+    rtl, scale_file, lef = sys.argv[1:4]
+    libraries = [path for path in sys.argv[4:] if not path.endswith(".sdc")]
+    boundaries = [path for path in sys.argv[4:] if path.endswith(".sdc")]
     failures = []
     try:
         ports = rtl_ports(rtl)
+        scales = read_scales(scale_file)
         macro = read_lef(lef)
         models = {path: read_liberty(path) for path in libraries}
+        sources = {path: read_boundary_source(path) for path in boundaries}
     except (OSError, ValueError, IndexError, KeyError, Unreadable) as error:
         print(f"FAIL can't read the views: {error}")
         print("check_views FAIL")
@@ -280,25 +346,38 @@ def main():
 
     supply_types = {"POWER": "primary_power", "GROUND": "primary_ground"}
     lef_supplies = {name: supply_types[use] for name, use in macro["supplies"].items()}
-    for path, (area, pins, supplies) in models.items():
+    for path, model in models.items():
         name = Path(path).name
-        compare_pins(name, pins, ports, failures)
-        if abs(area - outline) > 0.01:
-            failures.append(f"{name}: area {area:.3f} um2 against the LEF's outline "
+        compare_pins(name, model["pins"], ports, failures)
+        if abs(model["area"] - outline) > 0.01:
+            failures.append(f"{name}: area {model['area']:.3f} um2 against the LEF's outline "
                             f"{width:.10g} x {height:.10g} = {outline:.3f} um2")
-        if supplies != lef_supplies:
-            failures.append(f"{name}: supply pins {sorted(supplies.items())} "
+        if model["supplies"] != lef_supplies:
+            failures.append(f"{name}: supply pins {sorted(model['supplies'].items())} "
                             f"against the LEF's {sorted(lef_supplies.items())}")
+
+    # each corner's model and boundary SDC on that corner's parasitics
+    units = {}
+    try:
+        for path, model in models.items():
+            corner = model["library"].removeprefix(f"{TOP}_")
+            check_parasitics(Path(path).name, corner, model["source"], Path(path).parent, scales, units, failures)
+        for path, (corner, source) in sources.items():
+            check_parasitics(Path(path).name, corner, source, Path(path).parent, scales, units, failures)
+    except (OSError, ValueError, Unreadable) as error:
+        failures.append(f"can't read the parasitics of the views: {error}")
 
     for failure in failures:
         print(f"FAIL {failure}")
-    views = [lef_name] + [Path(path).name for path in libraries]
+    views = [lef_name] + [Path(path).name for path in libraries + boundaries]
     if failures:
         noun = "disagreement" if len(failures) == 1 else "disagreements"
         print(f"check_views FAIL: {len(failures)} {noun} among {', '.join(views)}")
         return 1
+    spefs = ", ".join(f"{spef.name} {value:g} {unit}" for spef, (value, unit) in sorted(units.items()))
     print(f"check_views PASS: {', '.join(views)} agree with the {len(ports)} ports of {TOP} in {rtl}, "
-          f"outline {width:.10g} x {height:.10g} um, {len(lef_supplies)} supply pins")
+          f"outline {width:.10g} x {height:.10g} um, {len(lef_supplies)} supply pins, "
+          f"parasitics at sign-off's scale ({spefs})")
     return 0
 
 

@@ -62,15 +62,52 @@ expect 0 "check_grid PASS" python3 scripts/check_grid.py $cases/check_grid/taps_
 expect 1 "the tap at north 3/10 is VSS" python3 scripts/check_grid.py $cases/check_grid/taps_swapped.def
 
 # HAND-OFF VIEWS
+# The models and boundary SDCs name their SPEF beside them, so they are checked from a folder
+# that also holds a nominal SPEF header and its corner copies, made as make views makes them.
+views=$scratch/views
+rm -rf $views
+mkdir -p $views
+cp $cases/check_views/*.lib $cases/check_views/*.sdc $views/
+cat > $views/tbd.spef <<'SPEF'
+*SPEF "IEEE 1481-1998"
+*DESIGN "tbd"
+*DATE "0"
+*VENDOR "none"
+*PROGRAM "run_script_faults.sh"
+*VERSION "1"
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*PORTS
+clk I
+SPEF
+for corner in slow fast; do
+  env VIEWS_SPEF=$views/tbd.spef VIEWS_CORNER=$corner VIEWS_CORNER_SPEF=$views/tbd_$corner.spef \
+    openroad -no_init -no_splash -exit flow/views/scale_spef.tcl > $scratch/scale_spef_$corner.log 2>&1
+done
+
 views_case() {
-  python3 scripts/check_views.py $cases/check_views/ports.v $cases/check_views/$1 $cases/check_views/$2
+  python3 scripts/check_views.py $cases/check_views/ports.v flow/spef_corners.tcl $cases/check_views/$1 \
+    $(for view in "${@:2}"; do echo $views/$view; done)
 }
-expect 0 "check_views PASS" views_case good.lef good.lib
+expect 0 "check_views PASS" views_case good.lef good.lib good_fast.sdc
 expect 1 "turned.lef: data_out[1] is input, the RTL has output" views_case turned.lef good.lib
 expect 1 "covered.lef: the obstruction on TopMetal2 covers pin VDD" views_case covered.lef good.lib
 expect 1 "area.lib: area 186.500 um2 against the LEF's outline 20 x 10" views_case good.lef area.lib
 expect 1 "narrow.lib lacks pin data_in[3] (input)" views_case good.lef narrow.lib
 expect 1 "can't read the views" views_case good.lef absent.lib
+expect 1 "nominal.lib: the slow corner is built on tbd.spef at *C_UNIT 1 PF, where sign-off scales it to 1.12 PF" \
+  views_case good.lef nominal.lib
+expect 1 "nominal_fast.sdc: the fast corner is built on tbd.spef at *C_UNIT 1 PF, where sign-off scales it to 0.88 PF" \
+  views_case good.lef good.lib nominal_fast.sdc
+expect 1 "placement.lib: the slow corner is built on 'parasitics estimated from placement'" \
+  views_case good.lef placement.lib
 
 # BOUNDARY SDC: the port delays move by the clock tree's insertion delay, so a database
 # without a tree stops the script

@@ -1,4 +1,5 @@
-library (tbd_case) {
+library (tbd_slow) {
+  comment : "6_final.odb with parasitics from tbd_slow.spef";
   delay_model : table_lookup;
   time_unit : "1ns";
   capacitive_load_unit (1,pF);
