@@ -17,6 +17,6 @@ tbd,max_delays_ns,58.333
 tbd,period_ns,8.333
 tbd,power_mw,223.688
 tbd,setup_slack_ns,0.037202
-tbd,synth_cells,81404
+tbd,synth_cells,83260
 tbd,timed_endpoints,112334
 tbd,wire_length_um,1.06202e+07
