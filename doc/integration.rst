@@ -337,8 +337,17 @@ Known limits of the views
   (1.2 V, 25 C) and fast (1.32 V, -40 C) in functional mode. The shift mode has SDC only.
 * The SRAMs' timing and power come from the kit's models of the macro, which are
   estimates; the macro has no silicon-correlated figures in the kit.
-* The kit's extraction rules hold one corner, so one SPEF serves all three timing
-  corners, with sign-off's 5% derate for on-chip variation.
+* The kit's extraction rules hold one nominal corner. Like sign-off, we take maximum RC at
+  the slow corner and minimum RC at the fast corner as that extraction with its capacitance
+  scaled by 1.12 and 0.88, and the typical corner as nominal. Every layer and the coupling
+  capacitance take the same scale, and resistance stays nominal at every corner. On-chip
+  variation is sign-off's 5% derate.
+* The scale matters at the ports. On run S14's base database, it makes the slow model's
+  clock-to-output arcs 0.02 to 0.15 ns longer and the fast model's 0.01 to 0.07 ns shorter
+  than the nominal extraction gives (``smp_out`` 0.014 to 0.025 ns shorter at fast, at
+  10 fF). The mean insertion delays move by 0.03 to 0.09 ns at slow and 0.02 to 0.04 ns at
+  fast. Views written from the nominal extraction at every corner are therefore optimistic
+  for setup at slow and for hold at fast, and ``make check-views`` rejects them.
 * The power and current figures are for the peak workload of the specification, simulated
   on the netlist; the static drop does not include dynamic (switching) drop, and the solver
   models no temperature rise of the metal.
@@ -355,9 +364,12 @@ Hand-off views
   obstructions over Metal1 to TopMetal2 elsewhere, antenna areas of the cells at each
   signal pin);
 * Liberty models at the slow, typical and fast corners (functional mode, clocks propagated
-  through the block's tree, no input driver counted);
-* the final netlist without fill cells, and one SPEF (the kit's extraction rules hold one
-  corner);
+  through the block's tree, no input driver counted), each written from its own corner's
+  SPEF;
+* the final netlist without fill cells;
+* a SPEF for each corner (``tbd_slow.spef``, ``tbd_typ.spef``, ``tbd_fast.spef``). Each is
+  the nominal extraction with sign-off's capacitance scale for that corner in its
+  ``*C_UNIT`` line, so any timer that reads it applies the scale;
 * SDC for ``func`` and ``shift`` in two forms, one for each way of integrating the block.
 
 .. list-table::
@@ -368,7 +380,7 @@ Hand-off views
      - Used for
    * - ``tbd_func.sdc``, ``tbd_shift.sdc``
      - a register clock pin inside the block (``-reference_pin``)
-     - flat timing with the netlist and SPEF
+     - flat timing with the netlist and the SPEF of each corner
    * - ``tbd_MODE_boundary_CORNER.sdc`` (``func`` and ``shift``, at ``slow``, ``typ`` and
        ``fast``)
      - the block's clock ports (``-clock`` alone)
@@ -384,7 +396,8 @@ the block (the register-port crossings) are left out, because those paths lie in
 Liberty model. Every port delay is moved by the mean insertion delay L of its clock at that
 corner. An input delay D becomes D + L and an output delay D becomes D - L, so that the
 same external time is given from the clock edge at the port. The first lines of each file
-give the insertion delays that it used and the database they came from.
+give its corner, the database and SPEF it was measured on, and the insertion delays that it
+used. ``make check-views`` holds each model and boundary SDC to the SPEF of its own corner.
 
 A top that places the block by its LEF and times it by its Liberty model uses the boundary
 SDC as follows:
@@ -412,10 +425,11 @@ Clock insertion delay
 The insertion delay is the clock arrival at a register's clock pin after the edge at the
 clock port, midway between early and late, with the SRAMs and clock gates left out. It
 includes the delay of the SDC's driving cell (``sg13g2_buf_4``) into the clock port. It is
-measured in one OpenROAD session per corner, since a session with several corners mixes
-their latencies. The figures below are from run S9's final database (``6_final.odb`` of the
-variant ``eco2``, parasitics extracted by ``make views`` into ``tbd.spef``, functional mode),
-as the first lines of its boundary SDC give them. The shift mode gives the same.
+measured in one OpenROAD session per corner, on that corner's SPEF, since a session with
+several corners mixes their latencies. The figures below are from run S14's base variant
+before the ECO rounds (its ``5_route.odb`` taken through the flow's finish stage to
+``6_final.odb``), with the corner SPEFs of ``make views``, in functional mode, as the first
+lines of its boundary SDC give them. The shift mode gives the same.
 
 .. list-table::
    :header-rows: 1
@@ -427,63 +441,64 @@ as the first lines of its boundary SDC give them. The shift mode gives the same.
      - Min (ns)
      - Max (ns)
    * - ``clk_core``
-     - 15,064
+     - 15,340
      - slow
-     - 2.708
-     - 2.281
-     - 3.541
+     - 2.794
+     - 2.339
+     - 3.699
    * -
      -
      - typ
-     - 1.775
-     - 1.509
-     - 2.316
+     - 1.774
+     - 1.497
+     - 2.341
    * -
      -
      - fast
-     - 1.254
-     - 1.067
-     - 1.630
+     - 1.214
+     - 1.023
+     - 1.598
    * - ``clk_smp``
      - 290
      - slow
-     - 1.904
-     - 1.700
-     - 2.126
+     - 1.931
+     - 0.486
+     - 2.103
    * -
      -
      - typ
-     - 1.266
-     - 1.080
-     - 1.437
+     - 1.249
+     - 0.305
+     - 1.377
    * -
      -
      - fast
-     - 0.906
-     - 0.733
-     - 1.045
+     - 0.867
+     - 0.201
+     - 0.966
    * - ``clk_reg``
-     - 121
+     - 122
      - slow
-     - 1.135
-     - 1.120
-     - 1.160
+     - 1.284
+     - 1.262
+     - 1.320
    * -
      -
      - typ
-     - 0.738
-     - 0.727
-     - 0.758
+     - 0.813
+     - 0.798
+     - 0.837
    * -
      -
      - fast
-     - 0.518
-     - 0.509
-     - 0.534
+     - 0.555
+     - 0.545
+     - 0.573
 
 The sample domain's reset synchronizer (two registers on the ``clk_smp`` logic tap) sits
 behind two delay cells that the ECO stage puts ahead of that tap: without them it arrived at
 0.49 ns at the slow corner against 2.08 ns for the other ``clk_smp`` registers (run S9's
-first ECO round), and with them at 1.80 ns against 2.06 ns. The east sample registers,
-which drive ``smp_out``, arrive about 0.2 ns (fast corner) to 0.4 ns (slow corner) before
-the west ones, which ``smp_in`` loads.
+first ECO round), and with them at 1.80 ns against 2.06 ns. The table's database comes
+before the ECO, so its minimum for ``clk_smp`` is that synchronizer without them. The east
+sample registers, which drive ``smp_out``, arrive about 0.2 ns (fast corner) to 0.4 ns (slow
+corner) before the west ones, which ``smp_in`` loads.

@@ -115,9 +115,11 @@ Closed:
 - The drop split by layer (`scripts/ir_split.py`) rebuilds the solver's network exactly
   and agrees with its drop within 0.1% on S6's results.
 - Hand-off views built by `make views` (GDS, LEF, Liberty at three corners, netlist,
-  SPEF, plain SDC for both modes, SDC against the clock ports at each corner), checked
-  against the RTL's ports, and built from S9's final database; the integration notes'
-  insertion delays, tap currents and sample-bus figures are S9's.
+  SPEF at each corner, plain SDC for both modes, SDC against the clock ports at each
+  corner), checked against the RTL's ports and against sign-off's capacitance scale at each
+  corner. Each corner's model and boundary SDC are written from the extraction at that
+  scale. The integration notes' insertion delays are from S14's base database before the
+  ECO rounds, and their tap currents and sample-bus figures are S9's.
 - The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
   to fail on its bad input (`tests/run_script_faults.sh`, `make test-ir-split`).
 
@@ -184,7 +186,7 @@ database: signoff's drop at both corners, the split and current density.
 Other targets: `make place` (placed database from a clean checkout, `NUM_CORES=4` by
 default), `make place-repair` (its timing repair), `make cts`, `make route`, `make eco`, `make final`,
 `make views` (GDS, LEF, Liberty at slow, typical and fast corners each in a session of its
-own, netlist, SPEF, plain SDC, and SDC against the clock ports at each corner in
+own, netlist, SPEF at each corner, plain SDC, and SDC against the clock ports at each corner in
 `build/views/`), `make report-placed`,
 `make layout-image`, `make cases`, `make clean`. `FLOW_VARIANT` names the build folder
 (default `base`).
