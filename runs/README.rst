@@ -394,3 +394,6 @@ Records:
 - ``eco-budgets.rst``: the ECO's port hold budgets per corner and its fanout count without
   diodes on release 1.0's route (``ecopc``), the final report without its own drop, and
   where ``clk_core``'s insertion spread comes from.
+- ``views-corners.rst``: the hand-off views written from the extraction at sign-off's
+  capacitance scale for each corner, on S14's base database, against the views of one
+  nominal SPEF.
