@@ -430,10 +430,10 @@ The insertion delay is the clock arrival at a register's clock pin after the edg
 clock port, midway between early and late, with the SRAMs and clock gates left out. It
 includes the delay of the SDC's driving cell (``sg13g2_buf_4``) into the clock port. It is
 measured in one OpenROAD session per corner, on that corner's SPEF, since a session with
-several corners mixes their latencies. The figures below are from run S14's base variant
-before the ECO rounds (its ``5_route.odb`` taken through the flow's finish stage to
-``6_final.odb``), with the corner SPEFs of ``make views``, in functional mode, as the first
-lines of its boundary SDC give them. The shift mode gives the same.
+several corners mixes their latencies. The figures below are from run S14's final database
+(``6_final.odb`` of the variant ``eco2``), with the corner SPEFs that its ``make views``
+wrote, in functional mode, as the first lines of its boundary SDC give them. The shift
+mode gives the same.
 
 .. list-table::
    :header-rows: 1
@@ -447,49 +447,49 @@ lines of its boundary SDC give them. The shift mode gives the same.
    * - ``clk_core``
      - 15,340
      - slow
-     - 2.794
-     - 2.339
-     - 3.699
+     - 2.795
+     - 2.341
+     - 3.700
    * -
      -
      - typ
      - 1.774
-     - 1.497
+     - 1.498
      - 2.341
    * -
      -
      - fast
      - 1.214
-     - 1.023
+     - 1.024
      - 1.598
    * - ``clk_smp``
      - 290
      - slow
-     - 1.931
-     - 0.486
-     - 2.103
+     - 1.908
+     - 1.718
+     - 2.070
    * -
      -
      - typ
-     - 1.249
-     - 0.305
-     - 1.377
+     - 1.234
+     - 1.083
+     - 1.356
    * -
      -
      - fast
-     - 0.867
-     - 0.201
-     - 0.966
+     - 0.857
+     - 0.729
+     - 0.951
    * - ``clk_reg``
      - 122
      - slow
-     - 1.284
+     - 1.283
      - 1.262
      - 1.320
    * -
      -
      - typ
-     - 0.813
+     - 0.812
      - 0.798
      - 0.837
    * -
@@ -502,7 +502,6 @@ lines of its boundary SDC give them. The shift mode gives the same.
 The sample domain's reset synchronizer (two registers on the ``clk_smp`` logic tap) sits
 behind two delay cells that the ECO stage puts ahead of that tap: without them it arrived at
 0.49 ns at the slow corner against 2.08 ns for the other ``clk_smp`` registers (run S9's
-first ECO round), and with them at 1.80 ns against 2.06 ns. The table's database comes
-before the ECO, so its minimum for ``clk_smp`` is that synchronizer without them. The east
+first ECO round), and with them at 1.80 ns against 2.06 ns. The east
 sample registers, which drive ``smp_out``, arrive about 0.2 ns (fast corner) to 0.4 ns (slow
 corner) before the west ones, which ``smp_in`` loads.

@@ -26,26 +26,41 @@ after another. 0f960d1 changes only the order of `make signoff`'s last part.
 0f960d1, as checked out; run S13, a clean `make signoff` of 166112a on a new machine shared
 with other runs, gave the same figures in 5 h 04 min.
 
-The branch now carries the work towards release 1.1, which must draw at least 10% less on
-the same workload with every other target held: register clock gates by group in the RTL,
-clock trees built of buffers sized by load instead of `sg13g2_buf_16` throughout, a
-per-corner port hold budget and a diode-free fanout count in the ECO, and the tools that
-measure power by kind and unit on any database. Nothing of it is signed off yet, and `make
-signoff` on the branch stops short of SIGNOFF PASS until release 1.1's figures are recorded
-(`runs/power.rst`).
+Release 1.0.1 repairs four functional defects of release 1.0, which framing faults, a
+tracker that holds `rpt_ready` low, an `APPLY` write at a map start and a register-port
+reset can reach (review table, Defects found after release 1.0): three threshold banks in
+rotation, a stale limit at the start of map m+3 that also stops running tracebacks, and a
+served flag in the register port. Its hand-off views are built at sign-off's capacitance
+scale for each corner. Everything else is release 1.0's: the flow, the floorplan, the
+constraints and the targets. It is **not signed off yet**. Run S14, one `make signoff` of the
+repaired design from a clean checkout, ends with `SIGNOFF FAIL tbd: 27 passed; failed:
+slack, record`: setup misses by 0.013 ns on three endpoints of the traceback step path
+(release 1.0 met it by 0.037 ns), and the record's count of excepted endpoints moved by
+more than it allows. Every other check of `signoff` passes, hold is met (+0.046 ns), and 11
+of the 12 project steps pass. S14 also took 5 h 11 min, over the 5 hours allowed
+(`runs/signoff.rst`).
+
+The power work of release 1.1 (register clock gates by group, clock trees of buffers sized
+by load, per-corner ECO hold budgets) is set aside on branch `power-1.1` until release
+1.0.1 has landed; its records stay in `runs/` (`power.rst`, `clock-power.rst`,
+`power-levers.rst`, `eco-budgets.rst`), and the tools that measure power by kind and unit
+stay on this branch.
 
 ## Releases
 
 | Release | Commit | `make signoff` runs | Power, slow corner, workload | Worst func setup / hold | Status |
 |---|---|---|---|---|---|
 | 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 and S13 (clean checkouts of 0f960d1 and 166112a, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
-| 1.1 | not yet cut | S12 (candidate of dc7db7d, in its ECO rounds when recorded) | target at most 201 mW; 178.0 mW estimated on global route with the gates and the sized clock buffers (run K3) | -0.751 ns on global route (K3); -0.693 ns on S12's routed database | in progress |
+| 1.0.1 | not cut | S14 (clean checkout of ad5ca6a, see `runs/signoff.rst`) | 226.7 mW (S14) | -0.013 / +0.046 ns (S14) | open: setup and the record |
+| 1.1 | not cut; branch `power-1.1` | S12 (candidate of dc7db7d, in its ECO rounds when recorded) | target at most 201 mW; 178.0 mW estimated on global route with the gates and the sized clock buffers (run K3) | -0.751 ns on global route (K3); -0.693 ns on S12's routed database | set aside |
 
 A release is rebuilt from its commit: check the commit out into a clean folder and run `make
 signoff`, which builds everything from the committed files and ends with the sign-off and
 the project's own steps. Git tags are not part of the branch, so the table, not a tag, names
-each release's commit. Release 1.1 changes the RTL, the flow and the sign-off goals, and
-none of its files is needed to rebuild 1.0.
+each release's commit. Release 1.0.1 changes the RTL, the testbench, the hand-off views and
+the ECO's source of its corner scales, and none of its files is needed to rebuild 1.0. No
+ECO script or metal-change patch of release 1.0 went out of use: the ECO stage
+(`flow/eco.tcl`) is part of every `make signoff`.
 
 ## Targets and results
 
@@ -71,7 +86,7 @@ final database) where the row names S9, and from run S6 where it names S6; see `
 | Electrical | Liberty's and the SDC's limits | 0 slew, 0 capacitance, 0 fanout pins | run S9 sign-off | met |
 | Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S9, own scan check | met |
 | Peak power, release 1.0 | measured on the workload | 223.7 mW slow, 273 mW typical (227.6 mA a rail) | run S9 sign-off and its typical drop check | measured |
-| Peak power, release 1.1 | at most 201 mW slow on the same workload and window (sign-off goal) | 178.0 mW on run K3's global route (the gates and the sized clock buffers), 198.4 mW on run S12's (the gates alone), from `make power-breakdown`; release 1.0 229.1 mW on the same estimate | runs K3 and S12, not signed off | open |
+| Peak power, release 1.1 | at most 201 mW slow on the same workload and window (a sign-off goal on branch `power-1.1`) | 178.0 mW on run K3's global route (the gates and the sized clock buffers), 198.4 mW on run S12's (the gates alone), from `make power-breakdown`; release 1.0 229.1 mW on the same estimate | runs K3 and S12, not signed off | set aside |
 | Static IR drop, each rail | 1.6% at the peak power | 0.89% VDD, 0.90% VSS slow; 0.86% and 0.88% typical | run S9, signoff's ir at both corners | met |
 | Current density | 70% of the LEF's DC limit at 1.25 x | 53.6% (Metal5 macro straps) | run S9, own check | met |
 | Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S9 sign-off (goals) | met |
@@ -89,15 +104,17 @@ trees, repair buffers and antenna diodes; `runs/signoff.rst` gives it by kind.
 Closed:
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes
-  (`doc/integration.rst`) and the review table (`doc/design_review.rst`, both reviews).
+  (`doc/integration.rst`) and the review table (`doc/design_review.rst`: both reviews,
+  the review of release 1.0 and the defects found after it).
 - The whole RTL at full size (`rtl/`), the Python reference model (`model/`), the
-  generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the eleven-run bench
-  (`tb/tbd_tb.sv`, locked with its cases). Every run passes at commit e8d5e1f (release
-  1.0) and at caf4664 (the register clock gates), with coverage and the mutant bars passing
-  (`signoff run --only lock,design,bench,coverage,mutants`) and the same two survivors.
-- Register clock gates by group in the RTL for release 1.1 (specification, Clock gates):
-  110 gates on the groups that load in at most about half the workload's cycles, chosen
-  from the measured shares, 68,156 cells at synthesis against 81,404 (run S12).
+  generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the twelve-run bench
+  (`tb/tbd_tb.sv`). The four defects found after release 1.0 each have a test that fails
+  on release 1.0's RTL and passes on release 1.0.1's (`threshold_banks` in the `apply` run,
+  `shift_copies` in `dwells`, the `macro_reads` run and `request_resets` in `resets`).
+  Every run passes at commit 0f9bd00, with coverage (702 of 702 lines, 336 of 342
+  branches) and the mutant bars (28 of 30, 20 of 20 in control logic) passing
+  (`signoff run --only lock,design,bench,coverage,mutants`) and the same two survivors as
+  release 1.0.
 - The power tools: `make register-activity` (each register's share of load cycles in the
   workload window, on RTL) and `make power-breakdown` (power by kind and unit on any
   database), with release 1.0's breakdown in `runs/power.rst`.
@@ -118,15 +135,16 @@ Closed:
   SPEF at each corner, plain SDC for both modes, SDC against the clock ports at each
   corner), checked against the RTL's ports and against sign-off's capacitance scale at each
   corner. Each corner's model and boundary SDC are written from the extraction at that
-  scale. The integration notes' insertion delays are from S14's base database before the
-  ECO rounds, and their tap currents and sample-bus figures are S9's.
+  scale. The integration notes' insertion delays are from the views of S14's final
+  database (`eco2`), and their tap currents and sample-bus figures are S9's.
 - The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
   to fail on its bad input (`tests/run_script_faults.sh`, `make test-ir-split`).
 
 Open: `tb/pending` is the project's one list of open items, a row each with its figure,
-which sign-off reads too. It holds release 1.1's power goal (`tbd:goals:power_mw`), the
-release itself, the ECO's new budgets until a `make signoff` has run them, the `clk_core`
-insertion spread, the backpointer write mask's load and the two surviving mutants.
+which sign-off reads too. It holds release 1.0.1's setup miss and its record, release 1.1
+(set aside on branch `power-1.1`), the
+ECO's per-corner budgets of that branch, the `clk_core` insertion spread, the backpointer
+write mask's load and the two surviving mutants.
 
 Decided and left as it is: the eastern 400 um of the logic field and its north-east corner
 hold almost no cells, because placement at a density of 0.55 packs the logic westwards.
