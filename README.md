@@ -41,7 +41,7 @@ of the 12 project steps pass. S14 also took 5 h 11 min, over the 5 hours allowed
 (`runs/signoff.rst`).
 
 The power work of release 1.1 (register clock gates by group, clock trees of buffers sized
-by load, per-corner ECO hold budgets) is set aside on branch `power-1.1` until release
+by load, per-corner ECO hold budgets) is set aside on branch `power-1.1` (its last commit, e962a4a, is also in this branch's history) until release
 1.0.1 has landed; its records stay in `runs/` (`power.rst`, `clock-power.rst`,
 `power-levers.rst`, `eco-budgets.rst`), and the tools that measure power by kind and unit
 stay on this branch.
