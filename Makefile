@@ -68,8 +68,15 @@ signoff:
 signoff-round1-finish:
 	$(MAKE) -j1 -f flow/flow.mk eco-finish NUM_CORES=1 FLOW_VARIANT=eco
 
+# When the second round's routed extraction still misses setup (make eco-met), the round is
+# renamed eco2a and a third round repairs it on that extraction, under the name eco2; the
+# variant that is finished and signed off is always eco2.
 signoff-round2:
-	$(MAKE) -j1 -f flow/flow.mk eco NUM_CORES=14 ECO_FROM=eco ECO_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) -j1 -f flow/flow.mk eco NUM_CORES=14 ECO_FROM=eco ECO_VARIANT=$(SIGNOFF_VARIANT) ECO_FINISH=later
+	$(MAKE) -f flow/flow.mk eco-met FLOW_VARIANT=$(SIGNOFF_VARIANT) || { \
+		$(MAKE) -f flow/flow.mk eco-rename FLOW_VARIANT=$(SIGNOFF_VARIANT) ECO_RENAME_TO=$(SIGNOFF_VARIANT)a && \
+		$(MAKE) -j1 -f flow/flow.mk eco NUM_CORES=14 ECO_FROM=$(SIGNOFF_VARIANT)a ECO_VARIANT=$(SIGNOFF_VARIANT) ECO_FINISH=later; }
+	$(MAKE) -j1 -f flow/flow.mk eco-finish NUM_CORES=14 FLOW_VARIANT=$(SIGNOFF_VARIANT)
 
 # The hand-off views and the steps run in three lanes beside each other, each lane's steps in
 # order, since a later step reads what an earlier one wrote: sign-off on 8 jobs, then what

@@ -307,6 +307,61 @@ estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 eco_constraints
 
+# USEFUL SKEW AT THE TRACEBACK'S NIBBLE INDEX
+# The paths into the traceback's read_doppler_late registers start at the backpointer
+# macros' read-data registers, which take clk_core from the backpointer tap at the end of the
+# trunk, about 1.1 ns after these registers at the slow corner. In run S14 they were the only
+# setup misses after both ECO rounds (-0.013 ns). In trial E8, with a setup margin of 0.15 ns,
+# the first round's routed result read -0.062 ns on them and the second round's repair ended
+# at +0.003 ns on its own estimate: repair has no move left on them. The paths out of the
+# registers, to the backpointer store's nibble index registers, had 4.0 ns to spare. So the
+# 32 registers take their clock through one more sg13g2_buf_2 on each clock net that feeds
+# them, placed at their centre; the repair that follows sees the new arrival and repairs hold
+# on it at the fast corner. A round on a database that has the buffers already adds none.
+proc eco_skew {} {
+  set block [ord::get_db_block]
+  set present 0
+  foreach inst [$block getInsts] {
+    if {[string match "eco_skew_*" [$inst getName]]} {
+      incr present
+    }
+  }
+  if {$present > 0} {
+    utl::report "ECO skew: $present buffers already on the clock of read_doppler_late"
+    return
+  }
+  set pins [get_pins {u_traceback/read_doppler_late[*]$_DFF_PN0_/CLK}]
+  if {[llength $pins] != 32} {
+    utl::error FLW 994 "ECO skew: [llength $pins] clock pins of read_doppler_late, not 32"
+  }
+  set groups [dict create]
+  foreach pin $pins {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set index 0
+  dict for {net loads} $groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($x / [llength $loads])}]] \
+      [ord::dbu_to_microns [expr {round($y / [llength $loads])}]]]
+    if {[llength $loads] == 1} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location $location \
+        -buffer_name eco_skew_$index -net_name eco_skew_net_$index
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $loads -location $location \
+        -buffer_name eco_skew_$index -net_name eco_skew_net_$index
+    }
+    utl::report "ECO skew: buffer $index on $net before [llength $loads] registers at $location um"
+    incr index
+  }
+}
+eco_skew
+
 # The resizer leaves nets that case analysis holds constant, and test_mode's 54 loads across
 # the die had 3.5 ns of slew in run S3, so its case is lifted for this repair alone.
 unset_case_analysis [get_ports test_mode]

@@ -15,7 +15,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && MAKEFLAGS= $(MAKE) --no-print
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) LATCH_MAP_FILE=$(CURDIR)/flow/mux_map.v
 
-.PHONY: synth floorplan place cts route final eco eco-variant eco-finish eco-step place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image layer-rc clean-flow
+.PHONY: synth floorplan place cts route final eco eco-variant eco-finish eco-met eco-rename eco-step place-repair ci-flow check-placed test-check-placed check-floorplan test-check-floorplan report-placed layout-image layer-rc clean-flow
 
 synth:
 	$(ORFS) synth
@@ -80,6 +80,25 @@ eco-variant:
 eco-finish:
 	test -f $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
+
+# eco-met passes when the variant's routed extraction meets setup at the slow corner (its line
+# 'ECO after slow' in the repair log, which equalled sign-off's worst setup slack in run S14)
+# and fails when it misses or the line is missing. Hold is left to sign-off: the ECO's own port
+# budgets read smp_out's hold 0.08 ns stricter than sign-off in S14.
+eco-met:
+	awk '/^ECO after slow: setup WNS/ { found = 1; slack = $$6 + 0 } \
+		END { if (!found) { print "ECO $(FLOW_VARIANT): no ECO after slow line"; exit 1 } \
+		print "ECO $(FLOW_VARIANT): routed setup WNS " slack " ns at slow"; exit (slack < 0) }' \
+		$(FLOW_LOGS)/5_4_eco_repair.log
+
+# A variant's results, logs, reports and objects under another variant's name
+eco-rename:
+	test -n "$(ECO_RENAME_TO)"
+	for kind in results logs reports objects; do \
+		test ! -e $(FLOW_WORK)/$$kind/ihp-sg13g2/tbd/$(ECO_RENAME_TO) || exit 1; \
+		if test -d $(FLOW_WORK)/$$kind/ihp-sg13g2/tbd/$(FLOW_VARIANT); then \
+			mv $(FLOW_WORK)/$$kind/ihp-sg13g2/tbd/$(FLOW_VARIANT) $(FLOW_WORK)/$$kind/ihp-sg13g2/tbd/$(ECO_RENAME_TO); fi; \
+	done
 
 # one session of flow/eco.tcl
 eco-step:
