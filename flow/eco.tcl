@@ -322,7 +322,7 @@ proc eco_skew {} {
   set block [ord::get_db_block]
   set present 0
   foreach inst [$block getInsts] {
-    if {[string match "eco_skew_*" [$inst getName]]} {
+    if {[string match "*eco_skew_*" [$inst getName]]} {
       incr present
     }
   }
