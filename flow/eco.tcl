@@ -507,16 +507,25 @@ append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append drt_args " -verbose 1"
 set drt_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] $drt_args]
-log_cmd detailed_route {*}$drt_args
-
-# Rerouted long nets can break the antenna rules again. The incremental global route may end
-# with congestion, and its guides would then stop the router (DRT-0352), so the repair keeps
-# them usable.
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas -allow_congestion
+if {$added + $resized + $removed + $rerouted == 0} {
+  # With no cell and no net changed, the source's routing stands: the router would only route
+  # every net again (run S15's second round changed nothing and spent 29 minutes in the router
+  # and two antenna rounds). The source's routing report, empty since a round starts only from a
+  # route without violations, stands as this round's.
+  file copy -force $::env(ECO_SOURCE_DRC) $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  utl::report "ECO change: none, so the source's routing is kept without detailed_route"
+} else {
   log_cmd detailed_route {*}$drt_args
-  incr antenna_rounds
+
+  # Rerouted long nets can break the antenna rules again. The incremental global route may end
+  # with congestion, and its guides would then stop the router (DRT-0352), so the repair keeps
+  # them usable.
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas -allow_congestion
+    log_cmd detailed_route {*}$drt_args
+    incr antenna_rounds
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
