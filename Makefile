@@ -54,8 +54,9 @@ FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
 # The routed database gets two rounds of the ECO stage (make eco, flow/eco.tcl): the second
 # repairs, on the first's routed extraction, what the first's routing moved (run S9: one
-# smp_out hold endpoint at -0.007 ns after the first round). The variant that the second
-# writes is the one that is finished, viewed and signed off. The second round reads only the
+# smp_out hold endpoint at -0.007 ns after the first round); a round that changes nothing keeps
+# the first's routing as it is. The variant that the second writes is the one that is
+# finished, viewed and signed off. The second round reads only the
 # first's routed database, so the first's finish (final database, extraction, reports and
 # GDS, 11 minutes in run S10) runs on one thread beside the second round's 14.
 SIGNOFF_VARIANT = eco2
