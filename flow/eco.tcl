@@ -489,6 +489,27 @@ close $changes
 utl::report "ECO change: $added instances added, $resized resized, $removed removed,\
   $rerouted nets routed again (5_4_eco_changes.rpt)"
 
+# A round that changes no cell and no net writes its source's database as its own, routing and
+# all. The session's copy would not do: global_route -end_incremental takes the wires off every
+# net whose pins were disconnected and connected again, as the antenna diodes' nets are above
+# (614 nets on run S15's first-round database), and the router then routes them again (S15's second
+# round changed nothing and spent 29 minutes in the router and two antenna rounds). The
+# figures after are then those of the source's extraction, which this session has read.
+if {$added + $resized + $removed + $rerouted == 0} {
+  file copy -force $::env(ECO_SOURCE_ODB) $::env(RESULTS_DIR)/5_route.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+  file copy -force $::env(ECO_SOURCE_DRC) $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set drc_file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+  close $drc_file
+  utl::report "ECO change: none, so the source's database is written as this round's, with its routing"
+  utl::report "ECO route: $drc_count routing violations, 0 antenna repair rounds (the source's routing)"
+  eco_constraints
+  eco_figures after
+  utl::report "ECO DONE"
+  exit
+}
+
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -507,25 +528,16 @@ append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append drt_args " -verbose 1"
 set drt_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] $drt_args]
-set antenna_rounds 0
-if {$added + $resized + $removed + $rerouted == 0} {
-  # With no cell and no net changed, the source's routing stands: the router would only route
-  # every net again (run S15's second round changed nothing and spent 29 minutes in the router
-  # and two antenna rounds). The source's routing report, empty since a round starts only from a
-  # route without violations, stands as this round's.
-  file copy -force $::env(ECO_SOURCE_DRC) $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  utl::report "ECO change: none, so the source's routing is kept without detailed_route"
-} else {
-  log_cmd detailed_route {*}$drt_args
+log_cmd detailed_route {*}$drt_args
 
-  # Rerouted long nets can break the antenna rules again. The incremental global route may end
-  # with congestion, and its guides would then stop the router (DRT-0352), so the repair keeps
-  # them usable.
-  while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas -allow_congestion
-    log_cmd detailed_route {*}$drt_args
-    incr antenna_rounds
-  }
+# Rerouted long nets can break the antenna rules again. The incremental global route may end
+# with congestion, and its guides would then stop the router (DRT-0352), so the repair keeps
+# them usable.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas -allow_congestion
+  log_cmd detailed_route {*}$drt_args
+  incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
