@@ -492,9 +492,11 @@ utl::report "ECO change: $added instances added, $resized resized, $removed remo
 # A round that changes no cell and no net writes its source's database as its own, routing and
 # all. The session's copy would not do: global_route -end_incremental takes the wires off every
 # net whose pins were disconnected and connected again, as the antenna diodes' nets are above
-# (614 nets on run S15's first-round database), and the router then routes them again (S15's second
-# round changed nothing and spent 29 minutes in the router and two antenna rounds). The
-# figures after are then those of the source's extraction, which this session has read.
+# (614 nets of run S15's first-round database), and the router then routes them again (S15's
+# second round changed nothing and spent 29 minutes in the router and two antenna rounds).
+# The figures after are then the figures before, which the step 'extract' took on the same
+# database; this session's own would not be, since its diodes' nets no longer hold all their
+# extracted parasitics (smp_out[22]'s hold read 0.05 ns higher on the second round's copy).
 if {$added + $resized + $removed + $rerouted == 0} {
   file copy -force $::env(ECO_SOURCE_ODB) $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
@@ -504,8 +506,19 @@ if {$added + $resized + $removed + $rerouted == 0} {
   close $drc_file
   utl::report "ECO change: none, so the source's database is written as this round's, with its routing"
   utl::report "ECO route: $drc_count routing violations, 0 antenna repair rounds (the source's routing)"
-  eco_constraints
-  eco_figures after
+  set extract_log [open $::env(LOG_DIR)/5_4_eco_extract.log]
+  set before [regexp -all -inline -line {^ECO before[ :].*$} [read $extract_log]]
+  close $extract_log
+  if {[llength $before] == 0} {
+    utl::error FLW 995 "ECO: 5_4_eco_extract.log holds no figures before"
+  }
+  foreach line $before {
+    utl::report "ECO after[string range $line 10 end]"
+  }
+  foreach kind {electrical setup hold} {
+    file copy -force $::env(REPORTS_DIR)/5_4_eco_before_$kind.rpt \
+      $::env(REPORTS_DIR)/5_4_eco_after_$kind.rpt
+  }
   utl::report "ECO DONE"
   exit
 }
