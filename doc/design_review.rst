@@ -177,8 +177,8 @@ are about the release and its records rather than the plan.
      - A clean ``make signoff`` of 166112a took 5 h 54 min on another machine of the same
        kind, against S11's 3 h 56 min, so the 5 hours are not met everywhere.
      - Each release run records its stage times beside the run before it.
-     - Runs S14 and S15 (release 1.0.1), ``runs/signoff.rst``: both took over the 5 hours,
-       open in ``tb/pending``.
+     - Runs S14, S15 and S16 (release 1.0.1), ``runs/signoff.rst``: all three took over the
+       5 hours (S16, the shortest, 5 h 10 min), open in ``tb/pending``.
    * - V3
      - low
      - The flow's final report prints its own static drop, 1.72% at 332 mW from the flow's

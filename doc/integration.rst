@@ -430,7 +430,7 @@ The insertion delay is the clock arrival at a register's clock pin after the edg
 clock port, midway between early and late, with the SRAMs and clock gates left out. It
 includes the delay of the SDC's driving cell (``sg13g2_buf_4``) into the clock port. It is
 measured in one OpenROAD session per corner, on that corner's SPEF, since a session with
-several corners mixes their latencies. The figures below are from run S14's final database
+several corners mixes their latencies. The figures below are from run S16's final database
 (``6_final.odb`` of the variant ``eco2``), with the corner SPEFs that its ``make views``
 wrote, in functional mode, as the first lines of its boundary SDC give them. The shift
 mode gives the same.
@@ -447,27 +447,27 @@ mode gives the same.
    * - ``clk_core``
      - 15,340
      - slow
-     - 2.795
-     - 2.341
-     - 3.700
+     - 2.794
+     - 2.338
+     - 3.701
    * -
      -
      - typ
      - 1.774
-     - 1.498
+     - 1.497
      - 2.341
    * -
      -
      - fast
      - 1.214
-     - 1.024
+     - 1.022
      - 1.598
    * - ``clk_smp``
      - 290
      - slow
      - 1.908
      - 1.718
-     - 2.070
+     - 2.071
    * -
      -
      - typ
@@ -483,13 +483,13 @@ mode gives the same.
    * - ``clk_reg``
      - 122
      - slow
-     - 1.283
+     - 1.284
      - 1.262
      - 1.320
    * -
      -
      - typ
-     - 0.812
+     - 0.813
      - 0.798
      - 0.837
    * -

@@ -9,7 +9,7 @@ across the die in two `clk_smp` cycles. The block is one flat level in IHP SG13G
 120 MHz, with sixteen 512x64 SRAM macros (two ping-pong metric banks and eight
 backpointer subdwells).
 
-![Layout of run S15's final database (release 1.0.1), drawn by `make layout-image`: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s15-final.png)
+![Layout of run S16's final database (release 1.0.1), drawn by `make layout-image`: macro field on the west, logic field on the east, the grid's TopMetal straps over both](runs/s16-final.png)
 
 Release 1.0 (commit ed5fd01) is **signed off**. Run S11 is one `make signoff` from a clean
 checkout of commit 0f960d1, on an empty build folder, left alone from start to end: its
@@ -33,15 +33,17 @@ rotation, a stale limit at the start of map m+3 that also stops running tracebac
 served flag in the register port. Its hand-off views are built at sign-off's capacitance
 scale for each corner, and its ECO stage gives the traceback's `read_doppler_late`
 registers their clock through one more buffer (useful skew, `runs/eco-skew.rst`), which
-mends the setup miss of run S14 (-0.013 ns). Everything else is release 1.0's: the flow,
-the floorplan, the constraints and the targets. Run S15, one
-`make signoff` from a clean checkout (f318111, fast-forwarded to 54a144d before any stage
-that reads the new files), meets setup (+0.065 ns) and hold (+0.049 ns) in both modes at
-every corner, and 11 of its 12 project steps pass; its sign-off step was killed by the
-kernel for want of memory during DRC and LVS, because a second sign-off of the same
-database (S15b) had been started beside it. Every check of that step that finished passed,
-but for one item: the open row of S14's setup miss, which nothing failed under any more.
-S15b, that sign-off step run again on S15's final database from a clean clone of 63a8a0a, gives `SIGNOFF PASS tbd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, and release 1.0.1's figures below are S15's; a `make signoff` that ends SIGNOFF PASS in one invocation is still to be run. S15 took 5 h 34 min, over the 5 hours allowed (`runs/signoff.rst`).
+mends the setup miss of run S14 (-0.013 ns). Everything else is release 1.0's: the rest of the flow,
+the floorplan, the constraints and the targets. Release 1.0.1 (commit e3fdd37) is **signed
+off**: run S16, one `make signoff` from a clean clone of d0bb2f0 on an empty build folder,
+fast-forwarded to e3fdd37 in global route, before the ECO stage that first reads the changed
+files, ended in one invocation with `SIGNOFF PASS tbd: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, faults` and `12 passed, 0 failed`. It meets setup (+0.065 ns) and
+hold (+0.045 ns) in both modes at every corner. Its second ECO round changed nothing and kept
+the first round's database, which saved 31 minutes against S15, but S16 still took 5 h 10
+min, over the 5 hours allowed (`runs/signoff.rst`); that target stays open. S16's figures
+come from commit e3fdd37's files; the commits after it change only the documents and the
+list of open items.
 
 The power work of release 1.1 (register clock gates by group, clock trees of buffers sized
 by load, per-corner ECO hold budgets) is set aside on branch `power-1.1` (its last commit, e962a4a, is also in this branch's history) until release
@@ -54,7 +56,7 @@ stay on this branch.
 | Release | Commit | `make signoff` runs | Power, slow corner, workload | Worst func setup / hold | Status |
 |---|---|---|---|---|---|
 | 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 and S13 (clean checkouts of 0f960d1 and 166112a, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
-| 1.0.1 | not cut | S14 (clean checkout of ad5ca6a), S15 (clean checkout of f318111, fast-forwarded to 54a144d), see `runs/signoff.rst` | 226.76 mW (S15b) | +0.065 / +0.049 ns (S15) | signed off by S15b on S15's database; open: `make signoff` time, one passing `make signoff` |
+| 1.0.1 | e3fdd37 | S16 (clean checkout of d0bb2f0, fast-forwarded to e3fdd37 in global route; SIGNOFF PASS, 12 of 12 steps), S14 and S15 before it, see `runs/signoff.rst` | 226.76 mW (S16) | +0.065 / +0.045 ns (S16) | signed off; open: `make signoff` time (5 h 10 min) |
 | 1.1 | not cut; branch `power-1.1` | S12 (candidate of dc7db7d, in its ECO rounds when recorded) | target at most 201 mW; 178.0 mW estimated on global route with the gates and the sized clock buffers (run K3) | -0.751 ns on global route (K3); -0.693 ns on S12's routed database | set aside |
 
 A release is rebuilt from its commit: check the commit out into a clean folder and run `make
@@ -79,8 +81,8 @@ final database) where the row names S9, and from run S6 where it names S6; see `
 | Traceback, decision to report | at most 15 cycles | 13 | bench `isolated` | met |
 | Sample bus, west to east | exactly 2 `clk_smp` cycles | 2 | bench `sample` | met |
 | Traceback start rate at peak | one every 2 cycles | 0.5 a cycle | bench `workload` | met |
-| Setup, routed, slow corner | 0 | release 1.0.1: +0.065 ns func, +5.99 ns shift; release 1.0: +0.037 ns func, +5.96 ns shift | run S15's sign-off reports; run S9 sign-off | met |
-| Hold, routed, all corners | 0 | release 1.0.1: +0.049 ns func (fast), +0.050 ns shift (fast); +0.070 ns typical, +0.107 ns slow; release 1.0: +0.043 ns func (fast) | run S15's sign-off reports; run S9 sign-off | met |
+| Setup, routed, slow corner | 0 | release 1.0.1: +0.065 ns func, +5.99 ns shift; release 1.0: +0.037 ns func, +5.96 ns shift | run S16 sign-off; run S9 sign-off | met |
+| Hold, routed, all corners | 0 | release 1.0.1: +0.045 ns func (fast), +0.045 ns shift (fast); +0.063 ns typical, +0.095 ns slow; release 1.0: +0.043 ns func (fast) | run S16 sign-off; run S9 sign-off | met |
 | Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | worst slew 110.24 ps; worst port skew 0.40 ns; every clock net within fanout 8, every SRAM clock in time at slow and fast | run S9 sign-off and own clock report | met |
 | Global route | no overflow | 0 | runs S8 and S9 | met |
 | Routing, antennas | no violation | 0 router violations, 0 antenna | run S9 sign-off | met |
@@ -90,11 +92,11 @@ final database) where the row names S9, and from run S6 where it names S6; see `
 | Scan | ten chains, shift simulation | ten chains, 1,899-bit pattern through every chain | run S9, own scan check | met |
 | Peak power, release 1.0 | measured on the workload | 223.7 mW slow, 273 mW typical (227.6 mA a rail) | run S9 sign-off and its typical drop check | measured |
 | Peak power, release 1.1 | at most 201 mW slow on the same workload and window (a sign-off goal on branch `power-1.1`) | 178.0 mW on run K3's global route (the gates and the sized clock buffers), 198.4 mW on run S12's (the gates alone), from `make power-breakdown`; release 1.0 229.1 mW on the same estimate | runs K3 and S12, not signed off | set aside |
-| Static IR drop, each rail | 1.6% at the peak power | release 1.0.1: 0.92% VDD, 0.93% VSS slow; 0.89% and 0.90% typical; release 1.0: 0.89% and 0.90% slow | run S15's drop steps; run S9, signoff's ir at both corners | met |
-| Current density | 70% of the LEF's DC limit at 1.25 x | release 1.0.1: 54.1% (Metal5); release 1.0: 53.6% (Metal5 macro straps) | run S15 and run S9, own check | met |
+| Static IR drop, each rail | 1.6% at the peak power | release 1.0.1: 0.93% slow, 0.90% typical (worst rail); release 1.0: 0.89% and 0.90% slow | run S16's drop steps; run S9, signoff's ir at both corners | met |
+| Current density | 70% of the LEF's DC limit at 1.25 x | release 1.0.1: 54.1% (Metal5); release 1.0: 53.6% (Metal5 macro straps) | run S16 and run S9, own check | met |
 | Outline | 1.5:1, long axis east-west, 8.09 to 8.11 mm2 | die 3,478.08 x 2,328.72 um (8.10 mm2), fixed in the flow | run S9 sign-off (goals) | met |
 | Cell count | the statement's estimate of about 30,000 placed; planned 80,863 at synthesis (see below) | 81,404 at synthesis, 108,033 placed | run S9 | planned size held |
-| `make signoff` time | under 5 hours | release 1.0.1: 5 h 34 min (S15) and 5 h 11 min (S14) on 14 threads, with trials and a second sign-off beside them; global route's first `repair_design` alone takes 46 to 49 min on one thread. Release 1.0: 3 h 56 min (S11) | runs S14, S15 and S11 | missed for release 1.0.1, open |
+| `make signoff` time | under 5 hours | release 1.0.1: 5 h 10 min (S16), 5 h 34 min (S15) and 5 h 11 min (S14) on 14 threads; global route's first `repair_design` alone takes 46 min on one thread. Release 1.0: 3 h 56 min (S11) | runs S16, S15, S14 and S11 | missed for release 1.0.1, open |
 
 The statement's estimate of about 30,000 placed cells does not hold for this function: the
 window select, the line buffer, the queues and the register file alone take over 60,000
@@ -127,10 +129,10 @@ Closed:
   channel, repair on global-route parasitics, and two ECO rounds on the routed database,
   the first of which gives the traceback's `read_doppler_late` registers their clock
   through one more buffer (`flow/`), with its CI checks through placement.
-- Sign-off: the final databases of runs S9, S10 and S11 pass every check of `signoff` (SIGNOFF
-  PASS, 28, 29 and 29 passed): setup and hold in both modes at all three corners, clock trees, electrical
+- Sign-off: the final databases of runs S9, S10 and S11 (release 1.0) and S16 (release 1.0.1) pass every check of `signoff` (SIGNOFF
+  PASS, 28, 29, 29 and 29 passed): setup and hold in both modes at all three corners, clock trees, electrical
   limits, routing, DRC, LVS, antennas, equivalence, gate-level simulation, power, the grid
-  and its drop. The project's own steps on it pass too (`make signoff-checks`, 12 passed, 0 failed in S11): the views, drop at both corners, scan shift, clock trees with the SRAM clocks, current density, the drop split, taps and grid layers, floorplan, four-state simulation and the known risks.
+  and its drop. The project's own steps on it pass too (`make signoff-checks`, 12 passed, 0 failed in S11 and S16): the views, drop at both corners, scan shift, clock trees with the SRAM clocks, current density, the drop split, taps and grid layers, floorplan, four-state simulation and the known risks.
 - The power grid: static drop and current density at 1.25 times within their limits
   (runs S3, S5, S6 and S9; figures in the table above).
 - The drop split by layer (`scripts/ir_split.py`) rebuilds the solver's network exactly
@@ -139,14 +141,14 @@ Closed:
   SPEF at each corner, plain SDC for both modes, SDC against the clock ports at each
   corner), checked against the RTL's ports and against sign-off's capacitance scale at each
   corner. Each corner's model and boundary SDC are written from the extraction at that
-  scale. The integration notes' insertion delays are from the views of S14's final
+  scale. The integration notes' insertion delays are from the views of S16's final
   database (`eco2`), and their tap currents and sample-bus figures are S9's.
 - The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
   to fail on its bad input (`tests/run_script_faults.sh`, `make test-ir-split`).
 
 Open: `tb/pending` is the project's one list of open items, a row each with its figure,
-which sign-off reads too. It holds `make signoff`'s time for release 1.0.1 (5 h 34 min in
-S15), the want of one `make signoff` that passes in one invocation, release 1.1 (set aside on branch `power-1.1`), the ECO's per-corner budgets of that
+which sign-off reads too. It holds `make signoff`'s time for release 1.0.1 (5 h 10 min in
+S16), release 1.1 (set aside on branch `power-1.1`), the ECO's per-corner budgets of that
 branch, the `clk_core` insertion spread, the backpointer write mask's load and the two
 surviving mutants.
 
@@ -191,9 +193,11 @@ the placed database. It prints `N passed, N failed`.
 `make signoff` rebuilds everything from a clean checkout to the routed database (`make
 route`, 14 threads), runs two rounds of the ECO stage on it (`make eco`: the first writes
 the variant `eco` from the base route, the second the variant `eco2` from the first's
-routed database, while the first's finish runs on one thread beside it; when the second's
-routed extraction still misses setup, `make eco-met` fails, the second is renamed `eco2a`
-and a third round writes `eco2` from it), then runs twelve
+routed database, while the first's finish runs on one thread beside it; a round that
+changes no cell and no net writes its source's database unchanged, with its routing, and
+reports the figures that its extraction step took on it; when the second's routed
+extraction still misses setup, `make eco-met` fails, the second is renamed `eco2a` and a
+third round writes `eco2` from it), then runs twelve
 steps on `eco2` in three lanes beside each other, 14 threads in all (`make
 signoff-checks`): `signoff run signoff/tbd.toml` with every group on 8 jobs, followed by
 the clock trees with macro pins and the figures of the known risks (`make risk-figures`),
