@@ -2,12 +2,12 @@ SIGNOFF_CONFIG := signoff/tbd.toml
 PYTHON ?= python3
 
 .PHONY: clean test test-function test-flow bench mutants cases check-cases model-test early four-state script-faults signoff \
-	signoff-checks signoff-round1-finish signoff-round2 signoff-run risk-figures ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final \
+	signoff-checks signoff-round1-finish signoff-round2 signoff-run risk-figures ir-em ir-slow ir-typical scan-shift clock-trees current-density ir-split test-ir-split grid-taps floorplan-final antenna-strict test-antenna-strict \
 	register-activity power-breakdown test-power-breakdown
 
 # CI
 # Function checks and the flow run side by side; each step's log is in build/ci/.
-CI_STEPS_FUNCTION = model-test check-cases function-signoff four-state script-faults test-ir-split
+CI_STEPS_FUNCTION = model-test check-cases function-signoff four-state script-faults test-ir-split test-antenna-strict
 CI_STEPS_FLOW = ci-flow early test-check-floorplan test-check-placed
 CI_LOG = build/ci
 CI_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -87,7 +87,7 @@ signoff-round2:
 # A step that fails does not stop its lane. The summary lists the steps in the order below,
 # whatever order they ended in; a step that left no status counts as failed.
 SIGNOFF_LANE_run = signoff-run clock-trees risk-figures
-SIGNOFF_LANE_views = views scan-shift grid-taps floorplan-final four-state
+SIGNOFF_LANE_views = views scan-shift grid-taps floorplan-final four-state antenna-strict
 SIGNOFF_LANE_grid = ir-slow ir-split ir-typical current-density
 SIGNOFF_LANES = run views grid
 SIGNOFF_STEPS = $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
@@ -163,6 +163,31 @@ test-ir-split:
 
 grid-taps:
 	$(PYTHON) scripts/check_grid.py $(FINAL_DB)
+
+# STRICT ANTENNA CHECK
+# The final GDS with the macros' layouts, each gate's metal counted layer by layer until a
+# driver or a diode joins it (scripts/antenna_strict.py); sign-off's antenna check counts a
+# diffusion that joins the net on any layer. 4 threads, at the end of the views lane.
+ANTENNA_STRICT_OUT = build/antenna-strict/$(FLOW_VARIANT)
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py $(FLOW_RESULTS)/6_final.gds tbd $(ANTENNA_STRICT_OUT) --threads 4
+
+# Three small layouts (tests/antenna_cases.py): a gate without a diode and one whose diode
+# joins only through Metal4 must each fail, one whose diode joins on Metal1 must pass, and a
+# missing layout must fail.
+ANTENNA_CASES = build/checks/antenna_strict
+test-antenna-strict:
+	rm -rf $(ANTENNA_CASES)
+	$(PYTHON) tests/antenna_cases.py $(ANTENNA_CASES)
+	for case in bare late; do \
+		! $(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/$$case.gds tbd $(ANTENNA_CASES)/$$case > $(ANTENNA_CASES)/$$case.log 2>&1 || exit 1; \
+		grep "^antenna_strict FAIL: 5 antenna items" $(ANTENNA_CASES)/$$case.log || exit 1; \
+		grep "Ant.b_Metal3 first, worst cumulative sum_m1_m3 8001.4" $(ANTENNA_CASES)/$$case.log || exit 1; \
+	done
+	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/early.gds tbd $(ANTENNA_CASES)/early > $(ANTENNA_CASES)/early.log 2>&1
+	grep "^antenna_strict PASS" $(ANTENNA_CASES)/early.log
+	! $(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/none.gds tbd $(ANTENNA_CASES)/none > $(ANTENNA_CASES)/none.log 2>&1
+	grep "^antenna_strict FAIL: no layout" $(ANTENNA_CASES)/none.log
 
 # sample bus, traceback step and lane drop, as the specification's known risks quote them
 risk-figures:

@@ -96,7 +96,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 # Run F3 left 8 overflows after 30 rounds, each a wire or two at a macro corner; more rounds,
 # and the detailed router takes what is left (the run record gives the final count).

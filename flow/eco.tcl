@@ -20,6 +20,7 @@ if {$::env(ECO_STEP) ne "extract" && $::env(ECO_STEP) ne "repair"} {
 }
 # Each corner reads a copy of the ECO's SPEF at sign-off's capacitance scale.
 source [file join $::eco_dir spef_corners.tcl]
+source [file join $::eco_dir macro_diodes.tcl]
 # The margin is for the nets that are routed again, which the repair sees on placement estimates.
 set setup_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
@@ -191,6 +192,10 @@ proc eco_detach_diodes {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    # The macro diodes (flow/macro_diodes.tcl) stay: global route's repair ran with all but
+    # those it adds after its second round on their nets, and a pin detached and attached
+    # again in this session costs its net its routing.
+    if {[odb::dbStringProperty_find $inst macro_diode_pin] ne "NULL"} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       lappend detached [list $iterm [$iterm getNet]]
@@ -297,9 +302,8 @@ log_cmd remove_fillers
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 }
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
+# the flow's routing capacity (the global route stage's own start also adds the macro diodes)
+source [file join $::eco_dir pre_global_route.tcl]
 log_cmd global_route -start_incremental
 
 source [file join [file dirname [info script]] eco_clocks.tcl]
@@ -390,6 +394,10 @@ dict for {var value} $margins {
 }
 set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup_margin $setup_margin -hold_margin $hold_margin
+
+# MACRO DIODES
+# A pin at a macro whose net the repair changed gets its own diode again (flow/macro_diodes.tcl).
+macro_diodes
 
 # LEGALISATION
 # Only added and resized cells may move, so the rest are locked until the placer is done.

@@ -20,6 +20,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+
+# A macro pin whose net the repairs split from its diode gets its own again
+# (flow/macro_diodes.tcl), before the detailed router.
+global_route -start_incremental
+macro_diodes_legalised
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_macro_diodes.rpt
 estimate_parasitics -global_routing
 
 # the state that the detailed router takes, in 5_global_route_second_repair.rpt
