@@ -14,8 +14,8 @@
 # channel, and the caller legalises it; the proc returns how many it added. It is run at the start of global
 # route, again after its second repair, and in each ECO round after its repair.
 
-set MACRO_DIODE_MASTER sg13g2_antennanp
-set MACRO_DIODE_REACH 10.0
+set ::MACRO_DIODE_MASTER sg13g2_antennanp
+set ::MACRO_DIODE_REACH 10.0
 
 proc macro_diode_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
