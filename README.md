@@ -186,7 +186,8 @@ The test command is
 
 which runs the model's self-test, the check that the generated cases are unchanged,
 `signoff run signoff/tbd.toml --only lock,design,bench,coverage,mutants`, the four-state
-simulation, the own scripts' fault runs, the flow through global placement with its
+simulation, the own scripts' fault runs (the strict antenna check's among them, on three
+small layouts), the flow through global placement with its
 checks of constraints, macros, supplies, floorplan and scan, and `signoff run --early` on
 the placed database. It prints `N passed, N failed`.
 
@@ -197,13 +198,14 @@ routed database, while the first's finish runs on one thread beside it; a round 
 changes no cell and no net writes its source's database unchanged, with its routing, and
 reports the figures that its extraction step took on it; when the second's routed
 extraction still misses setup, `make eco-met` fails, the second is renamed `eco2a` and a
-third round writes `eco2` from it), then runs twelve
+third round writes `eco2` from it), then runs thirteen
 steps on `eco2` in three lanes beside each other, 14 threads in all (`make
 signoff-checks`): `signoff run signoff/tbd.toml` with every group on 8 jobs, followed by
 the clock trees with macro pins and the figures of the known risks (`make risk-figures`),
 which read its parasitics; the hand-off views (`make views`, 4 threads), followed by scan
-shift on the final netlist, supply taps and grid layers, floorplan targets and the
-four-state simulation; and signoff's drop check at the slow corner and again at the typical
+shift on the final netlist, supply taps and grid layers, floorplan targets, the
+four-state simulation and the strict antenna check of the final GDS (`make antenna-strict`,
+4 threads); and signoff's drop check at the slow corner and again at the typical
 corner, each followed by what reads its currents (the drop split by layer,
 `scripts/ir_split.py`, and current density). It prints each step's verdict, the time each
 ended, and `N passed, N failed`. Run S11, from a clean checkout of 0f960d1 on 14 threads,
@@ -249,7 +251,11 @@ shift simulation (`scripts/check_scan_shift.py`), the four-state simulation afte
 clock skew and insertion report including SRAM clock pins (`scripts/clock_report.tcl`),
 the drop split by layer (`scripts/ir_split.py`), the grid, tap and floorplan checks
 (`scripts/check_grid.py`, `scripts/check_floorplan.tcl`), and the hand-off view check
-(`scripts/check_views.py`), and the figures of the known risks (`scripts/risk_figures.py`).
+(`scripts/check_views.py`), the figures of the known risks (`scripts/risk_figures.py`), and the strict antenna check
+(`scripts/antenna_strict.py`), which runs a copy of the kit's KLayout antenna deck on the
+final GDS with the macros' layouts and counts a driver or a diode only from the layer on
+which the metal joins it, where sign-off's antenna check counts a diffusion that joins the
+net on any layer.
 The wire estimates are fitted by `scripts/fit_layer_rc.tcl` and `scripts/fit_layer_rc.py`.
 The checks ran on runs S2, S3, S5, S6, S9, S10 and S11's routed databases; their results are in
 `runs/signoff.rst` and `doc/spec.rst`.
