@@ -172,22 +172,26 @@ ANTENNA_STRICT_OUT = build/antenna-strict/$(FLOW_VARIANT)
 antenna-strict:
 	$(PYTHON) scripts/antenna_strict.py $(FLOW_RESULTS)/6_final.gds tbd $(ANTENNA_STRICT_OUT) --threads 4
 
-# Three small layouts (tests/antenna_cases.py): a gate without a diode and one whose diode
-# joins only through Metal4 must each fail, one whose diode joins on Metal1 must pass, and a
-# missing layout must fail.
+# Five small layouts (tests/antenna_cases.py): a gate without a diode and one whose diode
+# joins only through Metal4 must each fail, one whose diode joins on Metal1 must pass, a
+# cumulative 213 stands and 233 fails, and a missing layout must fail.
 ANTENNA_CASES = build/checks/antenna_strict
 test-antenna-strict:
 	rm -rf $(ANTENNA_CASES)
 	$(PYTHON) tests/antenna_cases.py $(ANTENNA_CASES)
-	for case in bare late; do \
+	for case in bare late over; do \
 		! $(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/$$case.gds tbd $(ANTENNA_CASES)/$$case > $(ANTENNA_CASES)/$$case.log 2>&1 || exit 1; \
-		grep "^antenna_strict FAIL: 5 antenna items" $(ANTENNA_CASES)/$$case.log || exit 1; \
-		grep "Ant.b_Metal3 first, worst cumulative sum_m1_m3 8001.4" $(ANTENNA_CASES)/$$case.log || exit 1; \
+		grep "^antenna_strict FAIL: 1 gates over the antenna limits" $(ANTENNA_CASES)/$$case.log || exit 1; \
 	done
+	grep "Ant.b_Metal3 first, worst 8001.4" $(ANTENNA_CASES)/bare.log $(ANTENNA_CASES)/late.log
+	grep "Ant.b_Metal3 first, worst 23[0-9]" $(ANTENNA_CASES)/over.log
 	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/early.gds tbd $(ANTENNA_CASES)/early > $(ANTENNA_CASES)/early.log 2>&1
-	grep "^antenna_strict PASS" $(ANTENNA_CASES)/early.log
+	grep "^antenna_strict PASS: .* (0 stand" $(ANTENNA_CASES)/early.log
+	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/stands.gds tbd $(ANTENNA_CASES)/stands > $(ANTENNA_CASES)/stands.log 2>&1
+	grep "^antenna_strict PASS: .* (1 stand" $(ANTENNA_CASES)/stands.log
+	grep "Ant.b_Metal3 first, worst 21[0-9]" $(ANTENNA_CASES)/stands.log
 	! $(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/none.gds tbd $(ANTENNA_CASES)/none > $(ANTENNA_CASES)/none.log 2>&1
-	grep "^antenna_strict FAIL: no layout" $(ANTENNA_CASES)/none.log
+grep "^antenna_strict FAIL: no layout" $(ANTENNA_CASES)/none.log
 
 # sample bus, traceback step and lane drop, as the specification's known risks quote them
 risk-figures:

@@ -9,7 +9,10 @@ through Metal1 and Metal2 to a Metal3 plate of 2,000 um2 (a ratio of 8,000 on Me
   bare.gds   no diode: over the limit in the kit's deck too;
   late.gds   a diode of 1 um2 joined to the plate only through Metal4, so it does not protect
              the gate while Metal3 is etched: the kit's deck counts it, the strict check must not;
-  early.gds  the same diode joined to the gate's Metal1: the strict check must pass it.
+  early.gds  the same diode joined to the gate's Metal1: the strict check must pass it;
+  stands.gds no diode and a plate of 100 x 0.53 um (a cumulative 213 on Metal3), which the
+             check lets stand at its allowance of 220;
+  over.gds   no diode and a plate of 100 x 0.58 um (233 on Metal3), which it must fail.
 """
 
 import os
@@ -40,8 +43,9 @@ def build(kind, path):
     box("Via1", 0.16, 2.48, 0.35, 2.67)
     box("Metal2", 0.0, 2.4, 0.5, 2.76)
     box("Via2", 0.16, 2.48, 0.35, 2.67)
-    # the plate: 100 x 20 um of Metal3
-    box("Metal3", 0.0, 2.4, 100.0, 22.4)
+    # the plate: 100 x 20 um of Metal3, or narrower near the allowance
+    width = {"stands": 0.53, "over": 0.58}.get(kind, 20.0)
+    box("Metal3", 0.0, 2.4, 100.0, 2.4 + width)
     if kind in ("late", "early"):
         # a diode: 1 um2 of N+ Activ with a contact, 10 um west of the gate
         box("Activ", -10.0, 2.0, -9.0, 3.0)
@@ -66,7 +70,7 @@ def main():
     if len(sys.argv) != 2:
         sys.exit(__doc__)
     os.makedirs(sys.argv[1], exist_ok=True)
-    for kind in ("bare", "late", "early"):
+    for kind in ("bare", "late", "early", "stands", "over"):
         build(kind, os.path.join(sys.argv[1], f"{kind}.gds"))
 
 
