@@ -264,3 +264,36 @@ Release 1.0.1 repairs all four.
      - Each corner's timing model and boundary SDCs read that corner's copy of the
        extraction at sign-off's scale, one corner a session.
      - ``make views`` in run S14, checked by ``scripts/check_views.py``.
+
+Defect found after release 1.0.1
+--------------------------------
+
+This defect was found in release 1.0.1's layout by measuring its GDS, with the macros'
+layouts in it, against the technology LEF's cumulative antenna ratio, counting a driver or a
+diode only from the layer on which the metal joins it. Sign-off's antenna check and the
+router's ``check_antennas`` count a diffusion that joins the net on any layer, and neither
+sees the metal and the gates inside the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D6
+     - high
+     - A macro input brings the SRAM's own Metal1 and Metal2 to its gate (the LEF gives up
+       to 41% of the limit), and the channel's wires add to it on each layer below the one
+       on which the driver joins. In run S16's final GDS the address pin ``A_ADDR[6]`` of
+       ``u_metric_store/gen_bank[1].gen_macro[2]`` reached 243 on Metal3 against 200. A new
+       route moves such a fault to another net.
+     - A diode beside each macro input and beside each cell input that a macro output
+       drives (``flow/macro_diodes.tcl``), added before global route, again after its
+       second repair and in each ECO round for a pin whose net changed.
+     - The strict antenna check (``make antenna-strict``, a step of ``make signoff``) on
+       the final GDS; its small layouts in CI (``make test-antenna-strict``). Run S17's base
+       route, finished on its own: no gate at a macro over the limit. No final GDS with the
+       diodes has been measured yet (open in ``tb/pending``).

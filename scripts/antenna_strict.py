@@ -16,11 +16,11 @@ diffusion (a driver or a diode) of more than 0.16 um2 joins the gate on that lay
 
 It runs the copy on the GDS with the macros' layouts in it, so the metal and the gates inside
 the SRAMs count, reads the report (OUTDIR/antenna.lyrdb) and prints each gate that it flags.
-The copy's cumulative metal ratios may read up to 10% above the technology LEF's model, so a
-gate whose only items are cumulative metal ratios (Ant.b) of at most --stand (220 against the
-limit of 200) stands: it is printed as standing, with its ratio, and does not fail the check.
-It fails on any other gate, and if KLayout fails or times out, if an edit does not apply, or
-if the report is missing or cannot be read.
+The measure is read with an allowance of 10% on the cumulative metal ratio: a gate whose only
+items are cumulative metal ratios (Ant.b) of at most --stand (220, against the limit of 200)
+stands. It is printed as standing, with its ratio, and does not fail the check. The check
+fails on any other gate, and if KLayout fails or times out, if an edit does not apply, or if
+the report is missing or cannot be read.
 """
 
 import argparse

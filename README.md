@@ -42,8 +42,22 @@ frozen, rebuilt, levels, faults` and `12 passed, 0 failed`. It meets setup (+0.0
 hold (+0.045 ns) in both modes at every corner. Its second ECO round changed nothing and kept
 the first round's database, which saved 31 minutes against S15, but S16 still took 5 h 10
 min, over the 5 hours allowed (`runs/signoff.rst`); that target stays open. S16's figures
-come from commit e3fdd37's files; the commits after it change only the documents and the
-list of open items.
+come from commit e3fdd37's files.
+
+Release 1.0.1's layout breaks the kit's antenna rule at one macro input, which sign-off's
+antenna check does not show: measured on run S16's GDS with the SRAMs' layouts in it, and
+with a driver or a diode counted only from the metal that joins it, the address pin
+`A_ADDR[6]` of `u_metric_store/gen_bank[1].gen_macro[2]` reaches 243 on Metal3 against the
+technology LEF's 200 (review table, Defect found after release 1.0.1). Release 1.0's
+layout, which has the same flow there, was not measured. The flow now puts a diode beside
+each macro input and each cell input that a macro output drives (`flow/macro_diodes.tcl`),
+and `make signoff` runs that measure on the final GDS (`make antenna-strict`). Run S17, the
+first `make signoff` with the diodes, had not finished when its session ended: its base
+route, finished on its own, has no gate at a macro over the limit, and 7 gates on 3 nets at
+200.2 to 200.3 on Metal4, which stand within the measure's allowance of 220
+(`runs/signoff.rst`). So no release with the diodes is signed off yet; the item is open in
+`tb/pending`. The figures of S17 come from commit 276b9b7's flow and the check as it stood
+there; the commits after it change the check's allowance, its tests and the documents.
 
 The power work of release 1.1 (register clock gates by group, clock trees of buffers sized
 by load, per-corner ECO hold budgets) is set aside on branch `power-1.1` (its last commit, e962a4a, is also in this branch's history) until release
@@ -56,7 +70,8 @@ stay on this branch.
 | Release | Commit | `make signoff` runs | Power, slow corner, workload | Worst func setup / hold | Status |
 |---|---|---|---|---|---|
 | 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 and S13 (clean checkouts of 0f960d1 and 166112a, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
-| 1.0.1 | e3fdd37 | S16 (clean checkout of d0bb2f0, fast-forwarded to e3fdd37 in global route; SIGNOFF PASS, 12 of 12 steps), S14 and S15 before it, see `runs/signoff.rst` | 226.76 mW (S16) | +0.065 / +0.045 ns (S16) | signed off; open: `make signoff` time (5 h 10 min) |
+| 1.0.1 | e3fdd37 | S16 (clean checkout of d0bb2f0, fast-forwarded to e3fdd37 in global route; SIGNOFF PASS, 12 of 12 steps), S14 and S15 before it, see `runs/signoff.rst` | 226.76 mW (S16) | +0.065 / +0.045 ns (S16) | signed off; open: `make signoff` time (5 h 10 min), and one macro input over the antenna limit in its layout (243 against 200) |
+| next (macro diodes) | not cut; flow of 276b9b7 | S17 (clean checkout of 6cfb181 to the clock trees, then 276b9b7; not finished in its session) | not measured | -0.621 / -0.183 ns on the routed base extraction, before the ECO | open |
 | 1.1 | not cut; branch `power-1.1` | S12 (candidate of dc7db7d, in its ECO rounds when recorded) | target at most 201 mW; 178.0 mW estimated on global route with the gates and the sized clock buffers (run K3) | -0.751 ns on global route (K3); -0.693 ns on S12's routed database | set aside |
 
 A release is rebuilt from its commit: check the commit out into a clean folder and run `make
@@ -86,6 +101,7 @@ final database) where the row names S9, and from run S6 where it names S6; see `
 | Clock trees | fanout 8, slew 150 ps, SRAM clock no later than its read register, port skew 1.2 ns | worst slew 110.24 ps; worst port skew 0.40 ns; every clock net within fanout 8, every SRAM clock in time at slow and fast | run S9 sign-off and own clock report | met |
 | Global route | no overflow | 0 | runs S8 and S9 | met |
 | Routing, antennas | no violation | 0 router violations, 0 antenna | run S9 sign-off | met |
+| Antennas, a driver or diode counted from the metal that joins it, the SRAMs' layouts included | the technology LEF's cumulative 200 (`make antenna-strict`, a cumulative metal ratio of at most 220 stands) | release 1.0.1: `A_ADDR[6]` of `gen_bank[1].gen_macro[2]` at 243 on Metal3; with the macro diodes, S17's base route: none at a macro, 7 gates on 3 nets at 200.2 to 200.3 (stand) | run S16's GDS; run S17's base route, finished on its own | missed for release 1.0.1; open |
 | DRC | no violation | 0 | run S9 sign-off | met |
 | LVS | match | match | run S9 sign-off | met |
 | Electrical | Liberty's and the SDC's limits | 0 slew, 0 capacitance, 0 fanout pins | run S9 sign-off | met |
@@ -110,7 +126,7 @@ Closed:
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes
   (`doc/integration.rst`) and the review table (`doc/design_review.rst`: both reviews,
-  the review of release 1.0 and the defects found after it).
+  the review of release 1.0 and the defects found after it and after release 1.0.1).
 - The whole RTL at full size (`rtl/`), the Python reference model (`model/`), the
   generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the twelve-run bench
   (`tb/tbd_tb.sv`). The four defects found after release 1.0 each have a test that fails
@@ -144,11 +160,15 @@ Closed:
   scale. The integration notes' insertion delays are from the views of S16's final
   database (`eco2`), and their tap currents and sample-bus figures are S9's.
 - The project's own scripts for what `signoff` does not measure (`scripts/`), each seen
-  to fail on its bad input (`tests/run_script_faults.sh`, `make test-ir-split`).
+  to fail on its bad input (`tests/run_script_faults.sh`, `make test-ir-split`, `make
+  test-antenna-strict`: a gate without a diode, one whose diode joins only through Metal4,
+  which the kit's own deck passes, and one at a cumulative 233 each fail; a diode joined on
+  Metal1 and a cumulative 213 pass).
 
 Open: `tb/pending` is the project's one list of open items, a row each with its figure,
-which sign-off reads too. It holds `make signoff`'s time for release 1.0.1 (5 h 10 min in
-S16), release 1.1 (set aside on branch `power-1.1`), the ECO's per-corner budgets of that
+which sign-off reads too. It holds release 1.0.1's antenna fault at a macro input and the
+macro diodes' unfinished `make signoff` (S17), `make signoff`'s time for release 1.0.1 (5 h
+10 min in S16), release 1.1 (set aside on branch `power-1.1`), the ECO's per-corner budgets of that
 branch, the `clk_core` insertion spread, the backpointer write mask's load and the two
 surviving mutants.
 
