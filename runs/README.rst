@@ -332,9 +332,9 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
    * - S17
      - 41a4c52
      - clean clone of 6cfb181 to the clock trees, then ``make signoff`` from global route at 276b9b7 (the macro diodes); not finished when its session ended, in its ECO rounds (``signoff.rst``)
-     - -0.621 on the routed base extraction; ECO round 1 unfinished
-     - -2.27 on the routed base extraction
-     - -0.183 (fast) on the routed base extraction
+     - -0.232 after ECO round 1 (-0.621 on the routed base extraction)
+     - -0.579 after ECO round 1
+     - +0.042 (fast) after ECO round 1
      - 0 overflow
      - 0 router violations and 0 antenna nets (``check_antennas``) on the base route; strict antenna check on it: 7 gates at 200.2 to 200.3, none at a macro (picture ``s17-base-route.png``)
      - 83,260 / 4.16 (synthesis)

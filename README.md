@@ -54,7 +54,8 @@ each macro input and each cell input that a macro output drives (`flow/macro_dio
 and `make signoff` runs that measure on the final GDS (`make antenna-strict`). Run S17, the
 first `make signoff` with the diodes, had not finished when its session ended: its base
 route, finished on its own, has no gate at a macro over the limit, and 7 gates on 3 nets at
-200.2 to 200.3 on Metal4, which stand within the measure's allowance of 220
+200.2 to 200.3 on Metal4, which stand within the measure's allowance of 220, and its first
+ECO round missed setup by 0.232 ns on the traceback step path, where S16's met it
 (`runs/signoff.rst`). So no release with the diodes is signed off yet; the item is open in
 `tb/pending`. The figures of S17 come from commit 276b9b7's flow and the check as it stood
 there; the commits after it change the check's allowance, its tests and the documents.
@@ -71,7 +72,7 @@ stay on this branch.
 |---|---|---|---|---|---|
 | 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 and S13 (clean checkouts of 0f960d1 and 166112a, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
 | 1.0.1 | e3fdd37 | S16 (clean checkout of d0bb2f0, fast-forwarded to e3fdd37 in global route; SIGNOFF PASS, 12 of 12 steps), S14 and S15 before it, see `runs/signoff.rst` | 226.76 mW (S16) | +0.065 / +0.045 ns (S16) | signed off; open: `make signoff` time (5 h 10 min), and one macro input over the antenna limit in its layout (243 against 200) |
-| next (macro diodes) | not cut; flow of 276b9b7 | S17 (clean checkout of 6cfb181 to the clock trees, then 276b9b7; not finished in its session) | not measured | -0.621 / -0.183 ns on the routed base extraction, before the ECO | open |
+| next (macro diodes) | not cut; flow of 276b9b7 | S17 (clean checkout of 6cfb181 to the clock trees, then 276b9b7; not finished in its session) | not measured | -0.232 / +0.042 ns after the first ECO round, routed and extracted (-0.621 / -0.183 ns before it) | open |
 | 1.1 | not cut; branch `power-1.1` | S12 (candidate of dc7db7d, in its ECO rounds when recorded) | target at most 201 mW; 178.0 mW estimated on global route with the gates and the sized clock buffers (run K3) | -0.751 ns on global route (K3); -0.693 ns on S12's routed database | set aside |
 
 A release is rebuilt from its commit: check the commit out into a clean folder and run `make
