@@ -191,7 +191,7 @@ test-antenna-strict:
 	grep "^antenna_strict PASS: .* (1 stand" $(ANTENNA_CASES)/stands.log
 	grep "Ant.b_Metal3 first, worst 21[0-9]" $(ANTENNA_CASES)/stands.log
 	! $(PYTHON) scripts/antenna_strict.py $(ANTENNA_CASES)/none.gds tbd $(ANTENNA_CASES)/none > $(ANTENNA_CASES)/none.log 2>&1
-grep "^antenna_strict FAIL: no layout" $(ANTENNA_CASES)/none.log
+	grep "^antenna_strict FAIL: no layout" $(ANTENNA_CASES)/none.log
 
 # sample bus, traceback step and lane drop, as the specification's known risks quote them
 risk-figures:

@@ -34,8 +34,9 @@ served flag in the register port. Its hand-off views are built at sign-off's cap
 scale for each corner, and its ECO stage gives the traceback's `read_doppler_late`
 registers their clock through one more buffer (useful skew, `runs/eco-skew.rst`), which
 mends the setup miss of run S14 (-0.013 ns). Everything else is release 1.0's: the rest of the flow,
-the floorplan, the constraints and the targets. Release 1.0.1 (commit e3fdd37) is **signed
-off**: run S16, one `make signoff` from a clean clone of d0bb2f0 on an empty build folder,
+the floorplan, the constraints and the targets. Release 1.0.1 (commit e3fdd37) is **not signed
+off**, because its layout breaks the antenna rule at one macro input (243 against 200; next
+paragraph). Run S16, one `make signoff` from a clean clone of d0bb2f0 on an empty build folder,
 fast-forwarded to e3fdd37 in global route, before the ECO stage that first reads the changed
 files, ended in one invocation with `SIGNOFF PASS tbd: 29 passed; not applicable: lock,
 frozen, rebuilt, levels, faults` and `12 passed, 0 failed`. It meets setup (+0.065 ns) and
@@ -71,7 +72,7 @@ stay on this branch.
 | Release | Commit | `make signoff` runs | Power, slow corner, workload | Worst func setup / hold | Status |
 |---|---|---|---|---|---|
 | 1.0 | ed5fd01 | S9 (the run it was cut from), S10 (clean checkout of ed5fd01), S11 and S13 (clean checkouts of 0f960d1 and 166112a, same figures) | 223.7 mW | +0.037 / +0.043 ns | signed off |
-| 1.0.1 | e3fdd37 | S16 (clean checkout of d0bb2f0, fast-forwarded to e3fdd37 in global route; SIGNOFF PASS, 12 of 12 steps), S14 and S15 before it, see `runs/signoff.rst` | 226.76 mW (S16) | +0.065 / +0.045 ns (S16) | signed off; open: `make signoff` time (5 h 10 min), and one macro input over the antenna limit in its layout (243 against 200) |
+| 1.0.1 | e3fdd37 | S16 (clean checkout of d0bb2f0, fast-forwarded to e3fdd37 in global route; SIGNOFF PASS, 12 of 12 steps), S14 and S15 before it, see `runs/signoff.rst` | 226.76 mW (S16) | +0.065 / +0.045 ns (S16) | not signed off: its layout breaks the antenna rule at one macro input (243 against 200); also open: `make signoff` time (5 h 10 min) |
 | next (macro diodes) | not cut; flow of 276b9b7 | S17 (clean checkout of 6cfb181 to the clock trees, then 276b9b7; not finished in its session) | not measured | -0.232 / +0.042 ns after the first ECO round, routed and extracted (-0.621 / -0.183 ns before it) | open |
 | 1.1 | not cut; branch `power-1.1` | S12 (candidate of dc7db7d, in its ECO rounds when recorded) | target at most 201 mW; 178.0 mW estimated on global route with the gates and the sized clock buffers (run K3) | -0.751 ns on global route (K3); -0.693 ns on S12's routed database | set aside |
 
