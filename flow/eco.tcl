@@ -366,6 +366,72 @@ proc eco_skew {} {
 }
 eco_skew
 
+# WEAK GATES ON LONG WIRES
+# repair_timing has no move for a gate that drives one load over a long wire when the library
+# has no larger cell of its footprint: it sizes with -match_cell_footprint, sg13g2_nand3_1 is
+# the only NAND3, and its buffer move takes only nets of two or more loads. In run S17's first
+# round the traceback step path ended in such a stage: u_traceback/_7031_ (sg13g2_nand3_1)
+# drove read_doppler[2] over 394 um of route to one register, with 1.15 ns of slew, 1.0 ns
+# of delay and 0.60 ns of setup time at the register, and the round ended 0.232 ns short.
+# So each gate (not a buffer, inverter or delay cell) on a path that misses the setup margin,
+# whose net has one load apart from antenna diodes and whose output slew is 0.5 ns or more at
+# the slow corner, gets a buffer beside it that takes the load and the net's diodes; the
+# repair that follows sizes it. A round counts on from the buffers that earlier rounds added.
+set ::eco_wire_slew 0.5
+set ::eco_wire_paths 200
+proc eco_wire_drivers {margin} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^eco_wire_([0-9]+)$} [$inst getName] -> number] && $number >= $index} {
+      set index [expr {$number + 1}]
+    }
+  }
+  set first $index
+  set done {}
+  set stages {}
+  set ends [find_timing_paths -path_delay max -group_path_count $::eco_wire_paths \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+      set name [get_full_name $pin]
+      if {$name in $done} continue
+      set cell [get_full_name [get_property [$pin instance] liberty_cell]]
+      if {[string match "sg13g2_buf_*" $cell] || [string match "sg13g2_inv_*" $cell]
+          || [string match "sg13g2_dlygate*" $cell]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew < $::eco_wire_slew} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1 || [llength [[sta::sta_to_db_net $net] getBTerms]] > 0} continue
+      set loads {}
+      set diodes {}
+      foreach other [get_pins -of_objects $net -filter "direction == input"] {
+        if {[[[sta::sta_to_db_inst [$other instance]] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          lappend diodes $other
+        } else {
+          lappend loads $other
+        }
+      }
+      if {[llength $loads] != 1} continue
+      lappend done $name
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      lappend stages [list $name $cell $slew [concat $loads $diodes] [llength $diodes] $location]
+    }
+  }
+  # the paths are read whole before the netlist changes
+  foreach stage $stages {
+    lassign $stage name cell slew pins diode_count location
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+      -location $location -buffer_name eco_wire_$index -net_name eco_wire_net_$index
+    utl::report [format "ECO wire: buffer %d after %s (%s), slew %.2f ns, one load and %d diodes,\
+      at %s um" $index $name $cell $slew $diode_count $location]
+    incr index
+  }
+  utl::report "ECO wire: [expr {$index - $first}] buffers after weak gates on long single-load wires"
+}
 # The resizer leaves nets that case analysis holds constant, and test_mode's 54 loads across
 # the die had 3.5 ns of slew in run S3, so its case is lifted for this repair alone.
 unset_case_analysis [get_ports test_mode]
@@ -393,6 +459,9 @@ dict for {var value} $margins {
   set ::env($var) $value
 }
 set_case_analysis 0 [get_ports test_mode]
+# after the last read of the extraction, so that the nets that it splits keep the estimates that
+# the resizer gives them
+eco_wire_drivers $setup_margin
 repair_timing_helper -setup_margin $setup_margin -hold_margin $hold_margin
 
 # MACRO DIODES
