@@ -9,7 +9,7 @@ tbd,bench_workload_to_ns,76625.6
 tbd,cell_area_um2,2.29683e+06
 tbd,core_area_um2,7.92286e+06
 tbd,die_area_um2,8.09947e+06
-tbd,excepted_endpoints,64810
+tbd,excepted_endpoints,64780
 tbd,exceptions,33
 tbd,hold_slack_ns,0.042933
 tbd,lane_cycles_per_map,8192
