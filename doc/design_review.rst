@@ -294,6 +294,7 @@ sees the metal and the gates inside the SRAMs.
        drives (``flow/macro_diodes.tcl``), added before global route, again after its
        second repair and in each ECO round for a pin whose net changed.
      - The strict antenna check (``make antenna-strict``, a step of ``make signoff``) on
-       the final GDS; its small layouts in CI (``make test-antenna-strict``). Run S17's base
-       route, finished on its own: no gate at a macro over the limit. No final GDS with the
-       diodes has been measured yet (open in ``tb/pending``).
+       the final GDS; its small layouts in CI (``make test-antenna-strict``). Run S18's
+       final GDS (release 1.0.2): no gate at a macro flagged, 7 gates on 3 nets at 200.2 to
+       200.3 on Metal4 stand within 220. No single ``make signoff`` has yet passed from end
+       to end with the diodes (open in ``tb/pending``).

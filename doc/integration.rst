@@ -430,7 +430,7 @@ The insertion delay is the clock arrival at a register's clock pin after the edg
 clock port, midway between early and late, with the SRAMs and clock gates left out. It
 includes the delay of the SDC's driving cell (``sg13g2_buf_4``) into the clock port. It is
 measured in one OpenROAD session per corner, on that corner's SPEF, since a session with
-several corners mixes their latencies. The figures below are from run S16's final database
+several corners mixes their latencies. The figures below are from run S18's final database
 (``6_final.odb`` of the variant ``eco2``), with the corner SPEFs that its ``make views``
 wrote, in functional mode, as the first lines of its boundary SDC give them. The shift
 mode gives the same.
@@ -447,57 +447,57 @@ mode gives the same.
    * - ``clk_core``
      - 15,340
      - slow
-     - 2.794
-     - 2.338
-     - 3.701
+     - 2.787
+     - 2.324
+     - 3.710
    * -
      -
      - typ
-     - 1.774
-     - 1.497
-     - 2.341
+     - 1.771
+     - 1.487
+     - 2.354
    * -
      -
      - fast
-     - 1.214
-     - 1.022
-     - 1.598
+     - 1.211
+     - 1.014
+     - 1.611
    * - ``clk_smp``
      - 290
      - slow
-     - 1.908
-     - 1.718
-     - 2.071
+     - 1.938
+     - 1.728
+     - 2.119
    * -
      -
      - typ
-     - 1.234
-     - 1.083
-     - 1.356
+     - 1.254
+     - 1.089
+     - 1.390
    * -
      -
      - fast
-     - 0.857
-     - 0.729
-     - 0.951
+     - 0.871
+     - 0.732
+     - 0.976
    * - ``clk_reg``
      - 122
      - slow
-     - 1.284
-     - 1.262
-     - 1.320
+     - 1.276
+     - 1.253
+     - 1.318
    * -
      -
      - typ
-     - 0.813
-     - 0.798
+     - 0.807
+     - 0.793
      - 0.837
    * -
      -
      - fast
-     - 0.555
-     - 0.545
-     - 0.573
+     - 0.552
+     - 0.542
+     - 0.574
 
 The sample domain's reset synchronizer (two registers on the ``clk_smp`` logic tap) sits
 behind two delay cells that the ECO stage puts ahead of that tap: without them it arrived at

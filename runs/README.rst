@@ -338,6 +338,15 @@ synthesis (``synth_stat.txt``, standard cells and macros together).
      - 0 overflow
      - 0 router violations and 0 antenna nets (``check_antennas``) on the base route; strict antenna check on it: 7 gates at 200.2 to 200.3, none at a macro (picture ``s17-base-route.png``)
      - 83,260 / 4.16 (synthesis)
+   * - S18
+     - 41a4c52
+     - ``make signoff`` at 25e9771 in S17's clone and build folder (the route stages up to date, so from the ECO stage; the ECO's buffers after weak gates on long wires), 3 h 55 min; its sign-off step failed on the record's excepted endpoints alone; S18b, ``signoff run`` on the same database against the renewed record (``signoff.rst``)
+     - +0.070 at sign-off
+     - 0
+     - +0.042 (fast); all modes and corners met
+     - 0 overflow (S17's route)
+     - 0 router violations; sign-off routing, DRC and LVS pass; strict antenna check passes: no gate at a macro flagged, 7 gates at 200.2 to 200.3 stand within 220; SIGNOFF PASS, 29 passed, 12 of 13 project steps (picture ``s18-final.png``)
+     - 83,260 / 4.16 (synthesis)
    * - S13
      - e8d5e1f
      - ``make signoff`` in a clean clone of 166112a (release 1.0) on a new machine shared with the power work, 5 h 04 min on 14 threads (``signoff.rst``)
@@ -411,7 +420,7 @@ Records:
   change that followed.
 - ``traceback-step.rst``: run P9, the traceback step kept inside the macro field, which
   brings placed clk_core timing within its target.
-- ``signoff.rst``: run S17 (the macro diodes in ``make signoff``, from a clean clone; not finished in its session, with its base route's strict antenna check), run S16 (release 1.0.1 in one ``make signoff``: SIGNOFF PASS, 12 of 12 project steps, 5 h 10 min, with a second ECO round that keeps the first's database when it changes nothing), run S15 (release 1.0.1 with the ECO's clock buffers at ``read_doppler_late``: setup and hold met, 11 of 12 project steps passing, its sign-off step killed for want of memory and run again as S15b, 5 h 34 min), run S14 (release 1.0.1's candidate with the four defect repairs, SIGNOFF FAIL on setup by 0.013 ns on three endpoints and on the record's excepted endpoints, every other check and 11 of 12 project steps passing, 5 h 11 min), run S13 (release 1.0 again on a shared machine, 5 h 04 min, the same figures), run S11 (``make signoff`` from a clean checkout with the views and steps in lanes, 3 h 56 min, the same figures; SIGNOFF PASS, 12 project steps pass), run S10 (``make signoff`` from a clean checkout of release 1.0 in one invocation, repeating S9 to the digit; SIGNOFF PASS, every project step passes, release run), run S9 (two ECO rounds with port budgets from the routed tree; SIGNOFF PASS, every project step passes, release 1.0), run S8 (setup met; output hold at ``smp_out`` and two ECO buffers open), run S6 (repair margins, ABC's buffers removed, the smaller ECO; sign-off OPEN on setup and one capacitance pin), the ECO on S5's base route (S5e), run S5 (the row-slot RTL routed and signed off before its ECO), the drop split checked against the solver on S3's results, run S4 (stopped in routing), the ECO against sign-off's parasitics (E4 to E7), the fitted wire estimates through global route (R4), runs S3, S2 and S1, ``make signoff`` from a clean checkout (S2 with the
+- ``signoff.rst``: run S18 (the macro diodes and the ECO's wire buffers through ``make signoff`` from S17's route: setup and hold met, the strict antenna check passes, the sign-off step fails on the record's excepted endpoints alone; S18b on the same database after the record's renewal), run S17 (the macro diodes in ``make signoff``, from a clean clone; not finished in its session, with its base route's strict antenna check, and the cause of its first round's setup miss), run S16 (release 1.0.1 in one ``make signoff``: SIGNOFF PASS, 12 of 12 project steps, 5 h 10 min, with a second ECO round that keeps the first's database when it changes nothing), run S15 (release 1.0.1 with the ECO's clock buffers at ``read_doppler_late``: setup and hold met, 11 of 12 project steps passing, its sign-off step killed for want of memory and run again as S15b, 5 h 34 min), run S14 (release 1.0.1's candidate with the four defect repairs, SIGNOFF FAIL on setup by 0.013 ns on three endpoints and on the record's excepted endpoints, every other check and 11 of 12 project steps passing, 5 h 11 min), run S13 (release 1.0 again on a shared machine, 5 h 04 min, the same figures), run S11 (``make signoff`` from a clean checkout with the views and steps in lanes, 3 h 56 min, the same figures; SIGNOFF PASS, 12 project steps pass), run S10 (``make signoff`` from a clean checkout of release 1.0 in one invocation, repeating S9 to the digit; SIGNOFF PASS, every project step passes, release run), run S9 (two ECO rounds with port budgets from the routed tree; SIGNOFF PASS, every project step passes, release 1.0), run S8 (setup met; output hold at ``smp_out`` and two ECO buffers open), run S6 (repair margins, ABC's buffers removed, the smaller ECO; sign-off OPEN on setup and one capacitance pin), the ECO on S5's base route (S5e), run S5 (the row-slot RTL routed and signed off before its ECO), the drop split checked against the solver on S3's results, run S4 (stopped in routing), the ECO against sign-off's parasitics (E4 to E7), the fitted wire estimates through global route (R4), runs S3, S2 and S1, ``make signoff`` from a clean checkout (S2 with the
   wire-estimate correlation and the cells by kind), the ECO stage's first runs, and the
   first sign-off of run F4, with every check's result, the power beside the grid and the project's checks.
 - ``routing.rst``: runs F1 and F3 to F10, global routing over the macro field, the channel
